@@ -79,9 +79,16 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
-# the chains only shift with scan_en high, which the shift mode times, so the functional mode leaves them out
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# the chains only shift with scan_en high, which the shift mode times, so the functional mode leaves them out.
+# The flow keeps their hold checks, which are the same at either period, so that hold repair sees the paths
+# from the scan inputs to the first flop of each chain.
+if {[info exists ::env(HDEC_TEST_FREE)]} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+} else {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # ring and core crossings
 # every transfer is a request and acknowledge through hdec_sync with the data held until acknowledged,

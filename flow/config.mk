@@ -40,6 +40,9 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PRE_PDN_TCL = $(FLOW_DIR)/m7_reserve.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_ends.tcl
+# um added at each end of an M7 strap, for the 11 nm enclosure of its last V7 cut
+export HDEC_M7_END_EXTENSION = 0.05
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -55,17 +58,25 @@ export HDEC_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export FLOW_DIR
 # every clock gate drives its registers directly, at most this many within this half-perimeter (um), and
-# is a leaf of the register tree
+# is a leaf of the clock tree
 export HDEC_GATE_CELL = ICGx4_ASAP7_75t_L
 export HDEC_GATE_SINKS = 24
 export HDEC_GATE_SPAN = 30
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # timing is repaired in the post-tree script, after the port budgets have been set from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# the tree builder puts clock gates on a tree of their own, as it does memories, and by default clusters them
+# four to a leaf buffer over up to 333 um: the leaf wires then took 111 ps at SS and spread the gated registers'
+# arrivals. Gates are clustered here as registers are, ten to a buffer within 50 um.
 # repair_timing after the tree can stop on the root nets' double-spacing rule (ODB-0445), so the tree is built without it
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none -clk_nets {core_clk ring_clk}
-# ps, for the hold loss between this flow's parasitics and sign-off's
-export HOLD_SLACK_MARGIN = 10
+export CTS_ARGS = -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 50 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none -clk_nets {core_clk ring_clk}
+# ps, for the loss between this flow's parasitics and sign-off's: run 11, repaired with no setup margin and
+# 10 ps of hold margin, missed setup by 34 ps at SS and hold by 10 ps at FF at sign-off
+export SETUP_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15
+# percent, for the same loss in slew: run 11 left 175 pins over the 320 ps limit at SS
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing and finishing
 # the ECO after routing repairs against extracted wires, with margins for sign-off's own extraction

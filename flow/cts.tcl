@@ -86,6 +86,8 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 repair_timing_helper
+source $::env(FLOW_DIR)/hold_cells.tcl
+insert_hold_cells $::env(HOLD_SLACK_MARGIN) cts_hold placement
 
 detailed_placement
 check_placement -verbose
@@ -93,3 +95,6 @@ estimate_parasitics -placement
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
+
+source $::env(FLOW_DIR)/clock_gate_check.tcl
+check_clock_gates "after the tree and its repair"

@@ -37,6 +37,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the tree builder keys its sinks by location, so of two gates on one spot only one keeps its clock. Each
+# gate and copy takes a spot of its own, moved 1 dbu along x from any taken one; detailed placement
+# legalizes them after the tree.
+set occupied {}
+foreach inst [$block getInsts] {
+  dict set occupied [$inst getLocation] 1
+}
+proc free_spot {x y} {
+  upvar occupied occupied
+  while {[dict exists $occupied [list $x $y]]} {
+    incr x
+  }
+  dict set occupied [list $x $y] 1
+  list $x $y
+}
+
 set copies 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
@@ -72,9 +88,12 @@ foreach gate $gates {
       }
       incr copies
     }
-    $copy setLocation $x $y
+    $copy setLocation {*}[free_spot $x $y]
     $copy setPlacementStatus PLACED
     incr index
   }
 }
 puts "cts_gates: [llength $gates] clock gates, $copies copies added, at most $limit registers within $::env(HDEC_GATE_SPAN) um each"
+
+source $::env(FLOW_DIR)/clock_gate_check.tcl
+check_clock_gates "after the split"

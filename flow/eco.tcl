@@ -20,10 +20,19 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
-# the database as routed
+# the database as routed: each instance's place, cell and pin connections, so that resized, moved and
+# pin-swapped instances are all found afterwards
+proc instance_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  list [$inst getLocation] [[$inst getMaster] getName] $pins
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [instance_state $inst]
 }
 
 remove_fillers
@@ -32,44 +41,15 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(HDEC_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HDEC_ECO_HOLD_MARGIN) -verbose
 
-# hold endpoints that repair leaves (RSZ-0064), mostly memory inputs, get delay cells of their own in front
-# of the pin where 60 ps of setup slack allows it. The endpoints are read from the report, since reading
-# them from the path objects stops OpenSTA on this database.
-set delay_cell [lindex [get_lib_cells HB1xp67_ASAP7_75t_L] 0]
-set delays 0
-for {set round 0} {$round < 4} {incr round} {
-  sta::redirect_string_begin
-  report_checks -path_delay min -group_path_count 500 -endpoint_path_count 1 -format end \
-    -slack_max $::env(HDEC_ECO_HOLD_MARGIN)
-  set report [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $report \n] {
-    if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+-?[0-9.]+} $line -> name]} {
-      set pin [sta::find_pin $name]
-      if {$pin eq "NULL"} {
-        continue
-      }
-      if {[catch {get_property $pin slack_max} setup] || $setup > 60} {
-        lappend pins $pin
-      }
-    }
-  }
-  if {![llength $pins]} {
-    break
-  }
-  foreach pin $pins {
-    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
-    incr delays
-  }
-}
-puts "eco: $delays delay cells added in front of hold endpoints"
+# hold endpoints that repair leaves (RSZ-0064), mostly memory inputs and scan inputs
+source $::env(FLOW_DIR)/hold_cells.tcl
+insert_hold_cells $::env(HDEC_ECO_HOLD_MARGIN) eco_hold routed
 report_worst_slack -min -digits 1
 
 # legalization moves only new and resized cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [lrange [instance_state $inst] 1 2]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -87,14 +67,19 @@ set changed {}
 set cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} {
     continue
   }
   incr cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
+  set names [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]
+  if {[dict exists $before $name]} {
+    # the nets that the instance had before, which lose a pin when it is reconnected
+    lappend names {*}[lindex [dict get $before $name] 2]
+  }
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    if {$net_name ne "" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed $net_name $net
     }
   }
 }
@@ -106,7 +91,7 @@ dict for {name net} $changed {
   }
   incr rerouted
 }
-puts "eco: $cells cells added, resized or moved, $rerouted nets routed again"
+puts "eco: $cells cells added, resized, moved or reconnected, $rerouted nets routed again"
 
 # the routed wires fill the global router's grid, so it reports congestion that detailed routing resolves
 global_route -end_incremental -allow_congestion

@@ -3,3 +3,7 @@
 # the values are the sheet resistances of the kit's extraction rules for those layers
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# the clock gates once more, on the routed database
+source $::env(FLOW_DIR)/clock_gate_check.tcl
+check_clock_gates "before the final report"

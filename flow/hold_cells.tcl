@@ -1,0 +1,47 @@
+# delay cells for the hold endpoints that repair_timing leaves (RSZ-0064)
+# Each endpoint still under the margin gets a delay cell of its own in front of its pin, where the setup slack
+# at the pin allows it: HB4xp67 (about 45 ps at FF) for a miss of over 20 ps, HB1xp67 otherwise, in rounds
+# until none is left. The endpoints are read from the report, since reading them from the path objects stops
+# OpenSTA on a routed database. Returns the number of cells added.
+proc insert_hold_cells {margin prefix parasitics} {
+  set cells {}
+  foreach {name setup} {HB1xp67_ASAP7_75t_L 60 HB4xp67_ASAP7_75t_L 150} {
+    dict set cells $name [list [lindex [get_lib_cells $name] 0] $setup]
+  }
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    sta::redirect_string_begin
+    report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end -slack_max $margin
+    set report [sta::redirect_string_end]
+    set fixes {}
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> name slack]} {
+        continue
+      }
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || [catch {get_property $pin slack_max} setup]} {
+        continue
+      }
+      set cell [expr {$slack < $margin - 20 ? "HB4xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
+      if {$setup <= [lindex [dict get $cells $cell] 1]} {
+        set cell HB1xp67_ASAP7_75t_L
+      }
+      if {$setup > [lindex [dict get $cells $cell] 1]} {
+        lappend fixes $pin $cell
+      }
+    }
+    if {![llength $fixes]} {
+      break
+    }
+    foreach {pin cell} $fixes {
+      insert_buffer -buffer_cell [lindex [dict get $cells $cell] 0] -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+      incr added
+    }
+    if {$parasitics eq "placement"} {
+      estimate_parasitics -placement
+    }
+  }
+  puts "hold_cells: $added delay cells added in front of hold endpoints"
+  return $added
+}
