@@ -136,6 +136,34 @@ expect("m7 with a supply strap on a reserved track", "fail", "check_m7.py", prob
 expect("m7 with a block pin on a reserved track", "fail", "check_m7.py", probe("m7_pin.odb", "pin"))
 expect("m7 with a signal wire on the next own track", "pass", "check_m7.py", probe("m7_own.odb", "own"))
 
+
+
+# clock gates: the flow's check, which stops the flow when a gate has lost its clock
+def gate_check(case, verdict, database):
+    script = os.path.join(args.work, "clock_gate_check.tcl")
+    with open(script, "w") as out:
+        out.write(f"read_db {{{database}}}\n"
+                  f"source {{{os.path.join(ROOT, 'flow', 'clock_gate_check.tcl')}}}\n"
+                  "check_clock_gates test\n")
+    result = subprocess.run(["openroad", "-no_splash", "-exit", script], capture_output=True, text=True)
+    lines = (result.stdout + result.stderr).splitlines()
+    if verdict == "pass":
+        seen = result.returncode == 0 and any("clock_gate_check: test: all" in line for line in lines)
+    else:
+        seen = result.returncode != 0 and any("clock gates without a driven clock" in line for line in lines)
+    print(f"{case}: expected {verdict}, status {result.returncode}, {'ok' if seen else 'WRONG'}")
+    for line in [line for line in lines if "clock_gate_check" in line][-2:]:
+        print(f"    {line[:300]}")
+    results.append(seen)
+
+
+gate_check("clock gates on the design", "pass", args.odb)
+db, block = load()
+gate = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG"))
+gate.findITerm("CLK").disconnect()
+print(f"test_layout_checks: clock pin of {gate.getName()} disconnected")
+gate_check("clock gates with one clock pin disconnected", "fail", save(db, "gate_unclocked.odb"))
+
 print(f"test_layout_checks: {sum(results)} passed, {len(results) - sum(results)} failed")
 sys.stdout.flush()
 os._exit(0 if all(results) else 1)
