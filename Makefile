@@ -65,9 +65,10 @@ views: final
 	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.sdc $(BUILD)/hdec.lef \
 	  $(BUILD)/hdec_slow.lib $(BUILD)/hdec_fast.lib $(BUILD)/views/
 
-# the whole level from a clean checkout: layout, the sign-off command, and the project's own checks
+# the whole level from a clean checkout: layout, the sign-off command, and the project's own checks.
+# SIGNOFF_ARGS passes more options to the command, such as --out for a second build or --record.
 signoff: final
-	status=0; signoff run signoff/hdec.toml -D build=$(patsubst $(CURDIR)/%,%,$(BUILD)) -j $(THREADS) || status=$$?; \
+	status=0; signoff run signoff/hdec.toml -D build=$(patsubst $(CURDIR)/%,%,$(BUILD)) -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) own-checks check-tests || status=1; exit $$status
 
 # targets that the sign-off command does not measure

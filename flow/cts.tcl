@@ -72,6 +72,12 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 
+# port registers near the mean arrival, before the port budgets are taken from it
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/port_skew.tcl
+balance_port_registers $::env(HDEC_PORT_SKEW_LIMIT) $::env(HDEC_PORT_SKEW_REACH)
+
 # port budgets
 # the constraints measure the mean clock arrival at the registers only once the tree is built, so they are read again
 set ::clock_tree_built 1

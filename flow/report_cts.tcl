@@ -59,74 +59,14 @@ foreach key [lsort [dict keys $arrivals]] {
 }
 
 # port registers against the mean arrival of their clock's registers, in ps; the limit is 50 ps at every corner
-set means {}
-dict for {key times} $arrivals {
-  lassign $key clock kind corner
-  if {$kind eq "register"} {
-    dict set means "$clock $corner" [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-}
-# registers that a port reaches through logic alone, or that reach one; the clocks, the resets and the test
-# controls, which sign-off holds by case analysis or times to the first synchronizer stage only, are left out
-proc is_register {inst} {
-  regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]
-}
-set port_registers {}
-set visited {}
-set queue {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getName] in {core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode}} {
-    continue
-  }
-  lappend queue [list [$bterm getIoType] [$bterm getNet]]
-}
-while {[llength $queue]} {
-  set queue [lassign $queue entry]
-  lassign $entry direction net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-      continue
-    }
-    if {[is_register $inst]} {
-      dict set port_registers [$inst getName] 1
-      continue
-    }
-    if {[dict exists $visited "$direction [$inst getName]"] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    dict set visited "$direction [$inst getName]" 1
-    foreach next [$inst getITerms] {
-      set other [$next getNet]
-      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      if {$direction eq "INPUT" ? [$next isOutputSignal] : [$next isInputSignal]} {
-        lappend queue [list $direction $other]
-      }
-    }
-  }
-}
-set offsets {}
-dict for {clock pins} [::clock_arrival::latencies {}] {
-  dict for {pin corners} $pins {
-    set name [[sta::sta_to_db_inst [$pin instance]] getName]
-    if {![dict exists $port_registers $name]} {
-      continue
-    }
-    dict for {corner time} $corners {
-      set offset [expr {$time * 1e12 - [dict get $means "$clock $corner"]}]
-      lappend offsets [list [expr {abs($offset)}] $offset $corner $name]
-    }
-  }
-}
-set offsets [lsort -real -decreasing -index 0 $offsets]
+source $project/flow/port_registers.tcl
+set offsets [lsort -real -decreasing -index 0 [lmap entry [port_register_offsets] {linsert $entry 0 [expr {abs([lindex $entry 0])}]}]]
 puts "\nport registers: [llength $offsets] arrivals; those over 40 ps from their clock's mean (ps, corner, register):"
 foreach entry $offsets {
   if {[lindex $entry 0] <= 40} {
     break
   }
-  puts [format "  %+6.1f %-6s %s" {*}[lrange $entry 1 end]]
+  puts [format "  %+6.1f %-6s %s" {*}[lrange $entry 1 3]]
 }
 
 # cells
