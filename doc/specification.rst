@@ -421,10 +421,11 @@ Clock tree
 ``core_clk`` enters on the south edge and clocks 14,882 flops, about 475
 clock gates and the 21 memories. ``ring_clk`` clocks the ring node's 312
 flops. The tree is built for the two root nets only, so each clock gate is a
-leaf of the register tree and drives its registers without buffers of its
-own. A gate whose registers are spread out would otherwise get a subtree,
-be clocked that much earlier than the registers that launch its enable, and
-lose the difference from its enable path.
+leaf of the tree and drives its registers without buffers of its own. A gate
+whose registers are spread out would otherwise get a subtree, be clocked that
+much earlier than the registers that launch its enable, and lose the
+difference from its enable path. The tree builder puts the gates on a tree of
+their own beside the ungated registers' tree and balances the two.
 
 .. list-table::
    :header-rows: 1
@@ -456,10 +457,28 @@ lose the difference from its enable path.
    * - port budgets
      - the constraints are read again after the tree
      - input and output delays count from the mean register arrival
+   * - gate copies' places
+     - each on a spot of its own
+     - the tree builder keys its sinks by location and drops the clock of
+       all but one gate on a spot
+   * - gate tree clustering
+     - ten gates to a leaf buffer, within 50 um
+     - the default, four within 333 um, gave leaf wires of 111 ps at SS
+   * - port registers
+     - moved in the tree where more than 35 ps from the mean arrival, after
+       the tree and again on the global routes
+     - sign-off holds them within 50 ps of the mean at every corner; a late
+       gate is clocked from the level above its leaf, a late register from
+       an earlier copy of its gate, and an early register gets a buffer
    * - hold repair
-     - delay cells ``HB1xp67`` to ``HB4xp67`` allowed, 10 ps margin
+     - delay cells ``HB1xp67`` to ``HB4xp67`` allowed, 15 ps margin, and a
+       delay cell of its own for each endpoint that repair leaves
      - the scan paths between neighbouring gates need delay, which a delay
        cell gives with a fraction of the buffers
+   * - setup and slew repair
+     - 25 ps of setup margin, 20% of slew and capacitance margin
+     - run 11 missed setup by 34 ps and slew on 175 pins at sign-off after
+       repair without them
 
 Test
 ----

@@ -182,6 +182,10 @@ copies of its input and expects it to fail on every one.
    * - ``check_m7.py``
      - no wire, via, patch, supply shape or pin on a reserved M7 track, the
        tracks taken from the track grid and the core origin
+   * - ``flow/clock_gate_check.tcl``
+     - every clock gate's clock pin on a net with one driver; the flow stops
+       on it after the gate split, after the tree and before the final
+       report, and its test disconnects one gate's clock pin
 
 The scan and reset benches use simulation views of the scan flops and clock
 gates in ``tb/asap7_seq_cells.v``, because the kit's sequential views let

@@ -5,8 +5,8 @@ Every flow run that decided something, in order. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty.
 Runs 1 to 5 give it with estimated parasitics and ideal clocks before
 timing repair, as the flow reports it after placement; runs 6, 8 and 9 with
-the built tree and the flow's estimates; runs 7 and 10 as the sign-off
-command reads the routed database. Hold is at the fast corner unless noted.
+the built tree and the flow's estimates; runs 7, 10, 11 and 12 as the
+sign-off command reads the routed database. Hold is at the fast corner unless noted.
 Figures that involve the SRAM macros rest on their typical-only views and
 are estimates.
 
@@ -145,3 +145,14 @@ are estimates.
      - 0
      - 41 V7 enclosure markers
      - ``r11_grid_and_gates.rst``
+   * - 12
+     - 38c0a22, flow of 05913cb, clean build
+     - GDS, full sign-off (recorded), own checks
+     - 84,244 synthesized, 13,968 um2 of logic routed
+     - 57.85% of the core with macros
+     - -27.2
+     - -0.12
+     - -33.0 (func and shift, FF); none at SS
+     - 0
+     - pass
+     - ``r12_gate_spots_and_margins.rst``

@@ -8,34 +8,31 @@ second 128-bit AXI4-Stream. A 16-bit register ring on its own 250 MHz clock
 carries configuration, the static-table load and the error counters. The
 block is one flat level, `hdec`, on ASAP7 at 1.0 GHz, with 21 SRAM macros.
 
-![routed layout of run 10, signal metals M2 to M7](runs/hdec_routed.png)
+![routed layout of run 12, signal metals M2 to M7](runs/hdec_routed.png)
 
 The design is not signed off. It has been built from a clean checkout to GDS
-and run through the whole sign-off twice. Run 10 passes routing, DRC, LVS,
-equivalence, crossings, gate simulation, power and the bench, and misses
-setup, hold, clock slew, port skew, IR drop and the RTL comparison. Run 11,
-with the new power grid and clock-gate split, brings clock slew from 1,608
-pins over the limit to one and hold at FF from -17.5 to -10.1 ps, but one
-clock-gate copy was left unclocked, so its gate simulation, power and IR
-drop fail or could not run, and the new grid has 41 DRC markers (see
-Status and `runs/r11_grid_and_gates.rst`).
+and run through the whole sign-off three times. Run 12 passes routing, DRC,
+LVS, the RTL comparison, equivalence, crossings, structure, gate simulation,
+power and the bench. It misses setup by 27.2 ps and hold at FF by 33.0 ps,
+port skew (68.3 ps against 50), clock slew on two ring clock pins, the
+Liberty slew on 47 pins and the VSS drop (4.49% against 3%) (see Status and
+`runs/r12_gate_spots_and_margins.rst`).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup WNS -34.0 ps (96 endpoints) after routing, sign-off extraction | run 10, 30d4b11 |
-| Hold at SS, TT and FF, both modes | no violation | -17.5 ps at FF (func), -47.9 ps in shift mode from `scan_in[4]` | run 10, 30d4b11 |
-| Sustained decode, workload over four connections | 2 bytes a lane a cycle | 6.90 bytes a cycle with 3 lanes, 2.30 a lane | bench `workload`, run 10 |
-| Huffman-only decode | 2 bytes a cycle | 2.11 bytes a cycle for the block, one lane fed at a time | bench `huffman`, run 10 |
-| Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank on RTL, block RTL and the routed netlist | `scripts/lookup_latency.py`, run 10 |
-| Standard cells | about 50,000 | 84,666 synthesized (11,106 um2), 94,050 after routing (13,522 um2 of logic) | run 10, 30d4b11 |
-| Starting utilization | 50% | 56% at the floorplan on the 355.05 x 237.60 um core | run 10, 30d4b11 |
-| SLVT share of cells | at most 28% | 10.8% (10,135 of 94,050) | `scripts/check_vt.py`, run 10 |
-| Static IR drop per rail | at most 3% | 15.7% VDD, 18.4% VSS (grid of run 10); 2.3% and 4.5% estimated for the new grid on the same layout | run 10; estimate on e358e8f |
-| Reserved M7 tracks | no block wiring | 1,861 tracks, no shape on any | `scripts/check_m7.py`, run 10 |
-| Power in the workload | | 107.5 mW (estimate: memories at their limit powers) | run 10 |
-
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup WNS -27.2 ps (20 of 33,040 endpoints, TNS -0.12 ns) after routing, sign-off extraction | run 12, 05913cb |
+| Hold at SS, TT and FF, both modes | no violation | -33.0 ps at FF in both modes (9 endpoints in func, 10 in shift), -7.7 ps at TT; none at SS | run 12, 05913cb |
+| Sustained decode, workload over four connections | 2 bytes a lane a cycle | 6.90 bytes a cycle with 3 lanes, 2.30 a lane | bench `workload`, run 12 |
+| Huffman-only decode | 2 bytes a cycle | 2.11 bytes a cycle for the block, one lane fed at a time | bench `huffman`, run 12 |
+| Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank on RTL, block RTL and the routed netlist | `scripts/lookup_latency.py`, run 12 |
+| Standard cells | about 50,000 | 84,244 synthesized by sign-off's count (84,265 by Yosys), 13,968 um2 of logic after routing | run 12, 05913cb |
+| Starting utilization | 50% | 56% at the floorplan on the 355.05 x 237.60 um core; 57.85% of the core with macros after routing | run 12, 05913cb |
+| SLVT share of cells | at most 28% | 9.83% | `scripts/check_vt.py`, run 12 |
+| Static IR drop per rail | at most 3% | 2.35% VDD, 4.49% VSS, both worst at the pointer file (estimate: memories at their limit powers) | run 12, 05913cb |
+| Reserved M7 tracks | no block wiring | 1,861 tracks, no shape on any | `scripts/check_m7.py`, run 12 |
+| Power in the workload | | 108.2 mW (estimate: memories at their limit powers) | run 12, 05913cb |
 The bench figures come from `signoff run signoff/hdec.toml` on the RTL of
 the commit named. Figures that involve the SRAM macros rest on their
 typical-only timing views and are estimates. Runs are listed in
@@ -92,35 +89,32 @@ committed. CI on a clean clone with an empty HOME takes about 20 minutes.
 
 ## Status
 
-`runs/signoff.csv` holds run 11's recorded figures. Open, each with its
+`runs/signoff.csv` holds run 12's recorded figures. Open, each with its
 figure in `signoff/pending` where sign-off judges it:
 
-- Run 11's unclocked clock-gate copy
-  (`g_lane[2].u_lane.u_lookup.u_dyn_words.g_entry[9].u_gate.u_cell_1`), left
-  by the gate split in `flow/cts_gates.tcl`; it causes the gatesim, equiv,
-  structure, crossings and constrained misses, and stops power and IR drop.
-- 41 V7 enclosure markers where the new M7 straps end under the top M8
-  strap (run 11).
-- The ECO stage (`make eco`) meets setup on run 10's database (+5.2 ps) but
-  its detailed route breaks connectivity; it is not in the chain of
-  `make final`.
-- Setup -34.4 ps (73 endpoints) and hold -10.1 ps at FF and -78.5 ps in
-  shift mode after routing (run 11).
-- Clock-pin slew: one pin at 99.7 ps against 60 in run 11 (1,608 in run
-  10). Port skew: 64.7 ps against 50, 4 port registers (44 in run 10).
-- IR drop (15.7% and 18.4% in run 10): the grid above M6 was too resistive
-  and the feed points too sparse. The new grid and bump array, rebuilt on
-  run 10's layout, estimate 2.3% and 4.5%, the pointer file being the worst
-  spot; run 11 could not measure it.
-- The `rtl` check: run 11 still fails (1,064 registers) on state machines
-  that Yosys re-encoded. Synthesis with `-nofsm`, now in the flow, passes
-  the check 7 of 7 on the synthesized netlist; no layout has it yet.
-- Cell count: 84,666 synthesized cells (sign-off's count, run 10) against about 50,000. Three lanes
-  are the fewest allowed.
+- Setup -27.2 ps at SS (20 endpoints, lane insert and emit paths) and hold
+  -33.0 ps at FF (scan inputs of late egress port registers), run 12. The
+  flow ends global routing at +2.7 ps with a 25 ps margin; sign-off's
+  extraction reads the worst paths about 50 ps slower.
+- The ECO stage (`make eco`) repairs setup and hold in its own timing on
+  run 12's database, but its detailed route stops on a connectivity break
+  at an output port net; it is not in the chain of `make final`.
+- Port skew 68.3 ps against 50 (132 of 570 port registers, the egress
+  output registers), run 12. The gate tree's leaves in that corner hang on
+  120 um wires; the flow read them 80 ps late only after global routing.
+  Since commit 9a83716, `flow/port_skew.tcl` balances the port registers
+  after the tree and again on the global routes; run 13 applies the second
+  step to run 12's tree, and no run has built a tree with the first yet.
+- Clock-pin slew: two ring clock pins at 76.4 ps against 60 at TT; Liberty
+  slew: 47 pins over 320 ps at SS, the worst at hold buffers (run 12).
+- IR drop: VSS 4.49% against 3% at the pointer file; VDD 2.35% passes
+  (run 12).
+- Cell count: 84,244 synthesized cells (sign-off's count, run 12) against
+  about 50,000. Three lanes are the fewest allowed.
 - The outline is not frozen. The core is still the plan's 355 x 237 um, at
   56% utilization at the floorplan. At 50% of the synthesized instance area
-  (11,106 um2 of cells and 34,412 um2 of macros) and 1.5 to 1, the core
-  would be 369.54 x 246.24 um and the die 373.86 x 250.56 um.
+  (11,106 um2 of cells and 34,412 um2 of macros, run 11) and 1.5 to 1, the
+  core would be 369.54 x 246.24 um and the die 373.86 x 250.56 um.
 - Hand-off views: `make views` writes them; they were generated from run 10
   only, whose timing is not closed.
 - The Huffman-only run reaches 2.11 bytes a cycle for the whole block,
