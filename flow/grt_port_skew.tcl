@@ -6,7 +6,9 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/port_skew.tcl
 balance_port_registers $::env(HDEC_PORT_SKEW_LIMIT) $::env(HDEC_PORT_SKEW_REACH)
-repair_timing_helper
+# only the paths that the moves broke: the stage's own repair has just met the margins elsewhere
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source $::env(FLOW_DIR)/hold_cells.tcl
 insert_hold_cells $::env(HOLD_SLACK_MARGIN) grt_hold global
 detailed_placement
