@@ -466,7 +466,7 @@ their own beside the ungated registers' tree and balances the two.
      - the default, four within 333 um, gave leaf wires of 111 ps at SS
    * - port registers
      - moved in the tree where more than 35 ps from the mean arrival, after
-       the tree and again on the global routes
+       the tree
      - sign-off holds them within 50 ps of the mean at every corner; a late
        gate is clocked from the level above its leaf, a late register from
        an earlier copy of its gate, and an early register gets a buffer

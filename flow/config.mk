@@ -67,7 +67,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # (sign-off's limit is 50 ps), to clock-tree nets whose driver stands within the reach
 export HDEC_PORT_SKEW_LIMIT = 35
 export HDEC_PORT_SKEW_REACH = 60
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_port_skew.tcl
 # timing is repaired in the post-tree script, after the port budgets have been set from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 # the tree builder puts clock gates on a tree of their own, as it does memories, and by default clusters them

@@ -102,9 +102,11 @@ figure in `signoff/pending` where sign-off judges it:
 - Port skew 68.3 ps against 50 (132 of 570 port registers, the egress
   output registers), run 12. The gate tree's leaves in that corner hang on
   120 um wires; the flow read them 80 ps late only after global routing.
-  Since commit 9a83716, `flow/port_skew.tcl` balances the port registers
-  after the tree and again on the global routes; run 13 applies the second
-  step to run 12's tree, and no run has built a tree with the first yet.
+  `flow/port_skew.tcl` now balances the port registers after the tree,
+  against the placement estimate of the clock wires, so it does not see
+  that lateness; no routed run has it yet. The same balance on the global
+  routes stopped repair with EST-0104 (inconsistent parasitics) after
+  moving five gates, and was taken out of the flow.
 - Clock-pin slew: two ring clock pins at 76.4 ps against 60 at TT; Liberty
   slew: 47 pins over 320 ps at SS, the worst at hold buffers (run 12).
 - IR drop: VSS 4.49% against 3% at the pointer file; VDD 2.35% passes
