@@ -467,9 +467,10 @@ their own beside the ungated registers' tree and balances the two.
    * - port registers
      - moved in the tree where more than 35 ps from the mean arrival, after
        the tree
-     - sign-off holds them within 50 ps of the mean at every corner; a late
-       gate is clocked from the level above its leaf, a late register from
-       an earlier copy of its gate, and an early register gets a buffer
+     - sign-off holds them within 50 ps of the mean at every corner; a gate
+       late by more than 70 ps is clocked from the level above its leaf, a
+       late register from an earlier copy of its gate, and an early register
+       gets a buffer
    * - hold repair
      - delay cells ``HB1xp67`` to ``HB4xp67`` allowed, 15 ps margin, and a
        delay cell of its own for each endpoint that repair leaves

@@ -1,10 +1,13 @@
 # port registers near their clock's mean arrival
 # Sign-off holds every register on a port path within 50 ps of the mean clock arrival of its clock's registers,
 # at every corner. After the tree, a port register that is later than the limit given here is clocked earlier:
-# a gate whose registers are late on average is clocked from the nearest net one level above the leaves of
-# its tree, where that net's driver is within reach_um (Manhattan); failing that, a late gated register is moved
-# to another copy of its gate within reach_um that is clocked within the limit less 10 ps and drives no more
-# than HDEC_GATE_SINKS pins. A late ungated register is clocked from a net one level above the leaves too.
+# a gate whose registers are late on average by more than twice the limit is clocked from the nearest net one
+# level above the leaves of its tree, where that net's driver is within reach_um (Manhattan): that skips a leaf
+# buffer and its input wire, which in the post-tree report of a tree built with commit 420deeb took one gate
+# from +65.7 to -62.1 ps, so a smaller lateness is not mended that way.
+# Failing that, a late gated register is moved to another copy of its gate within reach_um that is clocked
+# within the limit less 10 ps and drives no more than HDEC_GATE_SINKS pins. A late ungated register is clocked
+# from a net one level above the leaves too.
 # A port register that is earlier than the limit gets a buffer of its own in front of its clock pin.
 source [file join [file dirname [info script]] port_registers.tcl]
 # the arrival measure of the sign-off's SDC helpers, which the constraints source too
@@ -133,7 +136,7 @@ proc balance_port_registers {limit reach_um} {
       if {[dict exists $moved [$gate getName]]} {
         continue
       }
-      if {[dict exists $gate_offsets [$gate getName]] && [dict get $gate_offsets [$gate getName]] > $limit} {
+      if {[dict exists $gate_offsets [$gate getName]] && [dict get $gate_offsets [$gate getName]] > 2 * $limit} {
         set upper [upper_net [clock_driver [$gate findITerm CLK]] $gate $reach]
         if {$upper ne "NULL"} {
           [$gate findITerm CLK] disconnect
