@@ -104,9 +104,11 @@ figure in `signoff/pending` where sign-off judges it:
   120 um wires; the flow read them 80 ps late only after global routing.
   `flow/port_skew.tcl` now balances the port registers after the tree,
   against the placement estimate of the clock wires, so it does not see
-  that lateness; no routed run has it yet. The same balance on the global
-  routes stopped repair with EST-0104 (inconsistent parasitics) after
-  moving five gates, and was taken out of the flow.
+  that lateness. On run 12's placement it brings the flow's worst port
+  register from 65.7 ps to 43.6 ps from the mean (post-tree report, tree
+  built with commit 86fcdda); no routed run has it yet. The same balance on
+  the global routes stopped repair with EST-0104 (inconsistent parasitics)
+  after moving five gates, and was taken out of the flow.
 - Clock-pin slew: two ring clock pins at 76.4 ps against 60 at TT; Liberty
   slew: 47 pins over 320 ps at SS, the worst at hold buffers (run 12).
 - IR drop: VSS 4.49% against 3% at the pointer file; VDD 2.35% passes
