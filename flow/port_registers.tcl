@@ -41,9 +41,8 @@ proc port_registers {} {
   return $found
 }
 
-# {offset corner name pin} of each port register's clock arrival against the mean of its clock's registers, in ps
-proc port_register_offsets {} {
-  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+# {clock {corner seconds}}: the mean arrival of each clock's registers, from ::clock_arrival::latencies
+proc clock_means {all} {
   set means {}
   dict for {clock pins} $all {
     set times {}
@@ -53,9 +52,19 @@ proc port_register_offsets {} {
       }
     }
     dict for {corner values} $times {
-      dict set means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
+      dict set means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
   }
+  return $means
+}
+
+# {offset corner name pin} of each port register's clock arrival against the mean of its clock's registers, in
+# ps; all is the latencies of the registers, measured here unless given
+proc port_register_offsets {{all ""}} {
+  if {$all eq ""} {
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  }
+  set means [clock_means $all]
   set registers [port_registers]
   set offsets {}
   dict for {clock pins} $all {
@@ -65,7 +74,7 @@ proc port_register_offsets {} {
         continue
       }
       dict for {corner time} $corners {
-        lappend offsets [list [expr {$time * 1e12 - [dict get $means $clock $corner]}] $corner $name $pin]
+        lappend offsets [list [expr {($time - [dict get $means $clock $corner]) * 1e12}] $corner $name $pin]
       }
     }
   }

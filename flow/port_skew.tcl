@@ -10,7 +10,7 @@
 # from a net one level above the leaves too.
 # A port register that is earlier than the limit gets a buffer of its own in front of its clock pin.
 source [file join [file dirname [info script]] port_registers.tcl]
-# the arrival measure of the sign-off's SDC helpers, which the constraints source too
+# the clock arrival measure of the sign-off command's SDC procedures, which the constraints source too
 if {[info commands ::clock_arrival::macros] eq ""} {
   source /opt/signoff/sdc.tcl
 }
@@ -65,24 +65,18 @@ proc gate_key {gate} {
 proc balance_port_registers {limit reach_um} {
   set block [ord::get_db_block]
   set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
   set worst {}
-  foreach entry [port_register_offsets] {
+  foreach entry [port_register_offsets $all] {
     lassign $entry offset corner name
     if {![dict exists $worst $name] || abs($offset) > abs([dict get $worst $name])} {
       dict set worst $name $offset
     }
   }
   # each gate's registers' mean offset from their clock's mean, and the copies of each gate
-  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set means [clock_means $all]
   set gate_offsets {}
   dict for {clock pins} $all {
-    set times {}
-    dict for {pin corners} $pins {
-      dict for {corner time} $corners {
-        dict lappend times $corner $time
-      }
-    }
-    set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
     dict for {pin corners} $pins {
       set driver [clock_driver [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]]
       if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
@@ -90,7 +84,7 @@ proc balance_port_registers {limit reach_um} {
       }
       set far 0
       dict for {corner time} $corners {
-        set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+        set offset [expr {($time - [dict get $means $clock $corner]) * 1e12}]
         if {abs($offset) > abs($far)} {
           set far $offset
         }
@@ -167,7 +161,6 @@ proc balance_port_registers {limit reach_um} {
         $clock disconnect
         $clock connect $net
         dict set regated $name "[[lindex $best 0] getName] [format %+.1f/%+.1f $offset [lindex $best 1]]"
-        continue
       }
       continue
     }
