@@ -156,3 +156,14 @@ are estimates.
      - 0
      - pass
      - ``r12_gate_spots_and_margins.rst``
+   * - 13
+     - 38c0a22, flow of 9a83716 to 86fcdda, from run 12's placement
+     - clock tree and global route (trials, not routed)
+     - as run 12
+     - 58% at the tree
+     - 0.0 after repair (flow's estimate)
+     - 0.0
+     - -3.4 and -3.8 (flow's estimate)
+     - not reached
+     - not run
+     - ``r13_port_balance_trials.rst``
