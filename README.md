@@ -105,7 +105,7 @@ figure in `signoff/pending` where sign-off judges it:
   `flow/port_skew.tcl` now balances the port registers after the tree,
   against the placement estimate of the clock wires, so it does not see
   that lateness. On run 12's placement it brings the flow's worst port
-  register from 65.7 ps to 43.6 ps from the mean (post-tree report, tree
+  register from 65.7 ps to 43.6 ps from the mean (run 13, post-tree report, tree
   built with commit 86fcdda); no routed run has it yet. The same balance on
   the global routes stopped repair with EST-0104 (inconsistent parasitics)
   after moving five gates, and was taken out of the flow.
