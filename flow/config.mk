@@ -31,8 +31,8 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 800
 
 # floorplan
-export DIE_AREA = 0 0 359.37 241.92
-export CORE_AREA = 2.16 2.16 357.21 239.76
+export DIE_AREA = 0 0 371.63 249.48
+export CORE_AREA = 2.16 2.16 369.468 247.32
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export MACRO_PLACE_HALO = 2 2

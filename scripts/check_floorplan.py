@@ -14,7 +14,8 @@ MACROS = {
     "fakeram_256x128": 2,
 }
 UTILIZATION = (0.45, 0.60)
-ASPECT = (1.4, 1.6)
+STARTING_UTILIZATION = (0.495, 0.505)
+ASPECT = (1.49, 1.51)
 PAIR_CHANNEL = (12.0, 16.0)
 BANK_CHANNEL = (30.0, 40.0)
 CHAINS = 16
@@ -49,7 +50,15 @@ def overlaps(one, other):
     return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
 
 
-def check(settings, plan):
+def read_synth_area(path):
+    for line in open(path):
+        match = re.match(r"\s*Chip area for module '\\hdec': ([0-9.]+)", line)
+        if match:
+            return float(match[1])
+    raise ValueError(f"no chip area for hdec in {path}")
+
+
+def check(settings, plan, synth_area):
     failures = []
     die = box(plan["die"][0])
     core = box(plan["core"][0])
@@ -67,6 +76,9 @@ def check(settings, plan):
     utilization = float(plan["instance_area"][0][0]) / (core_width * core_height)
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         failures.append(f"utilization {utilization:.3f} outside {UTILIZATION}")
+    starting = synth_area / (core_width * core_height)
+    if not STARTING_UTILIZATION[0] <= starting <= STARTING_UTILIZATION[1]:
+        failures.append(f"starting utilization {starting:.4f} of the synthesized cells and macros outside {STARTING_UTILIZATION}")
 
     # macros
     macros = [(name, master, orient, box(rest)) for name, master, orient, *rest in plan["macro"]]
@@ -173,7 +185,8 @@ def check(settings, plan):
     if sum(length for length, _ in chains.values()) != scan:
         failures.append(f"the chains hold {sum(length for length, _ in chains.values())} of {scan} scan flops")
 
-    summary = (f"core {core_width:.2f} x {core_height:.2f} um, utilization {utilization:.3f}, {len(macros)} macros, "
+    summary = (f"core {core_width:.2f} x {core_height:.2f} um, starting utilization {starting:.4f}, "
+               f"placed utilization {utilization:.3f}, {len(macros)} macros, "
                f"{len(plan['pin'])} pins, {len(reserved)} reserved M7 tracks, {scan} scan flops in {len(chains)} chains")
     return failures, summary
 
@@ -182,8 +195,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flow", required=True, help="the flow's settings (flow/config.mk)")
     parser.add_argument("--report", required=True, help="the plan report that flow/ci_checks.tcl writes")
+    parser.add_argument("--synth-stat", required=True, help="the synthesis area report (synth_stat.txt)")
     args = parser.parse_args()
-    failures, summary = check(read_settings(args.flow), read_plan(args.report))
+    try:
+        synth_area = read_synth_area(args.synth_stat)
+    except (OSError, ValueError) as problem:
+        print(f"FAIL {problem}")
+        print("check_floorplan: fail")
+        return 1
+    failures, summary = check(read_settings(args.flow), read_plan(args.report), synth_area)
     print(summary)
     for failure in failures:
         print(f"FAIL {failure}")
