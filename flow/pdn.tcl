@@ -42,6 +42,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# pointer file
+# the register file is 16.8 um tall, so the core's M6 straps cross it once for one rail and twice for the
+# other, and that rail dropped 30 mV there. Its own grid doubles the M5 straps and puts an M6 pair every 1.08 um
+# over it, for about 18 mV.
+define_pdn_grid -name pointer_file -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid pointer_file -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.3
+add_pdn_stripe -grid pointer_file -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.5
+add_pdn_connect -grid pointer_file -layers {M4 M5}
+add_pdn_connect -grid pointer_file -layers {M5 M6}
+add_pdn_connect -grid pointer_file -layers {M6 M7} -cut_pitch {0.078 0.078}
+
 # memories
 # dense M5 straps over each macro take its current from every M4 supply bar up to the M6 straps, because a
 # small macro under the core pitch would meet a single pair and drop most of the budget there
