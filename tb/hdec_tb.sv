@@ -292,6 +292,11 @@ module hdec_tb;
   int unsigned drain_pending = 0;
   logic ingress_closed = 1'b0;
   logic egress_closed = 1'b0;
+  logic first_offer = 1'b0;
+  int first_beat = -1;
+  stream_key_t first_key;
+  int unsigned first_checked = 0;
+  int unsigned first_wrong = 0;
 
   // ring side state
   int unsigned ring_cycle = 0;
@@ -312,6 +317,8 @@ module hdec_tb;
   int unsigned core_hold_ring_cycles = 0;
   int unsigned lanes = 0;
   logic [7:0] ring_tag = 8'd0;
+  int unsigned ring_release_cycle = 0;
+  int first_frame = -1;
 
   typedef struct packed {
     logic [31:0] index;
@@ -625,6 +632,15 @@ module hdec_tb;
     if (fields != "") begin
       fail(int'(index), $sformatf("egress %s:%s", key_text(key), fields));
     end
+    if (first_beat >= 0 && key == first_key) begin
+      first_checked = first_checked + 1;
+      first_wrong = first_wrong + (fields != "");
+      if (expect_queue[key].size() == 0) begin
+        $display("bench: cmd %0d first-cycle beat's %s decoded, %0d egress beats compared, %0d wrong",
+                 first_beat, key_text(key), first_checked, first_wrong);
+        first_beat = -1;
+      end
+    end
     if (table_end.exists(index)) begin
       check_table_order(index, key[4:0]);
     end
@@ -719,6 +735,10 @@ module hdec_tb;
 
     // ingress handshake at the edge just passed
     accepted = s_axis_tvalid && ready_seen && core_rst_n;
+    if (accepted && first_beat >= 0 && ingress_position == first_beat) begin
+      $display("bench: cmd %0d first-cycle beat accepted at core cycle %0d, %0d cycles after core_rst_n rose",
+               ingress_position, core_cycle, since_release);
+    end
     if (accepted) begin
       handshake_seen = 1'b1;
       ingress_offering = 1'b0;
@@ -737,6 +757,9 @@ module hdec_tb;
         since_release = 0;
       end
     end else if (core_resets_done != core_reset_requests && !phase_switch) begin
+      $display("bench: core reset %0d at core cycle %0d for %0d cycles, %0d expected beats outstanding, beat in the first cycle after it: %0s",
+               core_reset_requests, core_cycle, core_reset_hold, outstanding_below(32'hFFFF_FFFF, phase),
+               core_reset_first ? "yes" : "no");
       core_rst_n = 1'b0;
       core_holding = 1'b1;
       core_hold = core_reset_hold;
@@ -810,12 +833,17 @@ module hdec_tb;
         if (ingress_position < ingress_fence) begin
           ingress_busy = 1'b1;
           ingress_gap = ingress_first ? 0 : int'(commands[ingress_position][199:184]);
+          first_offer = ingress_first;
           ingress_first = 1'b0;
         end
       end
       if (ingress_busy && !ingress_offering) begin
         if (ingress_gap == 0) begin
           offer_beat(ingress_position);
+          if (first_offer) begin
+            note_first_beat(ingress_position);
+            first_offer = 1'b0;
+          end
         end else begin
           ingress_gap = ingress_gap - 1;
           idle_ingress();
@@ -823,6 +851,21 @@ module hdec_tb;
       end else if (!ingress_busy) begin
         idle_ingress();
       end
+    end
+  endfunction
+
+  // the beat after a core reset must be offered in the first cycle with core_rst_n high, and its
+  // decoded beats are counted as they are compared
+  function automatic void note_first_beat(int unsigned index);
+    first_beat = int'(index);
+    first_key = commands[index][181:145];
+    first_checked = 0;
+    first_wrong = 0;
+    if (since_release != 0) begin
+      fail(int'(index), $sformatf("first-cycle beat offered %0d cycles after core_rst_n rose", since_release));
+    end else begin
+      $display("bench: cmd %0d beat offered at core cycle %0d, the first cycle after core reset %0d, for %s",
+               index, core_cycle, core_reset_requests, key_text(first_key));
     end
   endfunction
 
@@ -981,6 +1024,11 @@ module hdec_tb;
         lanes_done = lanes_requests;
       end
     endcase
+    if (first_frame >= 0 && frame.index == first_frame && frame.kind <= FRAME_SWEEP) begin
+      $display("bench: cmd %0d first-cycle ring access answered with status %0d data %08h, %0s", frame.index,
+               header[9:8], data, fields == "" ? "as expected" : "wrong");
+      first_frame = -1;
+    end
     if (fields != "") begin
       if (frame.kind == FRAME_PROBE) begin
         fields = {frame.index == RESET_PROBE ? " during core reset:" : " sent back to back:", fields};
@@ -1012,6 +1060,7 @@ module hdec_tb;
       if (ring_hold == 0 && loaded) begin
         ring_rst_n = 1'b1;
         ring_holding = 1'b0;
+        ring_release_cycle = ring_cycle;
         ring_settle = ring_first ? 0 : RESET_GRACE;
         if (ring_settle == 0 && ring_resets_done != ring_reset_requests) begin
           ring_resets_done = ring_resets_done + 1;
@@ -1023,6 +1072,9 @@ module hdec_tb;
         ring_resets_done = ring_resets_done + 1;
       end
     end else if (ring_resets_done != ring_reset_requests) begin
+      $display("bench: ring reset %0d at ring cycle %0d for %0d cycles, %0d expected beats outstanding, ring command in the first cycle after it: %0s",
+               ring_reset_requests, ring_cycle, ring_reset_hold, outstanding_below(32'hFFFF_FFFF, phase),
+               ring_reset_first ? "yes" : "no");
       ring_rst_n = 1'b0;
       ring_holding = 1'b1;
       ring_hold = ring_reset_hold;
@@ -1131,6 +1183,9 @@ module hdec_tb;
       // frames to this node start NODE_SPACING ring cycles apart
       if (!ring_sending && ring_next_ready
           && (ring_first || !node_request(ring_next) || ring_cycle >= ring_node_free || (ring_next.kind == FRAME_PROBE && ring_next.index != 4))) begin
+        if (ring_first) begin
+          note_first_frame(ring_next);
+        end
         ring_first = 1'b0;
         if (node_request(ring_next)) begin
           ring_node_free = ring_cycle + NODE_SPACING;
@@ -1157,6 +1212,18 @@ module hdec_tb;
         ring_in_valid = 1'b0;
         ring_in_data = lfsr[31:16];
       end
+    end
+  endfunction
+
+  // the ring command after a ring reset must enter in the first ring cycle with ring_rst_n high
+  function automatic void note_first_frame(ring_frame_t frame);
+    first_frame = frame.kind <= FRAME_SWEEP ? int'(frame.index) : -1;
+    if (ring_cycle != ring_release_cycle || first_frame < 0) begin
+      fail(int'(ring_position), $sformatf("first-cycle ring access sent %0d ring cycles after ring_rst_n rose (frame kind %0d)",
+                                          ring_cycle - ring_release_cycle, frame.kind));
+    end else begin
+      $display("bench: cmd %0d ring %0s %04h sent at ring cycle %0d, the first cycle after ring reset %0d",
+               frame.index, frame.kind == FRAME_WRITE ? "write" : "read", frame.words[47:32], ring_cycle, ring_reset_requests);
     end
   endfunction
 

@@ -5,14 +5,19 @@ module reset_x_tb;
   localparam real CORE_HALF_PERIOD = 0.5;
   localparam real RING_HALF_PERIOD = 2.0;
   localparam integer RESET_RING_CYCLES = 16;
+  localparam integer RESET_CORE_CYCLES = 64;
+  localparam integer RUN_RING_CYCLES = 16;
   localparam integer SETTLE_CORE_CYCLES = 256;
   localparam integer GRACE_CYCLES = 4;
   localparam integer CONTROLS = 3;
+  localparam integer PHASES = 4;
 
   reg core_clk = 1'b0;
   reg ring_clk = 1'b0;
   reg core_rst_n = 1'b0;
   reg ring_rst_n = 1'b0;
+  reg core_running = 1'b1;
+  reg [8*16-1:0] scenario = "joint";
 
   wire s_axis_tready;
   wire [127:0] m_axis_tdata;
@@ -27,9 +32,14 @@ module reset_x_tb;
   integer core_cycles = 0;
   integer ring_cycles = 0;
   integer phase = 0;
-  integer samples [0:2*CONTROLS-1];
-  integer unknown [0:2*CONTROLS-1];
-  integer high [0:2*CONTROLS-1];
+  integer phase_count = 2;
+  reg core_judged = 1'b1;
+  reg ring_judged = 1'b1;
+  integer core_from = 0;
+  integer ring_from = 0;
+  integer samples [0:PHASES*CONTROLS-1];
+  integer unknown [0:PHASES*CONTROLS-1];
+  integer high [0:PHASES*CONTROLS-1];
   integer slot;
   integer failures = 0;
   integer flop_count;
@@ -63,17 +73,18 @@ module reset_x_tb;
     .scan_out(scan_out)
   );
 
-  always #(CORE_HALF_PERIOD) core_clk = ~core_clk;
+  always #(CORE_HALF_PERIOD) if (core_running) core_clk = ~core_clk;
   always #(RING_HALF_PERIOD) ring_clk = ~ring_clk;
 
   always @(posedge core_clk) core_cycles <= core_cycles + 1;
   always @(posedge ring_clk) ring_cycles <= ring_cycles + 1;
 
   // control outputs
-  // each is sampled on every falling edge of its clock once the synchronized reset has had
-  // a few edges to reach the output registers, and must stay known and low while the block is idle
+  // a domain's outputs are sampled on every falling edge of its clock from a few edges after
+  // its reset input first falls, so that the synchronized reset has reached the output registers,
+  // and must stay known and low while the block is idle
   initial begin
-    for (slot = 0; slot < 2 * CONTROLS; slot = slot + 1) begin
+    for (slot = 0; slot < PHASES * CONTROLS; slot = slot + 1) begin
       samples[slot] = 0;
       unknown[slot] = 0;
       high[slot] = 0;
@@ -85,7 +96,7 @@ module reset_x_tb;
     input value;
     integer index;
     begin
-      index = 2 * control + phase;
+      index = PHASES * control + phase;
       samples[index] = samples[index] + 1;
       if (value !== 1'b0 && value !== 1'b1) begin
         unknown[index] = unknown[index] + 1;
@@ -96,27 +107,43 @@ module reset_x_tb;
   endtask
 
   always @(negedge core_clk) begin
-    if (core_cycles >= GRACE_CYCLES) begin
+    if (core_judged && core_cycles >= core_from + GRACE_CYCLES) begin
       sample(0, s_axis_tready);
       sample(1, m_axis_tvalid);
     end
   end
 
   always @(negedge ring_clk) begin
-    if (ring_cycles >= GRACE_CYCLES) begin
+    if (ring_judged && ring_cycles >= ring_from + GRACE_CYCLES) begin
       sample(2, ring_out_valid);
     end
   end
 
+  function [8*16-1:0] phase_name;
+    input integer number;
+    begin
+      if (scenario == "core_alone") begin
+        phase_name = number == 0 ? "ring_reset" : number == 1 ? "ring_running" :
+                     number == 2 ? "core_reset" : "after_reset";
+      end else if (scenario == "ring_alone") begin
+        phase_name = number == 0 ? "power_up" : number == 1 ? "ring_reset" : "after_reset";
+      end else begin
+        phase_name = number == 0 ? "in_reset" : "after_reset";
+      end
+    end
+  endfunction
+
   task report_control;
     input [8*16-1:0] name;
     input integer control;
+    integer number;
     integer index;
     begin
-      for (index = 2 * control; index < 2 * control + 2; index = index + 1) begin
-        $display("control %0s %0s samples %0d unknown %0d high %0d", name,
-                 index % 2 ? "after_reset" : "in_reset", samples[index], unknown[index], high[index]);
-        if (unknown[index] != 0 || high[index] != 0 || samples[index] == 0) begin
+      for (number = 0; number < phase_count; number = number + 1) begin
+        index = PHASES * control + number;
+        $display("control %0s %0s samples %0d unknown %0d high %0d", name, phase_name(number),
+                 samples[index], unknown[index], high[index]);
+        if (unknown[index] != 0 || high[index] != 0) begin
           failures = failures + 1;
         end
       end
@@ -147,15 +174,80 @@ module reset_x_tb;
     end
   endtask
 
-  initial begin
-    repeat (RESET_RING_CYCLES) @(posedge ring_clk);
+  // reset sequences
+  task joint_reset;
+    begin
+      repeat (RESET_RING_CYCLES) @(posedge ring_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      phase = phase + 1;
+      repeat (SETTLE_CORE_CYCLES) @(posedge core_clk);
+    end
+  endtask
 
-    // release both resets
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    phase = 1;
-    repeat (SETTLE_CORE_CYCLES) @(posedge core_clk);
+  // the core clock is held still until the ring reset has ended, so that no core flop
+  // can take its value from the ring reset. The core domain stays unknown until its own reset.
+  task core_alone;
+    begin
+      phase_count = 4;
+      repeat (RESET_RING_CYCLES) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      phase = 1;
+      repeat (RUN_RING_CYCLES) @(posedge ring_clk);
+
+      @(negedge ring_clk);
+      core_rst_n = 1'b0;
+      phase = 2;
+      core_from = core_cycles;
+      core_judged = 1'b1;
+      core_running = 1'b1;
+      repeat (RESET_CORE_CYCLES) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      phase = 3;
+      repeat (SETTLE_CORE_CYCLES) @(posedge core_clk);
+    end
+  endtask
+
+  task ring_alone;
+    begin
+      phase_count = 3;
+      repeat (RESET_RING_CYCLES) @(posedge ring_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      repeat (SETTLE_CORE_CYCLES) @(posedge core_clk);
+
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      phase = 1;
+      repeat (RESET_RING_CYCLES) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      phase = 2;
+      repeat (SETTLE_CORE_CYCLES) @(posedge core_clk);
+    end
+  endtask
+
+  initial begin
+    if ($value$plusargs("scenario=%s", scenario)) begin
+      if (scenario != "joint" && scenario != "core_alone" && scenario != "ring_alone") begin
+        $display("reset_x_tb: fail, unknown scenario %0s", scenario);
+        $finish;
+      end
+    end
+    if (scenario == "core_alone") begin
+      core_rst_n = 1'b1;
+      core_running = 1'b0;
+      core_judged = 1'b0;
+      core_alone;
+    end else if (scenario == "ring_alone") begin
+      ring_alone;
+    end else begin
+      joint_reset;
+    end
     #(CORE_HALF_PERIOD / 2);
 
     report_control("s_axis_tready", 0);
@@ -177,7 +269,8 @@ module reset_x_tb;
     $fclose(unknown_list);
     $display("flops %0d unknown %0d", flop_count, flop_unknown);
 
-    $display("reset_x_tb: %0s, %0d control checks failing", failures == 0 ? "pass" : "fail", failures);
+    $display("reset_x_tb: %0s, scenario %0s, %0d control checks failing", failures == 0 ? "pass" : "fail",
+             scenario, failures);
     $finish;
   end
 

@@ -84,6 +84,44 @@ def output_open(netlist, target):
     return f"{instance.name} pin {pin} disconnected from s_axis_tready"
 
 
+# a core reset synchronizer fed from the ring reset is cleared by the ring reset and only by it,
+# which the joint reset hides
+def core_reset_swapped(netlist, target):
+    loads = netlist.loads.get(netlist.resolve("core_rst_n"), [])
+    if not loads:
+        raise RuntimeError(f"core_rst_n has no load in {netlist.path}")
+    text = netlist.text
+    for instance, pin in sorted(loads, key=lambda item: -item[0].start):
+        text = gn.replace_pin(text, instance, pin, "ring_rst_n")
+    target.write_text(text)
+    names = ", ".join(f"{instance.name} pin {pin}" for instance, pin in loads)
+    return f"{names} moved from core_rst_n to ring_rst_n, so only the ring reset clears the core"
+
+
+def named_flop(netlist, prefix):
+    for name, instance in netlist.instances.items():
+        if name.startswith(prefix) and gn.is_flop(instance.cell_type):
+            return instance
+    raise RuntimeError(f"no flop {prefix} in {netlist.path}")
+
+
+# the core register port takes a ring reset while the core runs as a request, and runs a command
+# from the ring's unreset address and data registers
+def ring_reset_request(netlist, target):
+    flop = named_flop(netlist, "u_regs.u_request_sync.meta")
+    running = gn.pin_text(netlist.text, named_flop(netlist, "u_core_reset_sync.rst"), "QN")
+    request = gn.pin_text(netlist.text, flop, "D")
+    text = gn.replace_pin(netlist.text, flop, "D", "reset_x_request")
+    text = gn.add_cells(text, [
+        " INVx1_ASAP7_75t_R reset_x_ring_inverter (.A(ring_rst_n), .Y(reset_x_ring_reset));\n",
+        f" AND2x2_ASAP7_75t_R reset_x_running_and (.A(reset_x_ring_reset), .B({running}), .Y(reset_x_false));\n",
+        f" OR2x2_ASAP7_75t_R reset_x_request_or (.A({request}), .B(reset_x_false), .Y(reset_x_request));\n",
+    ])
+    target.write_text(gn.add_declarations(text, [" wire reset_x_ring_reset;\n", " wire reset_x_false;\n",
+                                                 " wire reset_x_request;\n"]))
+    return f"D of {flop.name} also raised by ring_rst_n low while the core runs"
+
+
 def run(script, netlist, build):
     started = time.time()
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / script), str(netlist), "--build", str(build)],
@@ -104,7 +142,10 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     scan_damage = [("scan_se_low", scan_enable_low), ("scan_swap", scan_swap), ("scan_loop", scan_loop),
                    ("scan_domain", scan_domain)]
-    reset_damage = [("reset_removed", reset_removed), ("reset_open", output_open)]
+    reset_damage = [("reset_removed", reset_removed), ("reset_open", output_open),
+                    ("reset_core_swap", core_reset_swapped), ("reset_ring_request", ring_reset_request)]
+    # these must fail in the named scenario of the reset check
+    scenarios = {"reset_core_swap": "core_alone", "reset_ring_request": "ring_alone"}
     cases = [("scan_shift.py", "scan_good", Path(arguments.scan_netlist), "unchanged", True)]
     try:
         netlist = gn.Netlist(arguments.scan_netlist)
@@ -126,6 +167,8 @@ def main():
             expected = code == 0 and ": pass" in verdict
         else:
             expected = code != 0 and ": fail" in verdict
+            if name in scenarios:
+                expected = expected and f"reset_x: error: {scenarios[name]}: " in output
         print(f"test_gate_checks: {name:14s} {'ok' if expected else 'WRONG'}  exit {code}  {elapsed:5.0f} s  {change}")
         print(f"    {verdict}")
         for line in output.splitlines():
