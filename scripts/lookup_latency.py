@@ -1,46 +1,26 @@
 #!/usr/bin/env python3
-"""Measure the indexed lookup latency at every data bank, on the table path or on the whole block."""
+"""Measure the indexed lookup latency at every data bank through the whole block, and name the bank
+that is farthest from the lanes on a placed or routed database."""
 
 import argparse
 import json
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BANKS = 8
 LIMIT = 10
-
-PACKAGE = ["rtl/hdec_pkg.sv", "rtl/hdec_reset_sync.sv"]
-
-BENCH = [
-    "tb/models/fakeram7_2048x39.v",
-    "tb/models/fakeram7_256x34.v",
-    "tb/models/fakeregfile_32x46.v",
-    "tests/latency_tb.sv",
-]
-
-TABLE_PATH = [
-    "hdec_hsiao_39_32_enc.sv",
-    "hdec_hsiao_39_32_dec.sv",
-    "hdec_sram_2048x39.sv",
-    "hdec_sram_256x34.sv",
-    "hdec_rf_32x46.sv",
-    "hdec_table_mgr.sv",
-    "hdec_xbar.sv",
-    "hdec_bank.sv",
-]
-
-BANK_LINE = re.compile(r"bank (\d+) entry (\d+) index (\d+) latency (\d+)$")
-FIGURE_LINE = re.compile(r"FIGURE lookup_latency_cycles (\d+)$")
-SIMULATOR_LINE = re.compile(r"(\[\d+\] )?%(Fatal|Error)|Aborting\.\.\.$")
-
-# whole block
 CONNECTION = 5
 ENTRY_WORDS = 9
+
 LOOKUP_LINE = re.compile(r"lookup lane (\d+) bank (-?\d+) latency (\d+)$")
 BENCH_LINE = re.compile(r"bench: |FIGURE cycles \d+$")
+SIMULATOR_LINE = re.compile(r"(\[\d+\] )?%(Fatal|Error)|Aborting\.\.\.$")
+DISTANCE_LINE = re.compile(
+    r"bank_distance: bank (\d+) lane (\d+) macro (\S+) request [\d.]+ return [\d.]+ path ([\d.]+)$")
+
 PROBE_BENCH = ["tests/lookup_probe.sv"]
 MEMORY_MODELS = [
     "tb/models/fakeram7_2048x39.v",
@@ -67,85 +47,49 @@ def fail(message):
     sys.exit(1)
 
 
-def build(sources, objects):
-    objects.mkdir(parents=True, exist_ok=True)
-    command = [
-        "verilator", "--binary", "--timing", "-j", "2", "--threads", "2",
-        "--timescale", "1ns/1ps", "--top-module", "latency_tb", "-Mdir", str(objects),
-    ] + [str(source) for source in sources]
-    log = objects / "build.log"
-    with open(log, "w") as handle:
-        result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        print(log.read_text()[-3000:])
-        fail(f"verilator build failed, see {log}")
-    return objects / "Vlatency_tb"
-
-
-def run(binary, limit):
-    try:
-        result = subprocess.run([str(binary), f"+limit={limit}"], cwd=ROOT, capture_output=True,
-                                text=True, timeout=120)
-    except subprocess.TimeoutExpired:
-        fail("bench did not finish within 120 s")
-    return result.returncode, result.stdout.splitlines() + result.stderr.splitlines()
-
-
-def check(returncode, lines, limit):
-    banks = {}
-    figure = None
-    passed = False
-    problems = []
-    for line in lines:
-        line = line.strip()
-        bank = BANK_LINE.match(line)
-        figure_match = FIGURE_LINE.match(line)
-        if bank:
-            number, entry, index, latency = (int(field) for field in bank.groups())
-            if number in banks:
-                problems.append(f"bank {number} reported twice")
-            banks[number] = (entry, index, latency)
-        elif figure_match:
-            figure = int(figure_match[1])
-        elif line.startswith("FAIL "):
-            problems.append(f"bench: {line[5:]}")
-        elif line.startswith("PASS "):
-            passed = True
-        elif not line or line.startswith("- ") or SIMULATOR_LINE.match(line):
-            continue
-        else:
-            problems.append(f"unparsed line: {line}")
-
-    # per-bank table
-    print("bank  entry  index  latency")
-    for number in sorted(banks):
-        entry, index, latency = banks[number]
-        print(f"{number:>4}  {entry:>5}  {index:>5}  {latency:>7}")
-    if figure is not None:
-        print(f"FIGURE lookup_latency_cycles {figure}")
-
-    missing = sorted(set(range(BANKS)) - set(banks))
-    if missing:
-        problems.append(f"no latency line for bank {', '.join(str(number) for number in missing)}")
-    if figure is None:
-        problems.append("no FIGURE line")
-    elif banks and figure != max(latency for _, _, latency in banks.values()):
-        problems.append(f"FIGURE {figure} is not the largest bank latency")
-    over = [number for number, (_, _, latency) in banks.items() if latency > limit]
-    if over:
-        problems.append(f"bank {', '.join(str(number) for number in sorted(over))} over {limit} cycles")
-    if returncode != 0:
-        problems.append(f"bench exit code {returncode}")
-    elif not passed:
-        problems.append("no PASS line")
-    return problems
-
-
 def package_size(name):
     match = re.search(rf"localparam int {name} = (\d+);", (ROOT / "rtl/hdec_pkg.sv").read_text())
     if not match:
         fail(f"rtl/hdec_pkg.sv gives no {name}")
     return int(match[1])
+
+
+BANKS = package_size("BANKS")
+LANES = package_size("LANES")
+
+
+# bank distances
+# the path of a lane and bank is the Manhattan distance from the lane's request port registers to the
+# macro's request pins plus the one from its read data pins to the lane's return registers
+def distances(database, timeout):
+    if not Path(database).is_file():
+        fail(f"layout database {database} not found")
+    if shutil.which("openroad") is None:
+        fail("openroad not found, so the bank distances cannot be measured")
+    command = ["openroad", "-python", "-no_splash", "-no_init", str(ROOT / "scripts/bank_distance.py"),
+               str(database), "--banks", str(BANKS), "--lanes", str(LANES)]
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"bank distances not measured within {timeout} s")
+    lines = result.stdout.splitlines()
+
+    paths = {}
+    macros = {}
+    for line in lines:
+        if match := DISTANCE_LINE.match(line.strip()):
+            bank, lane = int(match[1]), int(match[2])
+            paths[bank, lane] = float(match[4])
+            macros[bank] = match[3]
+    if result.returncode != 0 or "bank_distance: pass" not in lines:
+        for line in (lines + result.stderr.splitlines())[-10:]:
+            print(line)
+        fail(f"bank distances not measured on {database} (exit code {result.returncode})")
+    missing = [f"bank {bank} lane {lane}" for bank in range(BANKS) for lane in range(LANES)
+               if (bank, lane) not in paths]
+    if missing:
+        fail(f"no path for {', '.join(missing)}")
+    return paths, macros
 
 
 # latency case
@@ -250,10 +194,11 @@ def netlist_sources(reader, netlist, folder):
     return [copy] + models
 
 
-def build_block(sources, include, objects, timeout):
+# simulation
+def build(sources, include, objects, timeout):
     objects.mkdir(parents=True, exist_ok=True)
     command = [
-        "verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "--top-module", "hdec_tb",
+        "verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ns/1ps", "--top-module", "hdec_tb",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", f"+incdir+{include}", "-Mdir", str(objects),
     ] + [str(source) for source in sources]
     log = objects / "build.log"
@@ -270,7 +215,7 @@ def build_block(sources, include, objects, timeout):
     return objects / "Vhdec_tb"
 
 
-def run_block(binary, folder, timeout):
+def run(binary, folder, timeout):
     try:
         result = subprocess.run([str(binary), "+test=latency"], cwd=folder, capture_output=True, text=True,
                                 timeout=timeout)
@@ -280,15 +225,15 @@ def run_block(binary, folder, timeout):
     return result.returncode, result.stdout.splitlines() + result.stderr.splitlines()
 
 
-def check_block(returncode, lines, limit, order):
-    lookups = []
+# lookups come in bank order, one a bank, and each must be answered first by the bank it was aimed at
+def lookups(returncode, lines, order):
+    seen = []
     passed = False
     problems = []
     for line in lines:
         line = line.strip()
-        lookup = LOOKUP_LINE.match(line)
-        if lookup:
-            lookups.append(tuple(int(field) for field in lookup.groups()))
+        if match := LOOKUP_LINE.match(line):
+            seen.append(tuple(int(field) for field in match.groups()))
         elif line.startswith("FAIL "):
             problems.append(f"bench: {line[5:]}")
         elif line == "BENCH PASS":
@@ -300,38 +245,64 @@ def check_block(returncode, lines, limit, order):
         else:
             problems.append(f"unparsed line: {line}")
 
-    # lookups come in bank order, one a bank
     banks = {}
-    for position, (lane, seen, latency) in enumerate(lookups):
+    for position, (lane, bank, latency) in enumerate(seen):
         if position >= BANKS:
             problems.append(f"lookup {position} in lane {lane} is beyond the {BANKS} of the case")
             continue
-        entry = order[position]
-        if seen != position:
-            problems.append(f"entry {entry} was read first from bank {seen}, expected bank {position}")
-        banks[position] = (entry, BANKS - 1 - entry, latency)
-
-    print("bank  entry  index  latency")
-    for number in sorted(banks):
-        entry, index, latency = banks[number]
-        print(f"{number:>4}  {entry:>5}  {index:>5}  {latency:>7}")
-    if banks:
-        print(f"FIGURE lookup_latency_cycles {max(latency for _, _, latency in banks.values())}")
-
+        if bank != position:
+            problems.append(f"entry {order[position]} was read first from bank {bank}, expected bank {position}")
+            continue
+        banks[position] = (order[position], lane, latency)
     missing = sorted(set(range(BANKS)) - set(banks))
     if missing:
-        problems.append(f"no latency line for bank {', '.join(str(number) for number in missing)}")
-    over = [number for number, (_, _, latency) in banks.items() if latency > limit]
-    if over:
-        problems.append(f"bank {', '.join(str(number) for number in sorted(over))} over {limit} cycles")
+        problems.append(f"no lookup answered by bank {', '.join(str(number) for number in missing)}")
     if returncode != 0:
         problems.append(f"bench exit code {returncode}")
     elif not passed:
         problems.append("no BENCH PASS line")
-    return problems
+    return banks, problems
 
 
-def block(arguments):
+def report(banks, paths, macros, limit):
+    reach = {bank: max((paths[bank, lane], lane) for lane in range(LANES)) for bank in range(BANKS)}
+    print("bank  macro                          reach_um  from_lane  lookup_lane  lookup_path_um  entry  latency")
+    for bank in range(BANKS):
+        length, lane = reach[bank]
+        if bank in banks:
+            entry, lookup_lane, latency = banks[bank]
+            measured = f"{lookup_lane:>11}  {paths[bank, lookup_lane]:>14.1f}  {entry:>5}  {latency:>7}"
+        else:
+            measured = f"{'-':>11}  {'-':>14}  {'-':>5}  {'-':>7}"
+        print(f"{bank:>4}  {macros[bank]:<29}  {length:>8.1f}  {lane:>9}  {measured}")
+
+    problems = []
+    farthest = max(range(BANKS), key=lambda bank: reach[bank])
+    if banks:
+        print(f"FIGURE lookup_latency_cycles {max(latency for _, _, latency in banks.values())}")
+    print(f"FIGURE farthest_bank {farthest}")
+    print(f"FIGURE farthest_bank_reach_um {reach[farthest][0]:.1f}")
+    if farthest in banks:
+        print(f"FIGURE farthest_bank_latency_cycles {banks[farthest][2]}")
+    over = [bank for bank, (_, _, latency) in sorted(banks.items()) if latency > limit]
+    if over:
+        problems.append(f"bank {', '.join(str(bank) for bank in over)} over {limit} cycles")
+    return farthest, reach[farthest], problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--layout", required=True, help="placed or routed OpenROAD database of hdec")
+    parser.add_argument("--netlist", help="simulate this flat netlist of hdec instead of the RTL")
+    parser.add_argument("--rtl", default="rtl", help="directory holding the RTL")
+    parser.add_argument("--limit", type=int, default=LIMIT, help="cycles allowed at any bank")
+    parser.add_argument("--build", default="build/latency", help="directory for objects and logs")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds allowed for the bench run")
+    parser.add_argument("--build-timeout", type=int, default=1800, help="seconds allowed for the bench build")
+    arguments = parser.parse_args()
+
+    paths, macros = distances(Path(arguments.layout).absolute(), 600)
+
     design = json.loads((ROOT / "design.json").read_text())
     bench = [ROOT / name for name in design["bench"]["files"]] + [ROOT / name for name in PROBE_BENCH]
     if arguments.netlist:
@@ -346,6 +317,9 @@ def block(arguments):
             fail(f"{arguments.netlist} cannot be read ({error})")
         if flat.module != "hdec":
             fail(f"{arguments.netlist} holds module {flat.module}, not hdec")
+        strangers = [name for name in macros.values() if name not in flat.instances]
+        if strangers:
+            fail(f"the netlist has no instance {', '.join(strangers)} of the layout database")
         label = f"netlist {netlist.name}"
         folder = ROOT / arguments.build / f"block_{netlist.stem}"
         folder.mkdir(parents=True, exist_ok=True)
@@ -366,49 +340,19 @@ def block(arguments):
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "lookup_probes.svh").write_text("\n".join(probes) + "\n")
     order = write_case(folder)
-    binary = build_block(sources + bench, folder, folder / "obj", arguments.build_timeout)
-    returncode, lines = run_block(binary, folder, arguments.timeout)
+    binary = build(sources + bench, folder, folder / "obj", arguments.build_timeout)
+    returncode, lines = run(binary, folder, arguments.timeout)
 
-    problems = check_block(returncode, lines, arguments.limit, order)
+    banks, problems = lookups(returncode, lines, order)
+    farthest, (length, lane), over = report(banks, paths, macros, arguments.limit)
+    problems += over
     for problem in problems:
         print(f"FAIL {problem}")
     if problems:
         sys.exit(1)
-    print(f"PASS lookup latency within {arguments.limit} cycles at every bank ({label})")
-
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--limit", type=int, default=LIMIT, help="cycles allowed at any bank")
-    parser.add_argument("--rtl", default="rtl", help="directory holding the RTL")
-    parser.add_argument("--block", action="store_true", help="simulate the whole block, on its RTL")
-    parser.add_argument("--netlist", help="simulate the whole block, on this flat netlist of hdec")
-    parser.add_argument("--build", default="build/latency", help="directory for objects and logs")
-    parser.add_argument("--timeout", type=int, default=300, help="seconds allowed for a whole-block run")
-    parser.add_argument("--build-timeout", type=int, default=1800, help="seconds allowed for a whole-block build")
-    arguments = parser.parse_args()
-
-    if arguments.block or arguments.netlist:
-        block(arguments)
-        return
-
-    rtl = ROOT / arguments.rtl
-    table_path = [rtl / name for name in TABLE_PATH]
-    for source in table_path:
-        if not source.is_file():
-            fail(f"{source} not found")
-    label = "rtl" if rtl.resolve() == (ROOT / "rtl").resolve() else rtl.name
-
-    sources = [ROOT / name for name in PACKAGE] + table_path + [ROOT / name for name in BENCH]
-    binary = build(sources, ROOT / arguments.build / f"obj_{label}")
-    returncode, lines = run(binary, arguments.limit)
-
-    problems = check(returncode, lines, arguments.limit)
-    for problem in problems:
-        print(f"FAIL {problem}")
-    if problems:
-        sys.exit(1)
-    print(f"PASS lookup latency within {arguments.limit} cycles at every bank ({label})")
+    print(f"PASS bank {farthest} ({macros[farthest]}) is the farthest, {length:.1f} um from lane {lane} on "
+          f"{Path(arguments.layout).name}, and answers in {banks[farthest][2]} cycles, limit {arguments.limit}; "
+          f"every bank within the limit ({label})")
 
 
 if __name__ == "__main__":
