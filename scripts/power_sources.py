@@ -48,8 +48,8 @@ def columns(first_strap, die_width):
 
 
 def plan(die_width, die_height):
-    # columns: the VDD and VSS columns alternate, and the pair of phases with the most bumps, centred best on
-    # the die, is taken
+    # columns: the VDD and VSS columns alternate, and the pair of phases with the most bumps, spaced most
+    # evenly and then centred best on the die, is taken
     best = None
     for vdd in columns(VDD_STRAP_X, die_width):
         for vss in columns(VSS_STRAP_X, die_width):
@@ -58,7 +58,8 @@ def plan(die_width, die_height):
             if any(one == other for one, other in zip(rails, rails[1:])):
                 continue
             offset = abs((merged[0] + merged[-1]) / 2 - die_width / 2)
-            key = (-len(merged), offset)
+            widest = max(right - left for left, right in zip(merged, merged[1:]))
+            key = (-len(merged), round(widest, 2), offset)
             if best is None or key < best[0]:
                 best = (key, vdd, vss, merged)
     if best is None:
