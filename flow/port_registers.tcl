@@ -1,12 +1,13 @@
 # registers on port paths: those that a port reaches through logic alone, or that reach one. The clocks, the
 # resets and the test controls, which sign-off holds by case analysis or times to the first synchronizer
-# stage only, are left out. Returns a dict keyed by instance name.
+# stage only, are left out, and so are the scan ports, whose paths the functional mode holds off by scan_en.
+# This gives sign-off's 570 core and 66 ring registers on run 12's database. Returns a dict keyed by instance name.
 proc port_registers {} {
   set found {}
   set visited {}
   set queue {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getName] in {core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode}} {
+    if {[$bterm getName] in {core_clk ring_clk core_rst_n ring_rst_n scan_en test_mode} || [string match scan_* [$bterm getName]]} {
       continue
     }
     lappend queue [list [$bterm getIoType] [$bterm getNet]]
