@@ -72,6 +72,23 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 
+# register ring clock
+# the ring's registers lie far apart, so its leaf buffers drive nets of up to 110 um, and two clock pins reached
+# 76 ps of slew at TT against 60 in run 12. Leaf drivers of nets over 60 um take the strongest buffer.
+set strong_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+foreach net [leaf_nets [$block findNet ring_clk]] {
+  set bbox [$net getTermBBox]
+  if {[$bbox dx] + [$bbox dy] < 60 * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] swapMaster $strong_master
+      puts "cts: [[$driver getInst] getName] drives [$net getName] as BUFx24"
+    }
+  }
+}
+
 # port registers near the mean arrival, before the port budgets are taken from it
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -94,6 +111,9 @@ report_worst_slack -min -digits 1
 repair_timing_helper
 source $::env(FLOW_DIR)/hold_cells.tcl
 insert_hold_cells $::env(HOLD_SLACK_MARGIN) cts_hold placement
+
+# delay cells on scan inputs drive long nets, and left 47 pins over the Liberty slew at SS in run 12
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 detailed_placement
 check_placement -verbose

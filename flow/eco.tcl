@@ -1,6 +1,6 @@
 # timing ECO on the routed database
-# setup and hold are repaired against the extracted wires, the changed cells are legalized with the others held
-# in place, and only the nets whose pins changed or moved are routed again
+# port skew, setup, hold and slew are repaired against the extracted wires, the changed cells are legalized with
+# the others held in place, and every signal net is routed again on its guides
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_routed.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/fastroute.tcl
@@ -11,7 +11,10 @@ set ::clock_tree_built 1
 source $::env(HDEC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# routed parasitics
+# routed parasitics, with the cut resistances that sign-off's extraction sets
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -37,6 +40,16 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# port registers against the mean clock arrival on the extracted clock wires, which the post-tree balance saw
+# only as placement estimates; the port budgets then follow the moved registers
+source $::env(FLOW_DIR)/port_skew.tcl
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set retapped [retap_late_leaves $::env(HDEC_PORT_SKEW_LIMIT) $latencies]
+balance_port_registers $::env(HDEC_PORT_SKEW_LIMIT) $::env(HDEC_PORT_SKEW_REACH) $latencies $retapped
+source $::env(HDEC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # buffer removal is left out: on a routed database it crashes in its slew estimate
 repair_timing -setup -setup_margin $::env(HDEC_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HDEC_ECO_HOLD_MARGIN) -verbose
@@ -44,7 +57,13 @@ repair_timing -hold -hold_margin $::env(HDEC_ECO_HOLD_MARGIN) -verbose
 # hold endpoints that repair leaves (RSZ-0064), mostly memory inputs and scan inputs
 source $::env(FLOW_DIR)/hold_cells.tcl
 insert_hold_cells $::env(HDEC_ECO_HOLD_MARGIN) eco_hold routed
+
+# slew after the hold buffers, then hold again, since the slew repair on run 12 took hold from +5.1 to -34.8 ps
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(HDEC_ECO_HOLD_MARGIN) -verbose
+insert_hold_cells $::env(HDEC_ECO_HOLD_MARGIN) eco_hold_late routed
 report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
 
 # legalization moves only new and resized cells
 foreach inst [$block getInsts] {
@@ -95,7 +114,28 @@ puts "eco: $cells cells added, resized, moved or reconnected, $rerouted nets rou
 
 # the routed wires fill the global router's grid, so it reports congestion that detailed routing resolves
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# every signal net is routed again on its guides. Routing only the changed nets among the old wires stopped in
+# run 12 with 3.4 million markers and a connectivity break on an output port net.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -107,4 +147,11 @@ read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
+set worst {0 - -}
+foreach entry [port_register_offsets] {
+  if {abs([lindex $entry 0]) > abs([lindex $worst 0])} {
+    set worst $entry
+  }
+}
+puts "eco: worst port register [lindex $worst 2] at [format %+.1f [lindex $worst 0]] ps from its clock's mean arrival ([lindex $worst 1]), extracted wires"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -62,10 +62,12 @@ proc gate_key {gate} {
   }
 }
 
-proc balance_port_registers {limit reach_um} {
+proc balance_port_registers {limit reach_um {all ""} {skip ""}} {
   set block [ord::get_db_block]
   set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
-  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {$all eq ""} {
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  }
   set worst {}
   foreach entry [port_register_offsets $all] {
     lassign $entry offset corner name
@@ -105,7 +107,7 @@ proc balance_port_registers {limit reach_um} {
   set moved {}
   set delayed 0
   dict for {name offset} $worst {
-    if {abs($offset) <= $limit} {
+    if {abs($offset) <= $limit || [dict exists $skip $name]} {
       continue
     }
     set inst [$block findInst $name]
@@ -173,4 +175,76 @@ proc balance_port_registers {limit reach_um} {
   }
   puts "port_skew: [dict size $regated] port registers moved to another copy of their gate ($regated)"
   puts "port_skew: [dict size $moved] clock pins moved up one level ($moved), $delayed port registers delayed"
+}
+
+# the clock-tree leaf buffer above a register, through one clock gate at most
+proc leaf_buffer {inst} {
+  set driver [clock_driver [$inst findITerm CLK]]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set driver [clock_driver [[$driver getInst] findITerm CLK]]
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc output_arrival {iterm} {
+  get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+# late leaves clocked from higher in the tree
+# A leaf buffer whose port registers are late on average by more than the limit is fed from the net of an
+# ancestor buffer instead of its parent's, which takes out the stages between them. The saving is read from the
+# arrivals at the buffers' outputs on the wires loaded now, so this is meant for extracted wires; the leaf's own
+# input wire is about as long from either driver, since the upper levels of the tree stand close together.
+# Returns a dict of the port registers below the moved leaves.
+proc retap_late_leaves {limit all} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach entry [port_register_offsets $all] {
+    lassign $entry offset corner name
+    set leaf [leaf_buffer [$block findInst $name]]
+    if {$leaf eq "NULL"} {
+      continue
+    }
+    if {![dict exists $leaves [$leaf getName] $name] || abs($offset) > abs([dict get $leaves [$leaf getName] $name])} {
+      dict set leaves [$leaf getName] $name $offset
+    }
+  }
+  set covered {}
+  dict for {leaf_name registers} $leaves {
+    set late [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+    if {$late <= $limit} {
+      continue
+    }
+    set leaf [$block findInst $leaf_name]
+    set parent [clock_driver [$leaf findITerm A]]
+    if {$parent eq "NULL"} {
+      continue
+    }
+    set parent_arrival [output_arrival $parent]
+    set best ""
+    set driver $parent
+    for {set level 0} {$level < 4} {incr level} {
+      set driver [clock_driver [[$driver getInst] findITerm A]]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set predicted [expr {$late - ($parent_arrival - [output_arrival $driver])}]
+      if {$predicted > -$limit && ($best eq "" || abs($predicted) < abs([lindex $best 1]))} {
+        set best [list $driver $predicted]
+      }
+    }
+    if {$best eq "" || abs([lindex $best 1]) > $late - 10} {
+      puts "port_skew: leaf $leaf_name [format %+.1f $late] ps late, no ancestor brings it nearer"
+      continue
+    }
+    set net [[lindex $best 0] getNet]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $net
+    puts "port_skew: leaf $leaf_name [format %+.1f $late] ps late, fed from [$net getName], [format %+.1f [lindex $best 1]] ps expected"
+    set covered [dict merge $covered [dict map {name offset} $registers {set offset 1}]]
+  }
+  return $covered
 }
