@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(BUILD) RESULTS_DIR=$(BUILD) LOG_DIR=$(BUILD)/logs REPORTS_DIR=$(BUILD)/reports \
 	OBJECTS_DIR=$(BUILD)/objects NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place report detail cts grt route eco final signoff views own-checks check-tests coverage layout-checks gatesim placed-netlist bus-plan image ci-flow ci latency model clean-flow
+.PHONY: venv check-views synth floorplan place report detail cts grt route eco final signoff views own-checks check-tests coverage layout-checks gatesim placed-netlist bus-plan image ci-flow ci latency model clean-flow
 
 synth:
 	$(ORFS) $(BUILD)/1_synth.odb
@@ -47,23 +47,44 @@ grt: place
 route: cts
 	$(ORFS) $(BUILD)/5_route.odb $(BUILD)/5_route.sdc
 
-# timing ECO on the routed database, which is kept as 5_3_routed.odb, then fill, final report and GDS.
-# Not in the chain of final yet: its detailed route breaks the connectivity of some rerouted nets.
+# timing ECO on the routed database, which is kept as 5_3_routed.odb; its result replaces 5_route.odb
 eco: route
 	test -f $(BUILD)/5_3_routed.odb || cp $(BUILD)/5_route.odb $(BUILD)/5_3_routed.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(BUILD)/5_4_eco.odb $(BUILD)/5_route.odb
+	test -f $(BUILD)/5_4_eco.odb || $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cmp -s $(BUILD)/5_4_eco.odb $(BUILD)/5_route.odb || cp $(BUILD)/5_4_eco.odb $(BUILD)/5_route.odb
 
-final: route
+final: eco
 	$(ORFS) do-finish do-gds
 
-# hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC. Each Liberty view is
-# written in a session of its own, since with both corners loaded the fast view takes slow delays.
+# hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF, and SDC for each mode.
+# Each mode's SDC is written with its port budgets resolved on the routed tree, so that it needs neither the
+# sign-off command's SDC procedures nor HDEC_TEST_FREE. Each Liberty view is written in a session of its own,
+# since with both corners loaded the fast view takes slow delays, and from the functional SDC without
+# set_driving_cell, because write_timing_model counts a port's driving cell into every arc from that port. Its
+# library is named after its corner so that a chip session can load both.
 views: final
-	for corner in slow fast; do $(ORFS) do-generate_abstract CORNERS=$$corner; done
-	mkdir -p $(BUILD)/views
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.sdc $(BUILD)/hdec.lef \
-	  $(BUILD)/hdec_slow.lib $(BUILD)/hdec_fast.lib $(BUILD)/views/
+	mkdir -p $(BUILD)/views $(BUILD)/logs
+	for mode in func shift; do \
+	  HDEC_MODE=$$mode HDEC_PROJECT=$(CURDIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl \
+	    RUN_LOG_NAME_STEM=views_sdc_$$mode; \
+	done
+	awk '/^set_driving_cell/ { skip = 1 } !skip { print } !/\\$$/ { skip = 0 }' $(BUILD)/views/hdec_func.sdc > $(BUILD)/6_views.sdc
+	ln -sf 6_final.odb $(BUILD)/6_views.odb
+	ln -sf 6_final.spef $(BUILD)/6_views.spef
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views; \
+	  sed '1s/^library (hdec) {/library (hdec_'$$corner') {/' $(BUILD)/hdec_$$corner.lib > $(BUILD)/views/hdec_$$corner.lib; \
+	done
+	rm -f $(BUILD)/6_views.odb $(BUILD)/6_views.spef $(BUILD)/6_views.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_lef.tcl RUN_LOG_NAME_STEM=views_lef
+	cp $(BUILD)/6_final.gds $(BUILD)/views/hdec.gds
+	cp $(BUILD)/6_final.v $(BUILD)/views/hdec.v
+	cp $(BUILD)/6_final.spef $(BUILD)/views/hdec.spef
+	cp $(BUILD)/hdec.lef $(BUILD)/views/hdec.lef
+
+# every view read back by the tools a chip integrator uses, with the reserved M7 tracks open in the LEF
+check-views:
+	python3 scripts/check_views.py $(BUILD)/views --odb $(BUILD)/6_final.odb --threads $(THREADS)
 
 # the whole level from a clean checkout: layout, the sign-off command, and the project's own checks.
 # SIGNOFF_ARGS passes more options to the command, such as --out for a second build or --record.
@@ -77,10 +98,14 @@ LAYOUT_DB ?= $(BUILD)/6_final.odb
 GATE_NETLIST ?= $(BUILD)/6_final.v
 SYNTH_NETLIST ?= $(BUILD)/1_2_yosys.v
 
-own-checks: layout-checks gatesim
-	$(PYTHON) scripts/lookup_latency.py
-	$(PYTHON) scripts/lookup_latency.py --block
-	$(PYTHON) scripts/lookup_latency.py --netlist $(GATE_NETLIST)
+# the reference model's packages, for the checks that generate traffic
+PYTHON ?= build/venv/bin/python
+venv:
+	test -x build/venv/bin/python || { python3 -m venv build/venv && build/venv/bin/pip install --quiet pytest hpack pylsqpack; }
+
+own-checks: layout-checks gatesim venv
+	$(PYTHON) scripts/lookup_latency.py --layout $(LAYOUT_DB)
+	$(PYTHON) scripts/lookup_latency.py --netlist $(GATE_NETLIST) --layout $(LAYOUT_DB)
 
 layout-checks:
 	$(OPENROAD_PYTHON) scripts/check_vt.py $(LAYOUT_DB)
@@ -119,26 +144,27 @@ ci-flow: place
 	  grep -q "^ci_checks: pass" $(BUILD)/logs/ci_checks_$$mode.log; \
 	done
 
-PYTHON ?= python3
 
 ci:
 	signoff run signoff/hdec.toml --only lock,design,bench,mutants -j $(THREADS)
 	$(PYTHON) -m pytest -q tests/test_model.py
-	python3 scripts/lookup_latency.py
 	$(MAKE) ci-flow
 	signoff run signoff/hdec.toml --early $(BUILD)/3_3_place_gp.odb
-	python3 scripts/check_floorplan.py --flow flow/config.mk --report $(BUILD)/reports/floorplan_plan.txt
+	python3 scripts/check_floorplan.py --flow flow/config.mk --report $(BUILD)/reports/floorplan_plan.txt --synth-stat $(BUILD)/reports/synth_stat.txt
+	python3 scripts/power_sources.py --check
+	HDEC_BUILD=$(BUILD) $(PYTHON) -m pytest -q tests/test_floorplan_check.py
 	python3 scripts/coverage.py
 	$(MAKE) placed-netlist
 	$(MAKE) layout-checks check-tests LAYOUT_DB=$(BUILD)/3_3_place_gp.odb GATE_NETLIST=$(BUILD)/3_3_place_gp.v
 	python3 scripts/scan_shift.py $(BUILD)/3_3_place_gp.v --build $(BUILD)/gatesim/scan
-	$(PYTHON) scripts/lookup_latency.py --block
-	$(PYTHON) scripts/lookup_latency.py --netlist $(BUILD)/3_3_place_gp.v
+	$(PYTHON) scripts/lookup_latency.py --layout $(BUILD)/3_3_place_gp.odb
+	$(PYTHON) scripts/lookup_latency.py --netlist $(BUILD)/3_3_place_gp.v --layout $(BUILD)/3_3_place_gp.odb
+	LAYOUT_DB=$(BUILD)/3_3_place_gp.odb $(PYTHON) -m pytest -q tests/test_lookup_latency.py
 	python3 scripts/reset_x.py $(SYNTH_NETLIST) --build $(BUILD)/gatesim/reset
 
-# indexed lookup latency at every bank, on RTL
+# indexed lookup latency at every bank through the top, and the farthest bank on the layout
 latency:
-	python3 scripts/lookup_latency.py
+	$(PYTHON) scripts/lookup_latency.py --layout $(LAYOUT_DB)
 
 # protocol models, outside CI
 model:

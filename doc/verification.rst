@@ -50,12 +50,14 @@ that starts with ``//`` is a comment. Fields not listed are zero.
      - core reset
      - hold ``core_rst_n`` low for [15:0] core cycles, then start the next
        phase; with [16] set, offer the next beat command in the first cycle
-       after the reset and check that ``s_axis_tready`` stays low until the
-       sweep is done and decode is enabled
+       with ``core_rst_n`` high (a later offer fails) and check that
+       ``s_axis_tready`` stays low until the sweep is done and decode is
+       enabled
    * - 0x07
      - ring reset
      - hold ``ring_rst_n`` low for [15:0] ring cycles; with [16] set, send the
-       next ring command in the first ring cycle after the reset
+       next ring command in the first ring cycle with ``ring_rst_n`` high (a
+       later send fails)
    * - 0x08
      - wait
      - [31:0] core cycles
@@ -86,6 +88,12 @@ drops the expected beats of the ending phase that have not arrived, since
 jobs in flight are lost by the reset. A beat that arrives with no expectation,
 a mismatch, an unknown status or data on a ring response, or a drain that
 times out is an error. The bench has a watchdog.
+
+Every reset is logged with the expected beats outstanding when it is
+asserted. A first-cycle access is logged when it is offered or sent, and
+again with the result of its check: for a beat, the cycle it is accepted and
+the count of compared and wrong egress beats of its stream, and for a ring
+command, the status and data of its response.
 
 Throughput is the count of ``m_axis_tkeep`` bytes in non-record beats
 between the window's marks, divided by its core cycles. A window below its
@@ -168,13 +176,15 @@ copies of its input and expects it to fail on every one.
        chains in Verilator with ``scan_en`` and ``test_mode`` high, and
        compares each output with the chain's length and inversion parity
    * - ``reset_x.py``
-     - four-state simulation in Icarus from all flops unknown through the
-       reset sequence; ``s_axis_tready``, ``m_axis_tvalid`` and
-       ``ring_out_valid`` must be known and low in and after reset
+     - four-state simulation in Icarus from all flops unknown through three
+       reset sequences (see Reset check); ``s_axis_tready``,
+       ``m_axis_tvalid`` and ``ring_out_valid`` must be known and low in and
+       after each reset, and a single reset must leave no flop unknown that
+       the joint reset leaves known
    * - ``lookup_latency.py``
-     - indexed lookup latency at every bank on the table path RTL, on the
-       block RTL and on a flat netlist, through the top bench with a bound
-       probe on the lane's request counter and return register
+     - indexed lookup latency at every bank through the top bench, on the
+       block RTL or a flat netlist, with the bank farthest from the lanes
+       on the placed or routed database; see Lookup latency below
    * - ``check_vt.py``
      - SLVT share of the standard cells, at most 28%
    * - ``check_utilization.py``
@@ -187,10 +197,238 @@ copies of its input and expects it to fail on every one.
        on it after the gate split, after the tree and before the final
        report, and its test disconnects one gate's clock pin
 
-The scan and reset benches use simulation views of the scan flops and clock
-gates in ``tb/asap7_seq_cells.v``, because the kit's sequential views let
-data pass through several flops on one edge under Verilator. The scan check
-covers shifting only, not capture, and has no delays.
+Reset check
+~~~~~~~~~~~
+
+``reset_x.py`` compiles the netlist once and runs each sequence in its own
+simulation. An output is sampled on every falling edge of its clock from
+four edges after its domain's reset input first falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Sequence
+     - Stimulus
+     - Outputs judged
+   * - ``joint``
+     - both resets low for 16 ring cycles, released together, then 256 core
+       cycles
+     - all three, in and after reset
+   * - ``core_alone``
+     - ring reset for 16 ring cycles with the core clock held still, 16 ring
+       cycles running, then ``core_rst_n`` low for 64 core cycles and 256
+       core cycles after it
+     - ``ring_out_valid`` from the ring reset on, the core outputs from the
+       core reset on
+   * - ``ring_alone``
+     - the joint sequence, then ``ring_rst_n`` low for 16 ring cycles and
+       256 core cycles after it
+     - all three, throughout
+
+The core clock is held still in ``core_alone`` so that no core flop can
+take its value from the ring reset, and the ring is judged while the core is
+still unknown. ``ring_alone`` cannot start from an unknown ring, because the
+core's request synchronizer has no reset and would carry an unknown request
+into the configuration registers. The data path registers have no reset, so
+the joint sequence leaves many flops unknown. That count is only reported.
+The flops left unknown after each single reset must be a subset of those
+left unknown after the joint reset. Ring flops are exempt in ``core_alone``,
+because the ring is reset beside an unknown core and its registers that
+capture core data have no reset. They are listed instead. With the views of
+``tb/asap7_seq_cells.v`` (``--cells own``) these are the two bits of
+``u_ring.response_status``, which keep unknown data until the next ring
+access.
+
+The test of the check includes two faults that the joint sequence does not
+see: the core reset synchronizer fed from ``ring_rst_n``, which fails
+``core_alone``, and a register request raised by ``ring_rst_n`` while the
+core runs, which fails ``ring_alone``.
+
+The scan bench uses simulation views of the scan flops and clock gates in
+``tb/asap7_seq_cells.v``, because the kit's sequential views let data pass
+through several flops on one edge under Verilator. The reset check runs in
+Icarus with the kit's views and takes the same views with ``--cells own``.
+The scan check covers shifting only, not capture, and has no delays.
+
+Lookup latency
+--------------
+
+The lookup latency is measured on the whole block in ``tb/hdec_tb.sv``. A
+generated run stores eight dynamic-table entries of nine words each on one
+HPACK connection, so that each entry starts in a different data bank, and
+then looks each entry up with an indexed field in a job of its own. The probe
+``tests/lookup_probe.sv`` is bound into the testbench and reads three
+registers of the block: the lane's count of lookups in flight
+(``dyn_asked``), which steps up at the edge of the lookup request, the return
+valid of every bank (``bk_ret_valid``) and the crossbar's return valid of
+every lane (``ret_valid``). The latency is the count of core cycles from the
+request to the lane return. A lookup counts for a bank only when that bank
+returned its first word, and a lookup answered first by another bank fails
+the check. On a netlist the probe reads the flops that carry the registers'
+names, at their outputs.
+
+The distance of a bank is measured on a placed or routed database by
+``scripts/bank_distance.py`` under OpenROAD. For a lane and a bank it is the
+Manhattan distance from the mean centre of the lane's request port registers
+(``u_xbar.port_bank``, ``port_entry`` and ``port_valid``) to the mean centre
+of the macro's ``addr_in``, ``ce_in``, ``we_in`` and ``wd_in`` pins, plus
+the distance from the mean centre of its ``rd_out`` pins to the mean centre
+of the lane's return registers (``u_xbar.ret_valid``, ``ret_fatal`` and
+``ret_data``). The reach of a bank is the largest of these over the lanes,
+and the farthest bank is the one with the largest reach. Routing detours and
+the logic inside the crossbar and the bank are not counted, so the same
+figure can be taken from the placed and the routed database.
+
+Every bank must return within 10 core cycles. The check fails when a bank is
+over the limit, when a bank has no lookup of its own, when the bench fails,
+or when the database, the netlist or the simulation cannot be read. A
+netlist is simulated only against the database whose bank macro names it
+holds. ``tests/test_lookup_latency.py`` feeds the check a missing database, a
+file that is no database, a copy of the database without the macro of bank
+5, a netlist without bank macros and a limit of 6 cycles, and expects it to
+fail on each. The tests that need a database take it from ``LAYOUT_DB``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - Value
+   * - ``lookup_latency_cycles``
+     - largest latency over the banks
+   * - ``farthest_bank``
+     - bank with the largest reach
+   * - ``farthest_bank_reach_um``
+     - reach of that bank in um
+   * - ``farthest_bank_latency_cycles``
+     - latency measured at that bank
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``views/`` in the
+build folder, and ``make check-views`` reads them back with the tools that a
+chip integrator uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``hdec.gds``
+     - the final layout
+   * - ``hdec.lef``
+     - abstract of class BLOCK, the signal pins on M4 and M5 and the VDD and
+       VSS straps on M9 as supply pins
+   * - ``hdec_slow.lib``, ``hdec_fast.lib``
+     - timing models at SS and FF in the libraries ``hdec_slow`` and
+       ``hdec_fast``, each written in a session with only its corner loaded
+       and from the functional SDC without ``set_driving_cell``
+   * - ``hdec.v``, ``hdec.spef``
+     - the final netlist and the flow's extracted parasitics
+   * - ``hdec_func.sdc``, ``hdec_shift.sdc``
+     - the constraints of each mode as OpenSTA writes them, with the port
+       budgets resolved on the routed clock tree at both corners
+
+The SDC views stand alone. They need neither the sign-off helper that the
+source constraints call nor ``HDEC_TEST_FREE``, so the functional view holds
+``scan_en`` and ``test_mode`` at 0 and the shift view holds them at 1.
+
+The flow's own abstract, ``write_abstract_lef -bloat_occupied_layers``, puts
+one rectangle over the block on every layer that carries wiring, M7 included,
+and it would also copy the routing obstructions that keep the block's router
+off the reserved tracks. Either closes every reserved track. The views target
+therefore removes those obstructions, covers the layers itself and writes the
+LEF with ``-bloat_factor 0``, which keeps the shapes as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layer
+     - Obstruction in the LEF
+   * - M1 to M6, implants
+     - the whole block
+   * - M7
+     - the whole block except a channel of 0.096 um along each reserved
+       track, a minimum wire with one spacing on each side
+   * - M8, M9
+     - the shapes of the supply straps
+
+The check fails when a view is missing or empty and when a tool reports an
+error. A warning fails it only while a view of the block is read, not while
+the kit's libraries are read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - View
+     - Read by
+     - Further conditions that fail the check
+   * - LEF
+     - OpenROAD, after the kit's technology LEF
+     - no BLOCK macro ``hdec`` of the die's size, a layer from M1 to M7
+       without obstruction, an M7 obstruction or pin that overlaps the wire
+       footprint of a reserved track or comes within one M7 spacing of it
+   * - both Liberty views
+     - OpenROAD, in one session with the corners ``slow`` and ``fast``
+     - other library names, pins other than the LEF's, a clock-to-output
+       or clock-tree delay that is not lower at fast than at slow
+   * - netlist, SPEF, SDC of each mode
+     - OpenSTA, one session for each corner and mode with the kit's Liberty
+       of that corner
+     - no setup or hold slack, ports other than the LEF's signal pins
+   * - GDS
+     - KLayout
+     - a top cell other than ``hdec`` alone, an extent other than the LEF's
+
+The reserved tracks are taken from the M7 track grid of the routed database,
+as ``check_m7.py`` takes them. Slack is reported and does not fail the check,
+since sign-off judges timing. The views of run 12 read back as follows, with
+the 228 clock-tree dummy loads and the ``test_mode`` input as the only
+drivers without parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+   * - slow
+     - func
+     - -27.17
+     - 14.19
+   * - slow
+     - shift
+     - 389.22
+     - 3.50
+   * - fast
+     - func
+     - 252.11
+     - -32.96
+   * - fast
+     - shift
+     - 695.69
+     - 0.03
+
+``tests/test_check_views.py`` runs the check on the built views, which must
+pass, then on a copy whose LEF has one M7 obstruction on a reserved track and
+one 0.02 um from another's wire footprint, and on a copy without the SPEF,
+which must both fail. It takes the views from ``HDEC_VIEWS`` (by default
+``build/hdec/views``) and fails when they are not there.
+
+The check does not compare the GDS with the LEF beyond the top cell and its
+extent, nor the LEF's pin shapes with the layout. It does not compare the
+Liberty models with flat timing of the netlist. OpenROAD's abstract carries
+no antenna data, and the timing models list VDD and VSS as plain inputs.
+The SPEF is the flow's single extraction, read at both corners. On run 12 the
+functional setup slack at SS and hold slack at FF are within 0.1 ps of
+sign-off's, but sign-off reports -33.0 ps of hold at FF in the shift mode
+where this check reads 0.03 ps, and that difference has not been traced.
 
 Coverage
 --------
