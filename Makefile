@@ -83,8 +83,9 @@ views: final
 	cp $(BUILD)/hdec.lef $(BUILD)/views/hdec.lef
 
 # every view read back by the tools a chip integrator uses, with the reserved M7 tracks open in the LEF
-check-views:
+check-views: venv
 	python3 scripts/check_views.py $(BUILD)/views --odb $(BUILD)/6_final.odb --threads $(THREADS)
+	HDEC_VIEWS=$(BUILD)/views $(PYTHON) -m pytest -q tests/test_check_views.py
 
 # the whole level from a clean checkout: layout, the sign-off command, and the project's own checks.
 # SIGNOFF_ARGS passes more options to the command, such as --out for a second build or --record.
