@@ -83,9 +83,10 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # routing and finishing
-# the ECO after routing repairs against extracted wires, with margins for sign-off's own extraction
-export HDEC_ECO_SETUP_MARGIN = 5
-export HDEC_ECO_HOLD_MARGIN = 5
+# ps: the ECO repairs against extracted wires and then routes every signal net again, which in run 14 moved
+# setup from +15.8 to -4.1 ps and hold from +6.4 to -13.8 ps against repair margins of 5
+export HDEC_ECO_SETUP_MARGIN = 20
+export HDEC_ECO_HOLD_MARGIN = 20
 # the kit's memories and register file are abstracts with no layout of their own
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

@@ -140,6 +140,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# the database is written before the extraction below, which drops the router's patches; without them run 14's
+# layout broke thousands of minimum-area and enclosure rules and lost ten shapes from the GDS
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
 # result
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
@@ -154,4 +158,3 @@ foreach entry [port_register_offsets] {
   }
 }
 puts "eco: worst port register [lindex $worst 2] at [format %+.1f [lindex $worst 0]] ps from its clock's mean arrival ([lindex $worst 1]), extracted wires"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
