@@ -5,7 +5,7 @@ Every flow run that decided something, in order. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty.
 Runs 1 to 5 give it with estimated parasitics and ideal clocks before
 timing repair, as the flow reports it after placement; runs 6, 8 and 9 with
-the built tree and the flow's estimates; runs 7, 10, 11 and 12 as the
+the built tree and the flow's estimates; runs 7, 10, 11, 12 and later as the
 sign-off command reads the routed database. Hold is at the fast corner unless noted.
 Figures that involve the SRAM macros rest on their typical-only views and
 are estimates.
@@ -167,3 +167,14 @@ are estimates.
      - not reached
      - not run
      - ``r13_port_balance_trials.rst``
+   * - 14
+     - 38c0a22, flow of 586ab2f, from run 12's synthesis
+     - GDS with the ECO, full sign-off, own checks
+     - 84,244 synthesized, 13,903 um2 of logic routed
+     - 54.14% of the core with macros
+     - -4.1
+     - -0.005
+     - -11.2 (FF, func and shift), -1.1 at TT
+     - 0
+     - fail (router's patches lost before the ECO wrote its database)
+     - ``r14_frozen_outline.rst``
