@@ -99,7 +99,8 @@ First review
      - high
      - Every gate enable includes the synchronized reset, and every SE pin is
        driven by ``scan_en``.
-     - ``core_reset``, scan-shift simulation, equivalence check
+     - ``core_reset``, scan-shift simulation and equivalence check of
+       run 15
    * - R12
      - The pointer row needed 48 bits for 46. Without the in-band maximum, a
        size update to 64 followed by two 40-byte inserts keeps an entry that
@@ -114,7 +115,8 @@ First review
      - medium
      - Connection state is held in flops during a job, the path has 7
        stages, and a station is added only where placed timing needs one.
-     - lookup latency at the farthest bank, RTL and routed netlist
+     - lookup latency through the top, RTL and routed netlist of run 15
+       (bank 7, the farthest by wire, 7 cycles)
 
 Second review
 -------------
@@ -172,7 +174,8 @@ Second review
      - ``m_axis_tready`` is constrained as an input at 450 ps and
        ``s_axis_tready`` as an output at 500 ps, and both are registered at
        the boundary.
-     - ``order`` (egress back-pressure), port budgets in sign-off
+     - ``order`` (egress back-pressure), the port budgets of the
+       specification's limits, timed by sign-off on run 15
 
 Model findings
 --------------

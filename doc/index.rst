@@ -15,3 +15,4 @@ SmartNIC, one flat block on ASAP7 at 1.0 GHz.
    verification
    model_results
    design_review
+   release_notes

@@ -388,41 +388,41 @@ block at that arrival, or charges the difference to its own part of the
 path. Sign-off holds every ``core_clk`` register on a port path within 50 ps
 of the mean at every corner (Specification, Clock tree).
 
-The figures of the table belong to the routed clock tree of the final run.
-Until that run is recorded, the table holds the latest figures of earlier
-runs, each with its run and stage, all at the slow corner.
+The table gives the routed clock tree of release 1.0 (run 15), as sign-off
+measured it.
 
-.. list-table:: Clock arrival at the registers, earlier runs
+.. list-table:: Clock arrival at the registers, run 15
    :header-rows: 1
-   :widths: 14 36 16 34
+   :widths: 14 22 16 16 16
 
    * - Clock
      - Figure
-     - Value (ps)
-     - Run and stage
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
    * - ``core_clk``
-     - mean arrival at the registers
-     - 425.3
-     - run 12, routed, sign-off
+     - mean arrival
+     - 385.6
+     - 293.8
+     - 242.0
    * - ``core_clk``
-     - latest port register (an ``m_axis_tuser`` register), from the mean
-     - 68.3
-     - run 12, routed, sign-off
-   * - ``core_clk``
-     - worst port register from the mean, with the port-register balance
-     - 43.6
-     - run 13, trial c, after the tree, clock wires estimated from the
-       placement
+     - worst port register from the mean
+     - 22.2
+     - 28.2
+     - 30.2
    * - ``ring_clk``
-     - min / mean / max arrival at the registers
-     - 280 / 305 / 322
-     - run 6, after global routing, with the tree settings of that run
+     - mean arrival
+     - 270.5
+     - 212.6
+     - 181.0
+   * - ``ring_clk``
+     - worst port register from the mean
+     - 31.3
+     - 27.0
+     - 25.7
 
-Every figure of the table moves with the outline. The tree is built afresh
-for the frozen outline, whose die is larger than that of run 12 and whose
-port registers follow the new pin places, and the ``ring_clk`` figure
-predates the tree settings of Specification, Clock tree. The port budgets
-themselves do not move, because they count from the mean.
+The worst ``core_clk`` port register is ``u_egress.skid_valid`` at every
+corner. The clock gates and the memories are left out of the mean.
 
 Port budgets
 ------------

@@ -178,3 +178,14 @@ are estimates.
      - 0
      - fail (router's patches lost before the ECO wrote its database)
      - ``r14_frozen_outline.rst``
+   * - 15
+     - 38c0a22, flow of 59ba444 (release 1.0), clean build
+     - GDS with the ECO, full sign-off (recorded) and ``--release``, own checks
+     - 84,244 synthesized, 14,322 um2 of cells routed
+     - 54.61% of the core with macros
+     - -8.2
+     - -0.013
+     - -9.5 (FF, func and shift); none at SS or TT
+     - 0
+     - pass
+     - ``r15_release.rst``

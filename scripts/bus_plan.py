@@ -67,6 +67,7 @@ def manhattan(a, b):
 class Route:
     def __init__(self, net):
         self.layers = Counter()
+        self.m7 = []
         self.edges = defaultdict(list)
         self.reached = {}
         self.points = []
@@ -91,6 +92,8 @@ class Route:
                 if point is not None and point != here and not virtual:
                     segments.append((point, here))
                     self.layers[layer] += manhattan(point, here)
+                    if layer == "M7":
+                        self.m7.append((min(point[0], here[0]), max(point[0], here[0])))
                 point = here
             elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
                 layer = decoder.getLayer().getName()
@@ -379,8 +382,10 @@ for kind, index, source in buses:
                                     if station_of.get(inst_id) != source)
 
     result["layers"] = Counter()
+    result["m7"] = []
     for net in result["nets"].values():
         result["layers"].update(route(net).layers)
+        result["m7"] += route(net).m7
         counts["unrouted"] += net.getWire() is None
     if not result["nets"]:
         failures.append(f"{kind} {index}: no nets traced from its {len(registers)} registers")
@@ -429,6 +434,22 @@ def length(value, whole):
     return f"{value / dbu:,.0f} ({100 * value / whole:.0f}%)"
 
 
+# reserved M7 tracks: every third from the first at or after the core origin, with a wire and its spacing
+m7 = db.getTech().findLayer("M7")
+m7_tracks = sorted(block.findTrackGrid(m7).getGridX())
+m7_first = next(index for index, x in enumerate(m7_tracks) if x >= block.getCoreArea().xMin())
+reserved = m7_tracks[m7_first::3]
+m7_clearance = m7.getWidth() + m7.getSpacing()
+on_reserved = []
+for result in results:
+    for x1, x2 in result["m7"]:
+        index = bisect.bisect_right(reserved, x1 - m7_clearance)
+        if index < len(reserved) and reserved[index] < x2 + m7_clearance:
+            on_reserved.append((result, x1))
+if on_reserved:
+    finish([f"{len(on_reserved)} M7 bus segments on or beside a reserved track, the first at x = "
+            f"{on_reserved[0][1] / dbu:.3f} um"])
+
 layers = sorted({layer for result in results for layer in result["layers"]},
                 key=lambda name: db.getTech().findLayer(name).getRoutingLevel())
 layer_total = Counter()
@@ -473,6 +494,10 @@ text += paragraph(
     f"hold buffers. The longest reach from a register to a load is {max(worst['reach'])[0] / dbu:.1f} um",
     f"(Manhattan) on the {label(worst)} bus, and the longest wire without a repeater is",
     f"{max(longest['runs']) / dbu:.1f} um, on the {label(longest)} bus.")
+text += paragraph(
+    f"Of the {len(reserved):,} reserved M7 tracks (every third M7 track from the core origin), no bus uses",
+    f"one: the buses have {layer_total['M7'] / dbu:,.1f} um of wire on M7, in {sum(len(result['m7']) for result in results):,}",
+    "segments, and none lies on a reserved track or within one M7 spacing of it.")
 if missed:
     text += paragraph("Some bits do not reach their far station within the traced logic. The registers",
                       "that they reach instead can be pipeline stations:")[:-1] + [""]

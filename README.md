@@ -8,31 +8,34 @@ second 128-bit AXI4-Stream. A 16-bit register ring on its own 250 MHz clock
 carries configuration, the static-table load and the error counters. The
 block is one flat level, `hdec`, on ASAP7 at 1.0 GHz, with 21 SRAM macros.
 
-![routed layout of run 12, signal metals M2 to M7](runs/hdec_routed.png)
+![routed layout of run 15, signal metals M2 to M7](runs/hdec_routed.png)
 
-The design is not signed off. It has been built from a clean checkout to GDS
-and run through the whole sign-off three times. Run 12 passes routing, DRC,
-LVS, the RTL comparison, equivalence, crossings, structure, gate simulation,
-power and the bench. It misses setup by 27.2 ps and hold at FF by 33.0 ps,
-port skew (68.3 ps against 50), clock slew on two ring clock pins, the
-Liberty slew on 47 pins and the VSS drop (4.49% against 3%) (see Status and
-`runs/r12_gate_spots_and_margins.rst`).
+The design is not signed off. Release 1.0 (run 15, a clean `make signoff`
+of commit 59ba444, see `doc/release_notes.rst` and `runs/r15_release.rst`)
+passes routing, DRC, LVS, IR drop, port skew, the RTL comparison,
+equivalence, crossings, structure, gate simulation, power, the bench and
+every own check. It misses setup by 8.2 ps (2 endpoints), hold at FF by
+9.5 ps (11 endpoints), the clock-pin slew on 5 pins and the Liberty slew on
+21 pins (see Status).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup WNS -27.2 ps (20 of 33,040 endpoints, TNS -0.12 ns) after routing, sign-off extraction | run 12, 05913cb |
-| Hold at SS, TT and FF, both modes | no violation | -33.0 ps at FF in both modes (9 endpoints in func, 10 in shift), -7.7 ps at TT; none at SS | run 12, 05913cb |
-| Sustained decode, workload over four connections | 2 bytes a lane a cycle | 6.90 bytes a cycle with 3 lanes, 2.30 a lane | bench `workload`, run 12 |
-| Huffman-only decode | 2 bytes a cycle | 2.11 bytes a cycle for the block, one lane fed at a time | bench `huffman`, run 12 |
-| Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank on RTL, block RTL and the routed netlist | `scripts/lookup_latency.py`, run 12 |
-| Standard cells | about 50,000 | 84,244 synthesized by sign-off's count (84,265 by Yosys), 13,968 um2 of logic after routing | run 12, 05913cb |
-| Starting utilization | 50% | 56% at the floorplan on the 355.05 x 237.60 um core; 57.85% of the core with macros after routing | run 12, 05913cb |
-| SLVT share of cells | at most 28% | 9.83% | `scripts/check_vt.py`, run 12 |
-| Static IR drop per rail | at most 3% | 2.35% VDD, 4.49% VSS, both worst at the pointer file (estimate: memories at their limit powers) | run 12, 05913cb |
-| Reserved M7 tracks | no block wiring | 1,861 tracks, no shape on any | `scripts/check_m7.py`, run 12 |
-| Power in the workload | | 108.2 mW (estimate: memories at their limit powers) | run 12, 05913cb |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup WNS -8.2 ps (2 of 33,066 endpoints, TNS -0.013 ns), sign-off extraction | run 15, 59ba444 |
+| Hold at SS, TT and FF, both modes | no violation | -9.5 ps at FF in both modes (11 endpoints); none at SS or TT | run 15, 59ba444 |
+| Port registers at every corner | within 50 ps of the mean clock arrival | 22.2 ps at SS, 30.2 ps at FF, none of 570 over | run 15, 59ba444 |
+| Clock-pin slew at TT | at most 60 ps | 83.9 ps, 5 of 15,096 pins over | run 15, 59ba444 |
+| Sustained decode, workload over four connections | 2 bytes a lane a cycle | 6.90 bytes a cycle with 3 lanes, 2.30 a lane | bench `workload`, run 15 |
+| Huffman-only decode | 2 bytes a cycle | 2.11 bytes a cycle for the block, one lane fed at a time | bench `huffman`, run 15 |
+| Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank through the top on RTL and on the routed netlist; bank 7 is the farthest, 278.7 um from lane 2 | `scripts/lookup_latency.py`, run 15 |
+| Standard cells | 84,244 with three lanes (the planned size) | 84,244 synthesized by sign-off's count; 14,322 um2 of cells after routing | run 15, 59ba444 |
+| Starting utilization | 50% | 49.99% of the frozen core, 367.308 x 245.16 um; 54.61% of the core with macros after routing | run 15, 59ba444 |
+| SLVT share of cells | at most 28% | 9.62% | `scripts/check_vt.py`, run 15 |
+| Static IR drop per rail | at most 3% | 2.58% VDD (18.1 mV), 1.77% VSS (estimate: memories at their limit powers) | run 15, 59ba444 |
+| Reserved M7 tracks | no block wiring | 1,925 tracks, no shape on any; the buses use none | `scripts/check_m7.py`, `doc/bus_plan.rst`, run 15 |
+| Power in the workload | | 108.2 mW (estimate: memories at their limit powers) | run 15, 59ba444 |
+
 The bench figures come from `signoff run signoff/hdec.toml` on the RTL of
 the commit named. Figures that involve the SRAM macros rest on their
 typical-only timing views and are estimates. Runs are listed in
@@ -74,10 +77,10 @@ ImageMagick.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the model tests, coverage, the lookup latency on RTL and on the placed netlist, the flow through global placement with its checks in both modes, `signoff run --early`, the floorplan check, the layout checks, scan shift and four-state reset on the placed and synthesized netlists, and the tests that each own check fails on damaged input |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the model tests, coverage, the flow through global placement with its checks in both modes, `signoff run --early`, the floorplan check and the feed-point check, the lookup latency through the top on RTL and on the placed netlist with the farthest bank named from the placement, the layout checks, scan shift and four-state reset on the placed and synthesized netlists, and the tests that each own check fails on damaged input |
 | `make signoff` | the whole level from a clean checkout to GDS, the sign-off command, the own checks and their tests |
-| `make views` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC in `build/hdec/views/` |
-| `make place`, `cts`, `grt`, `route`, `final` | the flow up to each stage into `build/hdec/`; `make eco` is the ECO stage, outside the chain |
+| `make views`, `make check-views` | GDS, abstract LEF with the reserved M7 tracks open, Liberty for each corner, netlist, SPEF and SDC for each mode in `build/hdec/views/`, and their read-back in OpenROAD, OpenSTA and KLayout |
+| `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to each stage into `build/hdec/`; `eco` is the timing ECO on the routed database, in the chain of `final` |
 | `make own-checks` | SLVT share, utilization, reserved M7 tracks, scan shift, four-state reset and lookup latency on the routed database and netlist |
 | `make coverage` | line and branch coverage of the RTL over every bench run |
 | `make bus-plan` | regenerates `doc/bus_plan.rst` from the routed database |
@@ -85,44 +88,42 @@ ImageMagick.
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every generated netlist, database and log and is not
-committed. CI on a clean clone with an empty HOME takes about 20 minutes.
+committed. CI on a clean clone with an empty HOME takes about 35 minutes.
 
 ## Status
 
-`runs/signoff.csv` holds run 12's recorded figures. Open, each with its
-figure in `signoff/pending` where sign-off judges it:
+`runs/signoff.csv` holds run 15's recorded figures. Open, each with its
+figure and cause in `signoff/pending`:
 
-- Setup -27.2 ps at SS (20 endpoints, lane insert and emit paths) and hold
-  -33.0 ps at FF (scan inputs of late egress port registers), run 12. The
-  flow ends global routing at +2.7 ps with a 25 ps margin; sign-off's
-  extraction reads the worst paths about 50 ps slower.
-- The ECO stage (`make eco`) repairs setup and hold in its own timing on
-  run 12's database, but its detailed route stops on a connectivity break
-  at an output port net; it is not in the chain of `make final`.
-- Port skew 68.3 ps against 50 (132 of 570 port registers, the egress
-  output registers), run 12. The gate tree's leaves in that corner hang on
-  120 um wires; the flow read them 80 ps late only after global routing.
-  `flow/port_skew.tcl` now balances the port registers after the tree,
-  against the placement estimate of the clock wires, so it does not see
-  that lateness. On run 12's placement it brings the flow's worst port
-  register from 65.7 ps to 43.6 ps from the mean (run 13, post-tree report, tree
-  built with commit 86fcdda); no routed run has it yet. The same balance on
-  the global routes stopped repair with EST-0104 (inconsistent parasitics)
-  after moving five gates, and was taken out of the flow.
-- Clock-pin slew: two ring clock pins at 76.4 ps against 60 at TT; Liberty
-  slew: 47 pins over 320 ps at SS, the worst at hold buffers (run 12).
-- IR drop: VSS 4.49% against 3% at the pointer file; VDD 2.35% passes
-  (run 12).
-- Cell count: 84,244 synthesized cells (sign-off's count, run 12) against
-  about 50,000. Three lanes are the fewest allowed.
-- The outline is not frozen. The core is still the plan's 355 x 237 um, at
-  56% utilization at the floorplan. At 50% of the synthesized instance area
-  (11,106 um2 of cells and 34,412 um2 of macros, run 11) and 1.5 to 1, the
-  core would be 369.54 x 246.24 um and the die 373.86 x 250.56 um.
-- Hand-off views: `make views` writes them; they were generated from run 10
-  only, whose timing is not closed.
-- The Huffman-only run reaches 2.11 bytes a cycle for the whole block,
-  because the ingress feeds long jobs to one lane at a time.
-- The specification's port limits give `s_axis_tready` an input budget and
-  `m_axis_tready` an output budget, because their patterns match the stream
-  data. `signoff/hdec.toml` adds the right direction for each.
+- Setup -8.2 ps at SS (2 endpoints, lane parser to a dynamic-queue clock-gate
+  enable) and hold -9.5 ps at FF (11 endpoints, crossbar to bank scan
+  inputs). The ECO stage repairs both against the extracted wires and then
+  routes every signal net again, and that route moved its own figures by 10
+  to 20 ps (run 14: +15.8 to -4.1 ps setup, +6.4 to -13.8 ps hold). A second
+  round that routes only the changed nets stopped in its slew repair with
+  RSZ-0074 on run 14's database and is not in the flow.
+- Clock-pin slew: 5 pins at up to 83.9 ps against 60 at TT, registers that
+  the tree builder left on a level-four net 205 um wide
+  (`clknet_4_10_0_core_clk_regs`).
+- Liberty slew: 21 pins over 320 ps at SS, the worst 451 ps.
+- The scan check covers shift only. The lookup probe has one lookup in
+  flight, from lane 0, and counts cycles in a simulation without delays.
+  The bus plan's check that no bus wire lies on a reserved M7 track has not
+  yet been seen to fail on a damaged database, and `scripts/cells_by_unit.py`
+  tests itself only by its `--self-test` option, outside CI.
+- The Huffman-only run reaches 2.11 bytes a cycle for the whole block. The
+  ingress streams a job into its lane at the lane's pace and starts the next
+  one only when the current job has entered its lane, so a long Huffman-only
+  job keeps one lane busy at a time and the figure is one engine's rate. The
+  block scales with lanes only on jobs short enough to overlap.
+- The specification's size was about 50,000 cells. With three lanes, the
+  fewest allowed, the frozen RTL is 84,244, and that is the planned size
+  (Specification, Size).
+
+Closed in this release: port skew (68.3 ps in run 12, 22.2 ps), the IR drop
+at the pointer file (4.49% VSS in run 12, 2.58% VDD and 1.77% VSS with the
+pointer file's own grid), the outline (frozen at 50%), the ECO stage (in the
+chain, routing, DRC and LVS clean), the ready-port budgets (in the limits).
+
+Hand-off views (`make views`, read back by `make check-views`) were built
+from run 15's database; `doc/release_notes.rst` lists them.
