@@ -9,7 +9,10 @@ from a clean checkout of commit 59ba444 on the RTL frozen at 38c0a22. The
 stages up to detailed routing ran from commit 586ab2f, which differs from
 59ba444 only in the ECO stage and the documents. The block is not signed off:
 the sign-off verdict is FAIL with setup, hold, clock-pin slew and Liberty
-slew open (see Open items).
+slew open (see Open items). ``signoff run signoff/hdec.toml --release`` on
+the release database gave::
+
+   SIGNOFF FAIL hdec (not signed off): 25 passed; failed: slack, clocks, electrical
 
 Contents
 ~~~~~~~~

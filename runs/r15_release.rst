@@ -57,7 +57,17 @@ Verdict of the recorded run::
 
 The IR check failed only because the clone's open items still held the IR
 row of run 12, under which nothing failed any more; the row was removed in
-commit 800e358. The ``--release`` run read that commit's open items.
+commit 800e358. The ``--release`` run on the same database read that
+commit's open items, and under the release bars nothing may be open::
+
+   SIGNOFF FAIL hdec (not signed off): 25 passed; failed: slack, clocks, electrical
+
+``make views`` and ``make check-views`` on the same database passed: the
+LEF leaves all 1,925 reserved M7 tracks open, every delay arc of the fast
+Liberty view is faster than the slow one (0.603 at the median), and OpenSTA
+on the netlist, SPEF and SDC read -8.23 ps of setup at slow and -9.54 ps of
+hold at fast in func, as sign-off did. In shift it read +5.8 ps of hold at
+fast where sign-off reads -9.5 ps; that difference was not traced.
 
 The ECO read -9.6 ps of setup and -5.9 ps of hold on the extracted wires of
 the main route, as in run 14. With margins of 20 ps it added 990 hold

@@ -16,7 +16,9 @@ passes routing, DRC, LVS, IR drop, port skew, the RTL comparison,
 equivalence, crossings, structure, gate simulation, power, the bench and
 every own check. It misses setup by 8.2 ps (2 endpoints), hold at FF by
 9.5 ps (11 endpoints), the clock-pin slew on 5 pins and the Liberty slew on
-21 pins (see Status).
+21 pins (see Status). Under the release bars, where nothing may be open,
+`signoff run signoff/hdec.toml --release` on the same database fails on
+those three checks and passes the other 25.
 
 ## Targets
 
