@@ -332,8 +332,9 @@ chip integrator uses.
      - the constraints of each mode as OpenSTA writes them, with the port
        budgets resolved on the routed clock tree at both corners
 
-The SDC views stand alone. They need neither the sign-off helper that the
-source constraints call nor ``HDEC_TEST_FREE``, so the functional view holds
+The SDC views stand alone. They need neither the sign-off command's SDC
+procedures that the source constraints call nor ``HDEC_TEST_FREE``, so the
+functional view holds
 ``scan_en`` and ``test_mode`` at 0 and the shift view holds them at 1.
 
 The flow's own abstract, ``write_abstract_lef -bloat_occupied_layers``, puts

@@ -384,8 +384,9 @@ for kind, index, source in buses:
     result["layers"] = Counter()
     result["m7"] = []
     for net in result["nets"].values():
-        result["layers"].update(route(net).layers)
-        result["m7"] += route(net).m7
+        wiring = route(net)
+        result["layers"].update(wiring.layers)
+        result["m7"] += wiring.m7
         counts["unrouted"] += net.getWire() is None
     if not result["nets"]:
         failures.append(f"{kind} {index}: no nets traced from its {len(registers)} registers")
