@@ -37,7 +37,10 @@ What changed against run 12, each from a cause found in run 12:
   +5.1 ps to -34.8 ps of hold, so hold is repaired once more after it.
 - Slew is repaired after the delay cells of the tree stage too, and ring
   clock leaf drivers of nets over 60 um become BUFx24 (none was over 60 um
-  in this tree).
+  in this tree). A ring tree built first on its own, with clusters of 8
+  within 20 um, was tried on run 12's placement and rejected: the worst ring
+  clock pin read 192 ps at SS on the placement estimate, against 79 ps for
+  run 12's tree, and the BUFx24 rule brought run 12's worst to 68 ps.
 
 .. list-table::
    :header-rows: 1
