@@ -47,9 +47,10 @@ grt: place
 route: cts
 	$(ORFS) $(BUILD)/5_route.odb $(BUILD)/5_route.sdc
 
-# timing ECO on the routed database, which is kept as 5_3_routed.odb, in two rounds: the first repairs and
-# routes every signal net again, the second mends what is left and routes only the nets that it changes. The
-# second round's result replaces 5_route.odb.
+# timing ECO on the routed database, which is kept as 5_3_routed.odb, in three rounds: the first repairs and
+# routes every signal net again, the second mends what is left and routes only the nets that it changes, and
+# the third adds delay cells where the second one's routes moved hold and routes only signal nets. The third
+# round's result replaces 5_route.odb.
 eco: route
 	test -f $(BUILD)/5_3_routed.odb || cp $(BUILD)/5_route.odb $(BUILD)/5_3_routed.odb
 	test -f $(BUILD)/5_4_eco.odb || $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -60,11 +61,20 @@ eco: route
 	for attempt in 1 2 3; do \
 	  test -f $(BUILD)/5_5_touch.odb && break; \
 	  listed=$$(wc -l < $(BUILD)/5_5_touch_access.txt); \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_touch.tcl RUN_LOG_NAME_STEM=5_5_touch && break; \
+	  HDEC_TOUCH_STEP=touch $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_touch.tcl RUN_LOG_NAME_STEM=5_5_touch && break; \
 	  test $$(wc -l < $(BUILD)/5_5_touch_access.txt) -gt $$listed || exit 1; \
 	done
 	test -f $(BUILD)/5_5_touch.odb
-	cmp -s $(BUILD)/5_5_touch.odb $(BUILD)/5_route.odb || cp $(BUILD)/5_5_touch.odb $(BUILD)/5_route.odb
+	# a third round mends the hold endpoints that the second round's routes moved, on its parasitics
+	touch $(BUILD)/5_6_hold_access.txt
+	for attempt in 1 2 3; do \
+	  test -f $(BUILD)/5_6_hold.odb && break; \
+	  listed=$$(wc -l < $(BUILD)/5_6_hold_access.txt); \
+	  HDEC_TOUCH_STEP=hold $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_touch.tcl RUN_LOG_NAME_STEM=5_6_hold && break; \
+	  test $$(wc -l < $(BUILD)/5_6_hold_access.txt) -gt $$listed || exit 1; \
+	done
+	test -f $(BUILD)/5_6_hold.odb
+	cmp -s $(BUILD)/5_6_hold.odb $(BUILD)/5_route.odb || cp $(BUILD)/5_6_hold.odb $(BUILD)/5_route.odb
 
 final: eco
 	$(ORFS) do-finish do-gds

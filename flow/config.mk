@@ -90,6 +90,8 @@ export HDEC_ECO_HOLD_MARGIN = 20
 # the second ECO round routes only the nets that it changes, so its figures move little; ps at SS and FF
 export HDEC_TOUCH_SETUP_MARGIN = 10
 export HDEC_TOUCH_HOLD_MARGIN = 10
+# the third round's hold margin at FF: it routes only signal nets near its delay cells, so no clock arrival moves
+export HDEC_HOLD_ROUND_MARGIN = 5
 # ps at SS for sign-off's 60 ps clock-pin bound at TT: the same pins read 7 to 29% slower at SS in run 15
 export HDEC_TOUCH_CLOCK_SLEW = 62
 # ps at SS, 90% of Liberty's 320 ps limit

@@ -1,12 +1,22 @@
-# second ECO round on the routed ECO database: the last misses are mended with few and local changes, and only
-# the nets that change are routed again
+# second and third ECO rounds on the routed ECO database: the last misses are mended with few and local changes,
+# and only the nets that change are routed again
 # The first round routes every signal net again, clock nets included, which moved its own setup and hold figures
-# by 10 to 20 ps in run 15. This round keeps every other wire as routed. Setup is mended by threshold-voltage
+# by 10 to 20 ps in run 15. These rounds keep every other wire as routed. Setup is mended by threshold-voltage
 # swaps, which keep a cell's footprint and pin shapes and so need no new wiring; clock-pin slew by a buffer next
 # to the register or an SLVT clock gate; Liberty slew by stronger repeaters and by delay cells moved between
 # their driver and their load; hold by delay cells next to the endpoint.
+# HDEC_TOUCH_STEP names the round. "touch" is the second round, on the first round's database, and mends all of
+# these. "hold" is the third, on the second one's database and parasitics: the second round's own routes move
+# the clock arrivals of the nets it changes, which its timing before routing does not see (run 17: clock net
+# clknet_4_10_0, routed again after a register on it got a buffer of its own, lost 13.5 fF, its leaf buffer's
+# input slew fell from 110 to 59 ps at FF, and a register behind that leaf was clocked 20 ps earlier, which left
+# one hold endpoint at -0.5 ps). The third round adds delay cells at the hold endpoints under its own margin,
+# mends Liberty slew after them, and routes again only signal nets, so that no clock arrival moves.
+set step $::env(HDEC_TOUCH_STEP)
+lassign [dict get {touch {5_4_eco.odb 5_5_touch_before.spef 5_5_touch} hold {5_5_touch.odb 5_5_touch_after.spef 5_6_hold}} \
+  $step] input_odb input_spef stem
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_route.sdc
+load_design $input_odb 5_route.sdc
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/eco_nets.tcl
 source $::env(FLOW_DIR)/hold_cells.tcl
@@ -18,13 +28,13 @@ source $::env(HDEC_SDC_FILE)
 set_propagated_clock [all_clocks]
 # the routed parasitics come from a session of its own (flow/eco_extract.tcl), since extracting here would drop
 # the router's patches from the wiring that this round keeps
-read_spef $::env(RESULTS_DIR)/5_5_touch_before.spef
+read_spef $::env(RESULTS_DIR)/$input_spef
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
 set setup_margin $::env(HDEC_TOUCH_SETUP_MARGIN)
-set hold_margin $::env(HDEC_TOUCH_HOLD_MARGIN)
+set hold_margin [dict get [list touch $::env(HDEC_TOUCH_HOLD_MARGIN) hold $::env(HDEC_HOLD_ROUND_MARGIN)] $step]
 # sign-off bounds clock-pin slew at TT; this session times SS and FF, where the same pins read 7 to 29% slower
 # (run 15: 83.9 ps at TT is 108.2 at SS, 75.5 is 80.6 where the wire sets the slew), so the bound is set at SS
 set clock_slew_limit $::env(HDEC_TOUCH_CLOCK_SLEW)
@@ -68,19 +78,21 @@ proc over_macro {block x y} {
   }
   return 0
 }
-# adds an instance's signal nets to the dictionary of name and net in the caller's variable
-proc add_signal_nets {nets_var inst} {
+# adds an instance's signal nets to the dictionary of name and net in the caller's variable; clock nets too
+# unless skipped
+proc add_signal_nets {nets_var inst {skip {}}} {
   upvar 1 $nets_var nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] ni [list POWER GROUND {*}$skip]} {
       dict set nets [$net getName] $net
     }
   }
 }
 # the signal nets of the instances that abut a changed instance in its row: a new or moved neighbour changes the
-# access to their pins, and an untouched pin without access stops the detailed route (DRT-1231)
-proc neighbour_nets {block before} {
+# access to their pins, and an untouched pin without access stops the detailed route (DRT-1231). The sig types
+# in skip (CLOCK in the hold round) are left as routed.
+proc neighbour_nets {block before {skip {}}} {
   set rows {}
   set changed {}
   foreach inst [$block getInsts] {
@@ -108,7 +120,7 @@ proc neighbour_nets {block before} {
         if {$xmax < $x0 || $xmin > $x1} {
           continue
         }
-        add_signal_nets nets $other
+        add_signal_nets nets $other $skip
       }
     }
   }
@@ -194,12 +206,16 @@ proc swap_setup_paths {block margin} {
 }
 
 # clock-pin slew: a register on a tree net gets a buffer of its own beside it, and a clock gate whose gated
-# net is over the bound takes its SLVT flavour
+# net is over the bound takes its SLVT flavour. The SLVT gate drives about 14% faster, which brings a pin under
+# the bound where the gate's drive sets its slew; a pin whose slew is set by the wire (run 17: 82.0 ps at SS on
+# an SLVT gate, the pin 17 um from it over 15 fF of wire) gets a buffer beside it as well, as does a pin on a
+# gate that is already SLVT.
 proc mend_clock_slew {block limit} {
   set buffered 0
   set gates {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $limit} {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} {
       continue
     }
     set net [get_nets -of_objects $pin]
@@ -211,7 +227,9 @@ proc mend_clock_slew {block limit} {
     set master [[$driver_inst getMaster] getName]
     if {[string match ICG* $master]} {
       dict set gates [$driver_inst getName] $master
-      continue
+      if {[flavour_of $master] ne "SL" && $slew * 0.86 <= $limit} {
+        continue
+      }
     }
     set reg [inst_of $pin]
     lassign [centre $reg] x y
@@ -225,7 +243,8 @@ proc mend_clock_slew {block limit} {
         [$iterm getNet] setSigType CLOCK
       }
     }
-    puts "touch: [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps gets [$buffer getName]"
+    puts "touch: [get_full_name $pin] at [format %.1f $slew] ps gets [$buffer getName] ([format %.1f [get_property $pin slew_max]] ps\
+      before routing)"
     incr buffered
   }
   # a larger gate needs its gated net routed again, and in run 17 the new routes of 39 such nets were slower
@@ -311,10 +330,15 @@ proc mend_slew {block bound limit} {
   puts "touch: $resized repeaters resized, $moved delay cells moved"
 }
 
-swap_setup_paths $block $setup_margin
-mend_clock_slew $block $clock_slew_limit
-mend_slew $block $slew_bound $slew_limit
-insert_hold_cells $hold_margin touch_hold routed sink
+if {$step eq "touch"} {
+  swap_setup_paths $block $setup_margin
+  mend_clock_slew $block $clock_slew_limit
+  mend_slew $block $slew_bound $slew_limit
+  insert_hold_cells $hold_margin touch_hold routed sink
+} else {
+  insert_hold_cells $hold_margin late_hold routed sink
+  mend_slew $block $slew_bound $slew_limit
+}
 swap_setup_paths $block $setup_margin
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
@@ -323,13 +347,19 @@ legalize_changed $block $before 1 1
 # a cell left illegal here would short against its neighbours in the route
 check_placement -verbose
 lassign [changed_nets $block $before 1] changed cells
-set neighbours [neighbour_nets $block $before]
+set neighbours [neighbour_nets $block $before [dict get {touch {} hold CLOCK} $step]]
 puts "touch: $cells cells added, moved or resized, [dict size $changed] nets on them and\
   [dict size [dict remove $neighbours {*}[dict keys $changed]]] more on their neighbours routed again"
+if {!$cells} {
+  # nothing to route: the round's database is its input's
+  file copy -force $::env(RESULTS_DIR)/$input_odb $::env(RESULTS_DIR)/$stem.odb
+  puts "touch: nothing changed, $input_odb kept as $stem.odb"
+  exit
+}
 # instances whose pins lost their access point in an earlier session of this build (see below)
 set listed {}
-if {[file exists $::env(RESULTS_DIR)/5_5_touch_access.txt] && [file size $::env(RESULTS_DIR)/5_5_touch_access.txt]} {
-  set list [open $::env(RESULTS_DIR)/5_5_touch_access.txt]
+if {[file exists $::env(RESULTS_DIR)/${stem}_access.txt] && [file size $::env(RESULTS_DIR)/${stem}_access.txt]} {
+  set list [open $::env(RESULTS_DIR)/${stem}_access.txt]
   foreach inst_name [split [string trim [read $list]] \n] {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
@@ -343,13 +373,13 @@ if {[file exists $::env(RESULTS_DIR)/5_5_touch_access.txt] && [file size $::env(
 destroy_wires [dict merge $listed $neighbours $changed]
 
 global_route -end_incremental -allow_congestion
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_touch_drc.rpt -verbose 1 -drc_report_iter_step 5]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 -drc_report_iter_step 5]
 # a pin that loses its access point (DRT-1231) stops the route. The error carries only its number, so the pin is
 # read from this session's log, and its instance is added to the build's list of such instances; make then runs
 # the round again in a new session, since a route run again in the same session ends with markers all over the
 # block (run 17). The nets of a listed instance and of the cells within two microns of it are routed anew.
 proc access_failure {} {
-  set log [open $::env(LOG_DIR)/5_5_touch.log]
+  set log [open $::env(LOG_DIR)/$::stem.log]
   set text [read $log]
   close $log
   set pins [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $text]
@@ -361,7 +391,7 @@ proc access_failure {} {
 if {[catch {detailed_route {*}$route_args} message]} {
   set inst_name [access_failure]
   if {$message eq "DRT-1231" && $inst_name ne ""} {
-    set list [open $::env(RESULTS_DIR)/5_5_touch_access.txt a]
+    set list [open $::env(RESULTS_DIR)/${stem}_access.txt a]
     puts $list $inst_name
     close $list
     puts "touch: $message at $inst_name, listed for the next session"
@@ -372,7 +402,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_touch_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 if {![design_is_routed]} {
   error "touch: the design has unrouted nets"
 }
@@ -381,10 +411,10 @@ global_connect
 check_placement
 
 # written before the extraction below, which drops the router's patches
-orfs_write_db $::env(RESULTS_DIR)/5_5_touch.odb
+orfs_write_db $::env(RESULTS_DIR)/$stem.odb
 
 define_process_corner -ext_model_index 0 X
-extract_routed 5_5_touch_after
+extract_routed ${stem}_after
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1

@@ -81,7 +81,7 @@ ImageMagick.
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the model tests, coverage, the flow through global placement with its checks in both modes, `signoff run --early`, the floorplan check and the feed-point check, the lookup latency through the top on RTL and on the placed netlist with the farthest bank named from the placement, the layout checks, scan shift and four-state reset on the placed and synthesized netlists, and the tests that each own check fails on damaged input |
 | `make signoff` | the whole level from a clean checkout to GDS, the sign-off command, the own checks and their tests |
 | `make views`, `make check-views` | GDS, abstract LEF with the reserved M7 tracks open, Liberty for each corner, netlist, SPEF and SDC for each mode in `build/hdec/views/`, and their read-back in OpenROAD, OpenSTA and KLayout |
-| `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to each stage into `build/hdec/`; `eco` is the timing ECO on the routed database in two rounds (the first repairs and routes every signal net again, the second mends what is left and routes only the nets it changes), in the chain of `final` |
+| `make place`, `cts`, `grt`, `route`, `eco`, `final` | the flow up to each stage into `build/hdec/`; `eco` is the timing ECO on the routed database in three rounds (the first repairs and routes every signal net again, the second mends what is left and routes only the nets it changes, the third adds delay cells where the second one's routes moved hold and routes only signal nets), in the chain of `final` |
 | `make own-checks` | SLVT share, utilization, reserved M7 tracks, scan shift, four-state reset and lookup latency on the routed database and netlist |
 | `make coverage` | line and branch coverage of the RTL over every bench run |
 | `make bus-plan` | regenerates `doc/bus_plan.rst` from the routed database |
