@@ -33,13 +33,13 @@ def check(script, database, *options):
 results = []
 
 
-def expect(case, verdict, script, database, *options):
+def expect(case, verdict, script, database, *options, message=""):
     status, lines, errors = check(script, database, *options)
     prefix = script.removesuffix(".py") + ":"
     if verdict == "pass":
         seen = status == 0 and f"{prefix} pass" in lines
     else:
-        seen = status == 1 and any(line.startswith(f"{prefix} fail") for line in lines)
+        seen = status == 1 and any(line.startswith(f"{prefix} fail") and message in line for line in lines)
     print(f"{case}: expected {verdict}, status {status}, {'ok' if seen else 'WRONG'}")
     for line in lines[-4:]:
         print(f"    {line}")
@@ -136,6 +136,32 @@ expect("m7 with a supply strap on a reserved track", "fail", "check_m7.py", prob
 expect("m7 with a block pin on a reserved track", "fail", "check_m7.py", probe("m7_pin.odb", "pin"))
 expect("m7 with a signal wire on the next own track", "pass", "check_m7.py", probe("m7_own.odb", "own"))
 
+# bus plan with a bank valid wire on a reserved M7 track
+db, block = load()
+plan = os.path.join(args.work, "bus_plan.rst")
+if any(net.getWire() is not None for net in block.getNets()):
+    expect("bus plan on the design", "pass", "bus_plan.py", args.odb, "--out", plan)
+    register = next(inst for inst in block.getInsts()
+                    if re.fullmatch(r"u_xbar\.bk_valid\[\d+\]", inst.getName().replace("\\", "").split("$")[0]))
+    driver = next(iterm for iterm in register.getITerms()
+                  if iterm.isOutputSignal() and iterm.getNet() is not None and iterm.getNet().getWire() is not None)
+    box = driver.getBBox()
+    x = reserved[min(bisect.bisect_left(reserved, (box.xMin() + box.xMax()) // 2), len(reserved) - 1)]
+    y = (box.yMin() + box.yMax()) // 2
+    encoder = odb.dbWireEncoder()
+    encoder.append(driver.getNet().getWire())
+    encoder.newPath(db.getTech().findLayer("M7"), "ROUTED")
+    encoder.addPoint(x, y)
+    encoder.addPoint(x, y + 2000)
+    encoder.end()
+    print(f"test_layout_checks: M7 wire of {driver.getNet().getName()} added on the reserved track at "
+          f"x = {x / block.getDbUnitsPerMicron():.3f} um")
+    expect("bus plan with a bus wire on a reserved track", "fail", "bus_plan.py", save(db, "bus_m7.odb"),
+           "--out", plan, message="M7 bus segments on or beside a reserved track")
+else:
+    db.destroy(db)
+    print(f"test_layout_checks: bus plan cases skipped, {args.odb} has no routed wires and bus_plan.py "
+          "needs a detail-routed database")
 
 
 # clock gates: the flow's check, which stops the flow when a gate has lost its clock

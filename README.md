@@ -113,9 +113,10 @@ figure and cause in `signoff/pending`:
   17; the round adds to the build's copy and runs again when another fails.
 - The scan check covers shift only. The lookup probe has one lookup in
   flight, from lane 0, and counts cycles in a simulation without delays.
-  The bus plan's check that no bus wire lies on a reserved M7 track has not
-  yet been seen to fail on a damaged database, and `scripts/cells_by_unit.py`
-  tests itself only by its `--self-test` option, outside CI.
+  `scripts/cells_by_unit.py` tests itself only by its `--self-test` option,
+  outside CI. The bus plan's cases in the layout check tests need a routed
+  database, so they run in `make signoff` and are skipped, with a line saying
+  so, on the placed database in CI.
 - The Huffman-only run reaches 2.11 bytes a cycle for the whole block. The
   ingress streams a job into its lane at the lane's pace and starts the next
   one only when the current job has entered its lane, so a long Huffman-only
