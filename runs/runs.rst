@@ -211,3 +211,14 @@ are estimates.
      - 0
      - pass
      - ``r17_second_round.rst``
+   * - 18
+     - 38c0a22, ECO rounds two and three of a92f155 on a copy of run 17's first-round database
+     - GDS with the ECO in three rounds, full sign-off (not recorded)
+     - 84,244 synthesized, 14,327 um2 of logic routed
+     - 54.61% of the core with macros
+     - +10.7
+     - 0.0
+     - +12.1
+     - 0
+     - pass
+     - ``r18_hold_round.rst``
