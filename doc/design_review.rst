@@ -100,7 +100,7 @@ First review
      - Every gate enable includes the synchronized reset, and every SE pin is
        driven by ``scan_en``.
      - ``core_reset``, scan-shift simulation and equivalence check of
-       run 15
+       run 19
    * - R12
      - The pointer row needed 48 bits for 46. Without the in-band maximum, a
        size update to 64 followed by two 40-byte inserts keeps an entry that
@@ -115,7 +115,7 @@ First review
      - medium
      - Connection state is held in flops during a job, the path has 7
        stages, and a station is added only where placed timing needs one.
-     - lookup latency through the top, RTL and routed netlist of run 15
+     - lookup latency through the top, RTL and routed netlist of run 19
        (bank 7, the farthest by wire, 7 cycles)
 
 Second review
@@ -175,7 +175,7 @@ Second review
        ``s_axis_tready`` as an output at 500 ps, and both are registered at
        the boundary.
      - ``order`` (egress back-pressure), the port budgets of the
-       specification's limits, timed by sign-off on run 15
+       specification's limits, timed by sign-off on run 19
 
 Model findings
 --------------

@@ -388,10 +388,10 @@ block at that arrival, or charges the difference to its own part of the
 path. Sign-off holds every ``core_clk`` register on a port path within 50 ps
 of the mean at every corner (Specification, Clock tree).
 
-The table gives the routed clock tree of release 1.0 (run 15), as sign-off
+The table gives the routed clock tree of release 1.1 (run 19), as sign-off
 measured it.
 
-.. list-table:: Clock arrival at the registers, run 15
+.. list-table:: Clock arrival at the registers, run 19
    :header-rows: 1
    :widths: 14 22 16 16 16
 
@@ -402,24 +402,24 @@ measured it.
      - FF (ps)
    * - ``core_clk``
      - mean arrival
-     - 385.6
-     - 293.8
-     - 242.0
+     - 385.2
+     - 293.5
+     - 241.9
    * - ``core_clk``
      - worst port register from the mean
-     - 22.2
-     - 28.2
-     - 30.2
+     - 23.0
+     - 28.8
+     - 30.7
    * - ``ring_clk``
      - mean arrival
-     - 270.5
-     - 212.6
-     - 181.0
+     - 268.8
+     - 211.3
+     - 179.8
    * - ``ring_clk``
      - worst port register from the mean
-     - 31.3
-     - 27.0
-     - 25.7
+     - 29.5
+     - 25.6
+     - 24.5
 
 The worst ``core_clk`` port register is ``u_egress.skid_valid`` at every
 corner. The clock gates and the memories are left out of the mean.

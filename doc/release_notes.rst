@@ -1,6 +1,64 @@
 Release Notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``hdec`` is the layout of run 19, built by ``make signoff``
+from a clean checkout on the RTL frozen at 38c0a22. The stages up to the
+ECO's first round ran from commit fe795db, and the ECO's later rounds, the
+final stage and sign-off from a6cca23; the first commit differs from the
+second only in those rounds, a test of the own checks, the open items and the
+documents. The block is signed off. ``signoff run signoff/hdec.toml
+--release`` on the release database gave::
+
+   SIGNOFF PASS hdec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in the release build, whose clone has no
+copy of the locked limits beside it, and ``signoff lock`` passes in the
+project's checkout. Every own check passes on the release database (run 19's
+record).
+
+The contents and the views are those of release 1.0, written again from the
+release database by ``make views`` and read back by ``make check-views``,
+which passes (Verification, Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19
+   * - die, core
+     - 371.63 x 249.48 um, 367.308 x 245.16 um
+   * - standard cells synthesized, after routing
+     - 84,244, 100,367 (14,327 um2)
+   * - setup at SS, hold at FF
+     - +10.7 ps, +12.1 ps
+   * - clock-pin slew at TT
+     - 54.1 ps, limit 60
+   * - port registers from the mean clock arrival
+     - 23.0 ps at SS, 30.7 ps at FF
+   * - static IR drop (estimate)
+     - 2.58% VDD, 1.77% VSS
+   * - power in the workload (estimate)
+     - 108.3 mW
+   * - sustained decode, Huffman-only decode
+     - 6.90 bytes a cycle, 2.11 bytes a cycle
+   * - lookup latency at the farthest bank
+     - 7 cycles, limit 10
+
+Changes from release 1.0: the ECO runs in three rounds. The second mends
+setup by SLVT swaps, clock-pin slew by buffers beside far registers and SLVT
+clock gates, and Liberty slew by stronger repeaters, and routes only the nets
+it changes. The third adds delay cells where the second one's routes moved
+hold, and routes only signal nets. The RTL is unchanged.
+
+Open items: the scan check covers shift only, and the lookup probe measures
+one lookup in flight in a simulation without delays. The Liberty views rest
+on the memories' typical-only models and are estimates. The release does not
+contain timing views characterized against real memory models or an ATPG
+pattern set.
+
 Release 1.0
 -----------
 

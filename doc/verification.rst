@@ -388,9 +388,9 @@ the kit's libraries are read.
 
 The reserved tracks are taken from the M7 track grid of the routed database,
 as ``check_m7.py`` takes them. Slack is reported and does not fail the check,
-since sign-off judges timing. The views of run 12 read back as follows, with
-the 228 clock-tree dummy loads and the ``test_mode`` input as the only
-drivers without parasitics.
+since sign-off judges timing. The views of run 19 read back as follows, with
+225 drivers without parasitics, as many as the 224 clock-tree dummy loads and
+the ``test_mode`` input.
 
 .. list-table::
    :header-rows: 1
@@ -401,20 +401,20 @@ drivers without parasitics.
      - Worst hold slack (ps)
    * - slow
      - func
-     - -27.17
-     - 14.19
+     - 10.72
+     - 33.57
    * - slow
      - shift
-     - 389.22
-     - 3.50
+     - 416.89
+     - 48.11
    * - fast
      - func
-     - 252.11
-     - -32.96
+     - 272.80
+     - 12.06
    * - fast
      - shift
-     - 695.69
-     - 0.03
+     - 624.67
+     - 13.39
 
 ``tests/test_check_views.py`` runs the check on the built views, which must
 pass, then on a copy whose LEF has one M7 obstruction on a reserved track and
@@ -426,10 +426,11 @@ The check does not compare the GDS with the LEF beyond the top cell and its
 extent, nor the LEF's pin shapes with the layout. It does not compare the
 Liberty models with flat timing of the netlist. OpenROAD's abstract carries
 no antenna data, and the timing models list VDD and VSS as plain inputs.
-The SPEF is the flow's single extraction, read at both corners. On run 12 the
-functional setup slack at SS and hold slack at FF are within 0.1 ps of
-sign-off's, but sign-off reports -33.0 ps of hold at FF in the shift mode
-where this check reads 0.03 ps, and that difference has not been traced.
+The SPEF is the flow's single extraction, read at both corners. On run 19 the
+functional setup slack at SS and hold slack at FF equal sign-off's (+10.7 and
++12.1 ps). In the shift mode sign-off reads +12.1 ps of hold at FF where this
+check reads 13.39 ps, and that difference has not been traced (on run 12 it
+was -33.0 ps against 0.03 ps).
 
 Coverage
 --------

@@ -222,3 +222,14 @@ are estimates.
      - 0
      - pass
      - ``r18_hold_round.rst``
+   * - 19
+     - 38c0a22, flow of a6cca23, clean build (databases byte-identical to runs 15, 17 and 18 where the flow is the same)
+     - GDS with the ECO in three rounds, full sign-off (recorded, SIGNOFF PASS), own checks
+     - 84,244 synthesized, 14,327 um2 of logic routed
+     - 54.61% of the core with macros
+     - +10.7
+     - 0.0
+     - +12.1; +25.0 at TT, +33.6 at SS
+     - 0
+     - pass
+     - ``r19_signoff_pass.rst``

@@ -8,34 +8,30 @@ second 128-bit AXI4-Stream. A 16-bit register ring on its own 250 MHz clock
 carries configuration, the static-table load and the error counters. The
 block is one flat level, `hdec`, on ASAP7 at 1.0 GHz, with 21 SRAM macros.
 
-![routed layout of run 17, signal metals M2 to M7](runs/hdec_routed.png)
+![routed layout of run 19, signal metals M2 to M7](runs/hdec_routed.png)
 
-The design is not signed off. Run 17 (a clean build of commit 44dc79f
-with the ECO in two rounds, see `runs/r17_second_round.rst`) meets setup
-(+10.9 ps at SS), the Liberty slew, port skew, routing, DRC, LVS, IR drop and
-every other check and own check, and misses hold at FF by 0.5 ps at one
-endpoint and the clock-pin slew at TT on 2 pins (71.0 ps against 60). Its
-recorded verdict is FAIL with the electrical check failed only on a stale
-open item (see Status). Release 1.0 (run 15, `doc/release_notes.rst`) is the
-last release; its hand-off views have not been written again from run 17.
+The design is signed off. Run 19, a clean build of commit a6cca23 with the
+ECO in three rounds (`runs/r19_signoff_pass.rst`), gave `SIGNOFF PASS` for
+`hdec`, and every own check passed on its database. Release 1.1
+(`doc/release_notes.rst`) is that layout with its hand-off views.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup WNS +10.9 ps, no endpoint under 0, sign-off extraction | run 17, 44dc79f |
-| Hold at SS, TT and FF, both modes | no violation | -0.5 ps at FF in both modes (1 endpoint); +12.5 ps at TT, +33.9 ps at SS | run 17, 44dc79f |
-| Port registers at every corner | within 50 ps of the mean clock arrival | 23.1 ps at SS, 30.7 ps at FF, none of 570 over | run 17, 44dc79f |
-| Clock-pin slew at TT | at most 60 ps | 71.0 ps, 2 of 15,096 pins over | run 17, 44dc79f |
-| Sustained decode, workload over four connections | 2 bytes a lane a cycle | 6.90 bytes a cycle with 3 lanes, 2.30 a lane | bench `workload`, run 15 |
-| Huffman-only decode | 2 bytes a cycle | 2.11 bytes a cycle for the block, one lane fed at a time | bench `huffman`, run 15 |
-| Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank through the top on RTL and on the routed netlist; bank 7 is the farthest, 278.7 um from lane 2 | `scripts/lookup_latency.py`, run 17 |
-| Standard cells | 84,244 with three lanes (the planned size) | 84,244 synthesized by sign-off's count; 14,327 um2 of logic cells after routing | run 17, 44dc79f |
-| Starting utilization | 50% | 49.99% of the frozen core, 367.308 x 245.16 um; 54.61% of the core with macros after routing | run 17, 44dc79f |
-| SLVT share of cells | at most 28% | 9.71% | `scripts/check_vt.py`, run 17 |
-| Static IR drop per rail | at most 3% | 2.58% VDD (18.1 mV), 1.77% VSS (estimate: memories at their limit powers) | run 17, 44dc79f |
-| Reserved M7 tracks | no block wiring | 1,925 tracks, no shape on any; the buses use none | `scripts/check_m7.py`, `doc/bus_plan.rst`, run 17 |
-| Power in the workload | | 108.3 mW (estimate: memories at their limit powers) | run 17, 44dc79f |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup WNS +10.7 ps, no endpoint under 0, sign-off extraction | run 19, a6cca23 |
+| Hold at SS, TT and FF, both modes | no violation | +12.1 ps at FF, +25.0 ps at TT, +33.6 ps at SS | run 19, a6cca23 |
+| Port registers at every corner | within 50 ps of the mean clock arrival | 23.0 ps at SS, 28.8 ps at TT, 30.7 ps at FF, none of 570 over | run 19, a6cca23 |
+| Clock-pin slew at TT | at most 60 ps | 54.1 ps, none of 15,096 pins over | run 19, a6cca23 |
+| Sustained decode, workload over four connections | 2 bytes a lane a cycle | 6.90 bytes a cycle with 3 lanes, 2.30 a lane | bench `workload`, run 19 |
+| Huffman-only decode | 2 bytes a cycle | 2.11 bytes a cycle for the block, one lane fed at a time | bench `huffman`, run 19 |
+| Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank through the top on RTL and on the routed netlist; bank 7 is the farthest, 278.7 um from lane 2 | `scripts/lookup_latency.py`, run 19 |
+| Standard cells | 84,244 with three lanes (the planned size) | 84,244 synthesized by sign-off's count; 14,327 um2 of logic cells after routing | run 19, a6cca23 |
+| Starting utilization | 50% | 49.99% of the frozen core, 367.308 x 245.16 um; 54.61% of the core with macros after routing | run 19, a6cca23 |
+| SLVT share of cells | at most 28% | 9.71% | `scripts/check_vt.py`, run 19 |
+| Static IR drop per rail | at most 3% | 2.58% VDD (18.1 mV), 1.77% VSS (estimate: memories at their limit powers) | run 19, a6cca23 |
+| Reserved M7 tracks | no block wiring | 1,925 tracks, no shape on any; the buses use none | `scripts/check_m7.py`, `doc/bus_plan.rst`, run 19 |
+| Power in the workload | | 108.3 mW (estimate: memories at their limit powers) | run 19, a6cca23 |
 
 The bench figures come from `signoff run signoff/hdec.toml` on the RTL of
 the commit named. Figures that involve the SRAM macros rest on their
@@ -89,34 +85,26 @@ ImageMagick.
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every generated netlist, database and log and is not
-committed. CI on a clean clone with an empty HOME took 14.7 minutes on
-dd29b72 (35.8 before its independent steps ran side by side).
+committed. CI on a clean clone with an empty HOME took 15.6 minutes on
+a6cca23 (35.8 before its independent steps ran side by side).
 
 ## Status
 
-`runs/signoff.csv` holds run 17's recorded figures. Open, each with its
-figure and cause in `signoff/pending`:
+`runs/signoff.csv` holds run 19's recorded figures, and `signoff/pending`
+is empty. Known limits of the checks and the design:
 
-- Hold -0.5 ps at FF in func and shift at one endpoint (the scan input of a
-  static-queue register of lane 2). The ECO's second round repairs hold to a
-  10 ps margin on its estimates and then routes only the nets it changed;
-  its own timing after that route already read -0.5 ps there. Setup is met.
-- Clock-pin slew: 2 pins at up to 71.0 ps against 60 at TT, behind two
-  clock gates of lane 1's dynamic word store. The round gives such gates
-  their SLVT flavour, which keeps their wiring; larger gates routed again
-  were slower (run 17's record).
-- The recorded verdict also fails the electrical check, only because its
-  open item was still listed when the command read them: nothing fails
-  under it, and the row is removed.
-- The second round's list of flops whose pins lost their access point in
-  the route (`flow/eco_touch_access.txt`) holds the one flop found in run
-  17; the round adds to the build's copy and runs again when another fails.
 - The scan check covers shift only. The lookup probe has one lookup in
   flight, from lane 0, and counts cycles in a simulation without delays.
   `scripts/cells_by_unit.py` tests itself only by its `--self-test` option,
   outside CI. The bus plan's cases in the layout check tests need a routed
   database, so they run in `make signoff` and are skipped, with a line saying
   so, on the placed database in CI.
+- Equivalence passes with 82 of 46,970 compare points, at memory write-data
+  inputs, resting on 20,000 random cycles rather than a proof.
+- The ECO's second and third rounds keep a list of flops whose pins lost
+  their access point in the route (`flow/eco_touch_access.txt`, one flop
+  found in run 17); a round adds to the build's copy and runs again when
+  another fails.
 - The Huffman-only run reaches 2.11 bytes a cycle for the whole block. The
   ingress streams a job into its lane at the lane's pace and starts the next
   one only when the current job has entered its lane, so a long Huffman-only
@@ -126,10 +114,10 @@ figure and cause in `signoff/pending`:
   fewest allowed, the frozen RTL is 84,244, and that is the planned size
   (Specification, Size).
 
-Closed in this release: port skew (68.3 ps in run 12, 22.2 ps), the IR drop
-at the pointer file (4.49% VSS in run 12, 2.58% VDD and 1.77% VSS with the
-pointer file's own grid), the outline (frozen at 50%), the ECO stage (in the
-chain, routing, DRC and LVS clean), the ready-port budgets (in the limits).
+Closed since release 1.0: setup (-8.2 ps in run 15, +10.7 ps), hold (-9.5 ps
+at FF in run 15, +12.1 ps), clock-pin slew (83.9 ps in run 15, 54.1 ps) and
+Liberty slew (451 ps in run 15, 300.1 ps), by the ECO's second and third
+rounds (`runs/r17_second_round.rst`, `runs/r18_hold_round.rst`).
 
-Hand-off views (`make views`, read back by `make check-views`) were built
-from run 15's database; `doc/release_notes.rst` lists them.
+Hand-off views (`make views`, read back by `make check-views`) are built
+from run 19's database; `doc/release_notes.rst` lists them.
