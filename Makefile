@@ -47,6 +47,18 @@ grt: place
 route: cts
 	$(ORFS) $(BUILD)/5_route.odb $(BUILD)/5_route.sdc
 
+# one round of flow/eco_touch.tcl (step $(1), stem $(2)) in up to three sessions: a session whose route lost a
+# pin's access point lists its instance and fails, and the next one reroutes near it
+define touch_round
+for attempt in 1 2 3; do \
+  test -f $(BUILD)/$(2).odb && break; \
+  listed=$$(wc -l < $(BUILD)/$(2)_access.txt); \
+  HDEC_TOUCH_STEP=$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_touch.tcl RUN_LOG_NAME_STEM=$(2) && break; \
+  test $$(wc -l < $(BUILD)/$(2)_access.txt) -gt $$listed || exit 1; \
+done
+test -f $(BUILD)/$(2).odb
+endef
+
 # timing ECO on the routed database, which is kept as 5_3_routed.odb, in three rounds: the first repairs and
 # routes every signal net again, the second mends what is left and routes only the nets that it changes, and
 # the third adds delay cells where the second one's routes moved hold and routes only signal nets. The third
@@ -56,24 +68,11 @@ eco: route
 	test -f $(BUILD)/5_4_eco.odb || $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(BUILD)/5_5_touch.odb || HDEC_EXTRACT_ODB=5_4_eco.odb HDEC_EXTRACT_SPEF=5_5_touch_before \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract
-	# a session whose route lost a pin's access point lists its instance and fails; the next one reroutes near it
 	test -f $(BUILD)/5_5_touch_access.txt || grep -v '^#' flow/eco_touch_access.txt > $(BUILD)/5_5_touch_access.txt
-	for attempt in 1 2 3; do \
-	  test -f $(BUILD)/5_5_touch.odb && break; \
-	  listed=$$(wc -l < $(BUILD)/5_5_touch_access.txt); \
-	  HDEC_TOUCH_STEP=touch $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_touch.tcl RUN_LOG_NAME_STEM=5_5_touch && break; \
-	  test $$(wc -l < $(BUILD)/5_5_touch_access.txt) -gt $$listed || exit 1; \
-	done
-	test -f $(BUILD)/5_5_touch.odb
+	$(call touch_round,touch,5_5_touch)
 	# a third round mends the hold endpoints that the second round's routes moved, on its parasitics
 	touch $(BUILD)/5_6_hold_access.txt
-	for attempt in 1 2 3; do \
-	  test -f $(BUILD)/5_6_hold.odb && break; \
-	  listed=$$(wc -l < $(BUILD)/5_6_hold_access.txt); \
-	  HDEC_TOUCH_STEP=hold $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_touch.tcl RUN_LOG_NAME_STEM=5_6_hold && break; \
-	  test $$(wc -l < $(BUILD)/5_6_hold_access.txt) -gt $$listed || exit 1; \
-	done
-	test -f $(BUILD)/5_6_hold.odb
+	$(call touch_round,hold,5_6_hold)
 	cmp -s $(BUILD)/5_6_hold.odb $(BUILD)/5_route.odb || cp $(BUILD)/5_6_hold.odb $(BUILD)/5_route.odb
 
 final: eco
