@@ -228,3 +228,6 @@ model:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# correction write-back, release 1.2
+include eco/eco.mk

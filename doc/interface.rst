@@ -397,7 +397,9 @@ saturate, and clear on any write.
      - [0] arm, [1] target (0 data banks, 1 blocked store), [2] double,
        [8:3] first bit, [14:9] second bit. The next write to the target
        memory after arming stores its codeword with the first bit inverted,
-       and with the second one too when double is set. Arm clears itself
+       and with the second one too when double is set. For the data banks
+       this is the next granted insert write, never a correction
+       write-back. Arm clears itself
        when it has acted. The bits lie within the target's codeword (0 to
        38 for the data banks, 0 to 63 for the blocked store) and differ for
        a double error; other settings are not supported.
@@ -425,6 +427,11 @@ saturate, and clear on any write.
      - ``RESUBMITS``
      - RC
      - resubmit records sent
+   * - 0x0016
+     - ``DROPPED_WRITEBACKS``
+     - RC
+     - corrections in the data banks that were not written back (release
+       1.2; release 1.1 answers status 2)
    * - 0x0100 + *c*
      - ``CONN_CONFIG``
      - RW
@@ -446,6 +453,18 @@ saturate, and clear on any write.
 
 A static row is written to its memory when its word 3 is written. Words 0
 to 2 are held until then.
+
+From release 1.2 each data bank writes a corrected word back to its macro
+(Specification, Correction write-back). A correction is repaired when it
+loads the bank's empty slot, or a slot that drains in the same cycle, no
+write to its row is granted to the bank before the slot drains, no core
+reset comes first, and the bank then has a cycle with no grant. A later read
+of that word counts no correction in ``CORRECTED_DATA``. A correction of a
+row that the bank's slot already holds, or of a row to which a write is
+granted in the correction's cycle, is neither loaded nor counted in
+``DROPPED_WRITEBACKS``. Every other correction is counted there, and so is a
+write-back whose row fails its parity at the drain. ``CORRECTED_DATA`` still
+counts every corrected read.
 
 ``CONN_CONFIG`` resets to 0x00001000 (HPACK, 2048 bytes, no blocked
 streams). A job samples its connection's configuration when it starts, so a
@@ -527,3 +546,28 @@ Contention
      - the write is refused (status 2) while decode is enabled
    * - two lanes on the static tables
      - round robin among lanes, one lookup at a time
+   * - a correction write-back and an insert or copy write to the same
+       bank and row (release 1.2)
+     - the granted write wins: a write in the correction's cycle stops the
+       load, and a write while the slot is full empties it, so the older
+       word is never written over the newer one, and nothing is counted
+   * - a copy that reads a faulty source word and then evicts that source,
+       its new word landing on the same row (release 1.2)
+     - the source word is read and corrected first, and the copy's write to
+       the row supersedes the write-back, so the new entry's word stays
+   * - an eviction of an entry whose word waits in the slot (release 1.2)
+     - an eviction writes no word, so the slot drains the corrected word into
+       the freed row, where no live entry reads it; a later insert there
+       writes after it or supersedes it
+   * - a second correction in one bank while the slot is full (release 1.2)
+     - of the row in the slot: neither loaded nor counted; of another row:
+       dropped and counted, unless the slot drains in that cycle, when the
+       second correction loads
+   * - two lanes reading one faulty word before the slot drains (release 1.2)
+     - both reads are corrected and counted in ``CORRECTED_DATA``; the first
+       loads the slot and the second is neither loaded nor counted as dropped
+   * - a core reset with a full slot (release 1.2)
+     - the slot empties without a write-back or a count, and the word keeps
+       its single error
+   * - a write-back and an armed data-bank injection (release 1.2)
+     - the drain takes no injection, and the next granted insert write does
