@@ -175,9 +175,10 @@ ci-flow: place
 
 # CI runs its independent steps side by side: the RTL checks (bench, mutants, the protocol models, coverage) beside
 # the flow to global placement, and after placement the early sign-off, the floorplan checks, the checks on the
-# placed netlist and the reset check on the synthesized one. Any failing step fails CI.
+# placed netlist and the reset check on the synthesized one, and the write-back ECO's bench and mutants on its patched
+# RTL. Any failing step fails CI.
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-rtl ci-coverage ci-layout ci-reset
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-rtl ci-coverage ci-layout ci-reset ci-eco
 
 # four jobs, so that the bench and mutants share the machine with placement's threads
 ci-rtl:

@@ -1,4 +1,4 @@
-.PHONY: eco-src eco-rtl
+.PHONY: eco-src eco-rtl ci-eco
 
 # the patched RTL and testbench are a copy in the ECO's build folder, made again on every call
 ECO_BUILD ?= $(CURDIR)/build/hdec_eco
@@ -15,3 +15,7 @@ eco-src:
 
 eco-rtl: eco-src
 	signoff run signoff/hdec_eco.toml --only lock,design,bench,mutants -j $(THREADS)
+
+# in CI, beside the release's own RTL checks
+ci-eco:
+	$(MAKE) --no-print-directory eco-rtl THREADS=4
