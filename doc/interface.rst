@@ -398,8 +398,8 @@ saturate, and clear on any write.
        [8:3] first bit, [14:9] second bit. The next write to the target
        memory after arming stores its codeword with the first bit inverted,
        and with the second one too when double is set. For the data banks
-       this is the next granted insert write, never a correction
-       write-back. Arm clears itself
+       this is the next granted insert write (copies included), never a
+       correction write-back. Arm clears itself
        when it has acted. The bits lie within the target's codeword (0 to
        38 for the data banks, 0 to 63 for the blocked store) and differ for
        a double error; other settings are not supported.
@@ -430,7 +430,8 @@ saturate, and clear on any write.
    * - 0x0016
      - ``DROPPED_WRITEBACKS``
      - RC
-     - corrections in the data banks that were not written back (release
+     - write-backs dropped in the data banks: corrections that found the
+       slot holding another row, and drains whose row failed parity (release
        1.2; release 1.1 answers status 2)
    * - 0x0100 + *c*
      - ``CONN_CONFIG``
@@ -455,16 +456,28 @@ A static row is written to its memory when its word 3 is written. Words 0
 to 2 are held until then.
 
 From release 1.2 each data bank writes a corrected word back to its macro
-(Specification, Correction write-back). A correction is repaired when it
-loads the bank's empty slot, or a slot that drains in the same cycle, no
-write to its row is granted to the bank before the slot drains, no core
-reset comes first, and the bank then has a cycle with no grant. A later read
-of that word counts no correction in ``CORRECTED_DATA``. A correction of a
-row that the bank's slot already holds, or of a row to which a write is
-granted in the correction's cycle, is neither loaded nor counted in
-``DROPPED_WRITEBACKS``. Every other correction is counted there, and so is a
-write-back whose row fails its parity at the drain. ``CORRECTED_DATA`` still
-counts every corrected read.
+(Specification, Correction write-back). ``CORRECTED_DATA`` still counts
+every corrected read. ``DROPPED_WRITEBACKS`` counts exactly two events: a
+correction that finds its bank's slot holding another row, when the slot
+does not drain in that cycle and no write to the corrected row is granted
+in it, and a drain whose row fails its parity. Nothing else is counted.
+
+Whether a bank has a cycle with no grant between two reads depends on the
+crossbar's arbitration, so the ports show the following outcomes, and
+between them the order is free:
+
+- A faulty word that is read while no other faulty row of its bank is read
+  is repaired before the block is next idle (no job in a lane for two
+  cycles), unless a core reset comes first or a write to its row replaces
+  it. A later read of the word counts no correction, and
+  ``DROPPED_WRITEBACKS`` does not change.
+- Faulty words of two or more rows of one bank, read between two idle
+  periods, add from 0 up to one less than their corrected reads in that bank
+  to ``DROPPED_WRITEBACKS``, because the first correction of the period finds
+  the slot empty. A word whose every correction was dropped is still faulty,
+  every other one is repaired, and only the faulty ones add to
+  ``CORRECTED_DATA`` when each word is read once more.
+- A word whose write-back was superseded holds the newer, clean word.
 
 ``CONN_CONFIG`` resets to 0x00001000 (HPACK, 2048 bytes, no blocked
 streams). A job samples its connection's configuration when it starts, so a
@@ -546,15 +559,16 @@ Contention
      - the write is refused (status 2) while decode is enabled
    * - two lanes on the static tables
      - round robin among lanes, one lookup at a time
-   * - a correction write-back and an insert or copy write to the same
-       bank and row (release 1.2)
+   * - a correction write-back and an insert write (copies included) to
+       the same bank and row (release 1.2)
      - the granted write wins: a write in the correction's cycle stops the
        load, and a write while the slot is full empties it, so the older
        word is never written over the newer one, and nothing is counted
    * - a copy that reads a faulty source word and then evicts that source,
        its new word landing on the same row (release 1.2)
-     - the source word is read and corrected first, and the copy's write to
-       the row supersedes the write-back, so the new entry's word stays
+     - either the slot drains first and the copy then writes the row, or
+       the copy's write supersedes the slot; the new word stays in both
+       cases, and nothing is counted
    * - an eviction of an entry whose word waits in the slot (release 1.2)
      - an eviction writes no word, so the slot drains the corrected word into
        the freed row, where no live entry reads it; a later insert there
@@ -564,8 +578,10 @@ Contention
        dropped and counted, unless the slot drains in that cycle, when the
        second correction loads
    * - two lanes reading one faulty word before the slot drains (release 1.2)
-     - both reads are corrected and counted in ``CORRECTED_DATA``; the first
-       loads the slot and the second is neither loaded nor counted as dropped
+     - both reads are corrected and counted in ``CORRECTED_DATA``; if the
+       slot is empty, the first loads it and the second is neither loaded
+       nor counted; with the slot holding another row, each read is handled
+       as a second correction
    * - a core reset with a full slot (release 1.2)
      - the slot empties without a write-back or a count, and the word keeps
        its single error

@@ -51,7 +51,8 @@ Unit map
      - per-lane request ports, per-bank arbitration, bank ports, return
        routing, lane return registers
    * - ``hdec_bank``
-     - one ``hdec_sram_2048x39``, (39,32) encode, decode, error injection
+     - one ``hdec_sram_2048x39``, (39,32) encode, decode, error injection,
+       and from release 1.2 the correction write-back slot
    * - ``hdec_static``
      - two ``hdec_sram_256x128``, shared lookup port, static load
    * - ``hdec_egress``
@@ -287,7 +288,9 @@ register: ``ret_valid``, ``ret_data[31:0]``, ``ret_fatal``.
 Bank side ports: ``inj_arm``, ``inj_double``, ``inj_bit_a[5:0]``,
 ``inj_bit_b[5:0]`` and ``inj_done`` (one bank acts on an armed injection:
 the first write from any bank after arming, lowest bank first in a tie);
-``corrected`` and ``fatal`` pulses to the counters.
+``corrected`` and ``fatal`` pulses to the counters. From release 1.2 the bank
+also drives ``mem_enable`` (``bk_valid`` or a full slot) to its memory's clock
+gate and a ``writeback_dropped`` pulse to the counters.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
@@ -354,7 +357,8 @@ Registers to units
 
 ``cfg_decode_enable``, ``cfg_qpack[31:0]``, ``cfg_capacity[383:0]`` (12 bits
 a connection), ``cfg_blocked_limit[159:0]`` (5 bits a connection), the
-injection fields with a target select, the counter increments, ``reopen_valid``
+injection fields with a target select, the counter increments (with the eight
+``writeback_dropped`` pulses from release 1.2), ``reopen_valid``
 with ``reopen_conn``, and from the units ``conn_closed[31:0]``,
 ``purge_busy`` and ``sweep_done`` for ``STATUS`` and ``CONN_STATUS``.
 

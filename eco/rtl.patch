@@ -50,7 +50,7 @@ index 11b3fa3..1730f0e 100644
    end
  
 diff --git a/rtl/hdec_bank.sv b/rtl/hdec_bank.sv
-index 801ff0b..a1f7454 100644
+index 801ff0b..31fb125 100644
 --- a/rtl/hdec_bank.sv
 +++ b/rtl/hdec_bank.sv
 @@ -18,7 +18,9 @@ module hdec_bank (
@@ -64,11 +64,12 @@ index 801ff0b..a1f7454 100644
  );
  
    logic [38:0] codeword;
-@@ -30,6 +32,21 @@ module hdec_bank (
+@@ -30,6 +32,22 @@ module hdec_bank (
    logic [31:0] read_data;
    logic        read_corrected;
    logic        read_fatal;
 +  logic [10:0] read_row;
++  logic        read_row_parity;
 +  logic [38:0] corrected_codeword;
 +  logic        correction;
 +  logic        write_same_row;
@@ -86,7 +87,7 @@ index 801ff0b..a1f7454 100644
  
    // write encode and injection
    hdec_hsiao_39_32_enc encoder (
-@@ -44,12 +61,17 @@ module hdec_bank (
+@@ -44,12 +62,17 @@ module hdec_bank (
        flip_mask[position] = inject && ((inj_bit_a == 6'(position)) || (inj_double && inj_bit_b == 6'(position)));
    end
  
@@ -108,7 +109,7 @@ index 801ff0b..a1f7454 100644
      .rdata (read_word)
    );
  
-@@ -65,8 +87,10 @@ module hdec_bank (
+@@ -65,8 +88,11 @@ module hdec_bank (
    end
  
    always_ff @(posedge clk) begin
@@ -116,11 +117,12 @@ index 801ff0b..a1f7454 100644
 +    if (bk_valid) begin
        read_lane <= bk_lane;
 +      read_row <= bk_row;
++      read_row_parity <= ^bk_row;
 +    end
    end
  
    // decode into the return register
-@@ -91,6 +115,44 @@ module hdec_bank (
+@@ -91,6 +117,52 @@ module hdec_bank (
  
    assign fatal = bk_ret_fatal;
  
@@ -135,7 +137,7 @@ index 801ff0b..a1f7454 100644
 +  assign write_same_row = bk_valid && bk_write && (bk_row == read_row);
 +  assign slot_same_row = slot_valid && (slot_row == read_row);
 +  assign slot_free = !slot_valid || drain;
-+  assign load = correction && !write_same_row && !slot_same_row && slot_free;
++  assign load = correction && !rst && !write_same_row && !slot_same_row && slot_free;
 +  assign lost = correction && !write_same_row && !slot_same_row && !slot_free;
 +
 +  // a granted write to the slot's row stores a newer word, so the write-back is dropped uncounted
@@ -157,9 +159,17 @@ index 801ff0b..a1f7454 100644
 +  always_ff @(posedge clk) begin
 +    if (load) begin
 +      slot_row <= read_row;
-+      slot_parity <= ^read_row;
 +      slot_codeword <= corrected_codeword;
 +    end
++  end
++
++  // the parity comes from the port register's row, so an upset in the row tag fails it, and an emptied slot gets
++  // the wrong parity, so a valid bit set by an upset drops its stale word instead of writing it
++  always_ff @(posedge clk) begin
++    if (load)
++      slot_parity <= read_row_parity;
++    else if (rst || drain || supersede)
++      slot_parity <= !(^slot_row);
 +  end
 +
    always_ff @(posedge clk) begin
