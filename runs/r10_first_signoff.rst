@@ -62,5 +62,9 @@ did not find, while equiv (final against synthesized netlist) and gate
 simulation pass; its cause is not yet found. The figures rest on the
 memories' typical-only views and are estimates.
 
-``hdec_units.png`` shows this run's placement with each instance coloured by
-its unit, and ``hdec_routed.png`` its GDS with the signal metals M2 to M7.
+This run's placement was also kept as a picture coloured by unit, which
+charged 78,699 cells to unnamed logic because it went by netlist names. The
+picture has been dropped, and the Size table of the specification gives the
+cells of each unit as ``scripts/cells_by_unit.py`` attributes them.
+``hdec_routed.png`` shows the GDS of the latest run with the signal metals M2
+to M7.

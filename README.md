@@ -110,6 +110,13 @@ is empty. Known limits of the checks and the design:
   one only when the current job has entered its lane, so a long Huffman-only
   job keeps one lane busy at a time and the figure is one engine's rate. The
   block scales with lanes only on jobs short enough to overlap.
+- The clock tree carries no non-default rule on its trunks. It is built with
+  `-apply_ndr none`, because repair_timing after the tree stopped with
+  ODB-0445 on the double-spacing rule of the root nets, so the trunks route
+  at minimum width and spacing.
+- No spare cells are placed, so the released layout allows no metal-only ECO.
+  A functional change needs new placement and routing, as the write-back ECO
+  of release 1.2 does.
 - The specification's size was about 50,000 cells. With three lanes, the
   fewest allowed, the frozen RTL is 84,244, and that is the planned size
   (Specification, Size).
