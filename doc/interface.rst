@@ -431,8 +431,8 @@ saturate, and clear on any write.
      - ``DROPPED_WRITEBACKS``
      - RC
      - write-backs dropped in the data banks: corrections that found the
-       slot holding another row, and drains whose row failed parity (release
-       1.2; release 1.1 answers status 2)
+       slot holding another row, and slots emptied with a row that failed
+       parity (release 1.2; release 1.1 answers status 2)
    * - 0x0100 + *c*
      - ``CONN_CONFIG``
      - RW
@@ -460,7 +460,9 @@ From release 1.2 each data bank writes a corrected word back to its macro
 every corrected read. ``DROPPED_WRITEBACKS`` counts exactly two events: a
 correction that finds its bank's slot holding another row, when the slot
 does not drain in that cycle and no write to the corrected row is granted
-in it, and a drain whose row fails its parity. Nothing else is counted.
+in it, and a drain or supersede of a slot whose row fails its parity.
+Nothing else is counted. The outcomes below assume no upset in a slot
+itself.
 
 Whether a bank has a cycle with no grant between two reads depends on the
 crossbar's arbitration, so the ports show the following outcomes, and

@@ -50,7 +50,7 @@ index 11b3fa3..1730f0e 100644
    end
  
 diff --git a/rtl/hdec_bank.sv b/rtl/hdec_bank.sv
-index 801ff0b..31fb125 100644
+index 801ff0b..5b3c961 100644
 --- a/rtl/hdec_bank.sv
 +++ b/rtl/hdec_bank.sv
 @@ -18,7 +18,9 @@ module hdec_bank (
@@ -64,7 +64,7 @@ index 801ff0b..31fb125 100644
  );
  
    logic [38:0] codeword;
-@@ -30,6 +32,22 @@ module hdec_bank (
+@@ -30,6 +32,23 @@ module hdec_bank (
    logic [31:0] read_data;
    logic        read_corrected;
    logic        read_fatal;
@@ -80,6 +80,7 @@ index 801ff0b..31fb125 100644
 +  logic        supersede;
 +  logic        drain;
 +  logic        drain_write;
++  logic        slot_row_good;
 +  logic        slot_valid;
 +  logic [10:0] slot_row;
 +  logic        slot_parity;
@@ -87,13 +88,14 @@ index 801ff0b..31fb125 100644
  
    // write encode and injection
    hdec_hsiao_39_32_enc encoder (
-@@ -44,12 +62,17 @@ module hdec_bank (
+@@ -44,12 +63,18 @@ module hdec_bank (
        flip_mask[position] = inject && ((inj_bit_a == 6'(position)) || (inj_double && inj_bit_b == 6'(position)));
    end
  
 +  // a full slot drains in a cycle with no grant, and its codeword is written as it stands
 +  assign drain = slot_valid && !bk_valid;
-+  assign drain_write = drain && (^slot_row == slot_parity);
++  assign slot_row_good = ^slot_row == slot_parity;
++  assign drain_write = drain && slot_row_good;
 +  assign mem_enable = bk_valid || slot_valid;
 +
    hdec_sram_2048x39 memory (
@@ -109,7 +111,7 @@ index 801ff0b..31fb125 100644
      .rdata (read_word)
    );
  
-@@ -65,8 +88,11 @@ module hdec_bank (
+@@ -65,8 +90,11 @@ module hdec_bank (
    end
  
    always_ff @(posedge clk) begin
@@ -122,17 +124,21 @@ index 801ff0b..31fb125 100644
    end
  
    // decode into the return register
-@@ -91,6 +117,52 @@ module hdec_bank (
+@@ -74,7 +102,8 @@ module hdec_bank (
+     .codeword      (read_word),
+     .data          (read_data),
+     .corrected     (read_corrected),
+-    .uncorrectable (read_fatal)
++    .uncorrectable (read_fatal),
++    .corrected_codeword (corrected_codeword)
+   );
+ 
+   always_ff @(posedge clk) begin
+@@ -91,6 +120,47 @@ module hdec_bank (
  
    assign fatal = bk_ret_fatal;
  
 +  // write-back slot
-+  // the corrected data re-encoded equals the read codeword with the named bit inverted
-+  hdec_hsiao_39_32_enc reencoder (
-+    .data     (read_data),
-+    .codeword (corrected_codeword)
-+  );
-+
 +  assign correction = read_valid && read_corrected;
 +  assign write_same_row = bk_valid && bk_write && (bk_row == read_row);
 +  assign slot_same_row = slot_valid && (slot_row == read_row);
@@ -140,7 +146,8 @@ index 801ff0b..31fb125 100644
 +  assign load = correction && !rst && !write_same_row && !slot_same_row && slot_free;
 +  assign lost = correction && !write_same_row && !slot_same_row && !slot_free;
 +
-+  // a granted write to the slot's row stores a newer word, so the write-back is dropped uncounted
++  // a granted write to the slot's row stores a newer word, so the write-back is dropped, and counted only when
++  // the row fails parity, since the upset row may then hide the word that still needs it
 +  assign supersede = slot_valid && bk_valid && bk_write && (bk_row == slot_row);
 +
 +  always_ff @(posedge clk) begin
@@ -152,7 +159,7 @@ index 801ff0b..31fb125 100644
 +        slot_valid <= 1'b1;
 +      else if (drain || supersede)
 +        slot_valid <= 1'b0;
-+      writeback_dropped <= lost || (drain && !drain_write);
++      writeback_dropped <= lost || ((drain || supersede) && !slot_row_good);
 +    end
 +  end
 +
@@ -175,6 +182,41 @@ index 801ff0b..31fb125 100644
    always_ff @(posedge clk) begin
      if (read_valid) begin
        bk_ret_lane <= read_lane;
+diff --git a/rtl/hdec_hsiao_39_32_dec.sv b/rtl/hdec_hsiao_39_32_dec.sv
+index f1268da..534ccdc 100644
+--- a/rtl/hdec_hsiao_39_32_dec.sv
++++ b/rtl/hdec_hsiao_39_32_dec.sv
+@@ -5,7 +5,8 @@ module hdec_hsiao_39_32_dec (
+   input  logic [38:0] codeword,
+   output logic [31:0] data,
+   output logic        corrected,
+-  output logic        uncorrectable
++  output logic        uncorrectable,
++  output logic [38:0] corrected_codeword
+ );
+ 
+   function automatic logic [223:0] data_columns();
+@@ -29,6 +30,7 @@ module hdec_hsiao_39_32_dec (
+   logic [6:0]  syndrome;
+   logic [31:0] flip;
+   logic        check_bit_error;
++  logic [6:0]  check_flip;
+ 
+   // syndrome
+   always_comb begin
+@@ -51,4 +53,12 @@ module hdec_hsiao_39_32_dec (
+   assign corrected = (|flip) || check_bit_error;
+   assign uncorrectable = (syndrome != 7'd0) && !corrected;
+ 
++  // codeword with the named bit inverted, for the write-back
++  always_comb begin
++    for (int row = 0; row < 7; row++)
++      check_flip[row] = (syndrome == 7'(1 << row));
++  end
++
++  assign corrected_codeword = {codeword[38:32] ^ check_flip, data};
++
+ endmodule
 diff --git a/rtl/hdec_regs.sv b/rtl/hdec_regs.sv
 index 3f5c2f1..458f5d2 100644
 --- a/rtl/hdec_regs.sv
