@@ -1,8 +1,8 @@
 Model Results
 =============
 
-Two Murphi models check the ordering and replay rules of the block before
-the dispatcher and table manager RTL is written. ``model/murphi/run.sh``
+Two Murphi models check the ordering and replay rules of the block and the
+correction write-back of its data banks. ``model/murphi/run.sh``
 generates the verifiers with Rumur, compiles them with
 ``cc -O2 -mcx16 -pthread`` and runs every configuration with 4 threads and a
 limit of 300 s. It then runs each variant that breaks one rule and requires
@@ -37,11 +37,31 @@ Build products and logs are written to ``build/model_check/``.
      - 13,719,380
      - 159 s
      - no error
+   * - ``table_pipeline_writeback``
+     - pipeline with the write-back slots: as above with 2 upsets of a word
+       or a slot's row parity, connection 1 from word 1, each lane on its own
+       connection and no size updates
+     - 2,012,142
+     - 45 s
+     - no error
+   * - ``table_pipeline_rowupset``
+     - as ``table_pipeline_writeback``, with an upset slot row that names
+       another row of its bank
+     - 2,079,367
+     - 50 s
+     - no error
 
-Times are for this machine with 4 threads, and a whole run of ``run.sh``
-with its ten variants takes about 6 minutes. The sizes are the smallest at
-which two lanes meet on one bank, a table job meets a section of its
-connection, and the store overflows while sections of one stream are parked.
+The release 1.1 figures are those of its models, run on this machine with 4
+threads, when a whole run of ``run.sh`` with its ten variants took about 6
+minutes. The write-back configurations are from a run of ``run.sh`` at
+commit c1b3289 with the model of this release, while a layout build and
+other runs shared the machine (load average 14 to 16 on 15 cores). In that
+run ``table_pipeline`` stopped at its 300 s limit. Run alone under the same
+load it explored 13,719,380 states, the count of release 1.1, in 316 s,
+while the release 1.1 file took 297 s, so the limit was missed by the load
+and not by the model. The sizes are the smallest at which two lanes meet on
+one bank, a table job meets a section of its connection, and the store
+overflows while sections of one stream are parked.
 
 Messages model
 --------------
@@ -124,6 +144,61 @@ lookup must return.
    * - deadlock
      - A state whose every successor is itself is an error (Rumur
        ``--deadlock-detection stuttering``).
+
+Correction write-back
+~~~~~~~~~~~~~~~~~~~~~
+
+Every bank word carries an error flag beside its data value. An upset rule
+fires between cycles and sets the flag of a written word that has none, at
+most ``UPSETS`` times in a run, and a read of a flagged word is a correction
+at edge 6. The read register keeps the row of the read only for such a word.
+Each bank holds one write-back slot with the row, the corrected value and a
+parity flag. The slot loads, drops, drains and is superseded by the rules
+of Specification, Correction write-back, decided on the bank's registers at
+the start of the cycle. The write that stops a load is therefore the one in
+the bank port register while the read's word is decoded, and the drain takes
+a cycle in which the bank port register is empty, as in the bank RTL. A drain
+writes the slot's value and clears the word's flag.
+
+With ``ROW_UPSETS`` at 1, an upset of a full slot makes its row fail parity,
+and the slot's drain then writes nothing and is counted. With ``ROW_UPSETS``
+at 2, the upset also changes the stored row to another row of the same bank,
+which is what a single flipped row bit does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Property
+     - Check
+   * - no older word
+     - A drain's value equals the macro's current value at its row, so no
+       drain writes an older word over a newer one.
+   * - error flag
+     - A word's flag is cleared only by a granted write or a drain of that
+       word.
+   * - dropped count
+     - Every correction has exactly the outcome of the port rule of
+       Interface, Registers. It is neither loaded nor counted when a write to
+       its row is granted in its cycle or the slot holds its row. It is
+       loaded when the slot is empty or drains in that cycle, and counted in
+       every other case. The dropped pulse is set for those corrections and
+       for a drain or supersede of a slot whose row fails parity, and for
+       nothing else.
+   * - data, order, deadlock
+     - As above, with the slots and upsets in place.
+
+The write-back configurations start connection 1 at word 1, so its words
+share bank 0 with words 0 and 2 of connection 0 and a correction can meet an
+insert write of the other lane on its bank. The upsets let a correction meet
+the lane's own literal insert over the row that its lookup has just read,
+both in the correction's cycle (when lane 1 holds the lookup word back a
+cycle at the bank) and in the next cycle (supersede). They also let a copy
+evict its faulty source, a second read of a faulty word find its row in the
+slot, a correction of another row find the slot full, and a slot drain in an
+idle cycle. Each lane opens only its own connection, and lane 0 makes no size
+updates, because these parts are checked by ``table_pipeline`` and the upsets
+multiply the states.
 
 Decisions
 ---------
@@ -281,6 +356,53 @@ Verification.
      - D11
      - ``malformed``
 
+The write-back configuration with row upsets found one fault in the design
+before its fix, and each write-back variant gives its counterexample in the
+run above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 14 12
+
+   * - Case
+     - Failing sequence
+     - Rule
+     - Bench run
+   * - found 2
+     - A lookup of connection 0 reads a faulty word in bank 0 and its
+       correction loads the empty slot. An upset flips the slot's row to
+       that of word 1 of connection 1, and lane 1's insert write to that row
+       is granted in the next cycle. The write supersedes the slot, which
+       empties with nothing written and nothing counted, so the correction
+       is neither repaired nor counted in ``DROPPED_WRITEBACKS``. Fixed: a
+       supersede of a slot whose row fails parity is counted (variant 8
+       removes the count).
+     - Correction write-back, supersede
+     - none yet
+   * - variant 4
+     - A lookup of a 2-word entry is followed by a literal insert whose
+       first word evicts it and lands on the row of the lookup's faulty first
+       word. The drain ignores the supersede, so the slot keeps the old word
+       and writes it over the insert's word in the next idle cycle.
+     - supersede
+     - none yet
+   * - variant 5
+     - Lane 1's insert write takes bank 0 ahead of lane 0's lookup word, so
+       lane 0's literal insert over the same row follows the read by one
+       cycle. The load ignores the write in the correction's cycle and loads
+       the old word.
+     - write in the correction's cycle
+     - none yet
+   * - variant 6
+     - With the slot's flops on the macro's gated clock, the correction of a
+       read followed by an idle bank cycle is not loaded and not counted.
+     - slot clock
+     - none yet
+   * - variant 7
+     - A drain whose row fails parity writes anyway and is not counted.
+     - row parity
+     - none yet
+
 The variant runs of ``run.sh`` end as follows. State counts vary a little
 from run to run because the search is spread over 4 threads.
 
@@ -331,6 +453,32 @@ from run to run because the search is spread over 4 threads.
      - pipeline
      - 7,467
      - eviction read the descriptor of another entry
+   * - ``table_pipeline_variant4``
+     - write-back
+     - 211,676
+     - write-back wrote over a newer word
+   * - ``table_pipeline_variant5``
+     - write-back
+     - 878,248
+     - correction loaded over a granted write to its row
+   * - ``table_pipeline_variant6``
+     - write-back
+     - 1,684
+     - correction not loaded into a free slot
+   * - ``table_pipeline_variant7``
+     - write-back
+     - 5,759
+     - dropped write-back count against the port rule
+   * - ``table_pipeline_variant8``
+     - row upsets
+     - 151,676
+     - dropped write-back count against the port rule
+
+Variants 4 to 7 break one write-back rule each on the write-back
+configuration: the drain ignores a supersede, the load ignores a write to its
+row in the correction's cycle, the slot's flops run on the memory's gated
+clock, and the drain ignores a failed parity. Variant 8 leaves a supersede
+of a slot whose row fails parity uncounted, on the row-upset configuration.
 
 What the models leave out
 -------------------------
@@ -351,7 +499,22 @@ only by the messages model, where grants come in any order. The pipeline
 model counts words, not bytes, so name and value alignment, the byte
 shifter and HPACK's 32-byte entry overhead are scaled to one word per entry.
 It leaves out lookups out of range, QPACK absolute indices (translation is
-the same subtraction), ECC and parity errors, the static tables, the pointer
+the same subtraction), descriptor parity errors, the static tables, the pointer
 sweep after reset, and the derivation of the write pointer from the newest
 descriptor at open (the model keeps it in the pointer row). Lane 1 does no
 copies, size updates or second lookups, to keep the run under five minutes.
+
+The write-back part leaves out double errors (an upset never hits a word that
+already has an error), upsets of the slot's codeword, error injection (the
+upsets stand for it), the core reset that empties a full slot, scan shift,
+the memory's clock gate (except in variant 6) and the ``DROPPED_WRITEBACKS``
+register itself, whose increments are checked as a pulse each cycle. The
+upsets of one run are bounded by ``UPSETS``. A state in which only an upset
+can move is not reported as a deadlock, but the same pipeline state with the
+upsets spent is, because an upset never moves the pipeline. In this size a
+copy's new word never meets a full slot on its source's row, because only
+lane 1 can keep the bank busy from the correction to the copy's write and it
+has too few requests in flight, so the copy always finds the slot drained.
+Its supersede is reached through the literal insert instead. The gated-clock
+variant models the slot's flops on the memory's gate alone, without the
+bank's other registers.

@@ -58,9 +58,30 @@ if ! grep -q '^  SECTIONS: 4;' "$out/messages_store.m"; then
   failed=1
 fi
 
+# pipeline with write-back: two upsets, connection 1 on bank 0 beside connection 0,
+# no takeovers and no size updates
+sed -e 's/^  UPSETS: 0;/  UPSETS: 2;/' \
+    -e 's/^  ROW_UPSETS: 0;/  ROW_UPSETS: 1;/' \
+    -e 's/^  START1: 0;/  START1: 1;/' \
+    -e 's/^  TAKEOVERS: 1;/  TAKEOVERS: 0;/' \
+    -e 's/^  RESIZES: 1;/  RESIZES: 0;/' \
+    "$here/table_pipeline.m" > "$out/table_pipeline_writeback.m"
+
+# as above, with an upset slot row naming another row of the bank
+sed -e 's/^  ROW_UPSETS: 1;/  ROW_UPSETS: 2;/' \
+    "$out/table_pipeline_writeback.m" > "$out/table_pipeline_rowupset.m"
+
+if ! grep -q '^  RESIZES: 0;' "$out/table_pipeline_writeback.m" \
+    || ! grep -q '^  ROW_UPSETS: 2;' "$out/table_pipeline_rowupset.m"; then
+  echo "FAIL table_pipeline_writeback: constants not found"
+  failed=1
+fi
+
 run messages_collide "$out/messages_collide.m" stuck pass
 run messages_store "$out/messages_store.m" stuck pass
 run table_pipeline "$here/table_pipeline.m" stuttering pass
+run table_pipeline_writeback "$out/table_pipeline_writeback.m" stuttering pass
+run table_pipeline_rowupset "$out/table_pipeline_rowupset.m" stuttering pass
 
 # variants
 for variant in 1:store 2:store 3:store 4:collide 5:collide 6:collide 7:store; do
@@ -74,5 +95,13 @@ for number in 1 2 3; do
   sed "s/^  VARIANT: 0;/  VARIANT: $number;/" "$here/table_pipeline.m" > "$out/table_pipeline_variant$number.m"
   run "table_pipeline_variant$number" "$out/table_pipeline_variant$number.m" stuttering fail
 done
+
+for number in 4 5 6 7; do
+  sed "s/^  VARIANT: 0;/  VARIANT: $number;/" "$out/table_pipeline_writeback.m" > "$out/table_pipeline_variant$number.m"
+  run "table_pipeline_variant$number" "$out/table_pipeline_variant$number.m" stuttering fail
+done
+
+sed "s/^  VARIANT: 0;/  VARIANT: 8;/" "$out/table_pipeline_rowupset.m" > "$out/table_pipeline_variant8.m"
+run table_pipeline_variant8 "$out/table_pipeline_variant8.m" stuttering fail
 
 exit $failed

@@ -12,6 +12,16 @@ const
   MAXWORDS: 2;
   EXPECT_DEPTH: 2;
 
+  -- word and slot-row upsets in one run
+  UPSETS: 0;
+  -- 1: an upset slot row fails parity, 2: it also names another row of the bank
+  ROW_UPSETS: 0;
+  -- first ring word of connection 1
+  START1: 0;
+  -- 0: each lane opens its own connection once and never closes it
+  TAKEOVERS: 1;
+  RESIZES: 1;
+
   -- 0 is the design, every other value breaks one rule
   VARIANT: 0;
 
@@ -69,6 +79,15 @@ type
     data: data_t;
   end;
 
+  -- the row is kept only for a faulty word
+  read_t: record
+    lane: lane_t;
+    data: data_t;
+    fault: boolean;
+    conn: conn_t;
+    word: word_t;
+  end;
+
 var
   -- reference table per connection, updated in program order by the lane that owns it
   ref_oldest: array[conn_t] of count_t;
@@ -90,6 +109,8 @@ var
   desc_start: array[conn_t] of array[slot_t] of word_t;
   desc_words: array[conn_t] of array[slot_t] of words_t;
   ring: array[conn_t] of array[word_t] of data_t;
+  ring_error: array[conn_t] of array[word_t] of boolean;
+  upsets: 0..UPSETS;
 
   -- lanes
   owner: array[conn_t] of boolean;
@@ -126,11 +147,18 @@ var
   bank_valid: array[bank_t] of boolean;
   bank_reg: array[bank_t] of bank_reg_t;
   read_valid: array[bank_t] of boolean;
-  read_reg: array[bank_t] of return_t;
+  read_reg: array[bank_t] of read_t;
   return_valid: array[bank_t] of boolean;
   return_reg: array[bank_t] of return_t;
   lane_return_valid: array[lane_t] of boolean;
   lane_return: array[lane_t] of data_t;
+
+  -- write-back slot of each bank
+  writeback_valid: array[bank_t] of boolean;
+  writeback_conn: array[bank_t] of conn_t;
+  writeback_word: array[bank_t] of word_t;
+  writeback_data: array[bank_t] of data_t;
+  writeback_bad: array[bank_t] of boolean;
 
   -- round robin
   bank_priority: array[bank_t] of lane_t;
@@ -424,6 +452,8 @@ ruleset a0: action_t; a1: action_t do
     -- lane 1 only loads the banks and takes connections over
     (a1 = IDLE | a1 = LOOKUP0 | a1 = INSERT1 | a1 = CLOSE | a1 = OPEN0 | a1 = OPEN1)
     & allowed(0, a0) & allowed(1, a1) & !(a0 = a1 & (a0 = OPEN0 | a0 = OPEN1))
+    & (TAKEOVERS = 1 | (a0 != CLOSE & a0 != OPEN1 & a1 != CLOSE & a1 != OPEN0))
+    & (RESIZES = 1 | a0 != RESIZE)
   ==>
   var
     winner: lane_t;
@@ -435,6 +465,23 @@ ruleset a0: action_t; a1: action_t do
     desc_found: boolean;
     pick: 0..1;
     need: size_t;
+    full: boolean;
+    bad: boolean;
+    drain: boolean;
+    supersede: boolean;
+    clocked: boolean;
+    correction: boolean;
+    write_row: boolean;
+    held: boolean;
+    load: boolean;
+    lost: boolean;
+    pulse: boolean;
+    holds: boolean;
+    row_conn: conn_t;
+    row_word: word_t;
+    value: data_t;
+    faulty: array[conn_t] of array[word_t] of boolean;
+    touched: array[conn_t] of array[word_t] of boolean;
   begin
     -- lane consumes its return register
     for l: lane_t do
@@ -468,11 +515,113 @@ ruleset a0: action_t; a1: action_t do
     for bb: bank_t do
       return_valid[bb] := read_valid[bb];
       if read_valid[bb] then
-        return_reg[bb] := read_reg[bb];
+        return_reg[bb].lane := read_reg[bb].lane;
+        return_reg[bb].data := read_reg[bb].data;
       else
         undefine return_reg[bb];
       endif;
     endfor;
+
+    -- write-back slots, from each bank's state at the start of the cycle
+    -- a run without upsets never fills a slot, so it skips them and keeps the speed of the release 1.1 model
+    if UPSETS > 0 then
+      for cc: conn_t do
+        for ww: word_t do
+          faulty[cc][ww] := ring_error[cc][ww];
+          touched[cc][ww] := false;
+        endfor;
+      endfor;
+
+      for bb: bank_t do
+        full := writeback_valid[bb];
+        bad := writeback_bad[bb];
+        drain := full & !bank_valid[bb];
+        supersede := false;
+        if full & bank_valid[bb] then
+          if bank_reg[bb].write & bank_reg[bb].conn = writeback_conn[bb] & bank_reg[bb].word = writeback_word[bb] then
+            supersede := VARIANT != 4;
+          endif;
+        endif;
+
+        -- corrected word of the read in the previous cycle
+        correction := false;
+        write_row := false;
+        held := false;
+        load := false;
+        lost := false;
+        if read_valid[bb] then
+          correction := read_reg[bb].fault;
+        endif;
+        if correction then
+          row_conn := read_reg[bb].conn;
+          row_word := read_reg[bb].word;
+          value := read_reg[bb].data;
+          if bank_valid[bb] then
+            write_row := bank_reg[bb].write & bank_reg[bb].conn = row_conn & bank_reg[bb].word = row_word;
+          endif;
+          if full then
+            held := writeback_conn[bb] = row_conn & writeback_word[bb] = row_word;
+          endif;
+          if !((write_row & VARIANT != 5) | held) then
+            if !full | drain then
+              load := true;
+            else
+              lost := true;
+            endif;
+          endif;
+        endif;
+
+        -- drain
+        pulse := lost;
+        if drain then
+          if !bad | VARIANT = 7 then
+            assert ring[writeback_conn[bb]][writeback_word[bb]] = writeback_data[bb] "write-back wrote over a newer word";
+            ring[writeback_conn[bb]][writeback_word[bb]] := writeback_data[bb];
+            ring_error[writeback_conn[bb]][writeback_word[bb]] := false;
+            touched[writeback_conn[bb]][writeback_word[bb]] := true;
+          else
+            pulse := true;
+          endif;
+        endif;
+
+        -- a supersede of a slot whose row fails parity is counted, since the upset row can hide the word that needs it
+        if supersede & bad then
+          pulse := VARIANT != 8;
+        endif;
+
+        -- slot flops, on the macro's gated clock in variant 6
+        clocked := VARIANT != 6 | bank_valid[bb] | full;
+        if clocked then
+          if load then
+            writeback_valid[bb] := true;
+            writeback_conn[bb] := row_conn;
+            writeback_word[bb] := row_word;
+            writeback_data[bb] := value;
+            writeback_bad[bb] := false;
+          elsif drain | supersede then
+            writeback_valid[bb] := false;
+            undefine writeback_conn[bb];
+            undefine writeback_word[bb];
+            undefine writeback_data[bb];
+            writeback_bad[bb] := false;
+          endif;
+        endif;
+
+        -- port rule of the dropped count
+        holds := false;
+        if correction & writeback_valid[bb] then
+          holds := writeback_conn[bb] = row_conn & writeback_word[bb] = row_word;
+        endif;
+        assert pulse = ((correction & !write_row & !held & full & !drain) | ((drain | supersede) & bad))
+          "dropped write-back count against the port rule";
+        if correction & !write_row & !held & (!full | drain) then
+          assert holds & writeback_data[bb] = value "correction not loaded into a free slot";
+        endif;
+        if correction & write_row & !held then
+          assert !holds "correction loaded over a granted write to its row";
+        endif;
+      endfor;
+    endif;
 
     -- edge 5: the macro reads or writes
     for bb: bank_t do
@@ -481,15 +630,30 @@ ruleset a0: action_t; a1: action_t do
       if bank_valid[bb] then
         if bank_reg[bb].write then
           ring[bank_reg[bb].conn][bank_reg[bb].word] := bank_reg[bb].data;
+          ring_error[bank_reg[bb].conn][bank_reg[bb].word] := false;
+          touched[bank_reg[bb].conn][bank_reg[bb].word] := true;
         else
           read_valid[bb] := true;
           read_reg[bb].lane := bank_reg[bb].lane;
           read_reg[bb].data := ring[bank_reg[bb].conn][bank_reg[bb].word];
+          read_reg[bb].fault := ring_error[bank_reg[bb].conn][bank_reg[bb].word];
+          if read_reg[bb].fault then
+            read_reg[bb].conn := bank_reg[bb].conn;
+            read_reg[bb].word := bank_reg[bb].word;
+          endif;
         endif;
       endif;
       bank_valid[bb] := false;
       undefine bank_reg[bb];
     endfor;
+
+    if UPSETS > 0 then
+      for cc: conn_t do
+        for ww: word_t do
+          assert !faulty[cc][ww] | ring_error[cc][ww] | touched[cc][ww] "error flag cleared without a write";
+        endfor;
+      endfor;
+    endif;
 
     -- edge 4: round robin per bank among the lanes' port registers
     for bb: bank_t do
@@ -688,12 +852,17 @@ begin
     pf_count[c] := 0;
     pf_size[c] := 0;
     pf_max[c] := CAPACITY;
-    pf_wp[c] := 0;
+    if c = 1 then
+      pf_wp[c] := START1;
+    else
+      pf_wp[c] := 0;
+    endif;
     undefine desc_entry[c];
     undefine desc_start[c];
     undefine desc_words[c];
     for w: word_t do
       ring[c][w] := 0;
+      ring_error[c][w] := false;
     endfor;
     owner[c] := false;
     pending[c] := 0;
@@ -734,8 +903,48 @@ begin
     return_valid[bb] := false;
     undefine return_reg[bb];
     bank_priority[bb] := 0;
+    writeback_valid[bb] := false;
+    undefine writeback_conn[bb];
+    undefine writeback_word[bb];
+    undefine writeback_data[bb];
+    writeback_bad[bb] := false;
   endfor;
   desc_priority := 0;
+  upsets := 0;
+end;
+
+-- upsets arrive between cycles, one word or slot row at a time
+ruleset c: conn_t; w: word_t do
+  rule "word upset"
+    upsets < UPSETS & !ring_error[c][w] & ring[c][w] != 0
+  ==>
+  begin
+    ring_error[c][w] := true;
+    upsets := upsets + 1;
+  end;
+end;
+
+ruleset bb: bank_t do
+  rule "slot parity upset"
+    ROW_UPSETS = 1 & upsets < UPSETS & writeback_valid[bb] & !writeback_bad[bb]
+  ==>
+  begin
+    writeback_bad[bb] := true;
+    upsets := upsets + 1;
+  end;
+end;
+
+ruleset bb: bank_t; c: conn_t; w: word_t do
+  rule "slot row upset"
+    ROW_UPSETS = 2 & upsets < UPSETS & writeback_valid[bb] & !writeback_bad[bb]
+    & bank_of(c, w) = bb & !(writeback_conn[bb] = c & writeback_word[bb] = w)
+  ==>
+  begin
+    writeback_conn[bb] := c;
+    writeback_word[bb] := w;
+    writeback_bad[bb] := true;
+    upsets := upsets + 1;
+  end;
 end;
 
 invariant "a connection's table state has one owner"
