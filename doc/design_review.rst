@@ -177,6 +177,119 @@ Second review
      - ``order`` (egress back-pressure), the port budgets of the
        specification's limits, timed by sign-off on run 19
 
+Write-back review
+-----------------
+
+The correction write-back of release 1.2 was reviewed twice: the plan
+before the specification was written (E1 to E5), and the changed
+specification against the requirements (W1 to W8), each by a reviewer with
+no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Successive words of an entry lie in successive banks, so a bank is
+       normally idle after a read. With the slot on the memory's gated
+       clock, the correction one cycle later gets no clock edge, and nothing
+       is written back or counted.
+     - high
+     - The slot's flops are on ``core_clk`` behind their own enable. The
+       memory's gate is enabled by ``bk_valid`` or a full slot.
+     - ``ecc``, write-back step E1
+   * - E2
+     - The slot held the row and the data without check bits and encoded
+       them at the drain. One upset in a connection bit of the row wrote a
+       valid codeword of one connection over a live word of another.
+     - high
+     - The slot keeps the corrected 39-bit codeword and writes it as it
+       stands, and a parity bit over the row drops and counts a write-back
+       whose row fails.
+     - ``eco-upset``, loads 1 and 3
+   * - E3
+     - The port rule was false for a correction whose bank stays busy, or
+       that finds the slot full: it is counted again on a later read.
+     - medium
+     - The rule names when a correction is repaired and counts every other
+       correction of another row as dropped.
+     - ``ecc``, write-back step E3
+   * - E4
+     - Two lanes read one faulty word before the slot drains, and the
+       second correction was counted as dropped.
+     - low
+     - A correction of the row already held is neither loaded nor counted.
+     - ``ecc``, write-back step E4
+   * - E5
+     - The next write after arming could be a write-back, which takes no
+       injection, and the arm stayed set for a later insert.
+     - low
+     - Injection applies to the next granted insert write only.
+     - ``ecc``, write-back step E5
+   * - W1
+     - Whether a bank has a cycle with no grant between two reads depends
+       on arbitration that the ports do not show, so a testbench could not
+       predict ``DROPPED_WRITEBACKS`` or later ``CORRECTED_DATA`` counts.
+     - high
+     - Interface states the outcomes at the ports: repair before the next
+       idle for a lone faulty row of a bank, a bound on the dropped count
+       otherwise, and which words are still faulty, with the order free
+       between them.
+     - ``ecc``, write-back steps E3 and E4
+   * - W2
+     - The interface's rule counted a lone correction with an empty slot as
+       dropped, and did not say whether a superseded or reset slot counts.
+     - medium
+     - The two counted events are listed exactly, and nothing else counts.
+     - ``ecc``, write-back register step; ``eco-upset``, loads 5, 6 and 12
+   * - W3
+     - Two Contention rows assumed an empty slot, or a supersede where the
+       slot normally drains first.
+     - low
+     - Both rows give every order and its outcome.
+     - ``ecc``, step E4; pipeline model
+   * - W4
+     - The select at the macro's inputs left out chip enable, so a drain
+       wrote nothing.
+     - medium
+     - Chip enable is selected too (``bk_valid`` or a drain whose row passes
+       parity).
+     - ``ecc``, step E1
+   * - W5
+     - Parity formed from the row tag at the load passes when the tag is
+       upset in the decode cycle, and a valid bit set by an upset in an
+       empty slot drains a stale word with a matching parity.
+     - medium
+     - The parity is taken from ``bk_row`` with the tag, and an emptied
+       slot takes the inverse parity of its row.
+     - ``eco-upset``, loads 9 and 11
+   * - W6
+     - "Granted in a cycle" could be read as arbitrated in that cycle, one
+       cycle before the access stands in the bank port register, and a
+       write one cycle after a read would then escape both compares.
+     - low
+     - A grant in cycle *X* is defined as the access standing in the bank
+       port register in *X*, and the row tag loads at edge 5.
+     - ``eco-upset``, load 5; pipeline model, variant 5
+   * - W7
+     - The slot reads memory state and writes it later, which the ordering
+       rules and the pipeline model did not cover.
+     - medium
+     - Ordering rules 13 to 15, and the pipeline model with the slot.
+     - pipeline model, write-back configurations and variants 4 to 8
+   * - W8
+     - Flop counts, chain lengths, unit tables and bank ports still gave
+       release 1.1 only.
+     - low
+     - The unit tables and ports name the slot, and the 1.1 figures are
+       marked as such.
+     - the documents
+
 Model findings
 --------------
 
@@ -240,3 +353,12 @@ written (Model Results).
      - Evictions read the oldest descriptors first, one a cycle, and the new
        descriptor is written after the last.
      - ``malformed``
+   * - M7
+     - An upset changes the row of a full write-back slot to another live
+       row of its bank, and a write to that row supersedes the slot. The
+       slot empties with nothing written and nothing counted, so the
+       corrected word keeps its error without a count.
+     - medium
+     - A supersede of a slot whose row fails parity is counted as a dropped
+       write-back.
+     - ``eco-upset``, load 12; pipeline model, variant 8

@@ -585,7 +585,8 @@ Contention
        nor counted; with the slot holding another row, each read is handled
        as a second correction
    * - a core reset with a full slot (release 1.2)
-     - the slot empties without a write-back or a count, and the word keeps
-       its single error
+     - the slot empties at the reset's first clock edge without a count; it
+       writes its word back only if it drains in the reset's first cycle,
+       and otherwise the word keeps its single error
    * - a write-back and an armed data-bank injection (release 1.2)
      - the drain takes no injection, and the next granted insert write does

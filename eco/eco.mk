@@ -3,7 +3,7 @@
 # the patched RTL and testbench are a copy in the ECO's build folder, made again on every call
 ECO_BUILD ?= $(CURDIR)/build/hdec_eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = eco/rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
 
 eco-src:
 	rm -rf $(ECO_SRC).new
@@ -19,3 +19,6 @@ eco-rtl: eco-src
 # in CI, beside the release's own RTL checks
 ci-eco:
 	$(MAKE) --no-print-directory eco-rtl THREADS=4
+	$(MAKE) --no-print-directory eco-upset-run
+
+include eco/bench.mk

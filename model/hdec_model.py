@@ -48,6 +48,7 @@ REG_CORRECTED_BLOCKED = 0x0012
 REG_FATAL_BLOCKED = 0x0013
 REG_CLOSES = 0x0014
 REG_RESUBMITS = 0x0015
+REG_DROPPED_WRITEBACKS = 0x0016
 REG_CONN_CONFIG = 0x0100
 REG_CONN_STATUS = 0x0200
 REG_HPACK_STATIC = 0x1000
@@ -56,6 +57,17 @@ REG_QPACK_STATIC = 0x2000
 ID_VALUE = 0x48444543
 CONFIG_RESET = 0x00001000
 COUNTER_NAMES = ('corrected_data', 'fatal_data', 'corrected_blocked', 'fatal_blocked', 'closes', 'resubmits')
+# release 1.2 adds the correction write-back and its counter (Slice(writeback=True))
+WRITEBACK_COUNTER = 'dropped_writebacks'
+
+# what the traffic lets a data bank do with a corrected word, as the generator states it (release 1.2):
+# 'idle': the bank's slot is empty at the correction and drains before the word is accessed again;
+# 'busy': the bank may be granted in every cycle, so a correction loads or is dropped, unknown which;
+# 'alone': the slot is empty at the word's first correction, and no other faulty word reaches its bank
+# until the generator settles, so the first correction loads and a later read finds the row in the
+# slot (counted, neither loaded nor dropped) or the word repaired, unknown which;
+# 'held': as alone, and the slot is known not to drain until the generator settles
+BANK_POLICIES = ('idle', 'busy', 'alone', 'held')
 
 ENTRY_OVERHEAD = 32
 
@@ -139,6 +151,9 @@ class Entry:
     absolute: int
     bad_word: int = -1
     bad_double: bool = False
+    # release 1.2 write-back of a single error: 'bad' in the macro, 'slot' loaded and not yet drained,
+    # 'pending' loaded or dropped in a busy bank, 'maybe' repaired or not, unknown which
+    bad_state: str = 'bad'
 
     @property
     def size(self):
@@ -311,7 +326,9 @@ class Reader:
 
 
 class Slice:
-    def __init__(self):
+    def __init__(self, writeback=False):
+        # writeback: release 1.2, corrected words are written back and DROPPED_WRITEBACKS exists
+        self.writeback = writeback
         self.static = [dict(), dict()]
         self.static_used = (dict(), dict())
         self.core_reset()
@@ -323,6 +340,12 @@ class Slice:
         self.decode_enable = False
         self.inject = 0
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+        # a counter whose value the model cannot know lies in [counters, counters + spread]
+        self.spread = dict.fromkeys(COUNTER_NAMES, 0)
+        if self.writeback:
+            self.counters[WRITEBACK_COUNTER] = 0
+            self.spread[WRITEBACK_COUNTER] = 0
+        self.bank_policy = 'idle'
         self.conns = [Connection() for _ in range(CONNS)]
         self.parked = []
         self.held = [[0, 0, 0], [0, 0, 0]]
@@ -341,8 +364,22 @@ class Slice:
     def blocked_limit(self, conn):
         return (self.config[conn] >> 13) & 0x1F
 
-    def count(self, name, amount=1):
+    def count(self, name, amount=1, unknown=0):
+        # unknown: further events that may or may not have happened
         self.counters[name] = min(0xFFFF, self.counters[name] + amount)
+        self.spread[name] = min(0xFFFF - self.counters[name], self.spread[name] + unknown)
+
+    def counter_address(self, address):
+        if REG_CORRECTED_DATA <= address <= REG_RESUBMITS:
+            return COUNTER_NAMES[address - REG_CORRECTED_DATA]
+        if self.writeback and address == REG_DROPPED_WRITEBACKS:
+            return WRITEBACK_COUNTER
+        return None
+
+    def counter_range(self, address):
+        """The lowest and highest value that a counter may read."""
+        name = self.counter_address(address)
+        return self.counters[name], self.counters[name] + self.spread[name]
 
     # register ring
 
@@ -352,8 +389,9 @@ class Slice:
             self.decode_enable = bool(data & 1)
         elif address == REG_INJECT:
             self.inject = data & 0x7FFF
-        elif REG_CORRECTED_DATA <= address <= REG_RESUBMITS:
-            self.counters[COUNTER_NAMES[address - REG_CORRECTED_DATA]] = 0
+        elif self.counter_address(address) is not None:
+            self.counters[self.counter_address(address)] = 0
+            self.spread[self.counter_address(address)] = 0
         elif REG_CONN_CONFIG <= address < REG_CONN_CONFIG + CONNS:
             self.config[address - REG_CONN_CONFIG] = data & 0x3FFFF
         elif REG_CONN_STATUS <= address < REG_CONN_STATUS + CONNS:
@@ -383,8 +421,8 @@ class Slice:
             return STATUS_DONE, 1 | int(self.decode_enable) << 1 | LANES << 4
         if address == REG_INJECT:
             return STATUS_DONE, self.inject
-        if REG_CORRECTED_DATA <= address <= REG_RESUBMITS:
-            return STATUS_DONE, self.counters[COUNTER_NAMES[address - REG_CORRECTED_DATA]]
+        if self.counter_address(address) is not None:
+            return STATUS_DONE, self.counters[self.counter_address(address)]
         if REG_CONN_CONFIG <= address < REG_CONN_CONFIG + CONNS:
             return STATUS_DONE, self.config[address - REG_CONN_CONFIG]
         if REG_CONN_STATUS <= address < REG_CONN_STATUS + CONNS:
@@ -440,10 +478,82 @@ class Slice:
                 partial = Field(text[:cut][:len(entry.name)], text[len(entry.name):cut],
                                 name_done=cut >= len(entry.name), value_done=False)
                 raise DecodeError(ERR_DATA_ECC, partial)
-            self.count('corrected_data')
+            if self.writeback:
+                self.corrected_read(entry)
+            else:
+                self.count('corrected_data')
         if name_only:
             return entry.name, b''
         return entry.name, entry.value
+
+    # release 1.2 correction write-back (Specification, Correction write-back)
+
+    def banks(self, policy):
+        """The generator states what the coming traffic lets the banks do; see BANK_POLICIES."""
+        assert policy in BANK_POLICIES
+        self.bank_policy = policy
+
+    def corrected_read(self, entry):
+        state, policy = entry.bad_state, self.bank_policy
+        if policy == 'idle':
+            # the slot is empty, loads, and drains before the next access: the word is repaired
+            assert state in ('bad', 'maybe'), 'settle the banks before idle traffic'
+            self.count('corrected_data', int(state == 'bad'), int(state == 'maybe'))
+            entry.bad_word = -1
+        elif policy in ('alone', 'held'):
+            # the first read loads the empty slot; a read while the slot holds the row is counted
+            # as corrected and neither loaded nor dropped, and one after the drain finds it repaired
+            assert state in ('bad', 'slot')
+            if state == 'bad' or policy == 'held':
+                self.count('corrected_data')
+            else:
+                self.count('corrected_data', 0, 1)
+            entry.bad_state = 'slot'
+        elif state == 'bad':
+            # loaded, or dropped behind another row that the slot holds
+            self.count('corrected_data')
+            self.count(WRITEBACK_COUNTER, 0, 1)
+            entry.bad_state = 'pending'
+        else:
+            # the word may be in the slot, repaired, or still faulty
+            self.count('corrected_data', 0, 1)
+            self.count(WRITEBACK_COUNTER, 0, 1)
+            entry.bad_state = 'pending'
+
+    def settle(self):
+        """The banks have had idle cycles: every full slot has drained."""
+        for state in self.conns:
+            for entry in state.entries:
+                if entry.bad_word >= 0 and not entry.bad_double:
+                    if entry.bad_state == 'slot':
+                        entry.bad_word = -1
+                    elif entry.bad_state == 'pending':
+                        entry.bad_state = 'maybe'
+        self.bank_policy = 'idle'
+
+    def slot_upset(self, conn, absolute, where):
+        """An upset in the full slot of the word of entry absolute (own upset bench): 'row' (in the slot's
+        row or in the row tag it was loaded from) fails the row parity at the drain or supersede that
+        empties the slot, which writes nothing back and counts a dropped write-back; 'data' is written as
+        it stands, so the word holds a single error again."""
+        entry = self.absolute(conn, absolute)
+        assert entry.bad_state == 'slot'
+        entry.bad_state = 'bad'
+        if where == 'row':
+            self.count(WRITEBACK_COUNTER)
+
+    def slot_upset_empty(self):
+        """An upset sets the valid bit of an empty slot (own upset bench): the emptied slot's parity is
+        wrong, so the drain writes nothing and counts a dropped write-back."""
+        self.count(WRITEBACK_COUNTER)
+
+    def dropped_writeback(self, conn, absolute):
+        """The correction of entry absolute met the full slot of another row, which did not drain (own
+        upset bench, which holds the slot): counted as dropped, and the word keeps its single error."""
+        entry = self.absolute(conn, absolute)
+        assert entry.bad_state == 'slot'
+        entry.bad_state = 'bad'
+        self.count(WRITEBACK_COUNTER)
 
     def insert(self, conn, name, value, qpack):
         state = self.conns[conn]

@@ -513,7 +513,7 @@ def test_command_files_are_current(tmp_path):
     subprocess.run([sys.executable, os.path.join(here, 'gen_cases.py'), '--out', str(tmp_path)],
                    check=True, capture_output=True)
     names = sorted(os.listdir(tmp_path))
-    assert names == sorted(name for name, _ in gen_cases.RUNS)
+    assert names == sorted(name for name, _ in gen_cases.RUNS + gen_cases.WRITEBACK_RUNS)
     for name in names:
         assert filecmp.cmp(os.path.join(tmp_path, name, 'cmd.hex'),
                            os.path.join(here, 'cases', name, 'cmd.hex'), shallow=False), name
@@ -532,3 +532,157 @@ def test_store_slots_and_chunks():
     for stream in range(4):
         assert block.job(6, 4 * stream, m.KIND_SECTION, section) == []
     assert block.job(6, 100, m.KIND_SECTION, bytes([0x02, 0x00, 0x80]))[0].resubmit
+
+
+# release 1.2 correction write-back
+
+def writeback_slice(configs=None):
+    block = m.Slice(writeback=True)
+    for conn, config_value in (configs or {}).items():
+        assert block.ring_write(m.REG_CONN_CONFIG + conn, config_value) == m.STATUS_DONE
+    assert block.ring_write(m.REG_CONTROL, 1) == m.STATUS_DONE
+    check_headers(block.job(1, 1, m.KIND_ENCODER, set_capacity(2048)), [])
+    return block
+
+
+def faulty_insert(block, name, value, bit=5):
+    assert block.ring_write(m.REG_INJECT, 1 | bit << 3) == m.STATUS_DONE
+    check_headers(block.job(1, 1, m.KIND_ENCODER, encoder_insert_literal(name, value)), [])
+
+
+def lookup(block, stream, absolute, required):
+    beats = block.job(1, stream, m.KIND_SECTION, bytes([required + 1, 0x00, 0x80 | (required - 1 - absolute)]))
+    entry = block.absolute(1, absolute)
+    check_headers(beats, [(entry.name, entry.value)])
+
+
+def counters(block):
+    return (block.counter_range(m.REG_CORRECTED_DATA), block.counter_range(m.REG_DROPPED_WRITEBACKS))
+
+
+def test_dropped_writebacks_register_only_with_the_write_back():
+    assert m.Slice().ring_read(m.REG_DROPPED_WRITEBACKS) == (m.STATUS_REFUSED, 0)
+    assert m.Slice().ring_write(m.REG_DROPPED_WRITEBACKS, 0) == m.STATUS_REFUSED
+    block = m.Slice(writeback=True)
+    assert block.ring_read(m.REG_DROPPED_WRITEBACKS) == (m.STATUS_DONE, 0)
+    block.count(m.WRITEBACK_COUNTER, 3)
+    assert block.ring_read(m.REG_DROPPED_WRITEBACKS) == (m.STATUS_DONE, 3)
+    assert block.ring_write(m.REG_DROPPED_WRITEBACKS, 0x55) == m.STATUS_DONE
+    assert block.ring_read(m.REG_DROPPED_WRITEBACKS) == (m.STATUS_DONE, 0)
+    assert block.ring_read(m.REG_DROPPED_WRITEBACKS + 1) == (m.STATUS_REFUSED, 0)
+    block.count(m.WRITEBACK_COUNTER, 0x20000)
+    assert block.ring_read(m.REG_DROPPED_WRITEBACKS) == (m.STATUS_DONE, 0xFFFF)
+    block.core_reset()
+    assert block.ring_read(m.REG_DROPPED_WRITEBACKS) == (m.STATUS_DONE, 0)
+
+
+def test_release_1_1_counts_every_read_and_release_1_2_repairs():
+    for writeback, second in ((False, 2), (True, 1)):
+        block = m.Slice(writeback=writeback)
+        block.ring_write(m.REG_CONN_CONFIG + 1, config(qpack=True, blocked=1))
+        block.ring_write(m.REG_CONTROL, 1)
+        check_headers(block.job(1, 1, m.KIND_ENCODER, set_capacity(2048)), [])
+        faulty_insert(block, b'name', b'value')
+        lookup(block, 4, 0, 1)
+        assert block.ring_read(m.REG_CORRECTED_DATA) == (m.STATUS_DONE, 1)
+        lookup(block, 8, 0, 1)
+        assert block.ring_read(m.REG_CORRECTED_DATA) == (m.STATUS_DONE, second)
+
+
+def test_armed_injection_survives_a_read_and_goes_to_the_next_insert():
+    block = writeback_slice({1: config(qpack=True, blocked=1)})
+    faulty_insert(block, b'first', b'word')
+    assert block.ring_write(m.REG_INJECT, 1 | 17 << 3) == m.STATUS_DONE
+    lookup(block, 4, 0, 1)
+    assert block.ring_read(m.REG_INJECT) == (m.STATUS_DONE, 1 | 17 << 3)
+    check_headers(block.job(1, 1, m.KIND_ENCODER, encoder_insert_literal(b'next', b'entry')), [])
+    assert block.ring_read(m.REG_INJECT) == (m.STATUS_DONE, 17 << 3)
+    lookup(block, 8, 0, 2)
+    lookup(block, 12, 1, 2)
+    assert counters(block) == ((2, 2), (0, 0))
+
+
+def test_busy_banks_leave_the_counters_as_ranges_that_settle():
+    block = writeback_slice({1: config(qpack=True, blocked=1)})
+    for k in range(3):
+        faulty_insert(block, b'n%d' % k, b'v')
+    block.banks('busy')
+    for k in range(3):
+        lookup(block, 4 + 4 * k, k, 3)
+    # each first read of a faulty word is a correction; any of them may be dropped
+    assert counters(block) == ((3, 3), (0, 3))
+    block.settle()
+    assert block.ring_write(m.REG_CORRECTED_DATA, 0) == m.STATUS_DONE
+    assert block.ring_write(m.REG_DROPPED_WRITEBACKS, 0) == m.STATUS_DONE
+    for k in range(3):
+        lookup(block, 40 + 4 * k, k, 3)
+    # the second reads in idle banks correct the dropped ones, whose count the model cannot know
+    assert counters(block) == ((0, 3), (0, 0))
+    block.ring_write(m.REG_CORRECTED_DATA, 0)
+    for k in range(3):
+        lookup(block, 80 + 4 * k, k, 3)
+    assert counters(block) == ((0, 0), (0, 0))
+
+
+def test_a_word_read_again_while_alone_in_its_bank_is_never_dropped():
+    block = writeback_slice({1: config(qpack=True, blocked=1)})
+    faulty_insert(block, b'shared', b'word')
+    block.banks('alone')
+    lookup(block, 4, 0, 1)
+    lookup(block, 8, 0, 1)
+    assert counters(block) == ((1, 2), (0, 0))
+    block.settle()
+    lookup(block, 12, 0, 1)
+    assert counters(block) == ((1, 2), (0, 0))
+    block.banks('held')
+    faulty_insert(block, b'held', b'word')
+    lookup(block, 16, 1, 2)
+    lookup(block, 20, 1, 2)
+    assert counters(block) == ((3, 4), (0, 0))
+
+
+def test_idle_traffic_needs_settled_banks():
+    block = writeback_slice({1: config(qpack=True, blocked=1)})
+    faulty_insert(block, b'n', b'v')
+    block.banks('busy')
+    lookup(block, 4, 0, 1)
+    block.banks('idle')
+    with pytest.raises(AssertionError):
+        lookup(block, 8, 0, 1)
+
+
+def test_slot_upsets():
+    block = writeback_slice({1: config(qpack=True, blocked=1)})
+    faulty_insert(block, b'row', b'upset')
+    faulty_insert(block, b'data', b'upset')
+    block.banks('held')
+    lookup(block, 4, 0, 2)
+    block.slot_upset(1, 0, 'row')
+    lookup(block, 8, 1, 2)
+    block.slot_upset(1, 1, 'data')
+    block.settle()
+    assert counters(block) == ((2, 2), (1, 1))
+    # neither word was repaired: the row upset wrote nothing, the data upset wrote a single error
+    lookup(block, 12, 0, 2)
+    lookup(block, 16, 1, 2)
+    assert counters(block) == ((4, 4), (1, 1))
+    lookup(block, 20, 0, 2)
+    lookup(block, 24, 1, 2)
+    assert counters(block) == ((4, 4), (1, 1))
+
+
+def test_ring_check_command_fields():
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import gen_cases
+    case = gen_cases.Case('fields', writeback=True)
+    case.check_counter(m.REG_DROPPED_WRITEBACKS, 0, 0, kept=(0, 3), keep=5)
+    word = int(case.lines[-1], 16)
+    assert word >> 248 == gen_cases.OP_RING_CHECK
+    assert word & 0xFFFF == m.REG_DROPPED_WRITEBACKS
+    assert word >> 16 & 0xFFFFFFFF == 0 and word >> 86 & 0xFFFFFFFF == 0
+    assert word >> 48 & 0xFFFFFFFF == 0xFFFF
+    assert word >> 80 & 3 == m.STATUS_DONE
+    assert word >> 118 & 0xFFFF == 0b1001
+    assert word >> 134 & 0x1F == 16 | 5
+    with pytest.raises(AssertionError):
+        case.check_counter(m.REG_DROPPED_WRITEBACKS, 1, 1)
