@@ -378,30 +378,30 @@ run above.
        supersede of a slot whose row fails parity is counted (variant 8
        removes the count).
      - Correction write-back, supersede
-     - none yet
+     - ``eco-upset``, load 12
    * - variant 4
      - A lookup of a 2-word entry is followed by a literal insert whose
        first word evicts it and lands on the row of the lookup's faulty first
        word. The drain ignores the supersede, so the slot keeps the old word
        and writes it over the insert's word in the next idle cycle.
      - supersede
-     - none yet
+     - ``eco-upset``, load 6
    * - variant 5
      - Lane 1's insert write takes bank 0 ahead of lane 0's lookup word, so
        lane 0's literal insert over the same row follows the read by one
        cycle. The load ignores the write in the correction's cycle and loads
        the old word.
      - write in the correction's cycle
-     - none yet
+     - ``eco-upset``, load 5
    * - variant 6
      - With the slot's flops on the macro's gated clock, the correction of a
        read followed by an idle bank cycle is not loaded and not counted.
      - slot clock
-     - none yet
+     - ``ecc``, step E1
    * - variant 7
      - A drain whose row fails parity writes anyway and is not counted.
      - row parity
-     - none yet
+     - ``eco-upset``, loads 1 and 9
 
 The variant runs of ``run.sh`` end as follows. State counts vary a little
 from run to run because the search is spread over 4 threads.
