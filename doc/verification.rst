@@ -502,7 +502,7 @@ frozen bench is unchanged, so release 1.1 keeps its bench. The patch adds two
 things and changes nothing else:
 
 - The run ``ecc`` plays a second command file after its own,
-  ``tests/cases/writeback/cmd.hex``: the end command of the first file
+  ``tests/cases/eco/writeback/cmd.hex``: the end command of the first file
   becomes a drain, the second file is loaded behind it, and its expected
   beats' phases are moved by the first file's core resets. ``+chain=NAME``
   names another file and ``+chain=none`` plays ``ecc`` alone. The bench
@@ -608,7 +608,7 @@ Checks that need the inside of the design are in
 eco-upset`` (``eco/bench.mk``): Verilator builds the bench with the ECO's
 RTL, the macro models of ``tb/models`` and the cell views of
 ``tb/asap7_seq_cells.v``. It wraps the patched port bench, which plays
-``tests/cases/writeback_upset/cmd.hex`` and checks every beat and counter,
+``tests/cases/eco/writeback_upset/cmd.hex`` and checks every beat and counter,
 and it acts on the write-back slot of bank 3, where conn 3's eleven faulty
 8-word entries lie, at the loads that the command file names. Conn 1 has a
 live word at every row that a flip of row bit 7 makes of them. The bench

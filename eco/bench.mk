@@ -1,6 +1,6 @@
 # own bench of the release 1.2 correction write-back, outside sign-off because it reaches inside the
 # design: tests/writeback_upset_tb.sv wraps the patched port bench (build/hdec_eco/src/tb) playing
-# tests/cases/writeback_upset, forces upsets into a data bank's write-back slot, and ends on UPSET PASS
+# tests/cases/eco/writeback_upset, forces upsets into a data bank's write-back slot, and ends on UPSET PASS
 # or UPSET FAIL. make eco-upset builds the ECO copy first; UPSET_RTL names another RTL folder (for
 # example a damaged copy) and UPSET_ARGS adds plusargs (+aim=wrong puts the flips into the wrong bank).
 .PHONY: eco-upset eco-upset-run
@@ -27,7 +27,7 @@ eco-upset-run:
 	  -j $(UPSET_JOBS) -I$(UPSET_RTL) tb/asap7_seq_cells.v $(wildcard tb/models/*.v) $(addprefix $(UPSET_RTL)/,$(UPSET_RTL_FILES)) \
 	  $(UPSET_TB)/hdec_port_check.sv $(UPSET_TB)/hdec_tb.sv tests/writeback_upset_tb.sv > $(UPSET_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(UPSET_BUILD)/build.log; echo "UPSET FAIL: the bench does not build"; exit 1; }
-	$(UPSET_BUILD)/upset +test=writeback_upset +period_ns=1 $(UPSET_ARGS) > $(UPSET_BUILD)/run.log 2>&1 || true
+	$(UPSET_BUILD)/upset +test=eco/writeback_upset +period_ns=1 $(UPSET_ARGS) > $(UPSET_BUILD)/run.log 2>&1 || true
 	grep -E '^(upset:|FAIL|BENCH)' $(UPSET_BUILD)/run.log || true
 	test "$$(grep -E '^UPSET (PASS|FAIL)$$' $(UPSET_BUILD)/run.log | tail -1)" = 'UPSET PASS' \
 	  || { echo 'UPSET FAIL'; exit 1; }

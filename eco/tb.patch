@@ -26,7 +26,7 @@
 +
 +  // a test that continues with a second command file, and the values that ring checks keep
 +  function automatic string chained_test(string name);
-+    string chained = name == "ecc" ? "writeback" : "";
++    string chained = name == "ecc" ? "eco/writeback" : "";
 +    void'($value$plusargs("chain=%s", chained));
 +    return chained == "none" ? "" : chained;
    endfunction

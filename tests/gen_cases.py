@@ -1886,11 +1886,11 @@ def writeback_upset(case):
     case.end()
 
 
-# not bench runs of their own: the ecc run plays writeback after its own commands, and the own upset
-# bench plays writeback_upset
+# not bench runs of their own: the ecc run of the ECO's bench plays eco/writeback after its own commands,
+# and the own upset bench plays eco/writeback_upset; the subfolder keeps them out of release 1.1's runs
 WRITEBACK_RUNS = [
-    ('writeback', writeback),
-    ('writeback_upset', writeback_upset),
+    ('eco/writeback', writeback),
+    ('eco/writeback_upset', writeback_upset),
 ]
 
 

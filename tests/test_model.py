@@ -1,4 +1,5 @@
 import filecmp
+import glob
 import os
 import random
 import subprocess
@@ -512,7 +513,8 @@ def test_command_files_are_current(tmp_path):
     import gen_cases
     subprocess.run([sys.executable, os.path.join(here, 'gen_cases.py'), '--out', str(tmp_path)],
                    check=True, capture_output=True)
-    names = sorted(os.listdir(tmp_path))
+    names = sorted(os.path.relpath(os.path.dirname(path), tmp_path)
+                   for path in glob.glob(os.path.join(tmp_path, '**', 'cmd.hex'), recursive=True))
     assert names == sorted(name for name, _ in gen_cases.RUNS + gen_cases.WRITEBACK_RUNS)
     for name in names:
         assert filecmp.cmp(os.path.join(tmp_path, name, 'cmd.hex'),

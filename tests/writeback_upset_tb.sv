@@ -1,5 +1,5 @@
 // Own bench of the release 1.2 correction write-back (not a sign-off run: it reaches inside the
-// design). It wraps the patched port bench, which plays tests/cases/writeback_upset/cmd.hex and checks
+// design). It wraps the patched port bench, which plays tests/cases/eco/writeback_upset/cmd.hex and checks
 // every egress beat and counter there, and acts on the write-back slot of one data bank at the loads
 // that the command file's comments name:
 //   load 1  slot held (its drain forced low, as under a grant in every cycle), row bit 7 flipped, so the
