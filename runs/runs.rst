@@ -233,3 +233,14 @@ are estimates.
      - 0
      - pass
      - ``r19_signoff_pass.rst``
+   * - 20
+     - 38c0a22, flow of b1791a3, clean build (databases byte-identical to run 19)
+     - GDS with the ECO in three rounds, full sign-off (SIGNOFF PASS, lock and record among 29), own checks
+     - 84,244 synthesized, 14,327 um2 of logic routed
+     - 54.61% of the core with macros
+     - +10.7
+     - 0.0
+     - +12.1; +25.0 at TT, +33.6 at SS
+     - 0
+     - pass
+     - ``r20_release_rebuild.rst``

@@ -21,7 +21,7 @@ ECO in three rounds (`runs/r19_signoff_pass.rst`), gave `SIGNOFF PASS` for
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup WNS +10.7 ps, no endpoint under 0, sign-off extraction | run 19, a6cca23 |
 | Hold at SS, TT and FF, both modes | no violation | +12.1 ps at FF, +25.0 ps at TT, +33.6 ps at SS | run 19, a6cca23 |
-| Port registers at every corner | within 50 ps of the mean clock arrival | 23.0 ps at SS, 28.8 ps at TT, 30.7 ps at FF, none of 570 over | run 19, a6cca23 |
+| Port registers at every corner | within 50 ps of the mean clock arrival | core-clock port registers in the functional mode 23.0 ps at SS, 28.8 ps at TT, 30.7 ps at FF, none of 570 over; sign-off's `port_skew_ns` figure, 31.7 ps, is the largest item over every mode and clock, the ring-clock port registers in the shift mode (limit 500 ps) | run 19, a6cca23; run 20 the same |
 | Clock-pin slew at TT | at most 60 ps | 54.1 ps, none of 15,096 pins over | run 19, a6cca23 |
 | Sustained decode, workload over four connections | 2 bytes a lane a cycle | 6.90 bytes a cycle with 3 lanes, 2.30 a lane | bench `workload`, run 19 |
 | Huffman-only decode | 2 bytes a cycle | 2.11 bytes a cycle for the block, one lane fed at a time | bench `huffman`, run 19 |
