@@ -56,7 +56,8 @@ eco-route: eco-place
 	  for attempt in 1 2 3; do \
 	    HDEC_ECO_INPUT=eco_0_base $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_writeback_route.tcl \
 	      RUN_LOG_NAME_STEM=eco_4_route && break; \
-	  done && test -f $(ECO_BUILD)/eco_4_route.odb && cp $(ECO_BUILD)/eco_0_base.sdc $(ECO_BUILD)/5_route.sdc'
+	  done && test -f $(ECO_BUILD)/eco_4_route.odb && \
+	  cp $(ECO_BUILD)/eco_4_route.odb $(ECO_BUILD)/5_route.odb && cp $(ECO_BUILD)/eco_0_base.sdc $(ECO_BUILD)/5_route.sdc'
 
 # extracted timing of the routed patch in a session of its own, with sign-off's cut resistances
 eco-extract: eco-route
@@ -65,16 +66,17 @@ eco-extract: eco-route
 	  'HDEC_EXTRACT_ODB=eco_4_route.odb HDEC_EXTRACT_SPEF=eco_5_extract HDEC_ECO_INPUT=eco_0_base $(ECO_ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_5_extract'
 
-# a repair round on those parasitics, whose result is the routed database of the ECO
+# a repair round on those parasitics, whose result then replaces the routed database of the ECO; eco-layout
+# takes whichever routed database is there
 eco-touch: eco-extract
 	$(ECO_STAGE) $(ECO_BUILD)/eco_touch.sum --inputs $(ECO_BUILD)/eco_4_route.odb $(ECO_BUILD)/eco_5_extract.spef \
-	  flow/eco_writeback_touch.tcl flow/hold_cells.tcl $(ECO_FLOW_SCRIPTS) --outputs $(ECO_BUILD)/5_route.odb -- \
+	  flow/eco_writeback_touch.tcl flow/hold_cells.tcl $(ECO_FLOW_SCRIPTS) --outputs $(ECO_BUILD)/eco_6_touch.odb -- \
 	  'rm -f $(ECO_BUILD)/eco_6_touch.odb && \
 	  HDEC_ECO_INPUT=eco_0_base $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_writeback_touch.tcl RUN_LOG_NAME_STEM=eco_6_touch && \
 	  cp $(ECO_BUILD)/eco_6_touch.odb $(ECO_BUILD)/5_route.odb && cp $(ECO_BUILD)/eco_0_base.sdc $(ECO_BUILD)/5_route.sdc'
 
 # fill, final report and GDS by the flow's own steps
-eco-layout: eco-touch
+eco-layout: eco-route
 	$(ECO_STAGE) $(ECO_BUILD)/eco_layout.sum --inputs $(ECO_BUILD)/5_route.odb \
 	  --outputs $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds -- \
 	  'rm -f $(ECO_BUILD)/6_*.odb $(ECO_BUILD)/6_final.gds && $(ECO_ORFS) do-finish do-gds'
