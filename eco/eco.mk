@@ -22,3 +22,4 @@ ci-eco:
 	$(MAKE) --no-print-directory eco-upset-run
 
 include eco/bench.mk
+include eco/layout.mk

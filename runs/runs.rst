@@ -244,3 +244,14 @@ are estimates.
      - 0
      - pass
      - ``r20_release_rebuild.rst``
+   * - 21
+     - ECO RTL of c1b3289 (release 1.1 with eco/rtl.patch) on run 20's routed database
+     - write-back ECO placed, scan-stitched, clocked and repaired, global route; detailed route stopped in its second pass
+     - 3,085 imported, about 5,900 added in all, 446 removed
+     - not measured
+     - -59.7 (placement estimate)
+     - -443.2 (placement estimate)
+     - -129.5 (placement estimate)
+     - not measured
+     - 24,015 markers after the first detailed pass
+     - ``r21_writeback_eco_trial.rst``

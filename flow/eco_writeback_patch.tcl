@@ -1,0 +1,831 @@
+# write-back ECO on the released database: the functional patch, placement beside the banks, scan, clock and repair
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(HDEC_ECO_INPUT).odb $::env(HDEC_ECO_INPUT).sdc
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(FLOW_DIR)/eco_nets.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+source $::env(HDEC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# some cells of the released database have their supply pins unconnected in it; they are connected before the
+# snapshot, so that the comparison below finds only the patch's own changes
+global_connect
+set before [instance_states $block]
+remove_fillers
+global_route -start_incremental
+
+# names
+# the database keeps the escapes of bus brackets in instance and net names, but not in port names
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
+  return $inst
+}
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [db_name $name]]
+  }
+  return $net
+}
+proc find_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm [db_name $pin]]
+  }
+  if {$iterm eq "NULL"} {
+    error "eco_writeback: no pin $pin on [$inst getName]"
+  }
+  return $iterm
+}
+
+# patch
+set gate_master [$db findMaster $::env(HDEC_GATE_CELL)]
+set added {}
+set added_names {}
+set patched {}
+set clocks {}
+set removals {}
+set patch [open $::env(HDEC_ECO_PATCH)]
+foreach line [split [string trimright [read $patch]] \n] {
+  set fields [split $line \t]
+  switch -- [lindex $fields 0] {
+    cell {
+      lassign $fields - name master_name
+      if {[string match ICG* $master_name]} {
+        set master $gate_master
+      } else {
+        set master [$db findMaster $master_name]
+      }
+      if {$master eq "NULL"} {
+        error "eco_writeback: no master $master_name"
+      }
+      set inst [odb::dbInst_create $block $master [db_name $name]]
+      if {$inst eq "NULL"} {
+        error "eco_writeback: instance $name exists"
+      }
+      lappend added $inst
+      dict set added_names [$inst getName] 1
+    }
+    pin {
+      lassign $fields - name pin net_name
+      set inst [find_inst $name]
+      if {![dict exists $added_names [$inst getName]]} {
+        dict set patched [$inst getName] 1
+      }
+      set iterm [find_iterm $inst $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect [find_net $net_name]
+    }
+    clock {
+      lappend clocks [lrange $fields 1 end]
+    }
+    remove {
+      lappend removals [lindex $fields 1]
+    }
+    default {
+      error "eco_writeback: unknown patch line '$line'"
+    }
+  }
+}
+close $patch
+
+# dead base cells, and the nets that they leave without pins
+set emptied {}
+foreach name $removals {
+  set inst [find_inst $name]
+  if {$inst eq "NULL"} {
+    error "eco_writeback: no instance $name to remove"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend emptied [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+set removed_nets 0
+set emptied_names {}
+foreach net [lsort -unique $emptied] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr removed_nets
+  } else {
+    lappend emptied_names [$net getName]
+  }
+}
+puts "eco_writeback: [llength $added] cells added, [llength $removals] removed, $removed_nets nets removed"
+
+# placement
+# each new cell starts at the mean of the placed pins on its nets, new cells following their neighbours, and is
+# kept off the macros, whose area has no rows
+proc macro_boxes {block halo} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  return $boxes
+}
+proc off_macros {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+      set best [lindex [lsort -real -index 0 [lmap move $moves {list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move}]] 0]
+      return [list [expr {$x + [lindex $best 1]}] [expr {$y + [lindex $best 2]}]]
+    }
+  }
+  list $x $y
+}
+
+set new_names {}
+foreach inst $added {
+  dict set new_names [$inst getName] 1
+}
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list $x $y
+}
+set anchors {}
+set links {}
+foreach inst $added {
+  set name [$inst getName]
+  set points {}
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[dict exists $new_names [$other_inst getName]]} {
+        lappend neighbours [$other_inst getName]
+      } else {
+        lappend points [pin_point $other]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  dict set anchors $name $points
+  dict set links $name $neighbours
+}
+set position {}
+dict for {name points} $anchors {
+  if {[llength $points]} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+    dict set position $name [list $x $y]
+  }
+}
+for {set round 0} {$round < 40} {incr round} {
+  set next {}
+  dict for {name points} $anchors {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+      incr count
+    }
+    foreach other [dict get $links $name] {
+      if {[dict exists $position $other]} {
+        lassign [dict get $position $other] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set next $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+  set position $next
+}
+set boxes [macro_boxes $block [expr {2 * $dbu}]]
+foreach inst $added {
+  set name [$inst getName]
+  if {![dict exists $position $name]} {
+    error "eco_writeback: $name has no placed neighbour"
+  }
+  lassign [off_macros $boxes {*}[dict get $position $name]] x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# every cell of the released database is LOCKED around legalization, so that only the patch's cells move
+proc legalize_new {block} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+set initial {}
+foreach inst $added {
+  dict set initial [$inst getName] [$inst getLocation]
+}
+legalize_new $block
+set worst 0
+foreach inst $added {
+  lassign [dict get $initial [$inst getName]] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set worst [expr {max($worst, abs($x1 - $x0) + abs($y1 - $y0))}]
+}
+puts "eco_writeback: new cells legalized, largest move [format %.1f [expr {$worst / double($dbu)}]] um"
+
+# scan
+# a new flop takes the scan enable of the nearest base flop, and joins the chain of the nearest core-domain base
+# flop right after it, so that chains stay within their strips and domains
+proc nearest {items x y} {
+  set best ""
+  set best_distance -1
+  foreach item $items {
+    lassign $item item_x item_y
+    set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $item
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+# the scan input that a net reaches through buffers and delay cells
+proc scan_successor {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[string match scan_out_*_buffer [$inst getName]]} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  error "eco_writeback: the chain ends at net [$net getName]"
+}
+
+# grid buckets of base flops, 20 um wide
+set bucket [expr {20 * $dbu}]
+proc bucket_add {var x y item} {
+  upvar 1 $var grid
+  dict lappend grid [list [expr {$x / $::bucket}] [expr {$y / $::bucket}]] $item
+}
+proc bucket_near {grid x y} {
+  set bx [expr {$x / $::bucket}]
+  set by [expr {$y / $::bucket}]
+  for {set reach 1} {$reach < 20} {incr reach} {
+    set items {}
+    for {set i [expr {$bx - $reach}]} {$i <= $bx + $reach} {incr i} {
+      for {set j [expr {$by - $reach}]} {$j <= $by + $reach} {incr j} {
+        if {[dict exists $grid [list $i $j]]} {
+          lappend items {*}[dict get $grid [list $i $j]]
+        }
+      }
+    }
+    if {[llength $items]} {
+      return [nearest $items $x $y]
+    }
+  }
+  return ""
+}
+
+set lengths {}
+set flop_grid {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set buffer [$block findInst "scan_in_${chain}_buffer"]
+  set iterm [scan_successor [[$buffer findITerm Y] getNet]]
+  set length 0
+  while {![string match scan_out_*_buffer [[$iterm getInst] getName]]} {
+    set flop [$iterm getInst]
+    incr length
+    if {$chain < 15} {
+      lassign [$flop getLocation] x y
+      bucket_add flop_grid $x $y [list $x $y $flop]
+    }
+    set iterm [scan_successor [[$flop findITerm QN] getNet]]
+  }
+  dict set lengths $chain $length
+}
+puts "eco_writeback: base chain lengths [dict values $lengths]"
+
+set new_flops {}
+foreach inst $added {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend new_flops $inst
+  }
+}
+# new flops grouped by the base flop that they follow, each group ordered along y
+set groups {}
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  lassign [bucket_near $flop_grid $x $y] - - base
+  dict lappend groups [$base getName] [list $x $y $flop]
+  [$flop findITerm SE] connect [[$base findITerm SE] getNet]
+}
+# each group is entered through a buffer of its own, so that the shift path into it can take hold repair
+# without a change to the base flop's output net. The scan input that the group now drives is kept for the hold
+# repair as well.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set scan_exits {}
+set entries 0
+dict for {name group} $groups {
+  set base [$block findInst $name]
+  set successor [scan_successor [[$base findITerm QN] getNet]]
+  set previous [$successor getNet]
+  $successor disconnect
+  set entry_buffer [odb::dbInst_create $block $buffer_master "eco_wb_scan_$entries"]
+  lassign [[lindex $group 0 2] getLocation] x y
+  $entry_buffer setLocation $x $y
+  $entry_buffer setPlacementStatus PLACED
+  [$entry_buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block "eco_wb_scan_net_$entries"]
+  [$entry_buffer findITerm Y] connect $previous
+  lappend added $entry_buffer
+  dict set new_names [$entry_buffer getName] 1
+  incr entries
+  lappend scan_exits [$successor getInst]
+  foreach entry [lsort -integer -index 1 $group] {
+    set flop [lindex $entry 2]
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $successor connect $previous
+}
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set iterm [scan_successor [[[$block findInst "scan_in_${chain}_buffer"] findITerm Y] getNet]]
+  set length 0
+  while {![string match scan_out_*_buffer [[$iterm getInst] getName]]} {
+    incr length
+    set iterm [scan_successor [[[$iterm getInst] findITerm QN] getNet]]
+  }
+  lappend lengths $length
+}
+puts "eco_writeback: [llength $new_flops] flops stitched, chain lengths $lengths"
+
+# clock
+# leaf nets of the register tree: nets driven by a clock buffer that clock flops directly
+proc leaf_drivers {block root} {
+  set leaves {}
+  set queue [list [$block findNet $root]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $master]} {
+        incr flops
+      }
+    }
+    if {$flops} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+        lappend leaves [list $x $y $net]
+      }
+    }
+  }
+  return $leaves
+}
+set leaves [leaf_drivers $block core_clk]
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+# copies of a base gate: every gate on its enable net
+proc gate_copies {inst} {
+  set copies {}
+  foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {[string match ICG* [[$other getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+      lassign [$other getLocation] x y
+      lappend copies [list $x $y [[$other findITerm GCLK] getNet]]
+    }
+  }
+  return $copies
+}
+proc attach {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# a leaf net takes at most four new clock pins, since more moved its arrival by up to 190 ps (placement
+# estimates on the release's tree)
+set leaf_load {}
+proc leaf_for {x y} {
+  set open {}
+  foreach leaf $::leaves {
+    set name [[lindex $leaf 2] getName]
+    if {![dict exists $::leaf_load $name] || [dict get $::leaf_load $name] < 4} {
+      lappend open $leaf
+    }
+  }
+  set net [lindex [nearest $open $x $y] 2]
+  dict incr ::leaf_load [$net getName]
+  return $net
+}
+
+# the write-back slot loads from the decoder's output in the cycle of the bank's return register, and its enable
+# adds about 260 ps to that path (placement estimates), so the slot's gates and ungated flops are clocked with
+# the memory, each behind a delay cell of its own from a leaf near it. The slot's outputs reach the memory's
+# inputs and the register block only in the next cycle. A chain of three delay cells gave 780 ps on one bank
+# and broke the counter's path and the shift paths into the slot, and one driver for all of a bank's gates put
+# 106 fF of wire on it.
+set late_cells [split $::env(HDEC_ECO_LATE_CLOCK)]
+set late_count 0
+proc late_net {x y} {
+  set block [ord::get_db_block]
+  set net [leaf_for $x $y]
+  foreach master_name $::late_cells {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "eco_wb_late_$::late_count"]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block "eco_wb_late_net_$::late_count"]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    $cell setLocation {*}[off_macros $::boxes $x $y]
+    $cell setPlacementStatus PLACED
+    lappend ::added $cell
+    dict set ::new_names [$cell getName] 1
+    incr ::late_count
+  }
+  return $net
+}
+proc slot_flop {name} {
+  regexp {^g_bank\\\[(\d+)\\\]\.u_bank\.(slot_|writeback_dropped)} $name
+}
+
+set limit $::env(HDEC_GATE_SINKS)
+set new_gates {}
+set gate_sinks {}
+foreach entry $clocks {
+  lassign $entry name kind target
+  set inst [find_inst $name]
+  lassign [$inst getLocation] x y
+  switch -- $kind {
+    leaf {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend new_gates $inst
+        continue
+      }
+      if {[slot_flop [$inst getName]]} {
+        attach [$inst findITerm CLK] [late_net $x $y]
+      } else {
+        attach [$inst findITerm CLK] [leaf_for $x $y]
+      }
+    }
+    gate {
+      set copies [lmap copy [gate_copies [find_inst $target]] {expr {[sink_count [lindex $copy 2]] < $limit ? $copy : [continue]}}]
+      attach [$inst findITerm CLK] [lindex [nearest $copies $x $y] 2]
+    }
+    new {
+      dict lappend gate_sinks $target [list $x $y [$inst findITerm CLK]]
+    }
+  }
+}
+
+# new gates split as flow/cts_gates.tcl splits the flow's own, each copy a leaf of the register tree
+set span [expr {round($::env(HDEC_GATE_SPAN) * $dbu)}]
+proc split_sinks {sinks limit span} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set parts [expr {max(2, int(ceil([llength $sinks] / double($limit))))}]
+  set middle [expr {max(1, ([llength $sorted] * ($parts / 2)) / $parts)}]
+  concat [split_sinks [lrange $sorted 0 [expr {$middle - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $middle end] $limit $span]
+}
+set copies 0
+foreach gate $new_gates {
+  set name [$gate getName]
+  set parts [split_sinks [dict get $gate_sinks $name] $limit $span]
+  set index 0
+  foreach part $parts {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "${name}_$index"]
+      [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+      lappend added $copy
+      dict set new_names [$copy getName] 1
+      incr copies
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / double([llength $part]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / double([llength $part]))}]
+    lassign [off_macros $boxes $x $y] x y
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_gclk_$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $part {
+      attach [lindex $sink 2] $net
+    }
+    lassign [bucket_near $flop_grid $x $y] - - base
+    [$copy findITerm SE] connect [[$base findITerm SE] getNet]
+    set first [[lindex $part 0 2] getInst]
+    if {[slot_flop [$first getName]]} {
+      attach [$copy findITerm CLK] [late_net $x $y]
+    } else {
+      attach [$copy findITerm CLK] [leaf_for $x $y]
+    }
+    incr index
+  }
+}
+puts "eco_writeback: [llength $new_gates] new clock gates, $copies copies added"
+
+# a slot flop whose data comes straight from a base net gets a buffer in front of it, so that hold repair can
+# delay the path from the memory to the later slot clock without touching the base net
+set isolated 0
+foreach inst $new_flops {
+  if {![slot_flop [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm D]
+  set net [$iterm getNet]
+  if {[string match eco_wb_* [$net getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "eco_wb_hold_in_$isolated"]
+  [$buffer findITerm A] connect $net
+  $iterm disconnect
+  set new_net [odb::dbNet_create $block "eco_wb_hold_in_net_$isolated"]
+  [$buffer findITerm Y] connect $new_net
+  $iterm connect $new_net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  dict set new_names [$buffer getName] 1
+  incr isolated
+}
+puts "eco_writeback: $isolated slot flops take their data through a buffer of their own"
+legalize_new $block
+global_connect
+
+source $::env(FLOW_DIR)/clock_gate_check.tcl
+check_clock_gates "after the write-back patch"
+orfs_write_db $::env(RESULTS_DIR)/eco_2_patch.odb
+
+# repair
+# base cells and the nets that the patch leaves alone are held, so that repair works on the new logic and on the
+# base nets that feed it
+estimate_parasitics -placement
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+# base cells whose pins the patch moved (memory, clock gate and register inputs) stay free, since repair may
+# need to buffer in front of them
+set free {}
+foreach inst $added {
+  dict set free [$inst getName] 1
+}
+foreach name [dict keys $patched] {
+  dict set free $name 1
+}
+set held_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $free [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+set held_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr held_nets
+      break
+    }
+  }
+}
+puts "eco_writeback: $held_cells cells and $held_nets nets held for repair"
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(HDEC_TOUCH_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
+# the base scan inputs that the new groups drive take hold buffers too
+foreach inst $scan_exits {
+  $inst setDoNotTouch 0
+  set net [[$inst findITerm SI] getNet]
+  set held 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      set held 1
+    }
+  }
+  $net setDoNotTouch $held
+}
+report_checks -path_delay min -group_path_count 60 -endpoint_path_count 1 -format end -slack_max 0
+repair_timing -hold -hold_margin $::env(HDEC_TOUCH_HOLD_MARGIN) -verbose
+report_checks -path_delay min -group_path_count 60 -endpoint_path_count 1 -format end -slack_max 0
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
+# base cells that repair upsized (buffers whose input the patch moved) go back to their own footprint and keep
+# a new flavour: all base cells stay LOCKED, and 53 such buffers overlapped their neighbours on the released database
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  set old [lindex [dict get $before $name] 1]
+  set new [[$inst getMaster] getName]
+  if {[cell_footprint $old] ne [cell_footprint $new] && [regexp {_ASAP7_75t_(R|L|SL)$} $new -> flavour]} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $old "_ASAP7_75t_$flavour" target
+    $inst swapMaster [$db findMaster $target]
+    incr restored
+  }
+}
+puts "eco_writeback: $restored base cells back to their footprint"
+# setup paths still under the margin: their logic cells take SLVT, base cells on them too (the decoder's
+# paths into the slot), which keeps footprints and pins and so needs no new wiring
+proc setup_paths {margin} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin -format full \
+    -fields {input_pins}
+  set report [sta::redirect_string_end]
+  set paths {}
+  set path {}
+  foreach line [split $report \n] {
+    if {[string match "Startpoint:*" $line]} {
+      set path {}
+    } elseif {[string match "*data arrival time*" $line]} {
+      lappend paths $path
+      set path {}
+    } elseif {[regexp {[\^v] (\S+)/(\S+) \((\S+)\)} $line -> inst pin cell]} {
+      lappend path $inst
+    }
+  }
+  return $paths
+}
+set swapped_base {}
+set swapped 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set count 0
+  foreach path [setup_paths $::env(HDEC_TOUCH_SETUP_MARGIN)] {
+    foreach name [lsort -unique $path] {
+      set inst [find_inst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|HB)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
+        continue
+      }
+      regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fast
+      replace_cell [sta::find_instance [$inst getName]] $fast
+      if {[dict exists $before [$inst getName]]} {
+        lappend swapped_base [$inst getName]
+      }
+      incr count
+    }
+  }
+  incr swapped $count
+  if {!$count} {
+    break
+  }
+}
+set report [open $::env(REPORTS_DIR)/eco_3_base_swaps.txt w]
+puts $report [join [lsort -unique $swapped_base] \n]
+close $report
+puts "eco_writeback: $swapped cells swapped to SLVT on setup paths, [llength [lsort -unique $swapped_base]] of them base cells"
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+# cells that repair added take the patch's prefix
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && ![dict exists $new_names $name] && ![string match eco_wb_* $name]} {
+    $inst rename "eco_wb_r_$name"
+    incr renamed
+  }
+}
+puts "eco_writeback: $renamed repair cells renamed"
+legalize_new $block
+check_placement -verbose
+
+# nets on changed cells and on their neighbours in the row are routed again
+lassign [changed_nets $block $before 1] changed cells
+foreach name $emptied_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set changed $name $net
+  }
+}
+
+# the signal nets of the cells that abut a changed cell in its row, whose pin access the new cells change
+# (DRT-1231 otherwise)
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match *FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [wiring_state [dict get $before $name] 1] eq [wiring_state [instance_state $inst] 1]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $dbu}]
+  set x1 [expr {[$box xMax] + $dbu}]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry xmin xmax other
+    if {$xmax < $x0 || $xmin > $x1} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set neighbours [$net getName] $net
+      }
+    }
+  }
+}
+puts "eco_writeback: $cells cells added, moved or reconnected, [dict size $changed] nets on them and\
+  [dict size [dict remove $neighbours {*}[dict keys $changed]]] more on their neighbours routed again"
+destroy_wires [dict merge $neighbours $changed]
+global_route -end_incremental -allow_congestion
+orfs_write_db $::env(RESULTS_DIR)/eco_3_repair.odb

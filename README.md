@@ -67,7 +67,8 @@ off. It also needs OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
 with its built-in slang reader, Verilator, Icarus Verilog, Python 3, and the
 ASAP7 kit of the flow. The model tests use pytest and the PyPI packages hpack
 and pylsqpack as independent encoders, installed by `.ci/run` into
-`build/venv`. `make model` needs Debian's rumur, and `make image` needs
+`build/venv`, and the ECO's cone analysis uses python-sat, which `make`
+installs into `build/hdec_eco/venv`. `make model` needs Debian's rumur, and `make image` needs
 ImageMagick.
 
 ## Commands
@@ -81,7 +82,9 @@ ImageMagick.
 | `make own-checks` | SLVT share, utilization, reserved M7 tracks, scan shift, four-state reset and lookup latency on the routed database and netlist |
 | `make coverage` | line and branch coverage of the RTL over every bench run |
 | `make bus-plan` | regenerates `doc/bus_plan.rst` from the routed database |
-| `make model` | the Murphi models (outside CI, about six minutes) |
+| `make model` | the Murphi models (outside CI, about ten minutes) |
+| `make eco-src`, `eco-rtl`, `eco-upset` | the release 1.2 write-back: patched copy of the RTL and testbench, its lock, design, bench and mutant checks, and the own upset bench |
+| `make eco-signoff` | the write-back ECO from release 1.1's routed database to GDS, its sign-off and the own checks on it |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every generated netlist, database and log and is not
@@ -128,3 +131,34 @@ rounds (`runs/r17_second_round.rst`, `runs/r18_hold_round.rst`).
 
 Hand-off views (`make views`, read back by `make check-views`) are built
 from run 19's database; `doc/release_notes.rst` lists them.
+
+## Release 1.2 in progress
+
+Release 1.2 adds a correction write-back in each data bank
+(Specification, Correction write-back), made as a functional ECO on release
+1.1's routed database. It is not built or signed off yet. Done so far:
+
+- The specification and interface rules, reviewed (design-review rows E1
+  to E5, W1 to W8 and M7), and the pipeline model with the write-back slot,
+  which passes in 2.0 and 2.1 million states and whose five write-back
+  variants each give a counterexample (`doc/model_results.rst`).
+- The RTL and testbench change as patches in `eco/`, applied to a copy in
+  `build/hdec_eco/src` by `make eco-src`. On the patched RTL the bench
+  passes with the write-back sequences in its `ecc` run, the throughput is
+  6.90 bytes a cycle (2.30 a lane), the mutant draw catches 27 of 30 and 18
+  of 20, the own upset bench (`make eco-upset`) passes its 68 checks, and
+  the lookup latency through the top is 7 cycles at every bank. CI runs all
+  of these (`ci-eco`).
+- Release 1.1 rebuilds byte for byte from a clean checkout and still gives
+  `SIGNOFF PASS` (run 20, `runs/r20_release_rebuild.rst`).
+- The layout ECO (`eco/layout.mk`: `eco-synth`, `eco-cones`, `eco-place`,
+  `eco-route`, `eco-extract`, `eco-touch`, `eco-layout`, `eco-signoff`)
+  reached a repaired, globally routed database in its first trial (run 21,
+  `runs/r21_writeback_eco_trial.rst`), with setup at -59.7 ps and hold at
+  -129.5 ps on placement estimates and about 5,900 cells added. Its
+  detailed route, extraction, final repair, GDS and sign-off
+  (`signoff/hdec_eco.toml`, with the [frozen] table and goals of
+  `signoff/hdec_eco_frozen.toml`) have not been run to the end.
+
+`make signoff` followed by `make eco-signoff` is the intended release run
+of 1.2; the second needs release 1.1's `build/hdec/6_final.odb`.
