@@ -42,26 +42,27 @@ Build products and logs are written to ``build/model_check/``.
        or a slot's row parity, connection 1 from word 1, each lane on its own
        connection and no size updates
      - 2,012,142
-     - 45 s
+     - 39 s
      - no error
    * - ``table_pipeline_rowupset``
      - as ``table_pipeline_writeback``, with an upset slot row that names
        another row of its bank
      - 2,079,367
-     - 50 s
+     - 54 s
      - no error
 
 The release 1.1 figures are those of its models, run on this machine with 4
 threads, when a whole run of ``run.sh`` with its ten variants took about 6
-minutes. The write-back configurations are from a run of ``run.sh`` at
-commit c1b3289 with the model of this release, while a layout build and
-other runs shared the machine (load average 14 to 16 on 15 cores). In that
-run ``table_pipeline`` stopped at its 300 s limit. Run alone under the same
-load it explored 13,719,380 states, the count of release 1.1, in 316 s,
-while the release 1.1 file took 297 s, so the limit was missed by the load
-and not by the model. The sizes are the smallest at which two lanes meet on
-one bank, a table job meets a section of its connection, and the store
-overflows while sections of one stream are parked.
+minutes. The write-back configurations and the variants 4 to 8 are from a
+whole run of ``run.sh`` on the model of commit 5c5f5ec, in which every
+configuration and variant passed in about 18 minutes while a layout run
+shared the machine (load average about 12 on 15 cores). In that run
+``table_pipeline`` explored 13,719,380 states, the count of release 1.1, in
+260 s, 40 s under the limit. An earlier run under a heavier load (14 to 16)
+stopped it at the limit, and the release 1.1 file took 297 s under that
+load. The sizes are the smallest at which two lanes meet on one bank, a
+table job meets a section of its connection, and the store overflows while
+sections of one stream are parked.
 
 Messages model
 --------------
@@ -455,23 +456,23 @@ from run to run because the search is spread over 4 threads.
      - eviction read the descriptor of another entry
    * - ``table_pipeline_variant4``
      - write-back
-     - 211,676
+     - 241,238
      - write-back wrote over a newer word
    * - ``table_pipeline_variant5``
      - write-back
-     - 878,248
+     - 528,464
      - correction loaded over a granted write to its row
    * - ``table_pipeline_variant6``
      - write-back
-     - 1,684
+     - 6,295
      - correction not loaded into a free slot
    * - ``table_pipeline_variant7``
      - write-back
-     - 5,759
+     - 2,958
      - dropped write-back count against the port rule
    * - ``table_pipeline_variant8``
      - row upsets
-     - 151,676
+     - 30,537
      - dropped write-back count against the port rule
 
 Variants 4 to 7 break one write-back rule each on the write-back
