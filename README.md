@@ -82,7 +82,7 @@ ImageMagick.
 | `make own-checks` | SLVT share, utilization, reserved M7 tracks, scan shift, four-state reset and lookup latency on the routed database and netlist |
 | `make coverage` | line and branch coverage of the RTL over every bench run |
 | `make bus-plan` | regenerates `doc/bus_plan.rst` from the routed database |
-| `make model` | the Murphi models (outside CI, about ten minutes) |
+| `make model` | the Murphi models (outside CI, about 18 minutes with a layout run beside it) |
 | `make eco-src`, `eco-rtl`, `eco-upset` | the release 1.2 write-back: patched copy of the RTL and testbench, its lock, design, bench and mutant checks, and the own upset bench |
 | `make eco-signoff` | the write-back ECO from release 1.1's routed database to GDS, its sign-off and the own checks on it |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
