@@ -5,10 +5,13 @@ The functional ECO of release 1.2 (``eco/layout.mk``) ran on run 20's
 ``6_final.odb``, the database of release 1.1, with 4 threads, from the
 patched RTL of commit c1b3289 (the ECO's scripts as committed with this
 record, except where said). It reached a placed, scan-stitched, clocked and
-repaired database with global routes. Its detailed route was stopped at the
-end of the working session during its second pass, so nothing of it was
-extracted or signed off, and every timing figure below is the placement
-estimate of the repair session.
+repaired database with global routes, whose first detailed route was cut
+off in its second pass. The same database was then routed again in one
+session with 8 threads, in 26 minutes and seven passes, to 0 violations and
+0 antenna violations, and extracted with sign-off's cut resistances
+(``flow/eco_extract.tcl``). The repair round on those parasitics, fill, GDS
+and sign-off were not run. The table below gives the repair session's
+placement estimates, and the timing of the routed database follows it.
 
 The cone analysis (``scripts/eco_cones.py``, 411 s) simulated both
 netlists with 4,096 random patterns and proved equal nets with a SAT solver,
@@ -53,8 +56,27 @@ buffers that keep base nets apart) and removes 446 base cells left dead.
      - 986 x 14, 980, 312
      - 986 x 6, 996, 991, 987 x 3, 1,056, 1,207, 1,211, 986, 312
 
-The first detailed pass left 24,015 markers after 18 minutes. Causes found
-and fixed on the way, in the order met:
+The detailed route left 24,015, 1,786, 1,116, 34, 8, 8 and 0 violations
+after its seven passes. Timed on the extraction in both corners (OpenSTA in
+the flow's session, functional SDC with the scan enable free), the routed
+database is far from closure::
+
+   wns max -1374.6
+   tns max -139861.2
+   worst slack min -271.2
+
+The worst setup path runs from ``u_xbar.bk_valid[0]`` through the base
+cell ``_114951_`` (OR5x1, now loaded with 43 fF at a slew of 694 ps) and new
+weak cells (``eco_wb_inv448``, INVx2 with 63 fF, then AOI21x1, OR3x1 and
+AO31x2, slews of 500 to 700 ps) into ``wd_in[35]`` of bank 0's memory. The
+select of the macro inputs fans out to 52 pins a bank and was not buffered,
+because the placement estimates saw short wires, and the base cell at its
+root is held by the ECO. The slot's clock-gate enables and the memory
+address pins of bank 3 follow at -1.1 to -1.2 ns. The worst hold endpoints
+are the slot flops on the later clock (``g_bank[2].u_bank.slot_valid`` SI,
+-271.2 ps, and the ``writeback_dropped`` flops), whose inputs come from
+flops on the bank's normal leaves. Causes found and fixed before the route,
+in the order met:
 
 - The slot's load decision follows the memory output, the decoder and the
   row compares, about 260 ps longer than the return register's path, which
@@ -76,9 +98,12 @@ and fixed on the way, in the order met:
   carries; the fix is now in ``flow/eco_writeback_patch.tcl`` and has not
   been run in a full placement stage.
 
-Open after this run: the route, extraction, the repair round on extracted
-parasitics (``flow/eco_writeback_touch.tcl``, never run), fill and GDS, the
-ECO's sign-off and own checks. The hold delay cells and base SLVT swaps are
+Next: buffer the select and the slot's enables as nets of their own
+behind the bank port register, size the new cells on the routed
+parasitics, and hold-fix the later-clocked slot flops at their inputs,
+before the repair round on extracted parasitics
+(``flow/eco_writeback_touch.tcl``, never run), fill and GDS, the ECO's
+sign-off and own checks, none of which was run. The hold delay cells and base SLVT swaps are
 far above the patch's logical size, chains 12 and 13 are about 220 flops
 longer than the others, and clock-pin slew, port-register skew, overflow and
 the reserved M7 tracks were not measured.

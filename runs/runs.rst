@@ -246,12 +246,12 @@ are estimates.
      - ``r20_release_rebuild.rst``
    * - 21
      - ECO RTL of c1b3289 (release 1.1 with eco/rtl.patch) on run 20's routed database
-     - write-back ECO placed, scan-stitched, clocked and repaired, global route; detailed route stopped in its second pass
+     - write-back ECO placed, scan-stitched, clocked, repaired and detail-routed; extracted, not repaired on the extraction, no GDS
      - 3,085 imported, about 5,900 added in all, 446 removed
      - not measured
-     - -59.7 (placement estimate)
-     - -443.2 (placement estimate)
-     - -129.5 (placement estimate)
+     - -1,374.6 extracted (-59.7 placement estimate)
+     - -139.9 extracted (-443.2 placement estimate)
+     - -271.2 extracted, either corner (-129.5 placement estimate)
      - not measured
-     - 24,015 markers after the first detailed pass
+     - 0 router violations, 0 antenna violations; no DRC deck run
      - ``r21_writeback_eco_trial.rst``

@@ -153,12 +153,13 @@ Release 1.2 adds a correction write-back in each data bank
   `SIGNOFF PASS` (run 20, `runs/r20_release_rebuild.rst`).
 - The layout ECO (`eco/layout.mk`: `eco-synth`, `eco-cones`, `eco-place`,
   `eco-route`, `eco-extract`, `eco-touch`, `eco-layout`, `eco-signoff`)
-  reached a repaired, globally routed database in its first trial (run 21,
-  `runs/r21_writeback_eco_trial.rst`), with setup at -59.7 ps and hold at
-  -129.5 ps on placement estimates and about 5,900 cells added. Its
-  detailed route, extraction, final repair, GDS and sign-off
+  reached a detail-routed database with no router violations in its first
+  trial (run 21, `runs/r21_writeback_eco_trial.rst`), with about 5,900
+  cells added. Its extracted timing is far from closure, setup -1,374.6 ps
+  and hold -271.2 ps, because the select at the macro inputs was left
+  unbuffered. The repair on extracted parasitics, GDS and sign-off
   (`signoff/hdec_eco.toml`, with the [frozen] table and goals of
-  `signoff/hdec_eco_frozen.toml`) have not been run to the end.
+  `signoff/hdec_eco_frozen.toml`) have not been run.
 
 `make signoff` followed by `make eco-signoff` is the intended release run
 of 1.2; the second needs release 1.1's `build/hdec/6_final.odb`.
