@@ -13,7 +13,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 ECO_RTL = $(ECO_SRC)/rtl/hdec_pkg.sv $(filter-out %/hdec_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
 	$(foreach macro,fakeram7_2048x39 fakeram7_256x34 fakeregfile_32x46 fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
-ECO_FLOW_SCRIPTS = flow/config.mk flow/eco_nets.tcl flow/clock_gate_check.tcl
+ECO_FLOW_SCRIPTS = flow/config.mk flow/eco_nets.tcl flow/eco_writeback_procs.tcl flow/clock_gate_check.tcl
 # the write-back slot's clock: a delay cell beside each of its gates and ungated flops, about 100 ps at SS, so that
 # the slot is clocked with its memory, which sits behind the bank's clock gate and its own buffer
 export HDEC_ECO_LATE_CLOCK = HB4xp67_ASAP7_75t_L

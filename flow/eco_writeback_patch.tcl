@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(HDEC_ECO_INPUT).odb $::env(HDEC_ECO_INPUT).sdc
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/eco_nets.tcl
+source $::env(FLOW_DIR)/eco_writeback_procs.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,17 +20,6 @@ remove_fillers
 global_route -start_incremental
 
 # names
-# the database keeps the escapes of bus brackets in instance and net names, but not in port names
-proc db_name {name} {
-  string map {[ \\[ ] \\]} $name
-}
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    set inst [[ord::get_db_block] findInst $name]
-  }
-  return $inst
-}
 proc find_net {name} {
   set block [ord::get_db_block]
   set net [$block findNet [db_name $name]]
@@ -714,25 +704,6 @@ foreach inst [$block getInsts] {
 puts "eco_writeback: $restored base cells back to their footprint"
 # setup paths still under the margin: their logic cells take SLVT, base cells on them too (the decoder's
 # paths into the slot), which keeps footprints and pins and so needs no new wiring
-proc setup_paths {margin} {
-  sta::redirect_string_begin
-  report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin -format full \
-    -fields {input_pins}
-  set report [sta::redirect_string_end]
-  set paths {}
-  set path {}
-  foreach line [split $report \n] {
-    if {[string match "Startpoint:*" $line]} {
-      set path {}
-    } elseif {[string match "*data arrival time*" $line]} {
-      lappend paths $path
-      set path {}
-    } elseif {[regexp {[\^v] (\S+)/(\S+) \((\S+)\)} $line -> inst pin cell]} {
-      lappend path $inst
-    }
-  }
-  return $paths
-}
 set swapped_base {}
 set swapped 0
 for {set pass 0} {$pass < 4} {incr pass} {

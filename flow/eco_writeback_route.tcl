@@ -2,6 +2,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_3_repair.odb $::env(HDEC_ECO_INPUT).sdc
 source $::env(FLOW_DIR)/eco_nets.tcl
+source $::env(FLOW_DIR)/eco_writeback_procs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stem eco_4_route
@@ -51,17 +52,7 @@ if {[catch {detailed_route {*}$route_args} message]} {
   }
   error $message
 }
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
-if {![design_is_routed]} {
-  error "eco_writeback: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+finish_route $stem $route_args
 
 # written before any extraction, which drops the router's patches
 orfs_write_db $::env(RESULTS_DIR)/$stem.odb

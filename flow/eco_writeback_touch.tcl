@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_4_route.odb $::env(HDEC_ECO_INPUT).sdc
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/eco_nets.tcl
+source $::env(FLOW_DIR)/eco_writeback_procs.tcl
 source $::env(FLOW_DIR)/hold_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,35 +24,13 @@ remove_fillers
 global_route -start_incremental
 
 # setup: the logic cells of each path under the margin take SLVT
-proc setup_paths {margin} {
-  sta::redirect_string_begin
-  report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin -format full \
-    -fields {input_pins}
-  set report [sta::redirect_string_end]
-  set paths {}
-  set path {}
-  foreach line [split $report \n] {
-    if {[string match "Startpoint:*" $line]} {
-      set path {}
-    } elseif {[string match "*data arrival time*" $line]} {
-      lappend paths $path
-      set path {}
-    } elseif {[regexp {[\^v] (\S+)/(\S+) \((\S+)\)} $line -> inst pin cell]} {
-      lappend path $inst
-    }
-  }
-  return $paths
-}
 set swapped_base {}
 set swapped 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set count 0
   foreach path [setup_paths $::env(HDEC_TOUCH_SETUP_MARGIN)] {
     foreach name [lsort -unique $path] {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst $name]
-      }
+      set inst [find_inst $name]
       if {$inst eq "NULL"} {
         continue
       }
@@ -92,15 +71,5 @@ global_route -end_incremental -allow_congestion
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
-if {![design_is_routed]} {
-  error "eco_writeback: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+finish_route $stem $route_args
 orfs_write_db $::env(RESULTS_DIR)/$stem.odb
