@@ -608,10 +608,37 @@ Checks that need the inside of the design are in
 eco-upset`` (``eco/bench.mk``): Verilator builds the bench with the ECO's
 RTL, the macro models of ``tb/models`` and the cell views of
 ``tb/asap7_seq_cells.v``. It wraps the patched port bench, which plays
-``tests/cases/eco/writeback_upset/cmd.hex`` and checks every beat and counter,
-and it acts on the write-back slot of bank 3, where conn 3's eleven faulty
-8-word entries lie, at the loads that the command file names. Conn 1 has a
-live word at every row that a flip of row bit 7 makes of them. The bench
+the upset command file of one data bank and checks every beat and counter,
+and it acts on that bank's write-back slot at the loads that the command file
+names. Word *w* of conn *c* is stored in bank (*w* + *c*) mod 8, so the faulty
+word 0 of each of conn *c*'s eleven faulty 8-word entries lies in bank *c*,
+and a flip of row bit 7 (conn bit 1) makes a row of conn *c* xor 2, which
+holds a live word at every such row. ``make eco-upset`` runs the bench for
+banks 3, 0 and 7, the middle, nearest and farthest banks, and passes only if
+every run passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Command file
+     - Faulty conn
+     - Live conn at the flipped rows
+   * - 3
+     - ``tests/cases/eco/writeback_upset``
+     - 3
+     - 1
+   * - 0
+     - ``tests/cases/eco/writeback_upset_bank0``
+     - 0
+     - 2
+   * - 7
+     - ``tests/cases/eco/writeback_upset_bank7``
+     - 7
+     - 5
+
+``+upset_bank`` names the bank, and every load is checked to land in it, so
+a command file played against another bank fails at load 1. The bench
 snapshots all eight macros before an action and compares them after the
 drain. A slot is held by forcing its drain low, as under a grant in every
 cycle; a write is forced onto the bank's port as the crossbar would present
@@ -661,10 +688,17 @@ deposit.
      - slot held through a core reset: the slot empties, nothing is
        written, the word keeps its error
 
-The last line is ``UPSET PASS`` or ``UPSET FAIL``. ``make eco-upset
-UPSET_ARGS=+aim=wrong`` puts the flips into bank 4's empty slot and fails
-(bank 3's drain writes the word back, and the port bench sees no dropped
-write-back). ``make eco-upset-run UPSET_RTL=FOLDER`` takes another RTL
+Each run passes 68 checks over the 14 loads, and ``make eco-upset`` ends
+on ``UPSET PASS`` or ``UPSET FAIL``. ``make eco-upset
+UPSET_ARGS=+aim=wrong`` puts the flips into the next bank's empty slot and
+fails in every bank (the named bank's drain writes the word back, and the
+port bench sees no dropped write-back). Note that such a run stops at
+correction 5, because the forced write then lands in the next bank and the
+port bench times out on the changed word, so it does not show that the
+checks of loads 6 to 14 can fail. Load 12 forces a write of the word that
+the row already holds, so it cannot tell whether the forced write took
+place. Banks 1, 2, 4, 5 and 6 have no upset run; the generator
+(``tests/gen_cases.py``) takes any bank. ``make eco-upset-run UPSET_RTL=FOLDER`` takes another RTL
 folder: a copy whose drain skips the row parity fails (conn 1's word is
 overwritten and the port bench sees its beat change), and so does the
 first version of the ECO's patch, whose slot took its parity from the row
@@ -685,7 +719,7 @@ parity, the supersede, the parity count, the slot's reset and the count of
 bank 3. Those six would survive any draw of the sign-off mutants, which run
 the port bench only. At the ports, dropped write-backs are reached only in
 bank 5, so a mutant of another bank's dropped count is caught by the upset
-bench alone, and only in bank 3.
+bench alone, and only in banks 0, 3 and 7.
 
 With the write-back sequences the sign-off draw on the ECO's RTL (commit
 c1b3289 with this bench) catches 27 of 30 over all modules and 18 of 20 in

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import os
 import random
 import sys
@@ -1750,14 +1751,18 @@ def writeback(case):
     case.end()
 
 
-# the own upset bench (tests/writeback_upset_tb.sv) plays this file and acts on the slot of bank
-# UPSET_BANK inside the design at the loads that the comments name; conn UPSET holds three entries of
-# 8 words with a single error in word 0 each, at rows {UPSET, j} of that bank, and conn UPSET_OTHER
-# has a live word at each row that a flip of row bit 7 makes of them, rows {UPSET_OTHER, j}
-UPSET = 3
-UPSET_OTHER = 1
-UPSET_BANK = UPSET % 8
+# the own upset bench (tests/writeback_upset_tb.sv) plays one of these files and acts on the slot of
+# one bank inside the design at the loads that the comments name. The upset conn of bank b is conn b,
+# whose eleven entries of 8 words have a single error in word 0 each, at rows {b, j} of that bank. Row
+# bit 7 is conn bit 1, so a flip of it names row {b ^ 2, j}, and the other conn (b ^ 2) has a live word
+# at each of those rows
+UPSET_BANK = 3
+UPSET_ROW_FLIP = 7
 UPSET_OTHER_ENTRY = ('x-other-conn', 'o' * 20 + '0123456789' * 36 + 'tail-end')
+
+
+def upset_conns(bank):
+    return bank, bank ^ 1 << (UPSET_ROW_FLIP - 6)
 
 
 def upset_entry(j):
@@ -1765,35 +1770,37 @@ def upset_entry(j):
     return 'u%03d' % j, ('upset-target-%d-' % j + 'abcdefghijklmnop')[:28]
 
 
-def writeback_upset(case):
+def writeback_upset(case, bank=UPSET_BANK):
+    upset, other = upset_conns(bank)
     case.core_reset()
-    case.setup({UPSET_OTHER: config(True, 2048, 4), UPSET: config(True, 2048, 4)})
-    case.job(UPSET_OTHER, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert(*UPSET_OTHER_ENTRY), headers=[])
-    case.job(UPSET, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048), headers=[])
+    case.setup({other: config(True, 2048, 4), upset: config(True, 2048, 4)})
+    case.job(other, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert(*UPSET_OTHER_ENTRY), headers=[])
+    case.job(upset, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048), headers=[])
     for j, bit in enumerate((4, 22, 37, 13, 30, 8, 25, 35, 2, 19, 27)):
         assert len(''.join(upset_entry(j))) == 32
         arm_single(case, bit)
-        case.job(UPSET, ENCODER_STREAM, m.KIND_ENCODER, e_insert(*upset_entry(j)), headers=[])
+        case.job(upset, ENCODER_STREAM, m.KIND_ENCODER, e_insert(*upset_entry(j)), headers=[])
     case.drain()
-    # the other connection's words 2 + 8 j are at rows {UPSET_OTHER, j} of bank UPSET_BANK, j up to 10
-    assert len(''.join(UPSET_OTHER_ENTRY)) > 4 * (2 + 8 * 10) and (2 + UPSET_OTHER) % 8 == UPSET_BANK
+    # the other conn's words offset + 8 j are at rows {other, j} of the bank, j up to 10
+    offset = (bank - other) % 8
+    assert len(''.join(UPSET_OTHER_ENTRY)) > 4 * (offset + 8 * 10)
     writeback_counters(case, 0)
     stream = 0
 
-    def read(entry, conn=UPSET, required=11):
+    def read(entry, conn=upset, required=11):
         nonlocal stream
-        indexed_read(case, conn, stream, entry, required if conn == UPSET else 1)
+        indexed_read(case, conn, stream, entry, required if conn == upset else 1)
         stream += 4
 
     case.comment('load 1: the slot is held and row bit 7 flipped, so the drain finds a row of conn %d with bad parity'
-                 % UPSET_OTHER)
+                 % other)
     case.model.banks('held')
     read(0)
     case.wait(200)
-    case.model.slot_upset(UPSET, 0, 'row')
+    case.model.slot_upset(upset, 0, 'row')
     case.model.settle()
     writeback_counters(case, 1, 1)
-    read(0, UPSET_OTHER)
+    read(0, other)
     case.comment('load 2: the word is still faulty, and this read writes it back')
     read(0)
     writeback_counters(case, 1)
@@ -1804,7 +1811,7 @@ def writeback_upset(case):
     case.model.banks('held')
     read(1)
     case.wait(200)
-    case.model.slot_upset(UPSET, 1, 'data')
+    case.model.slot_upset(upset, 1, 'data')
     case.model.settle()
     writeback_counters(case, 1)
     case.comment('load 4: the written word reads back with a single error, corrected, and is written back')
@@ -1836,7 +1843,7 @@ def writeback_upset(case):
     case.model.banks('held')
     read(5)
     read(6)
-    case.model.dropped_writeback(UPSET, 6)
+    case.model.dropped_writeback(upset, 6)
     read(7)
     case.wait(50)
     case.model.settle()
@@ -1851,7 +1858,7 @@ def writeback_upset(case):
     case.model.banks('held')
     read(9)
     case.wait(50)
-    case.model.slot_upset(UPSET, 9, 'row')
+    case.model.slot_upset(upset, 9, 'row')
     case.model.settle()
     writeback_counters(case, 1, 1)
     case.comment('load 10: the word is written back; right after it the valid bit of the emptied slot is set '
@@ -1866,7 +1873,7 @@ def writeback_upset(case):
     case.model.banks('held')
     read(10)
     case.wait(200)
-    case.model.slot_upset(UPSET, 10, 'row')
+    case.model.slot_upset(upset, 10, 'row')
     case.model.settle()
     writeback_counters(case, 1, 1)
     case.comment('load 13: the word is still faulty and is written back')
@@ -1887,10 +1894,13 @@ def writeback_upset(case):
 
 
 # not bench runs of their own: the ecc run of the ECO's bench plays eco/writeback after its own commands,
-# and the own upset bench plays eco/writeback_upset; the subfolder keeps them out of release 1.1's runs
+# and the own upset bench plays eco/writeback_upset (bank 3) and the files of banks 0 and 7; the subfolder
+# keeps them out of release 1.1's runs
 WRITEBACK_RUNS = [
     ('eco/writeback', writeback),
     ('eco/writeback_upset', writeback_upset),
+    ('eco/writeback_upset_bank0', functools.partial(writeback_upset, bank=0)),
+    ('eco/writeback_upset_bank7', functools.partial(writeback_upset, bank=7)),
 ]
 
 

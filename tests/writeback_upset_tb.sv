@@ -1,7 +1,9 @@
 // Own bench of the release 1.2 correction write-back (not a sign-off run: it reaches inside the
-// design). It wraps the patched port bench, which plays tests/cases/eco/writeback_upset/cmd.hex and checks
-// every egress beat and counter there, and acts on the write-back slot of one data bank at the loads
-// that the command file's comments name:
+// design). It wraps the patched port bench, which plays the command file given by +test and checks
+// every egress beat and counter there, and acts on the write-back slot of the data bank that
+// +upset_bank names (3 unless given) at the loads that the command file's comments name. The file must
+// be the one generated for that bank (tests/cases/eco/writeback_upset for bank 3,
+// writeback_upset_bankN for bank N), because every load is checked to land in that bank:
 //   load 1  slot held (its drain forced low, as under a grant in every cycle), row bit 7 flipped, so the
 //           row is one of another connection's live words: the drain must fail the row parity and
 //           write nothing (no word of any bank changes), and count a dropped write-back
@@ -624,6 +626,11 @@ module writeback_upset_tb;
   initial begin
     string aim = "";
     void'($value$plusargs("upset_bank=%d", target));
+    if (target >= BANKS) begin
+      check(1'b0, $sformatf("+upset_bank=%0d names no data bank", target));
+      finish_checks();
+      $finish;
+    end
     aimed = target;
     if ($value$plusargs("aim=%s", aim) && aim == "wrong") begin
       aimed = (target + 1) % BANKS;
@@ -649,8 +656,8 @@ module writeback_upset_tb;
   final begin
     string bench;
     bench = tb.finished && tb.failure_total() == 0 ? "passed" : "failed";
-    $display("upset: %0d checks passed, %0d failed, %0d of %0d loads reached, port bench %0s", passes, failures, loads_seen,
-             LOADS, bench);
+    $display("upset: bank %0d, %0d checks passed, %0d failed, %0d of %0d loads reached, port bench %0s", target, passes,
+             failures, loads_seen, LOADS, bench);
     if (failures == 0 && loads_seen == LOADS && checks_done && bench == "passed") begin
       $display("UPSET PASS");
     end else begin

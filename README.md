@@ -146,7 +146,7 @@ Release 1.2 adds a correction write-back in each data bank
   `build/hdec_eco/src` by `make eco-src`. On the patched RTL the bench
   passes with the write-back sequences in its `ecc` run, the throughput is
   6.90 bytes a cycle (2.30 a lane), the mutant draw catches 27 of 30 and 18
-  of 20, the own upset bench (`make eco-upset`) passes its 68 checks, and
+  of 20, the own upset bench (`make eco-upset`) passes its 68 checks in each of banks 3, 0 and 7, and
   the lookup latency through the top is 7 cycles at every bank. CI runs all
   of these (`ci-eco`).
 - Release 1.1 rebuilds byte for byte from a clean checkout and still gives
