@@ -232,12 +232,15 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# every cell of the released database is LOCKED around legalization, so that only the patch's cells move
-proc legalize_new {block} {
+# every cell of the released database is LOCKED around placement, so that only the patch's cells move
+proc legalize_new {block {spread 0}} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before [$inst getName]]} {
       $inst setPlacementStatus LOCKED
     }
+  }
+  if {$spread} {
+    global_placement -skip_initial_place -skip_io -density $::env(HDEC_ECO_DENSITY)
   }
   detailed_placement
   foreach inst [$block getInsts] {
@@ -246,11 +249,15 @@ proc legalize_new {block} {
     }
   }
 }
+# the averaged positions pull a cell on a wide net (reset, the bank's select) towards the middle of the die, and
+# run 21 had chains of cells that crossed a memory between channels at every stage. From there the global
+# placer, with every base cell fixed, places the new cells by wirelength and density (HPWL of the new nets
+# 130 to 87 mm on run 20's database).
 set initial {}
 foreach inst $added {
   dict set initial [$inst getName] [$inst getLocation]
 }
-legalize_new $block
+legalize_new $block 1
 set worst 0
 foreach inst $added {
   lassign [dict get $initial [$inst getName]] x0 y0
@@ -258,6 +265,50 @@ foreach inst $added {
   set worst [expr {max($worst, abs($x1 - $x0) + abs($y1 - $y0))}]
 }
 puts "eco_writeback: new cells legalized, largest move [format %.1f [expr {$worst / double($dbu)}]] um"
+
+# a base net whose new loads lie far from its driver takes them through a buffer beside the driver, since repair
+# may not buffer a held net (run 22: bank 6's corrected flag, an AND4x1 driving 21 fF to the slot logic across
+# the memory, left the slot 75 ps short)
+set far_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set far_reach [expr {$::env(HDEC_ECO_FAR_LOAD) * $dbu}]
+set far 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $before [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [pin_point $driver] x0 y0
+  set loads {}
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![dict exists $new_names [[$iterm getInst] getName]]} {
+      continue
+    }
+    lappend loads $iterm
+    lassign [pin_point $iterm] x y
+    set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+  }
+  if {$reach <= $far_reach} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $far_master "eco_wb_far_$far"]
+  set far_net [odb::dbNet_create $block "eco_wb_far_net_$far"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $buffer setLocation {*}[off_macros $boxes {*}[[$driver getInst] getLocation]]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  dict set new_names [$buffer getName] 1
+  incr far
+}
+puts "eco_writeback: $far base nets take their far new loads through a buffer"
 
 # scan
 # a new flop takes the scan enable of the nearest base flop, and joins the chain of the nearest core-domain base
@@ -379,7 +430,7 @@ dict for {name group} $groups {
   lappend added $entry_buffer
   dict set new_names [$entry_buffer getName] 1
   incr entries
-  lappend scan_exits [$successor getInst]
+  lappend scan_exits $successor
   foreach entry [lsort -integer -index 1 $group] {
     set flop [lindex $entry 2]
     [$flop findITerm SI] connect $previous
@@ -477,12 +528,11 @@ proc leaf_for {x y} {
   return $net
 }
 
-# the write-back slot loads from the decoder's output in the cycle of the bank's return register, and its enable
-# adds about 260 ps to that path (placement estimates), so the slot's gates and ungated flops are clocked with
-# the memory, each behind a delay cell of its own from a leaf near it. The slot's outputs reach the memory's
-# inputs and the register block only in the next cycle. A chain of three delay cells gave 780 ps on one bank
-# and broke the counter's path and the shift paths into the slot, and one driver for all of a bank's gates put
-# 106 fF of wire on it.
+# the write-back slot loads from the decoder's output in the cycle of the bank's return register, and its load
+# enable adds four gates and a fanout to that path, so the slot's gates and ungated flops are clocked a little
+# later, each behind a delay cell of its own from a leaf near it. The slot's outputs reach the memory's inputs
+# and the register block only in the next cycle. One driver for all of a bank's gates put 106 fF of wire on
+# it, and HB4xp67 gave 190 to 620 ps at SS, by its load.
 set late_cells [split $::env(HDEC_ECO_LATE_CLOCK)]
 set late_count 0
 proc late_net {x y} {
@@ -625,178 +675,216 @@ orfs_write_db $::env(RESULTS_DIR)/eco_2_patch.odb
 
 # repair
 # base cells and the nets that the patch leaves alone are held, so that repair works on the new logic and on the
-# base nets that feed it
-estimate_parasitics -placement
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -min -digits 1
-# base cells whose pins the patch moved (memory, clock gate and register inputs) stay free, since repair may
-# need to buffer in front of them
-set free {}
-foreach inst $added {
-  dict set free [$inst getName] 1
-}
-foreach name [dict keys $patched] {
-  dict set free $name 1
-}
-set held_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $free [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    $inst setDoNotTouch 1
-    incr held_cells
-  }
-}
-set held_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isDoNotTouch]} {
-      $net setDoNotTouch 1
-      incr held_nets
-      break
+# base nets that feed it. Base cells whose pins the patch moved (memory, clock gate and register inputs) stay
+# free, since repair may need to buffer in front of them.
+proc hold_base {block} {
+  set held_cells 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $::before [$inst getName]] && ![dict exists $::patched [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+      incr held_cells
     }
   }
-}
-puts "eco_writeback: $held_cells cells and $held_nets nets held for repair"
-
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(HDEC_TOUCH_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose
-# the base scan inputs that the new groups drive take hold buffers too
-foreach inst $scan_exits {
-  $inst setDoNotTouch 0
-  set net [[$inst findITerm SI] getNet]
-  set held 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isDoNotTouch]} {
-      set held 1
+  set held_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        $net setDoNotTouch 1
+        incr held_nets
+        break
+      }
     }
   }
-  $net setDoNotTouch $held
+  puts "eco_writeback: $held_cells cells and $held_nets nets held for repair"
 }
-report_checks -path_delay min -group_path_count 60 -endpoint_path_count 1 -format end -slack_max 0
-repair_timing -hold -hold_margin $::env(HDEC_TOUCH_HOLD_MARGIN) -verbose
-report_checks -path_delay min -group_path_count 60 -endpoint_path_count 1 -format end -slack_max 0
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+proc release_all {block} {
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
 }
 
 # base cells that repair upsized (buffers whose input the patch moved) go back to their own footprint and keep
 # a new flavour: all base cells stay LOCKED, and 53 such buffers overlapped their neighbours on the released database
-set restored 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    continue
+proc restore_footprints {block} {
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} {
+      continue
+    }
+    set old [lindex [dict get $::before $name] 1]
+    set new [[$inst getMaster] getName]
+    if {[cell_footprint $old] ne [cell_footprint $new] && [regexp {_ASAP7_75t_(R|L|SL)$} $new -> flavour]} {
+      regsub {_ASAP7_75t_(R|L|SL)$} $old "_ASAP7_75t_$flavour" target
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      incr restored
+    }
   }
-  set old [lindex [dict get $before $name] 1]
-  set new [[$inst getMaster] getName]
-  if {[cell_footprint $old] ne [cell_footprint $new] && [regexp {_ASAP7_75t_(R|L|SL)$} $new -> flavour]} {
-    regsub {_ASAP7_75t_(R|L|SL)$} $old "_ASAP7_75t_$flavour" target
-    $inst swapMaster [$db findMaster $target]
-    incr restored
-  }
+  puts "eco_writeback: $restored base cells back to their footprint"
 }
-puts "eco_writeback: $restored base cells back to their footprint"
+
 # setup paths still under the margin: their logic cells take SLVT, base cells on them too (the decoder's
 # paths into the slot), which keeps footprints and pins and so needs no new wiring
 set swapped_base {}
-set swapped 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set count 0
-  foreach path [setup_paths $::env(HDEC_TOUCH_SETUP_MARGIN)] {
-    foreach name [lsort -unique $path] {
-      set inst [find_inst $name]
-      if {$inst eq "NULL"} {
-        continue
+proc swap_setup_paths {} {
+  set swapped 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set count 0
+    foreach path [setup_paths $::env(HDEC_TOUCH_SETUP_MARGIN)] {
+      foreach name [lsort -unique $path] {
+        set inst [find_inst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|HB)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
+          continue
+        }
+        regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fast
+        replace_cell [sta::find_instance [$inst getName]] $fast
+        if {[dict exists $::before [$inst getName]]} {
+          lappend ::swapped_base [$inst getName]
+        }
+        incr count
       }
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG|HB)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
-        continue
-      }
-      regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fast
-      replace_cell [sta::find_instance [$inst getName]] $fast
-      if {[dict exists $before [$inst getName]]} {
-        lappend swapped_base [$inst getName]
-      }
-      incr count
+    }
+    incr swapped $count
+    if {!$count} {
+      break
     }
   }
-  incr swapped $count
-  if {!$count} {
-    break
-  }
+  puts "eco_writeback: $swapped cells swapped to SLVT on setup paths, [llength [lsort -unique $::swapped_base]] base cells in all"
 }
+
+# cells that repair added take the patch's prefix
+proc rename_repair_cells {block} {
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name] && ![dict exists $::new_names $name] && ![string match eco_wb_* $name]} {
+      $inst rename "eco_wb_r_$name"
+      incr renamed
+    }
+  }
+  puts "eco_writeback: $renamed repair cells renamed"
+}
+
+proc report_slack {label} {
+  puts "eco_writeback: timing $label"
+  report_tns -digits 1
+  report_wns -digits 1
+  report_worst_slack -min -digits 1
+}
+
+proc repair_round {block} {
+  hold_base $block
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(HDEC_TOUCH_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  # the base scan inputs that the new groups drive take hold buffers too
+  foreach iterm $::scan_exits {
+    [$iterm getInst] setDoNotTouch 0
+    set net [$iterm getNet]
+    set held 0
+    foreach other [$net getITerms] {
+      if {[[$other getInst] isDoNotTouch]} {
+        set held 1
+      }
+    }
+    $net setDoNotTouch $held
+  }
+  report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format end -slack_max 0
+  repair_timing -hold -hold_margin $::env(HDEC_TOUCH_HOLD_MARGIN)
+  release_all $block
+  restore_footprints $block
+  swap_setup_paths
+  rename_repair_cells $block
+  legalize_new $block
+  check_placement -verbose
+}
+
+# nets on changed cells and on their neighbours in the row get new global routes. The signal nets of the cells
+# that abut a changed cell in its row are among them, since the new cells change their pin access (DRT-1231
+# otherwise).
+proc route_changes {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [changed_nets $block $::before 1] changed cells
+  foreach name $::emptied_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed $name $net
+    }
+  }
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match *FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set neighbours {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [wiring_state [dict get $::before $name] 1] eq [wiring_state [instance_state $inst] 1]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $dbu}]
+    set x1 [expr {[$box xMax] + $dbu}]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry xmin xmax other
+      if {$xmax < $x0 || $xmin > $x1} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set neighbours [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "eco_writeback: $cells cells added, moved or reconnected, [dict size $changed] nets on them and\
+    [dict size [dict remove $neighbours {*}[dict keys $changed]]] more on their neighbours routed again"
+  destroy_wires [dict merge $neighbours $changed]
+  global_route -end_incremental -allow_congestion
+}
+
+# a first round on placement estimates, and a second on the global routes, which in run 21 read 1.3 ns worse
+# where the first round's wires crossed a memory
+estimate_parasitics -placement
+report_slack "after the patch, placement estimates"
+repair_round $block
+report_slack "after the first round, placement estimates"
+route_changes $block
+estimate_parasitics -global_routing
+report_slack "after the first round, global routes"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+
+global_route -start_incremental
+repair_round $block
+route_changes $block
+estimate_parasitics -global_routing
+report_slack "after the second round, global routes"
+
+# swaps on the new global routes, which keep every wire: run 22's second round left base decoder cells in RVT on
+# bank 6's load path, whose slack the round's own estimates put above the margin
+swap_setup_paths
+report_slack "after the swaps on global routes"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {fanout cap slew input_pins}
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+
 set report [open $::env(REPORTS_DIR)/eco_3_base_swaps.txt w]
 puts $report [join [lsort -unique $swapped_base] \n]
 close $report
-puts "eco_writeback: $swapped cells swapped to SLVT on setup paths, [llength [lsort -unique $swapped_base]] of them base cells"
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -min -digits 1
-# cells that repair added take the patch's prefix
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] && ![dict exists $new_names $name] && ![string match eco_wb_* $name]} {
-    $inst rename "eco_wb_r_$name"
-    incr renamed
-  }
-}
-puts "eco_writeback: $renamed repair cells renamed"
-legalize_new $block
-check_placement -verbose
-
-# nets on changed cells and on their neighbours in the row are routed again
-lassign [changed_nets $block $before 1] changed cells
-foreach name $emptied_names {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set changed $name $net
-  }
-}
-
-# the signal nets of the cells that abut a changed cell in its row, whose pin access the new cells change
-# (DRT-1231 otherwise)
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [string match *FILLER* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [wiring_state [dict get $before $name] 1] eq [wiring_state [instance_state $inst] 1]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $dbu}]
-  set x1 [expr {[$box xMax] + $dbu}]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry xmin xmax other
-    if {$xmax < $x0 || $xmin > $x1} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set neighbours [$net getName] $net
-      }
-    }
-  }
-}
-puts "eco_writeback: $cells cells added, moved or reconnected, [dict size $changed] nets on them and\
-  [dict size [dict remove $neighbours {*}[dict keys $changed]]] more on their neighbours routed again"
-destroy_wires [dict merge $neighbours $changed]
-global_route -end_incremental -allow_congestion
 orfs_write_db $::env(RESULTS_DIR)/eco_3_repair.odb
