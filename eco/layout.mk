@@ -1,4 +1,4 @@
-.PHONY: eco-synth eco-cones eco-place eco-route eco-extract eco-touch eco-layout eco-signoff eco-own-checks
+.PHONY: eco-synth eco-cones eco-place eco-route eco-extract eco-touch eco-layout eco-signoff eco-own-checks eco-views
 
 # the write-back ECO on the released database: synthesis of the patched RTL, the functional patch, placement,
 # scan and clock, repair, routing of the changed nets, fill and GDS. Each stage runs again only when the
@@ -14,13 +14,16 @@ ECO_RTL = $(ECO_SRC)/rtl/hdec_pkg.sv $(filter-out %/hdec_pkg.sv,$(sort $(wildcar
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
 	$(foreach macro,fakeram7_2048x39 fakeram7_256x34 fakeregfile_32x46 fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 ECO_FLOW_SCRIPTS = flow/config.mk flow/eco_nets.tcl flow/eco_writeback_procs.tcl flow/clock_gate_check.tcl
-# the write-back slot's clock: a delay cell beside each of its gates and ungated flops, about 40 ps at SS, for
-# the slot's load enable, which follows the memory's read through the decoder. HB4xp67 gave 190 to 620 ps there.
-export HDEC_ECO_LATE_CLOCK = HB1xp67_ASAP7_75t_L
+# the write-back slot's clock: two delay cells beside each of its gates and ungated flops, about 55 ps at SS,
+# for the slot's load enable, which follows the memory's read through the decoder. HB4xp67 gave 190 to 620 ps.
+export HDEC_ECO_LATE_CLOCK = HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
 # target density of the global placer, which places only the patch's cells among the locked base cells
 export HDEC_ECO_DENSITY = 0.70
 # a base net whose new loads lie farther than this from its driver (um) gets a buffer of its own for them
 export HDEC_ECO_FAR_LOAD = 15
+# span of a copy of a new clock gate (um), wider than the flow's, since each copy is one more load on the gate's
+# enable, which for the slot follows the memory's read
+export HDEC_ECO_GATE_SPAN = 60
 
 # synthesis of the patched RTL by the flow's own script
 eco-synth: eco-src
@@ -46,7 +49,7 @@ eco-cones: eco-synth $(ECO_PYTHON)
 # the patch in the database, placed beside the banks, scan and clock connected, and repaired
 eco-place: eco-cones
 	$(ECO_STAGE) $(ECO_BUILD)/eco_place.sum --inputs $(ECO_BUILD)/eco_0_base.odb $(ECO_BUILD)/eco_1_patch.tsv \
-	  flow/eco_writeback_patch.tcl $(ECO_FLOW_SCRIPTS) --settings "$(HDEC_ECO_LATE_CLOCK) $(HDEC_ECO_DENSITY) $(HDEC_ECO_FAR_LOAD)" \
+	  flow/eco_writeback_patch.tcl $(ECO_FLOW_SCRIPTS) --settings "$(HDEC_ECO_LATE_CLOCK) $(HDEC_ECO_DENSITY) $(HDEC_ECO_FAR_LOAD) $(HDEC_ECO_GATE_SPAN)" \
 	  --outputs $(ECO_BUILD)/eco_3_repair.odb -- \
 	  'HDEC_ECO_INPUT=eco_0_base HDEC_ECO_PATCH=$(ECO_BUILD)/eco_1_patch.tsv $(ECO_ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_writeback_patch.tcl RUN_LOG_NAME_STEM=eco_3_repair'
@@ -70,17 +73,21 @@ eco-extract: eco-route
 	  'HDEC_EXTRACT_ODB=eco_4_route.odb HDEC_EXTRACT_SPEF=eco_5_extract HDEC_ECO_INPUT=eco_0_base $(ECO_ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_5_extract'
 
-# a repair round on those parasitics, whose result then replaces the routed database of the ECO; eco-layout
-# takes whichever routed database is there
-eco-touch: eco-extract
-	$(ECO_STAGE) $(ECO_BUILD)/eco_touch.sum --inputs $(ECO_BUILD)/eco_4_route.odb $(ECO_BUILD)/eco_5_extract.spef \
-	  flow/eco_writeback_touch.tcl flow/hold_cells.tcl $(ECO_FLOW_SCRIPTS) --outputs $(ECO_BUILD)/eco_6_touch.odb -- \
-	  'rm -f $(ECO_BUILD)/eco_6_touch.odb && \
-	  HDEC_ECO_INPUT=eco_0_base $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_writeback_touch.tcl RUN_LOG_NAME_STEM=eco_6_touch && \
-	  cp $(ECO_BUILD)/eco_6_touch.odb $(ECO_BUILD)/5_route.odb && cp $(ECO_BUILD)/eco_0_base.sdc $(ECO_BUILD)/5_route.sdc'
+# two repair rounds, each on the parasitics of its input extracted in a session of its own; the second round's
+# result then replaces the routed database of the ECO
+ECO_TOUCH_ROUND = HDEC_EXTRACT_ODB=$(1).odb HDEC_EXTRACT_SPEF=$(1) HDEC_ECO_INPUT=eco_0_base $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract && \
+	  HDEC_ECO_TOUCH="$(1).odb $(1).spef $(2)" HDEC_ECO_INPUT=eco_0_base $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_writeback_touch.tcl RUN_LOG_NAME_STEM=$(2)
+eco-touch: eco-route
+	$(ECO_STAGE) $(ECO_BUILD)/eco_touch.sum --inputs $(ECO_BUILD)/eco_4_route.odb flow/eco_extract.tcl \
+	  flow/eco_writeback_touch.tcl flow/hold_cells.tcl $(ECO_FLOW_SCRIPTS) --outputs $(ECO_BUILD)/eco_7_touch.odb -- \
+	  'rm -f $(ECO_BUILD)/eco_6_touch.odb $(ECO_BUILD)/eco_7_touch.odb && \
+	  $(call ECO_TOUCH_ROUND,eco_4_route,eco_6_touch) && $(call ECO_TOUCH_ROUND,eco_6_touch,eco_7_touch) && \
+	  cp $(ECO_BUILD)/eco_7_touch.odb $(ECO_BUILD)/5_route.odb && cp $(ECO_BUILD)/eco_0_base.sdc $(ECO_BUILD)/5_route.sdc'
 
 # fill, final report and GDS by the flow's own steps
-eco-layout: eco-route
+eco-layout: eco-touch
 	$(ECO_STAGE) $(ECO_BUILD)/eco_layout.sum --inputs $(ECO_BUILD)/5_route.odb \
 	  --outputs $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds -- \
 	  'rm -f $(ECO_BUILD)/6_*.odb $(ECO_BUILD)/6_final.gds && $(ECO_ORFS) do-finish do-gds'
@@ -95,3 +102,8 @@ eco-own-checks: venv
 	$(PYTHON) scripts/lookup_latency.py --layout $(ECO_BUILD)/6_final.odb --rtl $(patsubst $(CURDIR)/%,%,$(ECO_SRC))/rtl \
 	  --build $(ECO_BUILD)/latency
 	$(PYTHON) scripts/lookup_latency.py --netlist $(ECO_BUILD)/6_final.v --layout $(ECO_BUILD)/6_final.odb --build $(ECO_BUILD)/latency
+
+# hand-off views of the ECO's database by the release's own recipe, read back; -o keeps make from rebuilding
+# the release's layout in the ECO's folder
+eco-views: eco-layout
+	$(MAKE) -o final views check-views BUILD=$(ECO_BUILD)

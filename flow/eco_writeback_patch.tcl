@@ -586,7 +586,9 @@ foreach entry $clocks {
 }
 
 # new gates split as flow/cts_gates.tcl splits the flow's own, each copy a leaf of the register tree
-set span [expr {round($::env(HDEC_GATE_SPAN) * $dbu)}]
+# their span is wider than the flow's, since each copy is one more load on the gate's enable, which for the
+# slot follows the memory's read (run 22: twelve copies put three buffers and 110 ps on bank 7's slot enable)
+set span [expr {round($::env(HDEC_ECO_GATE_SPAN) * $dbu)}]
 proc split_sinks {sinks limit span} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]

@@ -255,3 +255,14 @@ are estimates.
      - not measured
      - 0 router violations, 0 antenna violations; no DRC deck run
      - ``r21_writeback_eco_trial.rst``
+   * - 22
+     - ECO RTL of c1b3289 on run 20's routed database
+     - placement trials of the write-back ECO, then detailed route, extraction and one repair round on the extraction; no GDS
+     - 3,085 imported, about 6,200 added or changed, 446 removed
+     - not measured
+     - -66.7 extracted after the repair round (-13.9 on the stage's own global routes)
+     - -1.24 extracted
+     - +7.1 extracted
+     - not measured (incremental global route with -allow_congestion)
+     - 0 router violations, 0 antenna violations; no DRC deck run
+     - ``r22_writeback_eco_placement.rst``

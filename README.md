@@ -84,7 +84,7 @@ ImageMagick.
 | `make bus-plan` | regenerates `doc/bus_plan.rst` from the routed database |
 | `make model` | the Murphi models (outside CI, about 18 minutes with a layout run beside it) |
 | `make eco-src`, `eco-rtl`, `eco-upset` | the release 1.2 write-back: patched copy of the RTL and testbench, its lock, design, bench and mutant checks, and the own upset bench |
-| `make eco-signoff` | the write-back ECO from release 1.1's routed database to GDS, its sign-off and the own checks on it |
+| `make eco-signoff`, `eco-views` | the write-back ECO from release 1.1's routed database to GDS, its sign-off and the own checks on it; its hand-off views, read back |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every generated netlist, database and log and is not
@@ -146,20 +146,24 @@ Release 1.2 adds a correction write-back in each data bank
   `build/hdec_eco/src` by `make eco-src`. On the patched RTL the bench
   passes with the write-back sequences in its `ecc` run, the throughput is
   6.90 bytes a cycle (2.30 a lane), the mutant draw catches 27 of 30 and 18
-  of 20, the own upset bench (`make eco-upset`) passes its 68 checks in each of banks 3, 0 and 7, and
-  the lookup latency through the top is 7 cycles at every bank. CI runs all
-  of these (`ci-eco`).
+  of 20, the own upset bench (`make eco-upset`) passes its 68 checks in
+  each of banks 3, 0 and 7, and the lookup latency through the top is 7
+  cycles at every bank. CI runs all of these (`ci-eco`).
 - Release 1.1 rebuilds byte for byte from a clean checkout and still gives
   `SIGNOFF PASS` (run 20, `runs/r20_release_rebuild.rst`).
 - The layout ECO (`eco/layout.mk`: `eco-synth`, `eco-cones`, `eco-place`,
-  `eco-route`, `eco-extract`, `eco-touch`, `eco-layout`, `eco-signoff`)
-  reached a detail-routed database with no router violations in its first
-  trial (run 21, `runs/r21_writeback_eco_trial.rst`), with about 5,900
-  cells added. Its extracted timing is far from closure, setup -1,374.6 ps
-  and hold -271.2 ps, because the select at the macro inputs was left
-  unbuffered. The repair on extracted parasitics, GDS and sign-off
+  `eco-route`, `eco-touch`, `eco-layout`, `eco-signoff`, `eco-views`) is
+  not closed. Run 21 (`runs/r21_writeback_eco_trial.rst`) read -1,374.6 ps
+  extracted. Run 22 (`runs/r22_writeback_eco_placement.rst`) found the
+  causes (cells of one bank placed on both sides of a memory, and a late
+  clock cell of 545 to 621 ps), placed the patch with the global placer
+  among the locked release cells, and reached -66.7 ps extracted after one
+  repair round, with 0 router and antenna violations. Every remaining miss
+  is a write-back slot's load decision, which follows the memory's read
+  through the release's decoder. Fill, GDS, the ECO's sign-off
   (`signoff/hdec_eco.toml`, with the [frozen] table and goals of
-  `signoff/hdec_eco_frozen.toml`) have not been run.
+  `signoff/hdec_eco_frozen.toml`), its own checks and its views have not
+  been run.
 
 `make signoff` followed by `make eco-signoff` is the intended release run
 of 1.2; the second needs release 1.1's `build/hdec/6_final.odb`.
