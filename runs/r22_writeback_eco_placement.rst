@@ -98,6 +98,13 @@ logic is met; the last hold misses at global route (-30.1 ps) are release
 paths at the small memories, which run 20 signs off and which the round
 leaves alone.
 
+A copy of trial E that stitched each group of new flops from its latest
+clock arrival to its earliest (OpenSTA's ``arrival_min_rise`` at the clock
+pins, after the clock was connected) gave the same 1,663 hold cells and the
+same worst hold before repair (-367.6 ps). Run 21's 540 new flops formed
+321 groups, so nearly every shift-path miss is at a group's entry from a
+base flop on an earlier leaf, not inside a group. The copy was not kept.
+
 The stage's own figures are optimistic. Loaded in a session of its own, trial
 E's database reads -94.6 ps on the same global routes, with base decoder
 cells still in RVT on bank 4's slot enable that the stage's swap pass had
@@ -158,7 +165,7 @@ it, rebuffering crashed OpenROAD (signal 11 in
 ``GlobalRouter::getPinGridPositions``, called from
 ``Resizer::makeBufferedNetGroute``); ``repair_design -max_wire_length 40``
 with sizing only added 394 repeaters and read -89.6 ps before routing, worse
-than the swaps alone.
+than the swaps alone (run 23's record gives its routed figures).
 
 Not run or not measured: fill, GDS, the ECO's sign-off and own checks,
 clock-pin slew, port-register skew and the reserved M7 tracks on the ECO's
@@ -169,5 +176,6 @@ size.
 Next: put the slot's load logic beside the decoder, so that the buffered
 fanout net and not the single decision net crosses the channel, or give
 the load decision a later capture that the slot's outputs can afford (trial
-E's two delay cells, whose routed figures run 23 measures), and order each
-group of new flops along the chain by clock arrival to cut the hold cells.
+E's two delay cells, whose routed figures run 23 measures), and stitch each
+bank's new flops as a few long groups entered from base flops on the slot's
+own leaves, to cut the hold cells.

@@ -266,3 +266,14 @@ are estimates.
      - not measured (incremental global route with -allow_congestion)
      - 0 router violations, 0 antenna violations; no DRC deck run
      - ``r22_writeback_eco_placement.rst``
+   * - 23
+     - ECO RTL of c1b3289 on run 20's routed database
+     - write-back ECO with two delay cells on the slot's clock, detail-routed and extracted; the first repair round's route stopped (DRT-1231)
+     - 3,085 imported, 6,403 added or changed before the repair rounds, 446 removed
+     - not measured
+     - -100.1 extracted (-10.3 on the stage's own global routes)
+     - -1.39 extracted
+     - -60.4 extracted
+     - not measured (incremental global route with -allow_congestion)
+     - 0 router violations, 0 antenna violations after the ECO's route; no DRC deck run
+     - ``r23_writeback_eco_late_slot.rst``

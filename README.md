@@ -160,7 +160,11 @@ Release 1.2 adds a correction write-back in each data bank
   among the locked release cells, and reached -66.7 ps extracted after one
   repair round, with 0 router and antenna violations. Every remaining miss
   is a write-back slot's load decision, which follows the memory's read
-  through the release's decoder. Fill, GDS, the ECO's sign-off
+  through the release's decoder. Run 23
+  (`runs/r23_writeback_eco_late_slot.rst`), with a later slot clock, read
+  -100.1 ps extracted (TNS -1.39 ns against -3.12), and its first repair
+  round stopped in detailed route on a pin that lost its access point
+  (DRT-1231), for which the repair rounds have no second session yet. Fill, GDS, the ECO's sign-off
   (`signoff/hdec_eco.toml`, with the [frozen] table and goals of
   `signoff/hdec_eco_frozen.toml`), its own checks and its views have not
   been run.
