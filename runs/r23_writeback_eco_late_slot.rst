@@ -45,8 +45,11 @@ worst path is again a slot's load decision, bank 4's slot gate enable::
 
 The slot gate's clock arrives at 496 ps against the memory's 465 ps: the
 two delay cells sit on a leaf about 20 ps earlier than the memory's own
-clock. Bank 1's ``wd_in[25]``, launched from the slot, misses by 20.8 ps,
-so the slot's outputs leave little room for a later clock.
+clock. Bank 1's ``wd_in[25]`` misses by 20.8 ps. On trial E's global
+routes that pin's worst path is the injection path (from
+``g_bank[0].u_bank.inj_double``, through the release's flip logic and the
+new mux), which ends in a new HB4xp67 hold cell of 163 ps in front of the
+pin, placed by the first repair round on placement estimates.
 
 The first round's detailed route stopped with DRT-1231 (the SE pin of
 ``u_xbar.port_entry[2][17]`` lost its access point next to a changed
@@ -59,5 +62,38 @@ repeaters by ``repair_design -max_wire_length 40`` and read -83.1 ps
 extracted after its route, and -71.7 ps after a second round of swaps,
 worse than run 22's swaps alone (-66.7 ps). Its databases were not kept;
 the figures come from its log.
+
+Two more trials of the placement stage (outside make, 4 threads, not
+committed) ended it with an SLVT swap pass whose margin was 100 ps instead
+of 10, and were judged in a fresh session on their global routes, the
+reading that came closest to the extraction in runs 22 and 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Slot clock
+     - Release cells in SLVT
+     - Setup WNS, fresh session (ps)
+     - Worst endpoint
+   * - E (run 22)
+     - two HB1xp67
+     - 810
+     - -94.6
+     - bank 4's slot gate enable
+   * - I
+     - two HB1xp67
+     - 1,006
+     - -43.7
+     - bank 1's ``wd_in[25]`` (injection path)
+   * - J
+     - one HB1xp67
+     - 1,070
+     - -42.9
+     - bank 1's ``wd_in[25]`` (injection path)
+
+The wide swap pass takes the RVT cells off the decoder's paths into the
+slot, which the stage's own timing had seen as met, and leaves the slot's
+enables at -25 to -40 ps. Neither trial was routed.
 
 Not run: the second repair round, fill, GDS, sign-off, own checks.
