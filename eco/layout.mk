@@ -14,9 +14,10 @@ ECO_RTL = $(ECO_SRC)/rtl/hdec_pkg.sv $(filter-out %/hdec_pkg.sv,$(sort $(wildcar
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
 	$(foreach macro,fakeram7_2048x39 fakeram7_256x34 fakeregfile_32x46 fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 ECO_FLOW_SCRIPTS = flow/config.mk flow/eco_nets.tcl flow/eco_writeback_procs.tcl flow/clock_gate_check.tcl
-# the write-back slot's clock: two delay cells beside each of its gates and ungated flops, about 55 ps at SS,
-# for the slot's load enable, which follows the memory's read through the decoder. HB4xp67 gave 190 to 620 ps.
-export HDEC_ECO_LATE_CLOCK = HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+# the write-back slot's clock: a delay cell beside each of its gates and ungated flops, 26 to 49 ps at SS, for
+# the slot's load enable, which follows the memory's read through the decoder. HB4xp67 gave 190 to 620 ps, and a
+# second HB1xp67 gained nothing once the decoder's cells were swapped (run 23, trials I and J).
+export HDEC_ECO_LATE_CLOCK = HB1xp67_ASAP7_75t_L
 # target density of the global placer, which places only the patch's cells among the locked base cells
 export HDEC_ECO_DENSITY = 0.70
 # a base net whose new loads lie farther than this from its driver (um) gets a buffer of its own for them
@@ -24,6 +25,8 @@ export HDEC_ECO_FAR_LOAD = 15
 # span of a copy of a new clock gate (um), wider than the flow's, since each copy is one more load on the gate's
 # enable, which for the slot follows the memory's read
 export HDEC_ECO_GATE_SPAN = 60
+# setup margin (ps) of the SLVT swaps that end the placement stage
+export HDEC_ECO_SWAP_MARGIN = 100
 
 # synthesis of the patched RTL by the flow's own script
 eco-synth: eco-src
@@ -49,7 +52,8 @@ eco-cones: eco-synth $(ECO_PYTHON)
 # the patch in the database, placed beside the banks, scan and clock connected, and repaired
 eco-place: eco-cones
 	$(ECO_STAGE) $(ECO_BUILD)/eco_place.sum --inputs $(ECO_BUILD)/eco_0_base.odb $(ECO_BUILD)/eco_1_patch.tsv \
-	  flow/eco_writeback_patch.tcl $(ECO_FLOW_SCRIPTS) --settings "$(HDEC_ECO_LATE_CLOCK) $(HDEC_ECO_DENSITY) $(HDEC_ECO_FAR_LOAD) $(HDEC_ECO_GATE_SPAN)" \
+	  flow/eco_writeback_patch.tcl $(ECO_FLOW_SCRIPTS) --settings "$(HDEC_ECO_LATE_CLOCK) $(HDEC_ECO_DENSITY) $(HDEC_ECO_FAR_LOAD) $(HDEC_ECO_GATE_SPAN) \
+	  $(HDEC_ECO_SWAP_MARGIN)" \
 	  --outputs $(ECO_BUILD)/eco_3_repair.odb -- \
 	  'HDEC_ECO_INPUT=eco_0_base HDEC_ECO_PATCH=$(ECO_BUILD)/eco_1_patch.tsv $(ECO_ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_writeback_patch.tcl RUN_LOG_NAME_STEM=eco_3_repair'

@@ -734,11 +734,11 @@ proc restore_footprints {block} {
 # setup paths still under the margin: their logic cells take SLVT, base cells on them too (the decoder's
 # paths into the slot), which keeps footprints and pins and so needs no new wiring
 set swapped_base {}
-proc swap_setup_paths {} {
+proc swap_setup_paths {margin} {
   set swapped 0
   for {set pass 0} {$pass < 4} {incr pass} {
     set count 0
-    foreach path [setup_paths $::env(HDEC_TOUCH_SETUP_MARGIN)] {
+    foreach path [setup_paths $margin] {
       foreach name [lsort -unique $path] {
         set inst [find_inst $name]
         if {$inst eq "NULL"} {
@@ -804,7 +804,7 @@ proc repair_round {block} {
   repair_timing -hold -hold_margin $::env(HDEC_TOUCH_HOLD_MARGIN)
   release_all $block
   restore_footprints $block
-  swap_setup_paths
+  swap_setup_paths $::env(HDEC_TOUCH_SETUP_MARGIN)
   rename_repair_cells $block
   legalize_new $block
   check_placement -verbose
@@ -878,9 +878,10 @@ route_changes $block
 estimate_parasitics -global_routing
 report_slack "after the second round, global routes"
 
-# swaps on the new global routes, which keep every wire: run 22's second round left base decoder cells in RVT on
-# bank 6's load path, whose slack the round's own estimates put above the margin
-swap_setup_paths
+# swaps on the new global routes, which keep every wire, with a wide margin: this session's timing reads 60 to
+# 95 ps better than a fresh one on the same routes, and left release decoder cells in RVT on the slots' load
+# paths (runs 22 and 23)
+swap_setup_paths $::env(HDEC_ECO_SWAP_MARGIN)
 report_slack "after the swaps on global routes"
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay max -fields {fanout cap slew input_pins}

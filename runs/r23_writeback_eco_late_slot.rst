@@ -96,4 +96,13 @@ The wide swap pass takes the RVT cells off the decoder's paths into the
 slot, which the stage's own timing had seen as met, and leaves the slot's
 enables at -25 to -40 ps. Neither trial was routed.
 
-Not run: the second repair round, fill, GDS, sign-off, own checks.
+Run 24 is ``make eco-place`` of the scripts as committed after these
+trials (one HB1xp67, gate copies up to 60 um, a 100 ps margin for the
+closing swaps), at 8 threads. It reproduces trial J: -5.4 ps and TNS
+-16.9 ps in the stage's own session, -44.1 ps in a fresh session on the
+same global routes (bank 1's ``wd_in[25]`` on the injection path, then bank
+6's ``slot_parity`` D at -40.9 ps and its slot gate's enable at -34.1 ps),
+1,068 release cells in SLVT, 1,493 and 27 hold cells, and 6,155 cells
+added, moved or reconnected. It was not routed.
+
+Not run: run 23's second repair round, fill, GDS, sign-off, own checks.

@@ -277,3 +277,14 @@ are estimates.
      - not measured (incremental global route with -allow_congestion)
      - 0 router violations, 0 antenna violations after the ECO's route; no DRC deck run
      - ``r23_writeback_eco_late_slot.rst``
+   * - 24
+     - ECO RTL of c1b3289 on run 20's routed database
+     - write-back ECO placement stage only (one delay cell on the slot's clock, closing SLVT swaps at a 100 ps margin); not routed
+     - 3,085 imported, 6,155 added or changed, 446 removed
+     - not measured
+     - -44.1 on its global routes in a fresh session (-5.4 in the stage's own)
+     - -0.017 in the stage's own session
+     - not measured in a fresh session
+     - not measured
+     - not run
+     - ``r23_writeback_eco_late_slot.rst``

@@ -164,7 +164,9 @@ Release 1.2 adds a correction write-back in each data bank
   (`runs/r23_writeback_eco_late_slot.rst`), with a later slot clock, read
   -100.1 ps extracted (TNS -1.39 ns against -3.12), and its first repair
   round stopped in detailed route on a pin that lost its access point
-  (DRT-1231), for which the repair rounds have no second session yet. Fill, GDS, the ECO's sign-off
+  (DRT-1231), for which the repair rounds have no second session yet. The
+  placement stage now ends with SLVT swaps at a 100 ps margin (run 24,
+  -44.1 ps on its global routes in a fresh session, not routed). Fill, GDS, the ECO's sign-off
   (`signoff/hdec_eco.toml`, with the [frozen] table and goals of
   `signoff/hdec_eco_frozen.toml`), its own checks and its views have not
   been run.
