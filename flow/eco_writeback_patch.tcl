@@ -233,21 +233,11 @@ foreach inst $added {
 }
 
 # every cell of the released database is LOCKED around placement, so that only the patch's cells move
+proc base_cell {name} {
+  dict exists $::before $name
+}
 proc legalize_new {block {spread 0}} {
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::before [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  if {$spread} {
-    global_placement -skip_initial_place -skip_io -density $::env(HDEC_ECO_DENSITY)
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  legalize_unlocked $block base_cell $spread
 }
 # the averaged positions pull a cell on a wide net (reset, the bank's select) towards the middle of the die, and
 # run 21 had chains of cells that crossed a memory between channels at every stage. From there the global
@@ -732,36 +722,16 @@ proc restore_footprints {block} {
 }
 
 # setup paths still under the margin: their logic cells take SLVT, base cells on them too (the decoder's
-# paths into the slot), which keeps footprints and pins and so needs no new wiring
+# paths into the slot)
 set swapped_base {}
-proc swap_setup_paths {margin} {
-  set swapped 0
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set count 0
-    foreach path [setup_paths $margin] {
-      foreach name [lsort -unique $path] {
-        set inst [find_inst $name]
-        if {$inst eq "NULL"} {
-          continue
-        }
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(SDF|DFF|ICG|HB)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
-          continue
-        }
-        regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fast
-        replace_cell [sta::find_instance [$inst getName]] $fast
-        if {[dict exists $::before [$inst getName]]} {
-          lappend ::swapped_base [$inst getName]
-        }
-        incr count
-      }
-    }
-    incr swapped $count
-    if {!$count} {
-      break
+proc swap_slow_cells {margin} {
+  set swapped [swap_setup_paths $margin]
+  foreach name $swapped {
+    if {[base_cell $name]} {
+      lappend ::swapped_base $name
     }
   }
-  puts "eco_writeback: $swapped cells swapped to SLVT on setup paths, [llength [lsort -unique $::swapped_base]] base cells in all"
+  puts "eco_writeback: [llength $swapped] cells swapped to SLVT on setup paths, [llength [lsort -unique $::swapped_base]] base cells in all"
 }
 
 # cells that repair added take the patch's prefix
@@ -804,7 +774,7 @@ proc repair_round {block} {
   repair_timing -hold -hold_margin $::env(HDEC_TOUCH_HOLD_MARGIN)
   release_all $block
   restore_footprints $block
-  swap_setup_paths $::env(HDEC_TOUCH_SETUP_MARGIN)
+  swap_slow_cells $::env(HDEC_TOUCH_SETUP_MARGIN)
   rename_repair_cells $block
   legalize_new $block
   check_placement -verbose
@@ -881,7 +851,7 @@ report_slack "after the second round, global routes"
 # swaps on the new global routes, which keep every wire, with a wide margin: this session's timing reads 60 to
 # 95 ps better than a fresh one on the same routes, and left release decoder cells in RVT on the slots' load
 # paths (runs 22 and 23)
-swap_setup_paths $::env(HDEC_ECO_SWAP_MARGIN)
+swap_slow_cells $::env(HDEC_ECO_SWAP_MARGIN)
 report_slack "after the swaps on global routes"
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay max -fields {fanout cap slew input_pins}

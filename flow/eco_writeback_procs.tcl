@@ -46,3 +46,51 @@ proc finish_route {stem route_args} {
   global_connect
   check_placement
 }
+
+# logic cells on setup paths under the margin take SLVT, in up to four passes; a flavour swap keeps footprint and
+# pins, so it needs no new wiring. Returns the names of the swapped cells.
+proc swap_setup_paths {margin} {
+  set swapped {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set count 0
+    foreach path [setup_paths $margin] {
+      foreach name [lsort -unique $path] {
+        set inst [find_inst $name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|HB)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
+          continue
+        }
+        regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fast
+        replace_cell [sta::find_instance [$inst getName]] $fast
+        lappend swapped [$inst getName]
+        incr count
+      }
+    }
+    if {!$count} {
+      break
+    }
+  }
+  return $swapped
+}
+
+# legalization, with a global placement first when spread is set; every cell whose name the command prefix
+# fixed accepts is LOCKED meanwhile, so that only the others move
+proc legalize_unlocked {block fixed {spread 0}} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [{*}$fixed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  if {$spread} {
+    global_placement -skip_initial_place -skip_io -density $::env(HDEC_ECO_DENSITY)
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}

@@ -30,34 +30,9 @@ proc patch_cell {name} {
 }
 
 # setup: the logic cells of each path under the margin take SLVT
-set swapped_base {}
-set swapped 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set count 0
-  foreach path [setup_paths $::env(HDEC_TOUCH_SETUP_MARGIN)] {
-    foreach name [lsort -unique $path] {
-      set inst [find_inst $name]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|ICG|HB)} $master] || ![regexp {_ASAP7_75t_(R|L)$} $master]} {
-        continue
-      }
-      regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fast
-      replace_cell [sta::find_instance [$inst getName]] $fast
-      if {![string match eco_wb_* [$inst getName]]} {
-        lappend swapped_base [$inst getName]
-      }
-      incr count
-    }
-  }
-  incr swapped $count
-  if {!$count} {
-    break
-  }
-}
-puts "eco_writeback: $swapped cells swapped to SLVT on setup paths, [llength [lsort -unique $swapped_base]] of them outside the patch"
+set swapped [swap_setup_paths $::env(HDEC_TOUCH_SETUP_MARGIN)]
+set swapped_base [lsort -unique [lsearch -all -inline -not $swapped eco_wb_*]]
+puts "eco_writeback: [llength $swapped] cells swapped to SLVT on setup paths, [llength $swapped_base] of them outside the patch"
 
 # hold: delay cells on the endpoint pins
 insert_hold_cells $::env(HDEC_TOUCH_HOLD_MARGIN) eco_wb_${stem}_hold routed sink
@@ -66,17 +41,10 @@ report_worst_slack -max -digits 1
 
 # the release's cells are LOCKED, so that only the patch's cells move: a cell whose pin takes a delay cell is
 # otherwise free to
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![patch_cell [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
+proc release_cell {name} {
+  expr {![patch_cell $name]}
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+legalize_unlocked $block release_cell
 check_placement -verbose
 lassign [changed_nets $block $before 1] changed cells
 puts "eco_writeback: $cells cells added, moved or resized, [dict size $changed] nets on them routed again"
