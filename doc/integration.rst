@@ -38,10 +38,10 @@ arrived. A change of protocol or capacity in ``CONN_CONFIG`` is followed by
 an initialize command, because the capacity sets the modulus of the
 Required Insert Count.
 
-A connection closed by an error answers every later job with 0x09 until it
-is reopened, by the initialize command or by a write to ``CONN_STATUS``. The
-initialize command is the usual way, because it takes effect in order with
-the connection's jobs.
+A connection closed by an error answers its jobs with 0x09 (Interface,
+Connection close) until it is reopened, by the initialize command or by a
+write to ``CONN_STATUS``. The initialize command is the usual way, because
+it takes effect in order with the connection's jobs.
 
 Decoder-stream instructions
 ---------------------------

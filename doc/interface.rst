@@ -236,7 +236,8 @@ timing:
    code arrived whole) and never carries ``empty_value``, so it is packed
    as in rule 1 unless it is never-indexed or its name is empty, in which
    case it takes beats of its own, one beat with ``m_axis_tkeep`` zero when
-   none of its bytes was decoded.
+   none of its bytes was decoded. A never-indexed field line whose name
+   index or name length fails leaves no beat.
 
 An error record is one beat with ``error`` set, ``m_axis_tkeep`` 0x0001,
 the error code in byte 0 and ``m_axis_tlast`` high. A resubmit record is one
@@ -249,7 +250,8 @@ register is cleared by the reset even while ``m_axis_tready`` is low.
 Error codes
 -----------
 
-Every error but 0x09 and 0x0A closes the connection.
+Every error but 0x09, 0x0A and the 0x01 of an unknown command closes the
+connection.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +261,8 @@ Every error but 0x09 and 0x0A closes the connection.
    * - 0x01
      - malformed representation, prefix integer too long, or unknown command
    * - 0x02
-     - index outside the static or dynamic table, or at or above the
-       Required Insert Count
+     - HPACK index 0, an index outside the static or dynamic table, or one
+       at or above the Required Insert Count
    * - 0x03
      - Huffman string with EOS, or with padding longer than 7 bits or not all
        ones
@@ -269,7 +271,9 @@ Every error but 0x09 and 0x0A closes the connection.
    * - 0x05
      - uncorrectable word in the blocked-section store
    * - 0x06
-     - invalid Required Insert Count
+     - invalid Required Insert Count or Base, which includes a Sign bit of 1
+       with Delta Base at or above the Required Insert Count (RFC 9204,
+       Section 4.5.1.2)
    * - 0x07
      - more blocked streams than the connection's limit
    * - 0x08
@@ -286,16 +290,24 @@ Every error but 0x09 and 0x0A closes the connection.
 Connection close
 ----------------
 
-An error closes its connection. The job in flight ends with its error record.
-The connection's parked sections are dropped, each answered with error record
-0x0A, and every later job of the connection that has not started decoding is
-consumed and answered with error record 0x09. Field sections of the
-connection that are already decoding in other lanes finish normally. A single-bit error in any protected word is corrected in
-line and counted, and does not close the connection.
+An error closes its connection, and the failing job ends with its error
+record. The close takes effect when that job has ended in its lane, or at
+once for an error that the dispatcher finds before a section reaches a lane
+(0x01 in a section's prefix, 0x05, 0x06 and 0x07). From then on, every job
+of the connection that has not started decoding is consumed and answered
+with error record 0x09, earlier sections queued in a lane behind their
+stream included. A job that started decoding before the close, such
+as a section in another lane, finishes normally. The connection's parked
+sections are dropped, each answered with error record 0x0A. A single-bit
+error in any protected word is corrected in line and counted, and does not
+close the connection.
 
-A closed connection reopens by a write to ``CONN_STATUS`` or by the
-initialize command. Both wait until the purge of parked sections has ended,
-and both empty the table.
+On a closed connection, every command but initialize is answered 0x09. The
+connection reopens by a write to ``CONN_STATUS`` or by the initialize
+command. Both wait until the purge of parked sections has ended and no job
+of the connection is left in a lane, empty the table and end the resubmit
+state. A write to ``CONN_STATUS`` is answered at once. The connection
+reopens, and ``CONN_STATUS[0]`` clears, when the wait has ended.
 
 QPACK blocked sections and resubmit
 -----------------------------------
