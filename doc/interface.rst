@@ -140,10 +140,12 @@ first beat.
        encoder-stream chunk, 3 command
 
 A job is the run of beats up to and including ``s_axis_tlast``. Every beat
-carries at least one byte, and every beat but the last carries 16. Each
-header block or field section arrives whole, as one job. The host cuts the
-QPACK encoder stream into chunks only at instruction boundaries, and a chunk
-that ends inside an instruction is an encoder-stream error.
+carries at least one byte, and every beat but the last carries 16. The kinds
+of a connection's jobs match its protocol (``CONN_CONFIG`` bit 0), and a
+command goes to a connection of either protocol. Each header block or field
+section arrives whole, as one job. The host cuts the QPACK encoder stream
+into chunks only at instruction boundaries, and a chunk that ends inside an
+instruction is an encoder-stream error.
 
 A command is a job of one beat with the opcode in byte 0.
 
@@ -361,8 +363,9 @@ idle words.
 Every ring word leaves the node exactly 12 ring cycles after it arrived.
 A request whose hop count is not zero leaves with its hop count decreased by
 one. A request whose hop count is zero is carried out and leaves as a
-response: type 2, the status set, the address unchanged, and the data words
-replaced by the read data for a read or left as written for a write.
+response: type 2, hop count 0, the status set, the address unchanged, and
+the data words replaced by the read data for a read done with status 0, and
+otherwise left as they arrived.
 Responses and reserved frames pass unchanged.
 
 The node carries out one access at a time. A request that arrives while the
@@ -372,15 +375,16 @@ word, so frames addressed to one node that start 8 ring cycles apart are
 never busy. While the core is in reset, every request to the node answers
 status 1 and changes nothing, and the ring keeps forwarding.
 
-A request to an address that is not in the map, a write to a read-only
-register, or a static-table write while decode is enabled answers status 2
-and changes nothing.
+A request to an address that is not in the map, a write to an RO register,
+a read of a WO register, or a static-table write while decode is enabled
+answers status 2 and changes nothing.
 
 Registers
 ---------
 
-Registers are 32 bits wide, at 16-bit word addresses. Counters are 16 bits,
-saturate, and clear on any write.
+Registers are 32 bits wide, at 16-bit word addresses. The access is RO
+(read-only), RW, WO (write-only) or, for a counter, WC (read-only, cleared
+by any write, not by a read). Counters are 16 bits and saturate.
 
 .. list-table::
    :header-rows: 1
@@ -409,39 +413,42 @@ saturate, and clear on any write.
      - [0] arm, [1] target (0 data banks, 1 blocked store), [2] double,
        [8:3] first bit, [14:9] second bit. The next write to the target
        memory after arming stores its codeword with the first bit inverted,
-       and with the second one too when double is set. For the data banks
-       this is the next granted insert write (copies included), never a
-       correction write-back. Arm clears itself
-       when it has acted. The bits lie within the target's codeword (0 to
-       38 for the data banks, 0 to 63 for the blocked store) and differ for
-       a double error; other settings are not supported.
+       and with the second one too when double is set. A write in flight
+       when the arm lands may take it or not. For the data banks this is
+       the next granted insert write (copies included), never a correction
+       write-back. Arm clears itself when it has acted. The bits lie within
+       the target's codeword (0 to 38 for the data banks, 0 to 63 for the
+       blocked store) and differ for a double error; other settings are not
+       supported.
    * - 0x0010
      - ``CORRECTED_DATA``
-     - RC
-     - single-bit errors corrected in the data banks
+     - WC
+     - single-bit errors corrected in the data banks. The name reference of
+       a literal field line or of an insert reads only the words that hold
+       the name.
    * - 0x0011
      - ``FATAL_DATA``
-     - RC
+     - WC
      - uncorrectable words read from the data banks
    * - 0x0012
      - ``CORRECTED_BLOCKED``
-     - RC
+     - WC
      - single-bit errors corrected in the blocked store
    * - 0x0013
      - ``FATAL_BLOCKED``
-     - RC
+     - WC
      - uncorrectable words read from the blocked store
    * - 0x0014
      - ``CLOSES``
-     - RC
+     - WC
      - connections closed by an error
    * - 0x0015
      - ``RESUBMITS``
-     - RC
+     - WC
      - resubmit records sent
    * - 0x0016
      - ``DROPPED_WRITEBACKS``
-     - RC
+     - WC
      - write-backs dropped in the data banks: corrections that found the
        slot holding another row, and slots emptied with a row that failed
        parity (release 1.2; release 1.1 answers status 2)
@@ -524,20 +531,23 @@ bits [32(i mod 4)+31 : 32(i mod 4)].
      - zero
 
 An entry's name bytes and then its value bytes are stored contiguously from
-byte 0 of its first row, in rows 32 to 255. HPACK index *i* (1 to 61) and
-QPACK index *i* (0 to 98) use entry *i*. A reference to an entry whose valid
-bit is clear is error 0x02.
+byte 0 of its first row, in rows 32 to 255, and byte *k* of a row is in bits
+[8k+7:8k]. HPACK index *i* (1 to 61) and QPACK index *i* (0 to 98) use entry
+*i*. QPACK entries 99 to 127 are loaded with the valid bit clear, because an
+index past the standard table is an error (RFC 9204, Section 3.1). A
+reference to an entry whose valid bit is clear is error 0x02.
 
 Resets
 ------
 
-A core reset alone clears all decoder state and the configuration registers,
-holds ``s_axis_tready`` and ``m_axis_tvalid`` low, and makes the ring node
-answer every request with status 1 while the ring keeps forwarding. The
-memories keep their contents. After the reset ends, the table manager clears
-the 32 pointer rows (one a cycle), and ``s_axis_tready`` stays low until that
-sweep is done and ``decode_enable`` has been set over the ring. The static
-tables survive a core reset and need no reload.
+A core reset alone clears all decoder state, the configuration registers and
+the counters, holds ``s_axis_tready`` and ``m_axis_tvalid`` low, and makes
+the ring node answer every request with status 1 while the ring keeps
+forwarding. The memories keep their contents. After the reset ends, the
+table manager clears the 32 pointer rows (one a cycle), and
+``s_axis_tready`` stays low until that sweep is done and ``decode_enable``
+has been set over the ring. The static tables survive a core reset and need
+no reload.
 
 A ring reset alone clears the ring node and holds ``ring_out_valid`` low for
 its duration. Decoding continues, and the configuration is kept.
@@ -573,6 +583,10 @@ Contention
      - the write is refused (status 2) while decode is enabled
    * - two lanes on the static tables
      - round robin among lanes, one lookup at a time
+   * - a counter clear and a counted event in one cycle
+     - the event is counted or not, and the order is free
+   * - a counter read while counted events are in flight
+     - the count before or after them
    * - a correction write-back and an insert write (copies included) to
        the same bank and row (release 1.2)
      - the granted write wins: a write in the correction's cycle stops the
