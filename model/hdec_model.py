@@ -829,8 +829,7 @@ class Slice:
     def section(self, conn, stream, payload):
         state = self.conns[conn]
         if state.resubmitting:
-            self.count('resubmits')
-            return [resubmit_record(conn, stream)]
+            return self.resubmit(conn, stream)
         try:
             _, required, _, _ = self.section_prefix(conn, payload)
         except DecodeError as failure:
@@ -846,8 +845,7 @@ class Slice:
         chunks = (len(payload) + CHUNK_BYTES - 1) // CHUNK_BYTES
         if not self.store_fits(chunks):
             state.resubmitting = True
-            self.count('resubmits')
-            return [resubmit_record(conn, stream)]
+            return self.resubmit(conn, stream)
         parked = Section(conn, stream, payload, required, chunks)
         if (self.inject & 1) and (self.inject >> 1 & 1):
             parked.bad_double = bool(self.inject >> 2 & 1)
@@ -855,6 +853,17 @@ class Slice:
             self.inject &= ~1
         self.parked.append(parked)
         return []
+
+    def resubmit(self, conn, stream):
+        # sections of the stream still parked are returned ahead of the new one, undecoded, so that
+        # the host can match the records to its sections by arrival order
+        out = []
+        for section in [s for s in self.parked if s.conn == conn and s.stream == stream]:
+            self.parked.remove(section)
+            out.append(resubmit_record(conn, stream))
+        out.append(resubmit_record(conn, stream))
+        self.count('resubmits', len(out))
+        return out
 
     def decode_now(self, conn, stream, payload, required):
         return self.run(conn, stream, lambda fields: self.decode_section(conn, payload, required, fields))

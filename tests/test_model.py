@@ -422,6 +422,46 @@ def test_store_overflow_resubmit_and_resume():
     assert block.ring_read(m.REG_RESUBMITS) == (m.STATUS_DONE, 3)
 
 
+def test_full_store_returns_the_parked_sections_of_the_stream_first():
+    block = make_slice({6: config(qpack=True, blocked=16)})
+    check_headers(block.job(6, 1, m.KIND_ENCODER, set_capacity(2048)), [])
+    section = bytes([0x02, 0x00, 0x80])
+    assert block.job(6, 0xA, m.KIND_SECTION, section) == []
+    for stream in range(0x100, 0x10F):
+        assert block.job(6, stream, m.KIND_SECTION, section) == []
+    beats = block.job(6, 0xA, m.KIND_SECTION, section)
+    assert [(b.stream, b.resubmit, b.last) for b in beats] == [(0xA, True, True)] * 2
+    assert block.ring_read(m.REG_RESUBMITS) == (m.STATUS_DONE, 2)
+
+    # stream 0xA no longer counts as blocked, so a sixteenth stream parks
+    check_headers(block.job(6, 2, m.KIND_COMMAND, bytes([m.CMD_RESUME])), [])
+    assert block.job(6, 0x200, m.KIND_SECTION, section) == []
+    beats = block.job(6, 1, m.KIND_ENCODER, encoder_insert_literal(b'k', b'v'))
+    assert [b.stream for b in beats if b.last] == [1] + list(range(0x100, 0x10F)) + [0x200]
+
+
+def test_resubmit_state_returns_the_parked_sections_of_the_stream_first():
+    block = make_slice({6: config(qpack=True, blocked=20)})
+    check_headers(block.job(6, 1, m.KIND_ENCODER, set_capacity(2048)), [])
+    assert block.job(6, 0xA, m.KIND_SECTION, bytes([0x03, 0x00, 0x80])) == []
+    for stream in range(0x100, 0x10F):
+        assert block.job(6, stream, m.KIND_SECTION, bytes([0x02, 0x00, 0x80])) == []
+    beats = block.job(6, 0x200, m.KIND_SECTION, bytes([0x02, 0x00, 0x80]))
+    assert [(b.stream, b.resubmit) for b in beats] == [(0x200, True)]
+    beats = block.job(6, 1, m.KIND_ENCODER, encoder_insert_literal(b'k', b'v'))
+    assert [b.stream for b in beats if b.last] == [1] + list(range(0x100, 0x10F))
+
+    beats = block.job(6, 0xA, m.KIND_SECTION, bytes([0x00, 0x00, 0xC0 | 25]))
+    assert [(b.stream, b.resubmit) for b in beats] == [(0xA, True)] * 2
+    assert block.job(6, 0x300, m.KIND_SECTION, bytes([0x00, 0x00, 0xC0 | 25])) == [m.resubmit_record(6, 0x300)]
+    assert block.ring_read(m.REG_RESUBMITS) == (m.STATUS_DONE, 4)
+
+    # the section taken out is never decoded
+    check_headers(block.job(6, 2, m.KIND_COMMAND, bytes([m.CMD_RESUME])), [])
+    check_headers(block.job(6, 1, m.KIND_ENCODER, encoder_insert_literal(b'k', b'w')), [])
+    assert not block.parked
+
+
 def test_post_base_name_reference():
     # RFC 9204, Section 4.5.5: 0000NHHH, index from the Base upwards
     block = make_slice({6: config(qpack=True)})
