@@ -75,6 +75,10 @@ that starts with ``//`` is a comment. Fields not listed are zero.
    * - 0x0C
      - wait for sweep
      - poll ``STATUS`` over the ring until bit 0 is set
+   * - 0x10
+     - case
+     - [247:0] name of the case that the following commands belong to, in
+       ASCII, first character in the highest nonzero byte
 
 Beat and ring commands run in file order, each on its own side: beats on the
 ingress, ring accesses on the ring, so that ring accesses overlap traffic.
@@ -88,6 +92,16 @@ drops the expected beats of the ending phase that have not arrived, since
 jobs in flight are lost by the reset. A beat that arrives with no expectation,
 a mismatch, an unknown status or data on a ring response, or a drain that
 times out is an error. The bench has a watchdog.
+
+A failure names its command, and also its case when a case command comes
+before that command in the file. The bench logs each case as the ingress
+reaches it. A drain fails when no egress beat arrives for 10,000 cycles while
+beats are outstanding, and the ingress fails when ``s_axis_tready`` stays low
+for 10,000 cycles with decode enabled and the egress ready, so a hang ends
+the run with the name of its case. ``+cases=FOLDER`` reads the command file
+from ``FOLDER/NAME/cmd.hex`` in place of ``tests/cases``, and
+``tests/gen_cases.py --case NAME --out FOLDER`` writes a named case alone,
+after the usual setup, so that each case can be played by itself.
 
 Every reset is logged with the expected beats outstanding when it is
 asserted. A first-cycle access is logged when it is offered or sent, and
@@ -131,10 +145,12 @@ Runs
        store
    * - ``blocked``
      - parked and replayed sections, header and trailer sections of one
-       stream, store overflow, resubmit and resume, blocked-streams limit
+       stream, store overflow, resubmit and resume, blocked-streams limit,
+       and the named cases of replayed literal names and resubmit order
    * - ``close``
      - close by a double error with parked sections, purge, reopen over the
-       ring, initialize and cancel commands
+       ring, initialize and cancel commands, and the named cases of errors
+       after asked lookups and of a close beside a parked section
    * - ``static_load``
      - static load, a write refused while decode is enabled
    * - ``malformed``
@@ -154,6 +170,73 @@ Runs
        sections of one stream replayed while the first decodes, and a
        window of Huffman text in 6-bit and 7-bit code pairs; prints
        ``FIGURE huffman_bytes_per_cycle``
+
+Named cases
+~~~~~~~~~~~
+
+The named cases end the ``close`` and ``blocked`` runs, controls first,
+because the first hang ends a run. Each case configures and initializes its
+own connections, checks every beat against the model, and ends with a drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Traffic and check
+   * - ``close_hpack_lookups``
+     - conn 6 (HPACK, 2048 bytes) inserts ``first`` and ``second`` with
+       values of 40 bytes, then the block ``e3 be bf`` (index 99, then 62
+       and 63) fails with 0x02. 300 cycles later ``CLOSES`` reads 1, the
+       initialize command answers with its empty beat and a block of conn 7
+       decodes. ``CONN_STATUS`` of conn 6 then reads open and a block
+       decodes on it
+   * - ``close_qpack_lookups``
+     - the same on a QPACK conn 6 whose encoder stream inserts both entries,
+       with the section ``03 00 ff 39 81 80`` (static index 120, then two
+       dynamic references)
+   * - ``close_huffman_lookups``
+     - the HPACK case with a literal whose value has 8 bits of padding
+       (0x03) ahead of ``be bf``
+   * - ``close_size_update_lookups``
+     - the HPACK case with a size update to 4096 (0x0B) ahead of ``be bf``
+   * - ``close_reopen_lookups``
+     - the HPACK case with a write to ``CONN_STATUS`` in place of the
+       initialize command
+   * - ``close_one_lookup``, ``close_static_lookups``,
+       ``close_short_entries``
+     - controls: ``e3 be``, ``e3 82 84``, and ``e3 be bf`` with entries of
+       10 bytes
+   * - ``close_keeps_other_parked``
+     - conns 0 and 1 (QPACK, limit 5). ``02 00 80`` parks on conn 0, stream
+       7, and 300 cycles later ``00 00 ff 39`` closes conn 1 with 0x02. After
+       one insert on conn 0 the parked section decodes, ``CLOSES`` reads 1,
+       and ``CONN_STATUS`` reads conn 0 open and conn 1 closed
+   * - ``parked_name_17_length_1``, ``parked_name_16_length_2``,
+       ``parked_name_15_length_3``, ``parked_name_24_length_1``
+     - conn 6 (QPACK, limit 2, empty table). A section with Required Insert
+       Count 1 and one literal field line whose name has *n* bytes and whose
+       value length takes *k* bytes (``parked_name_n_length_k``) parks. 200
+       cycles later the chunk ``3f e1 0f 41 6b 01 76`` answers with its
+       empty beat and releases the section, which decodes, and then a block
+       of conn 7 decodes
+   * - ``parked_name_25_length_1``, ``parked_name_16_length_1``,
+       ``unparked_name_17_length_1``
+     - controls: a longer name, a shorter name and value length, and the
+       first section decoded without parking, after the chunk
+   * - ``resubmit_full_store_order``
+     - conn 9 (QPACK, limit 16, empty table). ``02 00 80`` parks on stream
+       0xA and on streams 0x100 to 0x10E, taking every record. The same
+       section on stream 0xA is answered with two resubmit records, the
+       parked one's and its own. 1,000 cycles later one insert releases the
+       other 15, stream 0xA gets no field line, and ``RESUBMITS`` reads 2
+   * - ``resubmit_state_order``
+     - conn 9 (limit 20). A section with Required Insert Count 2 parks on
+       stream 0xA and 15 sections with 1 on other streams, and one more on
+       stream 0x200 is answered with a resubmit record. After one insert a
+       section on stream 0xA is answered with two resubmit records and
+       ``RESUBMITS`` reads 3. After the resume command and a second insert
+       only the newly sent section of stream 0xA decodes
 
 Gate-level and layout checks
 ----------------------------

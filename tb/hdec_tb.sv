@@ -33,6 +33,9 @@ module hdec_tb;
   localparam logic [15:0] ADDR_CONTROL = 16'h0001;
   localparam logic [15:0] ADDR_STATUS = 16'h0002;
 
+  // names the case that the commands after it belong to
+  localparam logic [7:0] OP_CASE = 8'h10;
+
   localparam logic [2:0] FRAME_WRITE = 3'd0;
   localparam logic [2:0] FRAME_READ = 3'd1;
   localparam logic [2:0] FRAME_SWEEP = 3'd2;
@@ -147,6 +150,8 @@ module hdec_tb;
   int unsigned end_index = 0;
   logic loaded = 1'b0;
   logic unknown_probe;
+  string cases_folder = "tests/cases";
+  int unsigned case_starts [$];
 
   function automatic logic [7:0] opcode_at(int unsigned index);
     return commands[index][255:248];
@@ -169,13 +174,33 @@ module hdec_tb;
   int unsigned failures = 0;
   logic finished = 1'b0;
 
+  function automatic string case_name(int unsigned index);
+    string name = "";
+    for (int b = 30; b >= 0; b--) begin
+      if (commands[index][8 * b +: 8] != 8'd0) begin
+        name = $sformatf("%s%c", name, commands[index][8 * b +: 8]);
+      end
+    end
+    return name;
+  endfunction
+
+  function automatic string case_label(int unsigned index);
+    int start = -1;
+    foreach (case_starts[k]) begin
+      if (case_starts[k] <= index) begin
+        start = int'(case_starts[k]);
+      end
+    end
+    return start < 0 ? "" : {" in case ", case_name(start)};
+  endfunction
+
   function automatic void fail(int index, string text);
     if (finished) begin
       return;
     end
     failures = failures + 1;
     if (index >= 0) begin
-      $display("FAIL cmd %0d %s", index, text);
+      $display("FAIL cmd %0d%s %s", index, case_label(index), text);
     end else begin
       $display("FAIL %s", text);
     end
@@ -356,19 +381,23 @@ module hdec_tb;
       fail(-1, "no +test=NAME given");
       finish_bench();
     end
-    path = {"tests/cases/", test_name, "/cmd.hex"};
+    void'($value$plusargs("cases=%s", cases_folder));
+    path = {cases_folder, "/", test_name, "/cmd.hex"};
     $readmemh(path, commands);
     for (int unsigned i = 0; i < COMMAND_LIMIT && !found_end && !finished; i++) begin
       if (commands[i] == '1) begin
         fail(-1, $sformatf("%s is missing or ends without an end command", path));
         finish_bench();
-      end else if (!is_known(opcode_at(i))) begin
+      end else if (!is_known(opcode_at(i)) && opcode_at(i) != OP_CASE) begin
         fail(int'(i), $sformatf("unknown command %02h in %s", opcode_at(i), path));
         finish_bench();
       end
       if (opcode_at(i) == OP_END) begin
         found_end = 1'b1;
         end_index = i;
+      end
+      if (opcode_at(i) == OP_CASE) begin
+        case_starts.push_back(i);
       end
       if (opcode_at(i) == OP_BEAT) begin
         key_kind[commands[i][181:145]] = commands[i][183:182];
@@ -827,6 +856,9 @@ module hdec_tb;
         while (ingress_position < ingress_fence && opcode_at(ingress_position) != OP_BEAT) begin
           if (opcode_at(ingress_position) == OP_EGRESS_READY) begin
             ready_percent = int'(commands[ingress_position][7:0]);
+          end
+          if (opcode_at(ingress_position) == OP_CASE) begin
+            $display("bench: case %s from cmd %0d at core cycle %0d", case_name(ingress_position), ingress_position, core_cycle);
           end
           ingress_position = ingress_position + 1;
         end

@@ -34,6 +34,7 @@ OP_EGRESS_READY = 0x0B
 OP_WAIT_SWEEP = 0x0C
 # release 1.2 bench: a ring read checked against a range and against values kept by earlier checks
 OP_RING_CHECK = 0x0D
+OP_CASE = 0x10
 
 FIGURE_DECODE = 0
 FIGURE_HUFFMAN = 1
@@ -837,6 +838,7 @@ def blocked(case):
     case.drain()
     case.read_counter(m.REG_CLOSES)
     case.ring_read(m.REG_CONN_STATUS + 1, 0x1)
+    named_cases(case, blocked_cases)
     case.memory_counters()
     case.end()
 
@@ -909,6 +911,7 @@ def close(case):
              headers=[(':method', 'POST'), ('x-v', '2'), ('x-v', '2')])
     case.drain()
     case.read_counter(m.REG_CLOSES)
+    named_cases(case, close_cases)
     case.memory_counters()
     case.end()
 
@@ -1436,6 +1439,192 @@ def huffman_pairs(case):
     case.mark_end(FIGURE_HUFFMAN)
 
 
+# named cases at the ports: every job answered, and each stream in arrival order
+
+def label(case, name):
+    assert len(name) <= 31
+    case.comment(name)
+    case.emit(OP_CASE, int.from_bytes(name.encode(), 'big'))
+
+
+def open_connections(case, settings):
+    for conn, value in sorted(settings.items()):
+        case.ring_write(m.REG_CONN_CONFIG + conn, value)
+    case.clear_counter(m.REG_CLOSES)
+    case.clear_counter(m.REG_RESUBMITS)
+    case.wait(1)
+    for conn in sorted(settings):
+        case.command(conn, m.CMD_INIT)
+
+
+NEXT_BLOCK = hp_indexed(2) + hp_literal('x-next', 'seven')
+NEXT_FIELDS = [(':method', 'GET'), ('x-next', 'seven')]
+
+
+# the parser has asked for both later lookups when the error leaves, and the lane must still retire
+def close_after_lookups(case, name, payload, kind=m.KIND_HPACK, reopen='command', value=40):
+    label(case, name)
+    first, second = ('first', 'v' * value), ('second', 'v' * value)
+    if kind == m.KIND_HPACK:
+        open_connections(case, {6: config()})
+        case.job(6, 1, m.KIND_HPACK, hp_literal(*first, 'inc') + hp_literal(*second, 'inc'), headers=[first, second])
+    else:
+        open_connections(case, {6: config(True, 2048, 2)})
+        case.job(6, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert(*first) + e_insert(*second),
+                 headers=[])
+    assert case.job(6, 3, kind, payload)[-1].error
+    case.wait(300)
+    assert case.read_counter(m.REG_CLOSES) == 1
+    if reopen == 'command':
+        case.command(6, m.CMD_INIT)
+    else:
+        case.ring_write(m.REG_CONN_STATUS + 6, 0)
+    case.job(7, 1, m.KIND_HPACK, NEXT_BLOCK, headers=NEXT_FIELDS)
+    case.drain()
+    case.ring_read(m.REG_CONN_STATUS + 6, 0x1)
+    if kind == m.KIND_HPACK:
+        case.job(6, 5, m.KIND_HPACK, hp_indexed(2), headers=[(':method', 'GET')])
+    else:
+        case.job(6, 5, m.KIND_SECTION, q_prefix(0, 0) + q_static(17), headers=[(':method', 'GET')])
+    case.drain()
+
+
+def close_cases():
+    references = bytes([0xE3, 0xBE, 0xBF])
+    assert references == hp_indexed(99) + hp_indexed(62) + hp_indexed(63)
+    bad_value = bytes([0x83]) + HUFFMAN.encode(b'abc') + bytes([0xFF])
+    section = q_prefix(2, 2) + q_static(120) + q_dynamic(0, 2) + q_dynamic(1, 2)
+    assert section[2:4] == bytes([0xFF, 0x39])
+    shapes = [
+        ('close_one_lookup', dict(payload=references[:2])),
+        ('close_static_lookups', dict(payload=references[:1] + hp_indexed(2) + hp_indexed(4))),
+        ('close_short_entries', dict(payload=references, value=5)),
+        ('close_hpack_lookups', dict(payload=references)),
+        ('close_qpack_lookups', dict(payload=section, kind=m.KIND_SECTION)),
+        ('close_huffman_lookups', dict(payload=bytes([0x00]) + string('x-h') + bad_value + references[1:])),
+        ('close_size_update_lookups', dict(payload=hp_size(4096) + references[1:])),
+        ('close_reopen_lookups', dict(payload=references, reopen='register')),
+    ]
+    cases = [(name, functools.partial(close_after_lookups, name=name, **settings)) for name, settings in shapes]
+    return cases[:3] + [('close_keeps_other_parked', close_keeps_other_parked)] + cases[3:]
+
+
+# the purge that a close of connection 1 starts must not reach the parked sections of connection 0
+def close_keeps_other_parked(case):
+    label(case, 'close_keeps_other_parked')
+    open_connections(case, {0: config(True, 2048, 5), 1: config(True, 2048, 5)})
+    assert case.job(0, 7, m.KIND_SECTION, bytes([0x02, 0x00, 0x80])) == []
+    assert case.job(1, 7, m.KIND_SECTION, bytes([0x00, 0x00, 0xFF, 0x39]), idle=300)[-1].data == bytes([m.ERR_INDEX])
+    case.drain()
+    beats = case.job(0, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert('k', 'v'), headers=[])
+    assert m.unpack([b for b in beats if b.stream == 7]) == [(b'k', b'v', False)]
+    case.drain()
+    assert case.read_counter(m.REG_CLOSES) == 1
+    case.ring_read(m.REG_CONN_STATUS, 0x1)
+    case.ring_read(m.REG_CONN_STATUS + 1, 0x1)
+    case.command(1, m.CMD_INIT)
+    case.drain()
+
+
+# a replayed section enters its lane seven bytes a beat, and a literal name of at most 24 bytes waits
+# there for its value length
+VALUE_LENGTHS = {1: 5, 2: 130, 3: 300}
+
+
+def parked_literal(case, name, length, integer_bytes, parked=True):
+    label(case, name)
+    text = 'seventeen-letters' if length == 17 else ('x-name-' + 'n' * length)[:length]
+    value = 'value' if integer_bytes == 1 else 'v' * VALUE_LENGTHS[integer_bytes]
+    assert len(text) == length and len(string(value)) - len(value) == integer_bytes
+    open_connections(case, {6: config(True, 2048, 2)})
+    section = q_prefix(1, 1) + q_literal(text, value)
+    chunk = e_capacity(2048) + e_insert('k', 'v')
+    assert chunk == bytes([0x3F, 0xE1, 0x0F, 0x41, 0x6B, 0x01, 0x76])
+    if parked:
+        assert case.job(6, 7, m.KIND_SECTION, section) == []
+        beats = case.job(6, ENCODER_STREAM, m.KIND_ENCODER, chunk, idle=200, headers=[])
+        assert m.unpack([b for b in beats if b.stream == 7]) == [(text.encode(), value.encode(), False)]
+    else:
+        case.job(6, ENCODER_STREAM, m.KIND_ENCODER, chunk, headers=[])
+        case.job(6, 7, m.KIND_SECTION, section, idle=200, headers=[(text, value)])
+    case.job(7, 1, m.KIND_HPACK, NEXT_BLOCK, headers=NEXT_FIELDS)
+    case.drain()
+
+
+def parked_cases():
+    shapes = [('parked_name_25_length_1', 25, 1, True), ('parked_name_16_length_1', 16, 1, True),
+              ('unparked_name_17_length_1', 17, 1, False)]
+    shapes += [('parked_name_%d_length_%d' % (n, k), n, k, True) for n, k in ((17, 1), (16, 2), (15, 3), (24, 1))]
+    return [(name, functools.partial(parked_literal, name=name, length=n, integer_bytes=k, parked=parked))
+            for name, n, k, parked in shapes]
+
+
+# a section that cannot park takes the sections still parked on its stream out of the store with it
+def resubmit_full_store(case):
+    label(case, 'resubmit_full_store_order')
+    open_connections(case, {9: config(True, 2048, 16)})
+    section = bytes([0x02, 0x00, 0x80])
+    assert not case.model.parked
+    assert case.job(9, 0xA, m.KIND_SECTION, section) == []
+    for stream in range(0x100, 0x10F):
+        assert case.job(9, stream, m.KIND_SECTION, section) == []
+    assert len(case.model.parked) == m.STORE_SLOTS
+    assert [b.resubmit for b in case.job(9, 0xA, m.KIND_SECTION, section)] == [True, True]
+    beats = case.job(9, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert('k', 'v'), idle=1000,
+                     headers=[])
+    assert len([b for b in beats if b.last]) == 16 and not [b for b in beats if b.stream == 0xA]
+    case.drain()
+    assert case.read_counter(m.REG_RESUBMITS) == 2
+    case.command(9, m.CMD_RESUME)
+    case.drain()
+
+
+def resubmit_state(case):
+    label(case, 'resubmit_state_order')
+    open_connections(case, {9: config(True, 2048, 20)})
+    assert not case.model.parked
+    assert case.job(9, 0xA, m.KIND_SECTION, q_prefix(2, 2) + q_dynamic(1, 2)) == []
+    for stream in range(0x100, 0x10F):
+        assert case.job(9, stream, m.KIND_SECTION, bytes([0x02, 0x00, 0x80])) == []
+    assert case.job(9, 0x200, m.KIND_SECTION, bytes([0x02, 0x00, 0x80]))[0].resubmit
+    case.job(9, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert('k', 'v'), idle=1000, headers=[])
+    case.drain()
+    assert case.model.conns[9].resubmitting and len(case.model.parked) == 1
+    assert [b.resubmit for b in case.job(9, 0xA, m.KIND_SECTION, bytes([0x02, 0x00, 0x80]))] == [True, True]
+    case.drain()
+    assert case.read_counter(m.REG_RESUBMITS) == 3
+    case.command(9, m.CMD_RESUME)
+    case.job(9, ENCODER_STREAM, m.KIND_ENCODER, e_insert('k', 'w'), headers=[])
+    case.job(9, 0xA, m.KIND_SECTION, q_prefix(2, 2) + q_dynamic(1, 2), headers=[('k', 'w')])
+    case.drain()
+
+
+def blocked_cases():
+    controls, failing = parked_cases()[:3], parked_cases()[3:]
+    return controls + [('resubmit_full_store_order', resubmit_full_store),
+                       ('resubmit_state_order', resubmit_state)] + failing
+
+
+# cases that end a run: its controls first, since the first hang ends the run
+def named_cases(case, cases):
+    for _, build in cases():
+        build(case)
+
+
+def alone(case, build):
+    case.setup({})
+    build(case)
+    case.end()
+
+
+def named_case(name):
+    for cases in (close_cases, blocked_cases):
+        for case_name, build in cases():
+            if case_name == name:
+                return functools.partial(alone, build=build)
+    raise SystemExit('no case named %s' % name)
+
+
 # release 1.2: correction write-back (Specification, Correction write-back; Interface, Contention)
 
 # conn HAMMER holds entries of 8 words with 4-byte names, so that every name word is in bank
@@ -1935,9 +2124,15 @@ def generate(name, build, root, writeback=False):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', default=os.path.join(HERE, 'cases'))
+    parser.add_argument('--case', action='append', default=[],
+                        help='write the named case alone, in a command file of its name under --out')
     parser.add_argument('runs', nargs='*')
     arguments = parser.parse_args()
     wanted = arguments.runs
+    for name in arguments.case:
+        generate(name, named_case(name), arguments.out)
+    if arguments.case and not wanted:
+        return
     print('%-12s %8s %6s %6s %9s %9s %7s' % ('run', 'cycles', 'rows', 'jobs', 'decoded', 'window', 'B/cyc'))
     for name, build, writeback in [(n, b, False) for n, b in RUNS] + [(n, b, True) for n, b in WRITEBACK_RUNS]:
         if wanted and name not in wanted:
