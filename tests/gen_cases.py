@@ -1522,6 +1522,7 @@ def close_keeps_other_parked(case):
     assert case.read_counter(m.REG_CLOSES) == 1
     case.ring_read(m.REG_CONN_STATUS, 0x1)
     case.ring_read(m.REG_CONN_STATUS + 1, 0x1)
+    case.wait(1)
     case.command(1, m.CMD_INIT)
     case.drain()
 
