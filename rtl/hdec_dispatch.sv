@@ -467,11 +467,15 @@ module hdec_dispatch
 
   // purge and reopen picks
   // the first connection that waits for a reopen is taken once no job of it is in a lane
-  logic             purge_any;
+  // a pick is registered with its summary, and the idle state takes it only while its
+  // connection still waits, because a purge or reopen that has just ended leaves the
+  // registered pick a cycle behind
   logic [4:0]       purge_first;
+  logic [4:0]       purge_pick;
   logic [CONNS-1:0] reopen_wait;
   logic             reopen_any;
   logic [4:0]       reopen_first;
+  logic [4:0]       reopen_pick;
 
   always_comb begin
     reopen_wait = reopen_pending & ~purge_pending;
@@ -489,11 +493,13 @@ module hdec_dispatch
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      purge_any <= 1'b0;
+      purge_pick <= '0;
       reopen_any <= 1'b0;
+      reopen_pick <= '0;
     end else begin
-      purge_any <= |purge_pending;
+      purge_pick <= purge_first;
       reopen_any <= (|reopen_wait) & (lane_busy(reopen_first) == 2'b00);
+      reopen_pick <= reopen_first;
     end
   end
 
@@ -861,14 +867,14 @@ module hdec_dispatch
       case (state)
         IDLE: begin
           settle <= 4'd3;
-          if (purge_any) begin
-            purge_conn <= purge_first;
+          if (purge_pending[purge_pick]) begin
+            purge_conn <= purge_pick;
             purge_stream_only <= 1'b0;
             purge_with_records <= 1'b1;
             after_drain <= AFTER_IDLE;
             state <= PURGE_FIND;
-          end else if (reopen_any & (quiet == 2'd0)) begin
-            init_target <= reopen_first;
+          end else if (reopen_any & reopen_wait[reopen_pick] & (quiet == 2'd0)) begin
+            init_target <= reopen_pick;
             init_command <= 1'b0;
             state <= INIT;
           end else if ((|release_heads) & ~pick_blocked & (quiet == 2'd0)) begin
