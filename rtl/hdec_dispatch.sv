@@ -702,6 +702,7 @@ module hdec_dispatch
   after_t      after_drain;
   logic        purge_with_records;
   logic        purge_stream_only;
+  logic        purge_returns;
   logic [4:0]  purge_conn;
   logic        init_command;
   logic [4:0]  init_target;
@@ -812,7 +813,7 @@ module hdec_dispatch
         end
       end
       SECTION_DECIDE: begin
-        if (~ric_error & ~ric_blocked & ~stream_parked) begin
+        if (~head_resubmit & ~ric_error & ~ric_blocked & ~stream_parked) begin
           assign_valid = pred_valid ? pred_room : free_valid;
         end
       end
@@ -848,6 +849,7 @@ module hdec_dispatch
       after_drain <= AFTER_IDLE;
       purge_with_records <= 1'b0;
       purge_stream_only <= 1'b0;
+      purge_returns <= 1'b0;
       init_command <= 1'b0;
       fsm_close <= 1'b0;
       record_hold <= 1'b0;
@@ -871,6 +873,7 @@ module hdec_dispatch
             purge_conn <= purge_pick;
             purge_stream_only <= 1'b0;
             purge_with_records <= 1'b1;
+            purge_returns <= 1'b0;
             after_drain <= AFTER_IDLE;
             state <= PURGE_FIND;
           end else if (reopen_any & reopen_wait[reopen_pick] & (quiet == 2'd0)) begin
@@ -918,6 +921,7 @@ module hdec_dispatch
               purge_conn <= head_conn;
               purge_stream_only <= 1'b1;
               purge_with_records <= 1'b0;
+              purge_returns <= 1'b0;
               final_type <= RECORD_EMPTY;
               after_drain <= AFTER_PURGE;
               state <= DRAIN;
@@ -939,8 +943,10 @@ module hdec_dispatch
             if (head_table_busy | head_unsettled) begin
               state <= IDLE;
             end else if (head_resubmit) begin
+              // in the resubmit state the prefix is not read, and only the stream is looked for
               final_type <= RECORD_RESUBMIT;
-              state <= DRAIN;
+              query_next <= 1'b0;
+              state <= (|slot_conn_match) ? STREAM_SCAN : DRAIN;
             end else begin
               if ((head_byte == 8'd0) | (head_byte == 8'hff)) begin
                 section_zero <= 1'b1;
@@ -1022,7 +1028,17 @@ module hdec_dispatch
           final_type <= RECORD_ERROR;
           after_drain <= AFTER_RECORD;
           state <= IDLE;
-          if (ric_error) begin
+          // a section that cannot be parked behind its stream takes the stream's
+          // parked sections out of the store, each with a resubmit record
+          purge_conn <= head_conn;
+          purge_stream_only <= 1'b1;
+          purge_with_records <= 1'b1;
+          purge_returns <= 1'b1;
+          if (head_resubmit) begin
+            final_type <= RECORD_RESUBMIT;
+            after_drain <= stream_parked ? AFTER_PURGE : AFTER_RECORD;
+            state <= DRAIN;
+          end else if (ric_error) begin
             final_code <= ric_code;
             fsm_close <= 1'b1;
             fsm_close_conn <= head_conn;
@@ -1035,6 +1051,7 @@ module hdec_dispatch
               state <= DRAIN;
             end else if (~slot_free) begin
               final_type <= RECORD_RESUBMIT;
+              after_drain <= stream_parked ? AFTER_PURGE : AFTER_RECORD;
               resubmit[head_conn] <= 1'b1;
               state <= DRAIN;
             end else begin
@@ -1073,8 +1090,9 @@ module hdec_dispatch
               record_conn <= head_conn;
               record_stream <= head_stream;
               resubmit[head_conn] <= 1'b1;
+              final_type <= RECORD_RESUBMIT;
               after_record <= AFTER_IDLE;
-              state <= RECORD;
+              state <= stream_parked ? PURGE_FIND : RECORD;
             end else begin
               state <= IDLE;
             end
@@ -1104,7 +1122,7 @@ module hdec_dispatch
               init_command <= 1'b0;
             end
             if (init_command | purge_stream_only) begin
-              record_hold <= 1'b0;
+              record_hold <= purge_returns;
               record_type <= final_type;
               record_code <= final_code;
               record_conn <= head_conn;
@@ -1128,8 +1146,8 @@ module hdec_dispatch
           if (op_done) begin
             if (purge_with_records) begin
               state <= RECORD;
-              record_hold <= 1'b0;
-              record_type <= RECORD_ERROR;
+              record_hold <= purge_returns;
+              record_type <= purge_returns ? RECORD_RESUBMIT : RECORD_ERROR;
               record_code <= ERR_PURGED;
               record_conn <= port_conn;
               record_stream <= port_stream;
@@ -1146,6 +1164,7 @@ module hdec_dispatch
               purge_conn <= init_target;
               purge_stream_only <= 1'b0;
               purge_with_records <= 1'b1;
+              purge_returns <= 1'b0;
               final_type <= RECORD_EMPTY;
               state <= PURGE_FIND;
             end else begin
