@@ -88,26 +88,34 @@ Resubmit
 A section that the blocked store cannot hold comes back as a resubmit
 record, and the connection enters the resubmit state: every later field
 section of it comes back the same way, while encoder-stream chunks are
-still decoded. The host handles it as follows.
+still decoded. The sections of its stream that were still parked come back
+ahead of it, each with a resubmit record of its own (Interface, QPACK
+blocked sections and resubmit). The host handles it as follows.
 
-1. The first resubmit record of a connection starts the host's resubmit
+1. A resubmit record carries only the connection and stream handle. The
+   host matches it to the oldest section of that connection and stream that
+   has no answer yet, because the sections of one stream are answered in
+   arrival order.
+2. The first resubmit record of a connection starts the host's resubmit
    state. That holds also when the host has cancelled that section's
    stream.
-2. From then on, the host holds every new field section of the connection
+3. From then on, the host holds every new field section of the connection
    in its own queue and keeps sending encoder-stream chunks and the jobs of
    other connections.
-3. The host sends the resume command (opcode 0x03) when every section of the
-   connection that it sent after the first returned one has come back, and
-   either it has sent encoder-stream data for the connection after the first
-   returned section, or that section's stream is cancelled.
-4. After the resume command, the host resends the returned sections in their
+4. The host sends the resume command (opcode 0x03) when every section of the
+   connection that it sent after the first returned one has been answered or
+   belongs to a cancelled stream, and either it has sent encoder-stream data
+   for the connection after the first returned section, or that section's
+   stream is cancelled.
+5. After the resume command, the host resends the returned sections in their
    original order, then the sections it held.
 
 Encoder-stream data that arrived before the first returned section has
 already been applied when the slice returned it, so only later data can
 release it. The QPACK encoder sends the inserts that a section needs, so the
-data of step 3 always comes. A resent section can be returned again, and the
-same steps then repeat.
+data of step 4 always comes, and the sections still parked in the slice are
+answered as that data releases them. A resent section can be returned
+again, and the same steps then repeat.
 
 Lanes and throughput
 --------------------

@@ -305,25 +305,34 @@ count is parked in the blocked store, and is decoded once the count reaches
 it. Parked sections of one connection are replayed in arrival order among
 those that the same insert released, and released sections are replayed
 before the connection's next ingress job. A section of a connection and
-stream that already has a section parked is parked behind it, blocked or
-not. One whose predecessor on that stream is still decoding is queued behind
-it in the same lane. Sections of one stream therefore leave in arrival
-order.
+stream that has sections parked is parked behind them, blocked or not. One
+whose predecessor on that stream is still decoding is queued behind it in
+the same lane. Streams are told apart by the whole stream handle.
 
-Ingress is never held because the blocked store is full. A section that does
-not fit is consumed and answered with a resubmit record. From then on every
-later field section of that connection is answered with a resubmit record as
-well, while encoder-stream chunks are still decoded, until the resume
-command arrives. The host holds new field sections of the connection from
-the first resubmit record until every section sent after the first returned
-one has come back. It then sends the resume command and resubmits the
-returned sections in their original order. If it has sent encoder-stream
-data after the first returned section, or the stream of that section was
-cancelled, it resumes at once; otherwise it waits for more encoder-stream
-data for that connection.
+Ingress is never held because the blocked store is full. A section that
+must be parked and does not fit, because the store has no free record or
+too few free chunks, is consumed and answered with a resubmit record, and
+the connection enters the resubmit state. In that state every later field
+section of the connection is consumed without its prefix being read and is
+answered with a resubmit record, while encoder-stream chunks are still
+decoded and still release parked sections. The resume or the initialize
+command ends the state.
+
+When a section that cannot be parked, or a section in the resubmit state,
+belongs to a stream that has sections parked, every section of that
+connection and stream that is still parked is taken out of the store and
+answered with a resubmit record, in arrival order, and the new section's
+resubmit record follows them. A section taken out is not decoded, and its
+stream no longer counts towards the connection's blocked-streams limit. A
+section of a stream with no parked section is answered with a resubmit
+record at once. Sections of one stream therefore leave in arrival order,
+resubmit records included, and a resubmit record belongs to the oldest
+section of its connection and stream that has not been answered yet. The
+host's procedure is given in Integration, Resubmit.
 
 A new blocked stream beyond the connection's blocked-streams limit closes the
-connection with error 0x07.
+connection with error 0x07, even when the store is full. A section in the
+resubmit state never causes this error, because its prefix is not read.
 
 Register ring
 -------------
