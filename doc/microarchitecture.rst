@@ -135,6 +135,10 @@ closed connection consumes its beats and sends error record 0x09.
 Lane to dispatcher: ``done`` (one cycle when a job has fully left the lane's
 output and its table work has ended) with ``done_error`` (the job closed its
 connection) and ``done_code[7:0]``.
+A job that stops at an error asks for no more lookups and discards the
+answers and words of those already asked, and its ``done`` waits until
+every one of them has returned and every insert word it has sent has been
+taken.
 
 Table manager (per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -418,6 +418,7 @@ module hdec_lane (
     .lq_command(lq_command),
     .answered(answered),
     .popped(popped),
+    .drain(stop),
     .busy(look_busy),
     .lk_valid(lk_valid),
     .lk_ready(lk_ready),
@@ -647,7 +648,9 @@ module hdec_lane (
   assign open_write = kind != KIND_QPACK_SECTION;
   assign open_qpack = kind != KIND_HPACK;
   assign close_valid = retiring && retire_open && !retire_closed;
-  assign finish_ok = emit_done && parse_done_seen && pack_drained && !ins_pending && !look_busy && !open_due;
+  // an insert word left by a failed entry is still sent, since it would otherwise reach the table of the next job
+  assign finish_ok = emit_done && parse_done_seen && pack_drained && !ins_pending && !ins_valid_int && !look_busy
+                     && !open_due;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -19,6 +19,7 @@ module hdec_lane_lookup (
   input  logic [3:0]   lq_command,
   input  logic [7:0]   answered,
   input  logic [3:0]   popped,
+  input  logic         drain,
   output logic         busy,
   // table manager
   output logic         lk_valid,
@@ -91,9 +92,10 @@ module hdec_lane_lookup (
   logic [6:0]  t_index;
   logic        t_name_only;
 
+  // a stopped job sends no more requests, and the clear of the next job empties its queues
   assign lq_ready = (dq_used != 2'd3) && (tq_used != 2'd3);
-  assign dq_empty = dq_used == 2'd0;
-  assign tq_empty = tq_used == 2'd0;
+  assign dq_empty = (dq_used == 2'd0) || drain;
+  assign tq_empty = (tq_used == 2'd0) || drain;
   assign {h_index, h_mode, h_name_only, h_barrier, h_command} = dq_head;
   assign {t_index, t_name_only} = tq_head;
 
@@ -309,6 +311,17 @@ module hdec_lane_lookup (
   assign busy = (dyn_asked != 3'd0) || (words_due != 10'd0) || st_asked || (rows_due != 5'd0) || lk_valid || st_valid;
 
   // answer queues
+  // a stopped job discards every answer still due, so that its words leave the crossbar and the lane can retire
+  logic dr_take;
+  logic dw_take;
+  logic sr_take;
+  logic sw_take;
+
+  assign dr_take = dr_pop || (drain && dr_valid);
+  assign dw_take = dw_pop || (drain && dw_valid);
+  assign sr_take = sr_pop || (drain && sr_valid);
+  assign sw_take = sw_pop || (drain && sw_valid);
+
   logic dw_full;
   logic sw_full;
   logic sr_full;
@@ -325,7 +338,7 @@ module hdec_lane_lookup (
     .clear(clear),
     .push((lk_rsp_valid || local_error) && !dr_full),
     .push_data({lk_rsp_error || !lk_rsp_valid, lk_rsp_name_len, lk_rsp_value_len}),
-    .pop(dr_pop),
+    .pop(dr_take),
     .head({dr_error, dr_name_len, dr_value_len}),
     .used(dr_used)
   );
@@ -337,7 +350,7 @@ module hdec_lane_lookup (
     .clear(clear),
     .push(ret_valid && !dw_full),
     .push_data({ret_fatal, ret_data}),
-    .pop(dw_pop),
+    .pop(dw_take),
     .head({dw_fatal, dw_data}),
     .used(dw_used)
   );
@@ -349,7 +362,7 @@ module hdec_lane_lookup (
     .clear(clear),
     .push(st_rsp_valid && !sr_full),
     .push_data({st_rsp_error, st_rsp_name_len, st_rsp_value_len}),
-    .pop(sr_pop),
+    .pop(sr_take),
     .head({sr_error, sr_name_len, sr_value_len}),
     .used(sr_used)
   );
@@ -361,7 +374,7 @@ module hdec_lane_lookup (
     .clear(clear),
     .push(st_data_valid && !sw_full),
     .push_data(st_data),
-    .pop(sw_pop),
+    .pop(sw_take),
     .head(sw_data),
     .used(sw_used)
   );
