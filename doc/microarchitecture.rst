@@ -129,6 +129,14 @@ the lane skips; the lane decodes the sign and Delta Base itself and computes
 ``Base``. Replayed sections come through the same port, in beats of up to
 seven bytes.
 
+The lane writes the beats into a byte buffer of 48 bytes, each beat directly
+after the one before it, so the bytes in view of the parser do not depend on
+how a job is cut into beats. The buffer takes a beat while 32 bytes are
+free, and also while 16 are free once the parser has taken every byte it
+holds. A literal name of up to 24 bytes stays in the buffer until its value
+length has been read, and the name with a value length of up to five bytes
+then always fits.
+
 ``conn_closed[31:0]`` from the dispatcher: a lane that starts a job of a
 closed connection consumes its beats and sends error record 0x09.
 

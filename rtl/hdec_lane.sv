@@ -123,9 +123,8 @@ module hdec_lane (
   logic [7:0]  w_byte;
   logic [4:0]  w_used;
   logic        w_last;
-  logic [5:0]  w_next;
-  logic [5:0]  w_held;
-  logic [4:0]  s_limit;
+  logic [6:0]  w_next;
+  logic        w_room;
   logic [4:0]  w_pop;
   logic        w_one;
   logic        w_ready;
@@ -136,11 +135,11 @@ module hdec_lane (
   logic [2:0]  s_pop;
   logic        feed_busy;
   logic        stop;
-  logic [22:0] sq_head;
+  logic [23:0] sq_head;
   logic [1:0]  sq_used;
   logic        sq_pop;
 
-  assign in_ready = (state == T_START || state == T_RUN) && !input_done && (w_held <= 6'd16);
+  assign in_ready = (state == T_START || state == T_RUN) && !input_done && w_room;
   assign in_take = in_valid && in_ready;
 
   hdec_lane_bytes u_bytes (
@@ -151,7 +150,7 @@ module hdec_lane (
     .push(in_take),
     .push_count(in_count),
     .push_data(in_data),
-    .held(w_held),
+    .room(w_room),
     .parse_pop(w_pop),
     .parse_one(w_one),
     .parse_byte(w_byte),
@@ -160,13 +159,12 @@ module hdec_lane (
     .parse_last(w_last),
     .parse_next(w_next),
     .feed_jump(sq_pop),
-    .feed_start(sq_head[22:17]),
+    .feed_start(sq_head[23:17]),
     .feed_pop(s_pop),
     .feed_head(s_head),
-    .feed_left(s_limit),
     .feed_busy(feed_busy),
     .queued(sq_used != 2'd0),
-    .queued_start(sq_head[22:17]),
+    .queued_start(sq_head[23:17]),
     .abandon(stop)
   );
 
@@ -266,7 +264,7 @@ module hdec_lane (
   );
 
   // string list
-  hdec_lane_fifo #(.WIDTH(23), .DEPTH(3)) u_string_list (
+  hdec_lane_fifo #(.WIDTH(24), .DEPTH(3)) u_string_list (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
@@ -333,7 +331,6 @@ module hdec_lane (
     .sq_pop(sq_pop),
     .s_head(s_head),
     .s_used(s_used),
-    .s_limit(s_limit),
     .s_pop(s_pop),
     .busy(feed_busy),
     .feed_valid(feed_valid),

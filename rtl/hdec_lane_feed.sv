@@ -10,7 +10,6 @@ module hdec_lane_feed (
   output logic        sq_pop,
   input  logic [31:0] s_head,
   input  logic [5:0]  s_used,
-  input  logic [4:0]  s_limit,
   output logic [2:0]  s_pop,
   output logic        busy,
   // Huffman engine
@@ -48,12 +47,12 @@ module hdec_lane_feed (
   assign rem_next = {rem_low[3] ? rem_high_less : rem[15:3], rem_low[2:0]};
   assign rem_short_next = rem_low[3] ? (rem[15:3] == 13'd1) : rem_short;
 
-  // the smallest of the three limits, taken as thermometer codes
+  // the smaller of the two limits, taken as thermometer codes
   logic [3:0] fill;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      fill[k] = active && (!rem_short || (rem[2:0] > 3'(k))) && (s_used > 6'(k)) && (s_limit > 5'(k));
+      fill[k] = active && (!rem_short || (rem[2:0] > 3'(k))) && (s_used > 6'(k));
     end
     avail = {fill[3], fill[1] && !fill[3], (fill[0] && !fill[1]) || (fill[2] && !fill[3])};
   end
