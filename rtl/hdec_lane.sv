@@ -198,7 +198,6 @@ module hdec_lane (
   logic        lq_static;
   logic [8:0]  lq_index;
   logic [1:0]  lq_mode;
-  logic [7:0]  base;
   logic        lq_name_only;
   logic [7:0]  lq_barrier;
   logic [3:0]  lq_command;
@@ -224,12 +223,10 @@ module hdec_lane (
     .start(start),
     .job_kind(kind),
     .job_closed(closed),
-    .job_ric(ric),
     .stop(stop),
     .finished(parse_done),
     .failed(parse_failed),
     .failed_code(parse_code),
-    .base(base),
     .w_byte(w_byte),
     .w_ready(w_ready),
     .w_used(w_used),
@@ -405,7 +402,6 @@ module hdec_lane (
     .clear(clear),
     .opened(opened),
     .qpack_table(kind != KIND_HPACK),
-    .base(base),
     .ric(ric),
     .ric_zero(ric_zero),
     .lq_valid(lq_push),

@@ -5,7 +5,6 @@ module hdec_lane_lookup (
   input  logic         clear,
   input  logic         opened,
   input  logic         qpack_table,
-  input  logic [7:0]   base,
   input  logic [7:0]   ric,
   input  logic         ric_zero,
   // requests from the parser
@@ -122,26 +121,20 @@ module hdec_lane_lookup (
   );
 
   // table index
-  // QPACK references are checked against the Required Insert Count (RFC 9204, Section 4.5) modulo 256,
-  // which holds because a table has at most 64 entries
+  // a QPACK reference comes as its distance from the newest entry below the Required Insert Count, with
+  // bit 8 set when it is out of range, and the absolute index is kept modulo 256, which holds because a
+  // table has at most 64 entries
   localparam logic [1:0] LQ_RELATIVE = 2'd0;
   localparam logic [1:0] LQ_HPACK = 2'd1;
-  localparam logic [1:0] LQ_BEFORE_BASE = 2'd2;
 
   logic [8:0] hpack_rel;
   logic [7:0] abs_index;
-  logic [7:0] distance;
   logic       h_absolute;
   logic [7:0] h_table_index;
   logic       h_bad;
 
   assign hpack_rel = h_index - 9'd62;
-  logic [7:0] span;
-
-  // the distance back from the Required Insert Count takes one adder, from terms fixed for the job
-  assign span = ric - base;
-  assign abs_index = (h_mode == LQ_BEFORE_BASE) ? (base - 8'd1 - h_index[7:0]) : (base + h_index[7:0]);
-  assign distance = (h_mode == LQ_BEFORE_BASE) ? (span + 8'd1 + h_index[7:0]) : (span - h_index[7:0]);
+  assign abs_index = ric - 8'd1 - {2'b00, h_index[5:0]};
 
   always_comb begin
     h_absolute = 1'b0;
@@ -156,7 +149,7 @@ module hdec_lane_lookup (
       default: begin
         h_absolute = 1'b1;
         h_table_index = abs_index;
-        h_bad = ric_zero || (distance == 8'd0) || (distance > 8'd64);
+        h_bad = ric_zero || h_index[8];
       end
     endcase
   end

@@ -4,12 +4,10 @@ module hdec_lane_parser (
   input  logic         start,
   input  logic [1:0]   job_kind,
   input  logic         job_closed,
-  input  logic [7:0]   job_ric,
   input  logic         stop,
   output logic         finished,
   output logic         failed,
   output logic [7:0]   failed_code,
-  output logic [7:0]   base,
   // input bytes
   input  logic [7:0]   w_byte,
   input  logic         w_ready,
@@ -304,12 +302,26 @@ module hdec_lane_parser (
   logic       fail;
   logic [7:0] fail_code;
   logic       long_name;
-  logic       wide;
   logic [8:0] index9;
 
   assign long_name = fin ? (acc[15:0] > 16'(LONG_NAME)) : (low > 8'(LONG_NAME));
-  assign wide = fin && (acc[15:8] != '0);
   assign index9 = (val[15:9] != '0) ? 9'h1ff : val[8:0];
+
+  // a QPACK dynamic reference goes to the lookup as its distance from the newest entry below the Required
+  // Insert Count (RFC 9204, Sections 3.2.5 and 3.2.6), formed from Delta Base and the index so that Base is
+  // never needed, and bit 8 of the request is set when that distance is negative or 64 or more
+  logic [15:0] delta_base;
+  logic        delta_sign;
+  logic [17:0] relative_operand;
+  logic [17:0] relative_distance;
+  logic [17:0] post_distance;
+  logic [8:0]  relative_lookup;
+  logic [8:0]  post_lookup;
+
+  assign relative_distance = {2'b00, val} + relative_operand + 18'd1;
+  assign post_distance = {2'b00, delta_base} - {2'b00, val};
+  assign relative_lookup = {relative_distance[17:6] != '0, 2'b00, relative_distance[5:0]};
+  assign post_lookup = {!delta_sign || (post_distance[17:6] != '0), 2'b00, post_distance[5:0]};
 
   always_comb begin
     w_pop = '0;
@@ -425,11 +437,9 @@ module hdec_lane_parser (
               lq_push = 1'b1;
               lq_static = 1'b1;
             end
-          end else if (wide) begin
-            fail = 1'b1;
-            fail_code = ERR_INDEX;
           end else begin
             lq_push = 1'b1;
+            lq_index = relative_lookup;
             lq_mode = LQ_BEFORE_BASE;
           end
           lq_name_only = role_now == R_Q_NAME_REF;
@@ -440,18 +450,14 @@ module hdec_lane_parser (
           end
         end
         R_Q_POST_INDEXED, R_Q_POST_NAME_REF: begin
-          if (wide) begin
-            fail = 1'b1;
-            fail_code = ERR_INDEX;
-          end else begin
-            lq_push = 1'b1;
-            lq_mode = LQ_POST_BASE;
-            lq_name_only = role_now == R_Q_POST_NAME_REF;
-            if (role_now == R_Q_POST_INDEXED) begin
-              cq_push = 1'b1;
-              cq_source = SRC_DYNAMIC;
-              cq_whole = 1'b1;
-            end
+          lq_push = 1'b1;
+          lq_index = post_lookup;
+          lq_mode = LQ_POST_BASE;
+          lq_name_only = role_now == R_Q_POST_NAME_REF;
+          if (role_now == R_Q_POST_INDEXED) begin
+            cq_push = 1'b1;
+            cq_source = SRC_DYNAMIC;
+            cq_whole = 1'b1;
           end
         end
         R_E_NAME_REF: begin
@@ -679,10 +685,12 @@ module hdec_lane_parser (
     end
   end
 
-  // base (RFC 9204, Section 4.5.1.2) is written in every cycle of its integer, and the last write stands
+  // Delta Base is written in every cycle of its integer, and the last write stands
   always_ff @(posedge clk) begin
     if ((state == ST_BASE) || (state == ST_FIN && role == R_BASE)) begin
-      base <= now_sbit ? (job_ric - val[7:0] - 8'd1) : (job_ric + val[7:0]);
+      delta_base <= val;
+      delta_sign <= now_sbit;
+      relative_operand <= now_sbit ? {2'b00, val} : ~{2'b00, val};
     end
   end
 
