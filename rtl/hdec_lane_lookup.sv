@@ -191,12 +191,12 @@ module hdec_lane_lookup (
 
   // static lookups in flight
   logic        st_asked;
-  logic [4:0]  rows_due;
+  logic [5:0]  rows_due;
   logic [1:0]  sr_used;
   logic [RW-1:0] sw_used;
   logic        st_go;
 
-  assign st_go = !tq_empty && !st_valid && !st_asked && (sr_used != 2'd2) && (5'(sw_used) + rows_due <= 5'd1);
+  assign st_go = !tq_empty && !st_valid && !st_asked && (sr_used != 2'd2) && (6'(sw_used) + rows_due <= 6'd1);
   assign dq_pop = dyn_go || local_error;
   assign tq_pop = st_go;
 
@@ -241,10 +241,11 @@ module hdec_lane_lookup (
   assign rsp_bytes = {1'b0, lk_rsp_name_len} + (rsp_only ? 12'd0 : {1'b0, lk_rsp_value_len});
   assign rsp_words = lk_rsp_error ? 10'd0 : 10'((rsp_bytes + 12'd3) >> 2);
 
-  logic [8:0] st_bytes;
-  logic [4:0] st_rows;
-  assign st_bytes = {1'b0, st_rsp_name_len} + (st_name_only ? 9'd0 : {1'b0, st_rsp_value_len});
-  assign st_rows = st_rsp_error ? 5'd0 : 5'((st_bytes + 9'd15) >> 4);
+  // an entry of two 255-byte strings takes 32 rows
+  logic [9:0] st_bytes;
+  logic [5:0] st_rows;
+  assign st_bytes = {2'b00, st_rsp_name_len} + (st_name_only ? 10'd0 : {2'b00, st_rsp_value_len});
+  assign st_rows = st_rsp_error ? 6'd0 : 6'((st_bytes + 10'd15) >> 4);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -273,8 +274,8 @@ module hdec_lane_lookup (
         rows_due <= st_rows;
       end else if (st_data_valid && st_data_last) begin
         rows_due <= '0;
-      end else if (st_data_valid && rows_due != 5'd0) begin
-        rows_due <= rows_due - 5'd1;
+      end else if (st_data_valid && rows_due != 6'd0) begin
+        rows_due <= rows_due - 6'd1;
       end
     end
   end
@@ -283,12 +284,12 @@ module hdec_lane_lookup (
   // the word hold leaves room for the words already requested, and the row hold counts a row as issued
   // in every unheld cycle that still owed one, since the static port does not report its issues
   logic [1:0] row_sent;
-  logic [4:0] rows_owed;
+  logic [5:0] rows_owed;
   logic       row_maybe;
 
   assign ret_hold = dw_used >= WW'(WORDS - 8);
   assign rows_owed = st_rsp_valid ? st_rows : rows_due;
-  assign row_maybe = !st_hold && (rows_owed > {4'd0, row_sent[0]} + {4'd0, row_sent[1]});
+  assign row_maybe = !st_hold && (rows_owed > {5'd0, row_sent[0]} + {5'd0, row_sent[1]});
   assign st_hold = (4'(sw_used) + 4'(row_sent[0]) + 4'(row_sent[1])) >= 4'(ROWS);
 
   always_ff @(posedge clk) begin
