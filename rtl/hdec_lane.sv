@@ -223,6 +223,7 @@ module hdec_lane (
     .start(start),
     .job_kind(kind),
     .job_closed(closed),
+    .job_ric_zero(ric_zero),
     .stop(stop),
     .finished(parse_done),
     .failed(parse_failed),

@@ -4,6 +4,7 @@ module hdec_lane_parser (
   input  logic         start,
   input  logic [1:0]   job_kind,
   input  logic         job_closed,
+  input  logic         job_ric_zero,
   input  logic         stop,
   output logic         finished,
   output logic         failed,
@@ -323,6 +324,10 @@ module hdec_lane_parser (
   assign relative_lookup = {relative_distance[17:6] != '0, 2'b00, relative_distance[5:0]};
   assign post_lookup = {!delta_sign || (post_distance[17:6] != '0), 2'b00, post_distance[5:0]};
 
+  // a Sign bit with a Required Insert Count of 0 always gives a negative Base (RFC 9204, Section 4.5.1.2)
+  logic negative_base;
+  assign negative_base = now_sbit && job_ric_zero;
+
   always_comb begin
     w_pop = '0;
     w_one = 1'b0;
@@ -458,6 +463,12 @@ module hdec_lane_parser (
             cq_push = 1'b1;
             cq_source = SRC_DYNAMIC;
             cq_whole = 1'b1;
+          end
+        end
+        R_BASE: begin
+          if (negative_base) begin
+            fail = 1'b1;
+            fail_code = ERR_RIC;
           end
         end
         R_E_NAME_REF: begin
