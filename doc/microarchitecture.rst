@@ -125,8 +125,9 @@ Dispatcher to lane (per lane)
      - last beat of the job
 
 A field section's beats start with its encoded Required Insert Count, which
-the lane skips; the lane decodes the sign and Delta Base itself and computes
-``Base``. Replayed sections come through the same port, in beats of up to
+the lane skips; the lane decodes the sign and Delta Base itself and resolves
+each dynamic reference from them and its index without forming ``Base``.
+Replayed sections come through the same port, in beats of up to
 seven bytes.
 
 ``conn_closed[31:0]`` from the dispatcher: a lane that starts a job of a
