@@ -111,6 +111,11 @@ Dispatcher to lane (per lane)
    * - ``job_ric_zero``
      - 1
      - Required Insert Count is 0
+   * - ``job_ric_whole``
+     - 1
+     - ``job_ric`` is the whole Required Insert Count: the count is below
+       256, and the connection's insert count had not reached 256 when the
+       section arrived
    * - ``in_valid`` / ``in_ready``
      - 1
      - byte beats of the jobs, in order

@@ -206,6 +206,7 @@ module hdec
   logic [2*LANES-1:0] job_kind;
   logic [8*LANES-1:0] job_ric;
   logic [LANES-1:0] job_ric_zero;
+  logic [LANES-1:0] job_ric_whole;
   logic [LANES-1:0] done;
   logic [LANES-1:0] done_error;
 
@@ -282,6 +283,7 @@ module hdec
     .job_kind(job_kind),
     .job_ric(job_ric),
     .job_ric_zero(job_ric_zero),
+    .job_ric_whole(job_ric_whole),
     .done(done),
     .done_error(done_error),
     .conn_closed(conn_closed),
@@ -437,6 +439,7 @@ module hdec
       .job_kind(job_kind[2*l +: 2]),
       .job_ric(job_ric[8*l +: 8]),
       .job_ric_zero(job_ric_zero[l]),
+      .job_ric_whole(job_ric_whole[l]),
       .in_valid(in_valid[l]),
       .in_ready(in_ready[l]),
       .in_data(in_data[128*l +: 128]),

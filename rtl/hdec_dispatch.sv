@@ -33,6 +33,7 @@ module hdec_dispatch
   output logic [2*LANES-1:0]     job_kind,
   output logic [8*LANES-1:0]     job_ric,
   output logic [LANES-1:0]       job_ric_zero,
+  output logic [LANES-1:0]       job_ric_whole,
 
   input  logic [LANES-1:0]       done,
   input  logic [LANES-1:0]       done_error,
@@ -179,6 +180,7 @@ module hdec_dispatch
   logic [1:0]       assign_kind;
   logic [7:0]       assign_ric;
   logic             assign_ric_zero;
+  logic             assign_ric_whole;
 
   for (genvar l = 0; l < LANES; l++) begin : records
     logic [1:0] kept;
@@ -257,6 +259,7 @@ module hdec_dispatch
         job_kind[2*l +: 2] <= assign_kind;
         job_ric[8*l +: 8] <= assign_ric;
         job_ric_zero[l] <= assign_ric_zero;
+        job_ric_whole[l] <= assign_ric_whole;
       end
     end
   end
@@ -324,6 +327,7 @@ module hdec_dispatch
   logic [31:0]      parked_stream [SLOTS];
   logic [7:0]       parked_ric [SLOTS];
   logic [SLOTS-1:0] parked_zero;
+  logic [SLOTS-1:0] parked_whole;
   logic [3:0]       age [SLOTS];
   logic [4:0]       age_count;
 
@@ -342,6 +346,7 @@ module hdec_dispatch
   logic [1:0]       head_kind;
   logic [7:0]       section_ric;
   logic             section_zero;
+  logic             section_whole;
   logic             stream_parked;
   logic [3:0]       stream_last;
   logic [3:0]       slot_first;
@@ -393,6 +398,7 @@ module hdec_dispatch
       parked_stream[slot_first] <= head_stream;
       parked_ric[slot_first] <= section_ric;
       parked_zero[slot_first] <= section_zero;
+      parked_whole[slot_first] <= section_whole;
       ahead[slot_first] <= stream_last;
     end
   end
@@ -431,6 +437,7 @@ module hdec_dispatch
   logic [31:0] port_stream;
   logic [7:0]  port_ric;
   logic        port_zero;
+  logic        port_whole;
   logic        port_ready;
   logic        port_behind;
 
@@ -440,6 +447,7 @@ module hdec_dispatch
   assign port_stream = parked_stream[port_slot];
   assign port_ric = parked_ric[port_slot];
   assign port_zero = parked_zero[port_slot];
+  assign port_whole = parked_whole[port_slot];
   assign port_ready = parked_ready[port_slot];
   assign port_behind = behind[port_slot];
 
@@ -796,6 +804,7 @@ module hdec_dispatch
     assign_kind = head_kind;
     assign_ric = section_ric;
     assign_ric_zero = section_zero;
+    assign_ric_whole = section_whole;
     case (state)
       HEAD_DECIDE: begin
         if (head_closed & ~head_purging & (head_kind != KIND_COMMAND)) begin
@@ -818,6 +827,7 @@ module hdec_dispatch
         assign_kind = KIND_QPACK_SECTION;
         assign_ric = port_ric;
         assign_ric_zero = port_zero;
+        assign_ric_whole = port_whole;
       end
       default: ;
     endcase
@@ -938,6 +948,7 @@ module hdec_dispatch
             end else begin
               if ((head_byte == 8'd0) | (head_byte == 8'hff)) begin
                 section_zero <= 1'b1;
+                section_whole <= 1'b1;
                 section_ric <= 8'd0;
                 ric_blocked <= 1'b0;
                 ric_error <= (head_byte == 8'hff) | base_malformed;
@@ -1001,6 +1012,8 @@ module hdec_dispatch
           required = 10'(table_count) + ric_delta;
           section_zero <= (head_byte == 8'd0);
           section_ric <= (head_byte == 8'd0) ? 8'd0 : required[7:0];
+          // the 8 bits hold the whole count only while the insert count has stayed below 256
+          section_whole <= ~table_wrapped & (required[9:8] == 2'b00);
           ric_blocked <= (head_byte != 8'd0) & (ric_delta > 10'sd0);
           if ((head_byte > full_range) | (~table_wrapped & (required <= 10'sd0))) begin
             ric_error <= 1'b1;

@@ -10,6 +10,7 @@ module hdec_lane (
   input  logic [1:0]   job_kind,
   input  logic [7:0]   job_ric,
   input  logic         job_ric_zero,
+  input  logic         job_ric_whole,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_data,
@@ -93,6 +94,7 @@ module hdec_lane (
   logic [1:0]  kind;
   logic [7:0]  ric;
   logic        ric_zero;
+  logic        ric_whole;
   logic        closed;
   logic        opened;
   logic        open_due;
@@ -115,6 +117,7 @@ module hdec_lane (
       kind <= job_kind;
       ric <= job_ric;
       ric_zero <= job_ric_zero;
+      ric_whole <= job_ric_whole;
       closed <= conn_closed[job_conn];
     end
   end
@@ -223,7 +226,9 @@ module hdec_lane (
     .start(start),
     .job_kind(kind),
     .job_closed(closed),
+    .job_ric(ric),
     .job_ric_zero(ric_zero),
+    .job_ric_whole(ric_whole),
     .stop(stop),
     .finished(parse_done),
     .failed(parse_failed),

@@ -4,7 +4,9 @@ module hdec_lane_parser (
   input  logic         start,
   input  logic [1:0]   job_kind,
   input  logic         job_closed,
+  input  logic [7:0]   job_ric,
   input  logic         job_ric_zero,
+  input  logic         job_ric_whole,
   input  logic         stop,
   output logic         finished,
   output logic         failed,
@@ -324,9 +326,10 @@ module hdec_lane_parser (
   assign relative_lookup = {relative_distance[17:6] != '0, 2'b00, relative_distance[5:0]};
   assign post_lookup = {!delta_sign || (post_distance[17:6] != '0), 2'b00, post_distance[5:0]};
 
-  // a Sign bit with a Required Insert Count of 0 always gives a negative Base (RFC 9204, Section 4.5.1.2)
+  // a negative Base (RFC 9204, Section 4.5.1.2) is found only where the lane has the whole Required
+  // Insert Count, which is 0 or below 256
   logic negative_base;
-  assign negative_base = now_sbit && job_ric_zero;
+  assign negative_base = now_sbit && (job_ric_zero || (job_ric_whole && ((val[15:8] != '0) || (val[7:0] >= job_ric))));
 
   always_comb begin
     w_pop = '0;
