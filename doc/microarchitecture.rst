@@ -111,6 +111,11 @@ Dispatcher to lane (per lane)
    * - ``job_ric_zero``
      - 1
      - Required Insert Count is 0
+   * - ``job_ric_whole``
+     - 1
+     - ``job_ric`` is the whole Required Insert Count: the count is below
+       256, and the connection's insert count had not reached 256 when the
+       section arrived
    * - ``in_valid`` / ``in_ready``
      - 1
      - byte beats of the jobs, in order
@@ -125,8 +130,9 @@ Dispatcher to lane (per lane)
      - last beat of the job
 
 A field section's beats start with its encoded Required Insert Count, which
-the lane skips; the lane decodes the sign and Delta Base itself and computes
-``Base``. Replayed sections come through the same port, in beats of up to
+the lane skips; the lane decodes the sign and Delta Base itself and resolves
+each dynamic reference from them and its index without forming ``Base``.
+Replayed sections come through the same port, in beats of up to
 seven bytes.
 
 The lane writes the beats into a byte buffer of 48 bytes, each beat directly
