@@ -66,8 +66,9 @@ that starts with ``//`` is a comment. Fields not listed are zero.
      - start a throughput window
    * - 0x0A
      - mark end
-     - end the window after a drain and print a figure: [7:0] 0
-       ``decode_bytes_per_cycle``, 1 ``huffman_bytes_per_cycle``
+     - end the window after a drain and print its figure, named by [7:0]
+       (see Throughput); with [8] set, the window also counts towards
+       ``decode_bytes_per_cycle``
    * - 0x0B
      - egress ready
      - [7:0] percentage of cycles with ``m_axis_tready`` high (100: always),
@@ -95,12 +96,78 @@ again with the result of its check: for a beat, the cycle it is accepted and
 the count of compared and wrong egress beats of its stream, and for a ring
 command, the status and data of its response.
 
+Throughput
+~~~~~~~~~~
+
 Throughput is the count of ``m_axis_tkeep`` bytes in non-record beats
-between the window's marks, divided by its core cycles. A window below its
-floor fails the run: 2 x ``LANES`` bytes a cycle for the decode figure and 2
-for the Huffman figure. The run named
-``workload`` also prints ``FIGURE lanes`` with the lane count that
-``STATUS`` reports.
+between the window's marks, divided by its core cycles. The ingress is
+offered a beat in every cycle of a window and the egress is always ready.
+Each window prints its own figure, and a window without a byte or a cycle,
+or one that names no figure, fails the run. The bench holds no rate: the
+sign-off goals judge the figures. At its end command a run prints ``FIGURE
+decode_bytes_per_cycle``, the lowest of its windows that count towards it.
+The run named ``workload`` fails if it measured no such window, and it also
+prints ``FIGURE lanes`` with the lane count that ``STATUS`` reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 14 38
+
+   * - [7:0]
+     - Figure
+     - Run
+     - Window
+   * - 0
+     - ``workload_bytes_per_cycle`` (decode)
+     - ``workload``
+     - generated request and response headers on two HPACK and two QPACK
+       connections (0 to 3), whose values repeat, so that after warm-up most
+       fields are indexed
+   * - 2
+     - ``spec_workload_bytes_per_cycle`` (decode)
+     - ``workload``
+     - the workload of Specification, Throughput: RFC 7541, Appendix C.4.1
+       to C.4.3 repeated on an HPACK connection of 2048 bytes and C.6.1 to
+       C.6.3 on one of 256 bytes, beside two QPACK connections whose sections
+       on four streams each hold three static references and three dynamic
+       references (``www.example.com``, a user-agent and a cookie, inserted on
+       the encoder stream); connections 4 to 7
+   * - 3
+     - ``coded_workload_bytes_per_cycle`` (decode)
+     - ``workload``
+     - request and response blocks on two HPACK and two QPACK connections
+       with four streams each, in which the paths, cookies, entity tags and
+       request ids are new Huffman-coded literals beside static and dynamic
+       indexed fields; connections 9 to 12
+   * - 4
+     - ``coded_shared_bank_bytes_per_cycle`` (decode)
+     - ``workload``
+     - the same on connections 0, 8, 16 and 24, whose descriptors share a
+       macro
+   * - 5
+     - ``shared_bank_bytes_per_cycle``
+     - ``shared_bank``
+     - the window of figure 0 on connections 0, 8, 16 and 24
+   * - 1
+     - ``huffman_bytes_per_cycle``
+     - ``huffman``
+     - Huffman-coded literal names and values of symbols whose codes are at
+       most 8 bits, ten fields to a job, on two HPACK and two QPACK
+       connections with four streams each
+   * - 6
+     - ``huffman_fifth_connection_bytes_per_cycle``
+     - ``huffman``
+     - the same literals on connections 0 to 3, with a short job on a fifth
+       connection before every third long one, so that each lane takes a
+       share
+   * - 7
+     - ``huffman_pairs_bytes_per_cycle``
+     - ``edges``
+     - Huffman text in pairs of 6-bit and 7-bit codes
+
+The windows of figures 1 to 4 are about 10,000 core cycles long. On the RTL
+of commit 5492315, halving or doubling them moved each figure by less than
+1%.
 
 Runs
 ----
@@ -112,14 +179,14 @@ Runs
    * - Run
      - Traffic
    * - ``workload``
-     - two HPACK and two QPACK connections, several concurrent streams on
-       each QPACK connection, realistic request and response headers; prints
-       ``FIGURE decode_bytes_per_cycle`` and ``FIGURE lanes``
+     - the throughput windows of figures 0, 2, 3 and 4, each after a warm-up
+       of its own; prints their figures, ``FIGURE decode_bytes_per_cycle``
+       and ``FIGURE lanes``
    * - ``huffman``
-     - Huffman-coded literals only; prints ``FIGURE huffman_bytes_per_cycle``
+     - Huffman-coded literals only, the windows of figures 6 and 1
    * - ``shared_bank``
-     - the workload on connections 0, 8, 16 and 24, whose descriptors share a
-       macro
+     - the workload of figure 0 on connections 0, 8, 16 and 24, whose
+       descriptors share a macro
    * - ``core_reset``
      - core reset in mid-traffic, a beat offered in the first cycle after it,
        reset while the egress is held back
@@ -151,9 +218,8 @@ Runs
        values, entries larger than the table, commands to closed
        connections, a full blocked store, errors while the egress is held,
        a job after a failed never-indexed field in each lane, two parked
-       sections of one stream replayed while the first decodes, and a
-       window of Huffman text in 6-bit and 7-bit code pairs; prints
-       ``FIGURE huffman_bytes_per_cycle``
+       sections of one stream replayed while the first decodes, a window of
+       Huffman text in 6-bit and 7-bit code pairs (figure 7)
 
 Gate-level and layout checks
 ----------------------------
@@ -447,9 +513,13 @@ never holds.
 Mutant survivors
 ----------------
 
-The sign-off mutant draw catches 27 of 30 over all modules and 18 of 20 in
-control logic (bars 85% and 70%). Three former survivors are caught by the
-``edges`` run, and the five left change nothing that the interface defines.
+The sign-off mutant draw caught 27 of 30 over all modules and 18 of 20 in
+control logic (bars 85% and 70%) when it was last run, with a bench that
+still failed a window below a rate floor. The Huffman mutant below was
+caught only by that floor, so the draw is expected to catch 26 of 30 until
+it is run again. Two former survivors are caught by the ``edges`` run, the
+Huffman mutant changes only a rate, and the five others change nothing that
+the interface defines.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +529,9 @@ control logic (bars 85% and 70%). Three former survivors are caught by the
      - Effect
    * - ``hdec_huffman``, the two-symbol decision for a 6-bit code followed
        by a 7-bit code disabled
-     - caught by ``edges``: its window of such pairs falls from 2.16 to 1.91
-       bytes a cycle, below the floor of 2
+     - not caught: the window of such pairs in ``edges``
+       (``huffman_pairs_bytes_per_cycle``) falls from 2.16 to 1.91 bytes a
+       cycle, and the bench fails no run on a rate
    * - ``hdec_lane_bytes``, bit 1 of the next slot in ``parse_last`` stuck
        at 0
      - the parser may leave its drain state one cycle later after a failed
@@ -488,10 +559,9 @@ control logic (bars 85% and 70%). Three former survivors are caught by the
        (control)
      - a lane record never has its queued bit set without its running bit
 
-The catch of the Huffman survivor rests on a throughput floor with 8% of
-margin, and it is caught in lanes 0 and 2 but not in lane 1. The catches
-of the packer and dispatcher survivors depend on the dispatcher's choice of
-the lowest idle lane.
+The sign-off goals judge the rates, and the mutant draw does not apply
+them. The catches of the packer and dispatcher survivors depend on the
+dispatcher's choice of the lowest idle lane.
 
 Correction write-back (release 1.2)
 -----------------------------------

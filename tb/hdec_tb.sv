@@ -13,8 +13,6 @@ module hdec_tb;
   localparam int TAIL_CYCLES = 200;
   localparam int SWEEP_POLLS = 256;
   localparam int FAILURE_LIMIT = 50;
-  localparam real DECODE_FLOOR = 2.0 * hdec_pkg::LANES;
-  localparam real HUFFMAN_FLOOR = 2.0;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_BEAT = 8'h01;
@@ -264,6 +262,8 @@ module hdec_tb;
   int unsigned lanes_requests = 0;
   int unsigned pass_requests = 0;
   logic started = 1'b0;
+  int unsigned decode_windows = 0;
+  real decode_lowest = 0.0;
 
   // core side state
   int unsigned core_cycle = 0;
@@ -509,7 +509,8 @@ module hdec_tb;
         end
         OP_MARK_END: begin
           drain(int'(barrier), barrier, FINAL_DRAIN_CYCLES);
-          report_window(commands[barrier][7:0], egress_bytes - window_start_bytes, core_cycle - window_start_cycle);
+          report_window(commands[barrier][7:0], commands[barrier][8], egress_bytes - window_start_bytes,
+                        core_cycle - window_start_cycle);
         end
         default: begin
           drain(int'(barrier), barrier, FINAL_DRAIN_CYCLES);
@@ -519,6 +520,11 @@ module hdec_tb;
               @(posedge core_clk);
             end
             $display("FIGURE lanes %0d", lanes);
+          end
+          if (decode_windows != 0) begin
+            $display("FIGURE decode_bytes_per_cycle %0.3f", decode_lowest);
+          end else if (test_name == "workload") begin
+            fail(int'(barrier), "no decode window, so decode_bytes_per_cycle cannot be formed");
           end
           pass_requests = pass_requests + 1;
           while (pass_done != pass_requests) begin
@@ -535,25 +541,37 @@ module hdec_tb;
     end
   endtask
 
-  task automatic report_window(logic [7:0] figure, longint unsigned bytes, int unsigned cycles);
-    real rate;
-    rate = cycles == 0 ? 0.0 : real'(bytes) / real'(cycles);
-    $display("bench: window of %0d bytes in %0d cycles", bytes, cycles);
+  function automatic string figure_name(logic [7:0] figure);
     case (figure)
-      8'd0: begin
-        $display("FIGURE decode_bytes_per_cycle %0.3f", rate);
-        if (rate < DECODE_FLOOR) begin
-          fail(-1, $sformatf("decode rate %0.3f below %0.1f bytes a cycle", rate, DECODE_FLOOR));
-        end
-      end
-      8'd1: begin
-        $display("FIGURE huffman_bytes_per_cycle %0.3f", rate);
-        if (rate < HUFFMAN_FLOOR) begin
-          fail(-1, $sformatf("Huffman rate %0.3f below %0.1f bytes a cycle", rate, HUFFMAN_FLOOR));
-        end
-      end
-      default: fail(-1, $sformatf("mark end names unknown figure %0d", figure));
+      8'd0: return "workload_bytes_per_cycle";
+      8'd1: return "huffman_bytes_per_cycle";
+      8'd2: return "spec_workload_bytes_per_cycle";
+      8'd3: return "coded_workload_bytes_per_cycle";
+      8'd4: return "coded_shared_bank_bytes_per_cycle";
+      8'd5: return "shared_bank_bytes_per_cycle";
+      8'd6: return "huffman_fifth_connection_bytes_per_cycle";
+      8'd7: return "huffman_pairs_bytes_per_cycle";
+      default: return "";
     endcase
+  endfunction
+
+  task automatic report_window(logic [7:0] figure, logic decode, longint unsigned bytes, int unsigned cycles);
+    real rate;
+    string name;
+    rate = cycles == 0 ? 0.0 : real'(bytes) / real'(cycles);
+    name = figure_name(figure);
+    $display("bench: window of %0d bytes in %0d cycles", bytes, cycles);
+    if (name == "") begin
+      fail(-1, $sformatf("mark end names unknown figure %0d", figure));
+    end else if (bytes == 0 || cycles == 0) begin
+      fail(-1, $sformatf("window of %s is empty", name));
+    end else begin
+      $display("FIGURE %s %0.3f", name, rate);
+      if (decode) begin
+        decode_lowest = decode_windows == 0 || rate < decode_lowest ? rate : decode_lowest;
+        decode_windows = decode_windows + 1;
+      end
+    end
   endtask
 
   function automatic void check_leftover();

@@ -35,8 +35,16 @@ OP_WAIT_SWEEP = 0x0C
 # release 1.2 bench: a ring read checked against a range and against values kept by earlier checks
 OP_RING_CHECK = 0x0D
 
-FIGURE_DECODE = 0
+# throughput figures that mark end names, and the flag of those that count towards decode_bytes_per_cycle
+FIGURE_WORKLOAD = 0
 FIGURE_HUFFMAN = 1
+FIGURE_SPEC_WORKLOAD = 2
+FIGURE_CODED_WORKLOAD = 3
+FIGURE_CODED_SHARED_BANK = 4
+FIGURE_SHARED_BANK = 5
+FIGURE_HUFFMAN_FIFTH_CONNECTION = 6
+FIGURE_HUFFMAN_PAIRS = 7
+DECODE_FIGURE = 1 << 8
 
 # rough cost model of the bench, in core cycles
 RING_ACCESS = 32
@@ -482,7 +490,7 @@ class QpackPeer:
 
 # runs
 
-def workload_on(case, conns, rounds):
+def workload_on(case, conns, rounds, figure=FIGURE_WORKLOAD | DECODE_FIGURE, more=()):
     generator = random.Random(2026)
     case.setup({conns[0]: config(), conns[1]: config(),
                 conns[2]: config(True, 2048, 16), conns[3]: config(True, 2048, 16)})
@@ -508,18 +516,186 @@ def workload_on(case, conns, rounds):
     for _ in range(rounds):
         for index, peer in enumerate(peers):
             peer.send(traffic(index))
-    case.mark_end(FIGURE_DECODE)
+    case.mark_end(figure)
+    for run in more:
+        run(case)
     case.ring_read(m.REG_CLOSES, 0xFFFF)
     case.memory_counters()
     case.end()
 
 
 def workload(case):
-    workload_on(case, (0, 1, 2, 3), 36)
+    workload_on(case, (0, 1, 2, 3), 36, more=(
+        spec_workload,
+        functools.partial(coded_workload, conns=(9, 10, 11, 12), figure=FIGURE_CODED_WORKLOAD),
+        functools.partial(coded_workload, conns=(0, 8, 16, 24), figure=FIGURE_CODED_SHARED_BANK)))
 
 
 def shared_bank(case):
-    workload_on(case, (0, 8, 16, 24), 36)
+    workload_on(case, (0, 8, 16, 24), 36, FIGURE_SHARED_BANK)
+
+
+def open_conns(case, configs):
+    for conn, value in sorted(configs.items()):
+        case.ring_write(m.REG_CONN_CONFIG + conn, value)
+    # the configuration must land before the initialize command takes its capacity
+    case.wait(1)
+    for conn in sorted(configs):
+        case.command(conn, m.CMD_INIT)
+    case.drain()
+
+
+# RFC 7541, HPACK: Header Compression for HTTP/2, Appendix C.4 (C.4.1 to C.4.3, requests with Huffman
+# coding) and Appendix C.6 (C.6.1 to C.6.3, responses with Huffman coding, table size 256)
+RFC7541_C4 = [
+    bytes.fromhex('828684418cf1e3c2e5f23a6ba0ab90f4ff'),
+    bytes.fromhex('828684be5886a8eb10649cbf'),
+    bytes.fromhex('828785bf408825a849e95ba97d7f8925a849e95bb8e8b4bf'),
+]
+RFC7541_C4_HEADERS = [
+    [(':method', 'GET'), (':scheme', 'http'), (':path', '/'), (':authority', 'www.example.com')],
+    [(':method', 'GET'), (':scheme', 'http'), (':path', '/'), (':authority', 'www.example.com'),
+     ('cache-control', 'no-cache')],
+    [(':method', 'GET'), (':scheme', 'https'), (':path', '/index.html'), (':authority', 'www.example.com'),
+     ('custom-key', 'custom-value')],
+]
+RFC7541_C6 = [
+    bytes.fromhex('488264025885aec3771a4b6196d07abe941054d444a8200595040b8166e082a62d1bff6e919d29ad171863c78f'
+                  '0b97c8e9ae82ae43d3'),
+    bytes.fromhex('4883640effc1c0bf'),
+    bytes.fromhex('88c16196d07abe941054d444a8200595040b8166e084a62d1bffc05a839bd9ab77ad94e7821dd7f2e6c7b335df'
+                  'dfcd5b3960d5af27087f3672c1ab270fb5291f9587316065c003ed4ee5b1063d5007'),
+]
+RFC7541_C6_HEADERS = [
+    [(':status', '302'), ('cache-control', 'private'), ('date', 'Mon, 21 Oct 2013 20:13:21 GMT'),
+     ('location', 'https://www.example.com')],
+    [(':status', '307'), ('cache-control', 'private'), ('date', 'Mon, 21 Oct 2013 20:13:21 GMT'),
+     ('location', 'https://www.example.com')],
+    [(':status', '200'), ('cache-control', 'private'), ('date', 'Mon, 21 Oct 2013 20:13:22 GMT'),
+     ('location', 'https://www.example.com'), ('content-encoding', 'gzip'),
+     ('set-cookie', 'foo=ASDJKHQKBZXOQWEOPIUAXQWEOIU; max-age=3600; version=1')],
+]
+
+SPEC_COOKIE = 'session=7d3f9a0c51e24b88a6c0f1d2e3b4a596; theme=dark; lang=en-US'
+QPACK_STREAMS = (0, 4, 8, 12)
+HPACK_STREAMS = (1, 3, 5, 7)
+
+
+def spec_workload(case, conns=(4, 5, 6, 7), rounds=66):
+    """Specification, Throughput: the blocks of RFC 7541, Appendix C.4 and C.6 repeated on an HPACK
+    connection of 2048 bytes and one of 256 bytes, beside two QPACK connections whose sections on four
+    streams hold three static and three dynamic references."""
+    requests, responses, *sections = conns
+    open_conns(case, {requests: config(), responses: config(False, 256),
+                      sections[0]: config(True, 2048, 16), sections[1]: config(True, 2048, 16)})
+    inserted = [(':authority', 'www.example.com'), ('user-agent', USER_AGENTS[0]), ('cookie', SPEC_COOKIE)]
+    for conn in sections:
+        case.job(conn, ENCODER_STREAM | conn, m.KIND_ENCODER,
+                 e_capacity(2048) + e_insert_static(0, inserted[0][1]) + e_insert_static(95, inserted[1][1])
+                 + e_insert_static(5, inserted[2][1]), headers=[])
+    section = q_prefix(3, 3) + q_static(17) + q_static(23) + q_static(1) + b''.join(q_dynamic(k, 3) for k in range(3))
+    section_headers = [(':method', 'GET'), (':scheme', 'https'), (':path', '/')] + inserted
+
+    def send_round(k):
+        case.job(requests, HPACK_STREAMS[k % 4], m.KIND_HPACK, RFC7541_C4[k % 3], headers=RFC7541_C4_HEADERS[k % 3])
+        case.job(responses, HPACK_STREAMS[k % 4], m.KIND_HPACK, RFC7541_C6[k % 3], headers=RFC7541_C6_HEADERS[k % 3])
+        for conn in sections:
+            case.job(conn, QPACK_STREAMS[k % 4], m.KIND_SECTION, section, headers=section_headers)
+
+    case.comment('specification workload: RFC 7541 C.4 and C.6 blocks, QPACK sections of static and dynamic references')
+    for k in range(3):
+        send_round(k)
+    case.drain()
+    case.mark_start()
+    for k in range(3, 3 + rounds):
+        send_round(k)
+    case.mark_end(FIGURE_SPEC_WORKLOAD | DECODE_FIGURE)
+
+
+def request_id(generator):
+    return '%08x-%04x-4%03x-%04x-%012x' % (generator.getrandbits(32), generator.getrandbits(16), generator.getrandbits(12),
+                                          generator.getrandbits(16), generator.getrandbits(48))
+
+
+def coded_path(generator):
+    return '/api/v2/orders/%d/items?page=%d&sort=created' % (generator.randrange(10**6, 10**7), generator.randrange(1, 40))
+
+
+def coded_cookie(generator):
+    return 'session=%032x; cart=%d; seen=%d' % (generator.getrandbits(128), generator.randrange(100),
+                                               generator.randrange(10**9, 10**10))
+
+
+def coded_workload(case, conns, figure, rounds=22):
+    """Request and response blocks whose paths, cookies and request ids are Huffman-coded literals, beside
+    static and dynamic indexed fields, on two HPACK and two QPACK connections with four streams each."""
+    generator = random.Random(4242)
+    requests, responses, qpack_requests, qpack_responses = conns
+    open_conns(case, {requests: config(), responses: config(),
+                      qpack_requests: config(True, 2048, 16), qpack_responses: config(True, 2048, 16)})
+    authority = (':authority', 'shop.example.com')
+    agent = ('user-agent', USER_AGENTS[1])
+    accept = ('accept', ACCEPT_HTML)
+    server = ('server', 'nginx/1.24.0')
+    content = ('content-type', 'application/json')
+    control = ('cache-control', 'private, no-store, max-age=0')
+
+    case.comment('coded workload on connections %s: the indexed entries' % ', '.join(map(str, conns)))
+    case.job(requests, 1, m.KIND_HPACK, hp_literal(1, authority[1], 'inc') + hp_literal(58, agent[1], 'inc')
+             + hp_literal(19, accept[1], 'inc'), headers=[authority, agent, accept])
+    case.job(responses, 1, m.KIND_HPACK, hp_literal(54, server[1], 'inc') + hp_literal(31, content[1], 'inc')
+             + hp_literal(24, control[1], 'inc'), headers=[server, content, control])
+    case.job(qpack_requests, ENCODER_STREAM | qpack_requests, m.KIND_ENCODER,
+             e_capacity(2048) + e_insert_static(0, authority[1]) + e_insert_static(95, agent[1])
+             + e_insert('accept', accept[1]), headers=[])
+    case.job(qpack_responses, ENCODER_STREAM | qpack_responses, m.KIND_ENCODER,
+             e_capacity(2048) + e_insert_static(92, server[1]) + e_insert_static(44, content[1])
+             + e_insert_static(36, control[1]), headers=[])
+    case.drain()
+
+    def send_round(k):
+        path, cookie, identifier = coded_path(generator), coded_cookie(generator), request_id(generator)
+        headers = [(':method', 'GET'), (':scheme', 'https'), authority, (':path', path), agent, accept,
+                   ('cookie', cookie), ('x-request-id', identifier), ('accept-encoding', 'gzip, deflate')]
+        payload = (hp_indexed(2) + hp_indexed(7) + hp_indexed(64) + hp_literal(4, path, coded=True) + hp_indexed(63)
+                   + hp_indexed(62) + hp_literal(32, cookie, coded=True)
+                   + hp_literal('x-request-id', identifier, coded=True) + hp_indexed(16))
+        case.job(requests, HPACK_STREAMS[k % 4], m.KIND_HPACK, payload, headers=headers)
+
+        identifier = request_id(generator)
+        tag = '"%016x"' % generator.getrandbits(64)
+        set_cookie = 'session=%032x; Path=/; Secure; HttpOnly' % generator.getrandbits(128)
+        headers = [(':status', '200'), server, content, control, ('etag', tag), ('set-cookie', set_cookie),
+                   ('x-request-id', identifier)]
+        payload = (hp_indexed(8) + hp_indexed(64) + hp_indexed(63) + hp_indexed(62) + hp_literal(34, tag, coded=True)
+                   + hp_literal(55, set_cookie, coded=True) + hp_literal('x-request-id', identifier, coded=True))
+        case.job(responses, HPACK_STREAMS[k % 4], m.KIND_HPACK, payload, headers=headers)
+
+        path, cookie, identifier = coded_path(generator), coded_cookie(generator), request_id(generator)
+        headers = [(':method', 'GET'), (':scheme', 'https'), authority, (':path', path), agent, accept,
+                   ('cookie', cookie), ('x-request-id', identifier), ('accept-encoding', 'gzip, deflate, br')]
+        payload = (q_prefix(3, 3) + q_static(17) + q_static(23) + q_dynamic(0, 3) + q_static_name(1, path, coded=True)
+                   + q_dynamic(1, 3) + q_dynamic(2, 3) + q_static_name(5, cookie, coded=True)
+                   + q_literal('x-request-id', identifier, coded=True) + q_static(31))
+        case.job(qpack_requests, QPACK_STREAMS[k % 4], m.KIND_SECTION, payload, headers=headers)
+
+        identifier = request_id(generator)
+        tag = '"%016x"' % generator.getrandbits(64)
+        set_cookie = 'session=%032x; Path=/; Secure; HttpOnly' % generator.getrandbits(128)
+        headers = [(':status', '200'), server, content, control, ('etag', tag), ('set-cookie', set_cookie),
+                   ('x-request-id', identifier)]
+        payload = (q_prefix(3, 3) + q_static(25) + b''.join(q_dynamic(j, 3) for j in range(3))
+                   + q_static_name(7, tag, coded=True) + q_static_name(14, set_cookie, coded=True)
+                   + q_literal('x-request-id', identifier, coded=True))
+        case.job(qpack_responses, QPACK_STREAMS[k % 4], m.KIND_SECTION, payload, headers=headers)
+
+    for k in range(2):
+        send_round(k)
+    case.drain()
+    case.mark_start()
+    for k in range(2, 2 + rounds):
+        send_round(k)
+    case.mark_end(figure | DECODE_FIGURE)
 
 
 HUFFMAN_TEXT = [
@@ -570,9 +746,34 @@ def huffman_run(case):
                 send(4, 2 * k + 1, 1)
             conn = conns[(3 * k + position) % 4]
             send(conn, 4 * k + 8)
-    case.mark_end(FIGURE_HUFFMAN)
+    case.mark_end(FIGURE_HUFFMAN_FIFTH_CONNECTION)
+    short_huffman(case, conns)
     case.memory_counters()
     case.end()
+
+
+def short_huffman(case, conns, rounds=9):
+    """Literals whose names and values take only codes of at most 8 bits, Huffman-coded, on two HPACK and
+    two QPACK connections with four streams each."""
+    generator = random.Random(88)
+    case.comment('huffman literals of codes up to 8 bits on four connections, four streams each')
+
+    def send(conn, k):
+        headers = [HUFFMAN_TEXT[(k + 5 * j) % len(HUFFMAN_TEXT)] for j in range(10)]
+        headers = [(name, value + '-%05d' % generator.randrange(100000)) for name, value in headers]
+        if conn in conns[2:]:
+            payload = q_prefix(0, 0) + b''.join(q_literal(n, v, coded=True) for n, v in headers)
+            case.job(conn, QPACK_STREAMS[k % 4], m.KIND_SECTION, payload, headers=headers)
+        else:
+            payload = b''.join(hp_literal(n, v, 'none', coded=True) for n, v in headers)
+            case.job(conn, HPACK_STREAMS[k % 4], m.KIND_HPACK, payload, headers=headers)
+
+    case.drain()
+    case.mark_start()
+    for k in range(rounds):
+        for conn in conns:
+            send(conn, k)
+    case.mark_end(FIGURE_HUFFMAN)
 
 
 def core_reset_run(case):
@@ -1433,7 +1634,7 @@ def huffman_pairs(case):
         send(19, 2 * k + 1, 1)
         send(conns[2 * k % 4], 4 * k + 8, 10)
         send(conns[(2 * k + 1) % 4], 4 * k + 8, 10)
-    case.mark_end(FIGURE_HUFFMAN)
+    case.mark_end(FIGURE_HUFFMAN_PAIRS)
 
 
 # release 1.2: correction write-back (Specification, Correction write-back; Interface, Contention)

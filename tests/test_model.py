@@ -189,6 +189,15 @@ def test_rfc7541_examples_agree_with_hpack_package():
             assert decoder.decode(bytes.fromhex(hexdata)) == RESPONSES[stream]
 
 
+def test_throughput_blocks_are_those_of_rfc7541():
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import gen_cases
+    assert [block.hex() for block in gen_cases.RFC7541_C4] == [hexdata for hexdata, _ in C4]
+    assert [block.hex() for block in gen_cases.RFC7541_C6] == C6
+    assert gen_cases.RFC7541_C4_HEADERS == [headers for _, headers in C4]
+    assert gen_cases.RFC7541_C6_HEADERS == RESPONSES
+
+
 # random header lists from independent encoders
 
 WORDS = ['gzip', 'text/html', 'max-age=3600', 'keep-alive', 'session', 'Mozilla/5.0', 'en-US', 'no-cache', '']
