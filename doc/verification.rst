@@ -57,7 +57,8 @@ that starts with ``//`` is a comment. Fields not listed are zero.
      - ring reset
      - hold ``ring_rst_n`` low for [15:0] ring cycles; with [16] set, send the
        next ring command in the first ring cycle with ``ring_rst_n`` high (a
-       later send fails)
+       later send fails); with [17] set, the reset lies inside a train of
+       write frames (see Ring reset train)
    * - 0x08
      - wait
      - [31:0] core cycles
@@ -95,6 +96,42 @@ asserted. A first-cycle access is logged when it is offered or sent, and
 again with the result of its check: for a beat, the cycle it is accepted and
 the count of compared and wrong egress beats of its stream, and for a ring
 command, the status and data of its response.
+
+Ring reset train
+~~~~~~~~~~~~~~~~
+
+With bit 17 of the ring reset command set, the ring side sends back-to-back
+write frames for a later node and pulls ``ring_rst_n`` low inside them. The
+release falls on word [23:22] of frame [31:24], counted from 0, so word 0
+is the header and the words of that frame before it arrive in the reset.
+Frames of the train carry hop count [21:18], which must not be zero, address
+[55:40] and data [87:56], with the frame's number added to the low half.
+The train goes on for [39:32] frames from the frame of the release. With bit
+16 set the release must fall on a frame boundary, the train ends there and
+the next ring command is sent in the first ring cycle after the reset.
+
+Every word of the train is judged 12 ring cycles after it was sent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frame
+     - Word at the output
+   * - all four words sent after the release
+     - must leave, with the hop count of the header one lower
+   * - ends before the reset, word due before the reset
+     - must leave unchanged
+   * - ends before the reset, word due in its first 4 ring cycles
+     - may leave, and must then be unchanged
+   * - ends before the reset, word due later
+     - must not leave, since it was inside the node
+   * - has a word sent in the reset, such as the frame cut by the release
+     - no word of the frame may leave
+
+The train ends once every word has been judged, and the log gives the
+frames that had to pass, those that had to be lost, and the words of lost
+frames that left the node.
 
 Throughput
 ~~~~~~~~~~
@@ -192,7 +229,10 @@ Runs
        reset while the egress is held back
    * - ``ring_reset``
      - ring reset in mid-traffic, a ring access in the first ring cycle after
-       it, decoding carries on
+       it, decoding carries on; resets of 6 ring cycles inside trains of
+       write frames for a node two or three hops on, released after the
+       header of a frame and after its third word, and on a frame boundary
+       with an access in the first ring cycle after it
    * - ``ecc``
      - single and double errors injected into the data banks and the blocked
        store

@@ -257,6 +257,8 @@ module hdec_tb;
   int unsigned ring_reset_requests = 0;
   int unsigned ring_reset_hold = 0;
   logic ring_reset_first = 1'b0;
+  logic ring_reset_train = 1'b0;
+  int unsigned train_command = 0;
   int unsigned drain_requests = 0;
   int unsigned drain_limit = 0;
   int unsigned lanes_requests = 0;
@@ -319,6 +321,35 @@ module hdec_tb;
   logic [7:0] ring_tag = 8'd0;
   int unsigned ring_release_cycle = 0;
   int first_frame = -1;
+
+  // a ring reset inside a train of write frames for a later node
+  localparam logic [1:0] TRAIN_PASS = 2'd0;
+  localparam logic [1:0] TRAIN_MAY_PASS = 2'd1;
+  localparam logic [1:0] TRAIN_CUT = 2'd2;
+  localparam logic [1:0] TRAIN_INSIDE = 2'd3;
+
+  typedef struct packed {
+    logic [31:0] due;
+    logic [15:0] data;
+    logic [1:0] rule;
+    logic [15:0] frame;
+    logic [1:0] word;
+  } train_word_t;
+
+  train_word_t train_due [$];
+  logic train_active = 1'b0;
+  logic train_sending = 1'b0;
+  logic [15:0] train_data = '0;
+  int unsigned train_cycle = 0;
+  int unsigned train_assert = 0;
+  int unsigned train_release = 0;
+  int unsigned train_length = 0;
+  int unsigned train_passed = 0;
+  int unsigned train_lost = 0;
+  int unsigned train_leaked = 0;
+  logic [63:0] train_frame = '0;
+  logic [1:0] train_rule = TRAIN_PASS;
+  logic train_before = 1'b0;
 
   typedef struct packed {
     logic [31:0] index;
@@ -422,7 +453,8 @@ module hdec_tb;
   function automatic logic sides_at(int unsigned index);
     return ingress_position == index && !ingress_busy
         && ring_position == index && !sweep_active && !ring_next_ready && !ring_sending && ring_inflight.size() == 0
-        && !ring_holding && ring_settle == 0 && lanes_done == lanes_requests && pass_done == pass_requests;
+        && !ring_holding && ring_settle == 0 && lanes_done == lanes_requests && pass_done == pass_requests
+        && !train_active && train_due.size() == 0;
   endfunction
 
   task automatic wait_sides(int unsigned index);
@@ -487,6 +519,14 @@ module hdec_tb;
         OP_RING_RESET: begin
           ring_reset_hold = commands[barrier][15:0] == 16'd0 ? 1 : int'(commands[barrier][15:0]);
           ring_reset_first = commands[barrier][16];
+          ring_reset_train = commands[barrier][17];
+          train_command = barrier;
+          if (ring_reset_train && (commands[barrier][21:18] == 4'd0
+                                   || (ring_reset_first && commands[barrier][23:22] != 2'd0)
+                                   || 4 * commands[barrier][31:24] + commands[barrier][23:22] < ring_reset_hold + 4)) begin
+            fail(int'(barrier), "ring reset train needs a hop count, a frame before the reset and, before a first-cycle access, a release on a frame boundary");
+            ring_reset_train = 1'b0;
+          end
           if (ring_reset_first) begin
             if (next_of(barrier + 1, 1'b1) < 0) begin
               fail(int'(barrier), "ring reset asks for a first-cycle access but no ring command follows");
@@ -1067,6 +1107,7 @@ module hdec_tb;
 
   function automatic void ring_step();
     logic due;
+    logic train_now;
     ring_cycle = ring_cycle + 1;
 
     // reset control, then a few idle cycles unless the next access must come in the first cycle
@@ -1089,6 +1130,8 @@ module hdec_tb;
       if (ring_settle == 0 && ring_resets_done != ring_reset_requests) begin
         ring_resets_done = ring_resets_done + 1;
       end
+    end else if (ring_resets_done != ring_reset_requests && ring_reset_train) begin
+      train_step();
     end else if (ring_resets_done != ring_reset_requests) begin
       $display("bench: ring reset %0d at ring cycle %0d for %0d cycles, %0d expected beats outstanding, ring command in the first cycle after it: %0s",
                ring_reset_requests, ring_cycle, ring_reset_hold, outstanding_below(32'hFFFF_FFFF, phase),
@@ -1103,6 +1146,10 @@ module hdec_tb;
     core_hold_ring_cycles = core_holding ? core_hold_ring_cycles + 1 : 0;
 
     // returning words
+    train_now = train_due.size() != 0 && train_due[0].due == ring_cycle;
+    if (train_now) begin
+      check_train_word(train_due.pop_front());
+    end
     due = ring_inflight.size() != 0 && ring_inflight[0].sent + ring_receive_word + RING_DELAY == ring_cycle;
     if (due) begin
       if (ring_out_valid !== 1'b1) begin
@@ -1127,12 +1174,15 @@ module hdec_tb;
         ring_receive_word = 0;
         ring_missing = 1'b0;
       end
-    end else if (ring_judged && ring_out_valid) begin
+    end else if (ring_judged && ring_out_valid && !train_now) begin
       fail(int'(ring_position), $sformatf("unexpected ring word %04h at ring cycle %0d", ring_out_data, ring_cycle));
     end
 
     // next request
-    if (!ring_rst_n || ring_settle != 0) begin
+    if (train_sending) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = train_data;
+    end else if (!ring_rst_n || ring_settle != 0) begin
       ring_in_valid = 1'b0;
       ring_in_data = lfsr[31:16];
     end else begin
@@ -1231,6 +1281,106 @@ module hdec_tb;
         ring_in_data = lfsr[31:16];
       end
     end
+  endfunction
+
+  // back-to-back write frames for a later node with the ring reset inside them: a frame with a word
+  // that arrives in the reset, or one still inside the node when it starts, must leave no word
+  function automatic void train_step();
+    logic [255:0] command;
+    int unsigned frame;
+    int unsigned word;
+    logic [1:0] word_rule;
+    command = commands[train_command];
+    if (!train_active) begin
+      train_active = 1'b1;
+      train_cycle = 0;
+      train_release = 4 * int'(command[31:24]) + int'(command[23:22]);
+      train_assert = train_release - ring_reset_hold;
+      train_length = ring_reset_first ? train_release : 4 * (int'(command[31:24]) + int'(command[39:32]));
+      train_passed = 0;
+      train_lost = 0;
+      train_leaked = 0;
+    end
+
+    if (train_cycle == train_assert) begin
+      $display("bench: ring reset %0d at ring cycle %0d for %0d cycles inside %0d write frames for the node %0d hops on, released at word %0d of frame %0d, ring command in the first cycle after it: %0s",
+               ring_reset_requests, ring_cycle, ring_reset_hold, train_length / 4, command[21:18], command[23:22],
+               command[31:24], ring_reset_first ? "yes" : "no");
+      ring_rst_n = 1'b0;
+    end
+    if (train_cycle == train_release) begin
+      ring_rst_n = 1'b1;
+      ring_release_cycle = ring_cycle;
+      if (ring_reset_first) begin
+        ring_first = 1'b1;
+        train_active = 1'b0;
+        ring_resets_done = ring_resets_done + 1;
+      end
+    end
+
+    train_sending = train_cycle < train_length;
+    if (train_sending) begin
+      frame = train_cycle / 4;
+      word = train_cycle % 4;
+      if (word == 0) begin
+        ring_tag = ring_tag + 8'd1;
+        train_frame = {2'd0, command[21:18], 2'd0, ring_tag, command[55:40], command[87:72],
+                       command[71:56] + 16'(frame)};
+        train_before = 4 * frame + 3 < train_assert;
+        train_rule = 4 * frame >= train_release || train_before ? TRAIN_PASS : TRAIN_CUT;
+        train_passed = train_passed + int'(!train_before && train_rule == TRAIN_PASS)
+                     + int'(train_before && train_cycle + 3 + RING_DELAY < train_assert);
+        train_lost = train_lost + int'(train_rule == TRAIN_CUT)
+                   + int'(train_before && train_cycle + 3 + RING_DELAY >= train_assert + RESET_GRACE);
+      end
+
+      // words of a frame that ends before the reset leave until it starts, and may leave in its first cycles
+      train_data = train_frame[16 * (3 - word) +: 16];
+      word_rule = train_rule;
+      if (train_before && train_cycle + RING_DELAY >= train_assert) begin
+        word_rule = train_cycle + RING_DELAY < train_assert + RESET_GRACE ? TRAIN_MAY_PASS : TRAIN_INSIDE;
+      end
+      train_due.push_back('{due: ring_cycle + RING_DELAY,
+                            data: word == 0 ? {train_data[15:14], train_data[13:10] - 4'd1, train_data[9:0]} : train_data,
+                            rule: word_rule, frame: 16'(frame), word: 2'(word)});
+    end
+    train_cycle = train_cycle + 1;
+
+    if (train_active && !train_sending && train_due.size() == 0) begin
+      $display("bench: ring reset %0d ended its train of %0d frames: %0d to pass whole, %0d to be lost, %0d words of lost frames left the node",
+               ring_reset_requests, train_length / 4, train_passed, train_lost, train_leaked);
+      train_active = 1'b0;
+      ring_resets_done = ring_resets_done + 1;
+    end
+  endfunction
+
+  function automatic void check_train_word(train_word_t expected);
+    case (expected.rule)
+      TRAIN_PASS: begin
+        if (ring_out_valid !== 1'b1) begin
+          fail(int'(train_command), $sformatf("word %0d of train frame %0d did not leave the node at ring cycle %0d",
+                                              expected.word, expected.frame, ring_cycle));
+        end else if (ring_out_data != expected.data) begin
+          fail(int'(train_command), $sformatf("word %0d of train frame %0d left as %04h, expected %04h",
+                                              expected.word, expected.frame, ring_out_data, expected.data));
+        end
+      end
+      TRAIN_MAY_PASS: begin
+        if (ring_out_valid === 1'b1 && ring_out_data != expected.data) begin
+          fail(int'(train_command), $sformatf("word %0d of train frame %0d left as %04h at the start of the ring reset, expected %04h",
+                                              expected.word, expected.frame, ring_out_data, expected.data));
+        end
+      end
+      default: begin
+        if (ring_out_valid !== 1'b0) begin
+          train_leaked = train_leaked + 1;
+          fail(int'(train_command), $sformatf("word %0d (%04h) of train frame %0d left the node at ring cycle %0d, though %0s",
+                                              expected.word, ring_out_data, expected.frame, ring_cycle,
+                                              expected.rule == TRAIN_CUT ? "the frame was cut by the ring reset"
+                                                                         : "it was inside the node when the ring reset began"));
+        end
+      end
+    endcase
   endfunction
 
   // the ring command after a ring reset must enter in the first ring cycle with ring_rst_n high

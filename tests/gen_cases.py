@@ -867,12 +867,50 @@ def ring_reset_run(case):
     for _ in range(2):
         peers[1].send(private(response(generator, 10)))
         peers[3].send(private(response(generator, 10)))
+
+    def traffic():
+        peers[0].send(private(request(generator, 'm.example.org', USER_AGENTS[1], cookie)))
+        peers[3].send(private(response(generator, 11)))
+    ring_reset_frames(case, traffic)
     case.egress_ready(100)
     case.drain()
     case.ring_read(m.REG_STATUS, 0x3)
     case.read_counter(m.REG_CLOSES)
     case.memory_counters()
     case.end()
+
+
+def ring_reset_train(case, cycles, phase, before, after=8, hop=3, address=0x100B, data=0x4179AAAA, send_next=False):
+    """A ring reset of cycles ring cycles inside back-to-back write frames for the node hop places on. It is
+    released at word phase of frame before, and after frames follow from that frame on, unless the next ring
+    command is sent in the first ring cycle after the reset."""
+    assert hop and before * 4 + phase >= cycles + 4 and not (send_next and phase)
+    case.emit(OP_RING_RESET, cycles | int(send_next) << 16 | 1 << 17 | hop << 18 | phase << 22 | before << 24
+              | (0 if send_next else after) << 32 | address << 40 | data << 56)
+    case.model.ring_reset()
+    case.barrier()
+    case.ring_time += 4 * (4 * (before + after) + 12)
+
+
+def ring_reset_frames(case, traffic):
+    # the frames are for a later node, so this node must let every whole frame pass and drop every word
+    # of a frame that the reset cut, with the lanes decoding meanwhile
+    case.comment('ring reset inside back-to-back frames for a later node, released after the header of a frame')
+    for _ in range(2):
+        traffic()
+    ring_reset_train(case, 6, 1, 6)
+    case.ring_read(m.REG_ID)
+    case.comment('the same, with a write of CONTROL for a farther node and the release after three words')
+    traffic()
+    ring_reset_train(case, 6, 3, 7, hop=2, address=m.REG_CONTROL, data=0x00010000)
+    case.ring_read(m.REG_CONTROL)
+    case.comment('ring reset inside back-to-back frames, released on a frame boundary, access in the first cycle')
+    traffic()
+    ring_reset_train(case, 6, 0, 6, send_next=True)
+    case.ring_write(m.REG_CONN_CONFIG + 6, config(True, 1024, 2))
+    case.ring_read(m.REG_CONN_CONFIG + 6)
+    case.ring_write(m.REG_CONN_CONFIG + 5, config(), hop=1)
+    case.ring_read(m.REG_STATUS, 0x3)
 
 
 def ecc(case):
