@@ -269,7 +269,7 @@ Every error but 0x09 and 0x0A closes the connection.
    * - 0x05
      - uncorrectable word in the blocked-section store
    * - 0x06
-     - invalid Required Insert Count
+     - invalid Required Insert Count or Base
    * - 0x07
      - more blocked streams than the connection's limit
    * - 0x08

@@ -247,7 +247,9 @@ Runs
    * - ``malformed``
      - malformed representations, bad indices, Huffman errors, an encoder
        chunk cut inside an instruction, size updates, Required Insert Count
-       wrap at a capacity of 1536
+       wrap at a capacity of 1536, a negative Base (Sign 1 with Delta Base
+       equal to the Required Insert Count, ``04 83 11`` after three inserts,
+       and a Required Insert Count of 1), which is error 0x06
    * - ``order``
      - back-to-back jobs of one connection on different lanes with the banks
        busy, encoder insert followed at once by a section that reads it,
@@ -259,7 +261,12 @@ Runs
        connections, a full blocked store, errors while the egress is held,
        a job after a failed never-indexed field in each lane, two parked
        sections of one stream replayed while the first decodes, a window of
-       Huffman text in 6-bit and 7-bit code pairs (figure 7)
+       Huffman text in 6-bit and 7-bit code pairs (figure 7), and relative and
+       post-base indices of 256 and more after 300 inserts on a table of 2048
+       bytes (``2d ff ac 01 1f f0 01 1f f1 01`` for entries 255 and 256, Base
+       600 with relative index 300 for entry 299, name references), with
+       indices at the Required Insert Count and of evicted entries, one of
+       them 256 below a live one, that must fail with 0x02
 
 Gate-level and layout checks
 ----------------------------

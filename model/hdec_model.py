@@ -723,8 +723,9 @@ class Slice:
         # a replayed section keeps the count decoded on arrival
         reader, _, sign, delta = self.section_prefix(conn, payload, required)
         base = required - delta - 1 if sign else required + delta
+        # RFC 9204, Section 4.5.1.2: a Sign bit of 1 with Delta Base at or above the Required Insert Count
         if base < 0:
-            raise DecodeError(ERR_MALFORMED)
+            raise DecodeError(ERR_RIC)
 
         def dynamic(index, name_only):
             if index < 0 or index >= required:

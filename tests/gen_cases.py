@@ -1259,6 +1259,23 @@ def malformed(case):
     case.drain()
     case.read_counter(m.REG_CLOSES)
 
+    case.comment('negative base: Sign 1 with Delta Base equal to the Required Insert Count')
+    reopen(1)
+    case.job(1, ENCODER_STREAM, m.KIND_ENCODER,
+             e_capacity(2048) + e_insert('x-a', '1') + e_insert('x-b', '2') + e_insert('x-c', '3'), headers=[])
+    case.drain()
+    negative = bytes.fromhex('048311')
+    assert negative == q_prefix(3, -1) + q_post_base(0, -1)
+    case.job(1, 32, m.KIND_SECTION, negative)
+    case.job(1, 36, m.KIND_SECTION, q_prefix(0, 0) + q_static(25))
+    reopen(1)
+    case.job(1, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert('x-a', '1'), headers=[])
+    case.drain()
+    case.job(1, 40, m.KIND_SECTION, q_prefix(1, 0) + q_post_base(0, 0), headers=[('x-a', '1')])
+    case.job(1, 44, m.KIND_SECTION, bytes.fromhex('02') + integer(1, 7, 0x80) + q_static(25))
+    reopen(1)
+    case.read_counter(m.REG_CLOSES)
+
     case.comment('required insert count wraps at a capacity of 1536')
     inserts = [e_capacity(1536) + e_insert('a', '0')]
     for k in range(1, 260):
@@ -1575,6 +1592,7 @@ def edges(case):
     failed_field_lanes(case)
     replay_lanes(case)
     huffman_pairs(case)
+    wide_indices(case)
     case.read_counter(m.REG_CLOSES)
     case.memory_counters()
     case.end()
@@ -1630,6 +1648,44 @@ def replay_lanes(case):
         assert case.job(conn, stream, m.KIND_SECTION, q_prefix(0, 0) + q_literal('x-second', 'z')) == []
         case.job(conn, ENCODER_STREAM | conn, m.KIND_ENCODER, e_insert('x-new', 'n%d' % lane))
         case.drain()
+
+
+def wide_indices(case):
+    # 300 entries of 34 to 36 bytes on a table of 2048 bytes leave entries 244 to 299 in it, so a
+    # relative or post-base index of 256 or more still names a live entry
+    case.comment('relative and post-base indices of 256 and more')
+    conns = (20, 21, 22, 23)
+    open_conns(case, {conn: config(True, 2048, 4) for conn in conns})
+    inserts = [e_capacity(2048)] + [e_insert('n%d' % k, '') for k in range(300)]
+    for conn in conns:
+        for start in range(0, len(inserts), 60):
+            case.job(conn, ENCODER_STREAM | conn, m.KIND_ENCODER, b''.join(inserts[start:start + 60]), headers=[])
+    case.drain()
+    assert [e.absolute for e in case.model.conns[20].entries][0] == 244
+
+    def entry(k, value=''):
+        return ('n%d' % k, value)
+
+    post_base = bytes.fromhex('2dffac011ff0011ff101')
+    assert post_base == q_prefix(300, 0) + q_post_base(255, 0) + q_post_base(256, 0)
+    case.job(20, 4, m.KIND_SECTION, post_base, headers=[entry(255), entry(256)])
+    case.job(20, 8, m.KIND_SECTION, q_prefix(300, 600) + q_dynamic(299, 600), headers=[entry(299)])
+    case.job(20, 12, m.KIND_SECTION,
+             q_prefix(300, 600) + q_dynamic(250, 600) + q_dynamic_name(270, 600, 'named') + q_dynamic(299, 600),
+             headers=[entry(250), entry(270, 'named'), entry(299)])
+    case.job(20, 16, m.KIND_SECTION,
+             q_prefix(300, 0) + q_post_base_name(260, 0, 'post') + q_post_base(299, 0) + q_post_base(244, 0),
+             headers=[entry(260, 'post'), entry(299), entry(244)])
+    case.drain()
+
+    # past the table: at the Required Insert Count, and evicted entries, one of them 256 below a live one
+    case.comment('indices of 256 and more past the table')
+    case.job(21, 4, m.KIND_SECTION, q_prefix(300, 0) + q_post_base(255, 0) + q_post_base(300, 0))
+    case.job(22, 4, m.KIND_SECTION, q_prefix(300, 600) + q_dynamic(299, 600) + q_dynamic(300, 600))
+    case.job(23, 4, m.KIND_SECTION, q_prefix(300, 600) + q_dynamic(43, 600))
+    case.drain()
+    case.job(20, 20, m.KIND_SECTION, q_prefix(300, 0) + q_post_base(243, 0))
+    case.drain()
 
 
 def symbols_with_codes(lengths, lower=False):

@@ -444,6 +444,32 @@ def test_post_base_name_reference():
     assert beats[-1].error and beats[-1].data == bytes([m.ERR_INDEX])
 
 
+def test_negative_base_is_an_invalid_required_insert_count():
+    # RFC 9204, Section 4.5.1.2: a Sign bit of 1 is invalid when Delta Base is at or above the Required Insert Count
+    block = make_slice({6: config(qpack=True)})
+    chunk = set_capacity(2048) + b''.join(encoder_insert_literal(b'x-%d' % k, b'%d' % k) for k in range(3))
+    check_headers(block.job(6, 1, m.KIND_ENCODER, chunk), [])
+    beats = block.job(6, 4, m.KIND_SECTION, bytes.fromhex('048311'))
+    assert [(b.error, b.data) for b in beats] == [(True, bytes([m.ERR_RIC]))]
+    assert block.conns[6].closed
+    assert block.job(6, 8, m.KIND_SECTION, bytes([0x00, 0x00, 0xC0 | 25]))[0].data == bytes([m.ERR_CLOSED])
+    block.job(6, 2, m.KIND_COMMAND, bytes([m.CMD_INIT]))
+    check_headers(block.job(6, 1, m.KIND_ENCODER, chunk), [])
+    check_headers(block.job(6, 12, m.KIND_SECTION, bytes.fromhex('048211')), [('x-1', '1')])
+
+
+def test_relative_and_post_base_indices_beyond_255():
+    # RFC 9204, Section 4.5.1.2 allows any Base that is not negative
+    block = make_slice({6: config(qpack=True)})
+    chunk = set_capacity(2048) + b''.join(encoder_insert_literal(b'n%d' % k, b'') for k in range(300))
+    check_headers(block.job(6, 1, m.KIND_ENCODER, chunk), [])
+    check_headers(block.job(6, 4, m.KIND_SECTION, bytes.fromhex('2dffac011ff0011ff101')), [('n255', ''), ('n256', '')])
+    base_600 = bytes([0x2D]) + integer(300, 7)
+    check_headers(block.job(6, 8, m.KIND_SECTION, base_600 + integer(300, 6, 0x80)), [('n299', '')])
+    beats = block.job(6, 12, m.KIND_SECTION, base_600 + integer(556, 6, 0x80))
+    assert beats[-1].error and beats[-1].data == bytes([m.ERR_INDEX])
+
+
 def test_initialize_resets_insert_count():
     block = make_slice({6: config(qpack=True, blocked=1)})
     chunk = set_capacity(2048) + encoder_insert_literal(b'old', b'1') + encoder_insert_literal(b'old', b'2')
