@@ -243,7 +243,10 @@ Runs
      - close by a double error with parked sections, purge, reopen over the
        ring, initialize and cancel commands
    * - ``static_load``
-     - static load, a write refused while decode is enabled
+     - static load, a write refused while decode is enabled; HPACK entries 2
+       and 3 loaded again with decode disabled as entries of 255 + 255 bytes
+       (32 rows) and 255 + 241 bytes (31 rows), looked up by the block
+       ``83 82`` and beside a standard entry, then the standard entries again
    * - ``malformed``
      - malformed representations, bad indices, Huffman errors, an encoder
        chunk cut inside an instruction, size updates, Required Insert Count

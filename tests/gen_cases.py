@@ -1179,7 +1179,48 @@ def static_load(case):
              headers=[('user-agent', 'curl/8.5.0'), (':authority', 'example.com')])
     case.job(1, 400, m.KIND_SECTION, q_prefix(0, 0) + q_static_name(95, 'curl/8.5.0') + q_static_name(85, ''),
              headers=[('user-agent', 'curl/8.5.0'), ('content-security-policy', '')])
+    long_static_entries(case)
     case.end()
+
+
+# HPACK entries 2 and 3 replaced by entries of 32 and 31 rows, the longest that 8-bit name and value
+# lengths allow, placed in rows that the standard image leaves free
+LONG_STATIC_ROWS = (160, 192)
+
+
+def long_static_entries(case):
+    case.comment('static entries of 255 + 255 bytes (32 rows) and 255 + 241 bytes (31 rows)')
+    entries = {2: (bytes(0x61 + (7 * k) % 26 for k in range(255)), bytes(0x30 + (3 * k) % 10 for k in range(255))),
+               3: (bytes(0x41 + (5 * k) % 26 for k in range(255)), bytes(0x61 + (11 * k) % 26 for k in range(241)))}
+    standard = static_image.row_words(0, 0)
+    descriptors = list(standard)
+    rows = {}
+    for (index, (name, value)), first in zip(sorted(entries.items()), LONG_STATIC_ROWS):
+        content = name + value
+        for k in range((len(content) + 15) // 16):
+            rows[first + k] = content[16 * k:16 * k + 16].ljust(16, b'\0')
+        descriptors[index] = first | len(name) << 8 | len(value) << 16 | 1 << 24
+    assert static_image.used_rows(0) <= LONG_STATIC_ROWS[0] and max(rows) == LONG_STATIC_ROWS[1] + 30
+    assert len(rows) == 32 + 31 and LONG_STATIC_ROWS[0] + 32 == LONG_STATIC_ROWS[1]
+
+    def load(words_of_row):
+        case.drain()
+        case.ring_write(m.REG_CONTROL, 0)
+        for row, words in sorted(words_of_row.items()):
+            for word, data in enumerate(words):
+                case.ring_write(m.REG_HPACK_STATIC + 4 * row + word, data)
+        case.ring_write(m.REG_CONTROL, 1)
+        # beats and ring accesses run side by side, so the next block must wait for the load
+        case.wait(1)
+
+    load({0: descriptors, **{row: [int.from_bytes(data[4 * w:4 * w + 4], 'little') for w in range(4)]
+                             for row, data in rows.items()}})
+    case.job(0, 201, m.KIND_HPACK, bytes([0x83, 0x82]), headers=[entries[3], entries[2]])
+    case.job(0, 203, m.KIND_HPACK, bytes([0x82, 0x84, 0x83]), headers=[entries[2], (':path', '/'), entries[3]])
+    case.comment('standard entries 2 and 3 again')
+    load({0: standard})
+    case.job(0, 205, m.KIND_HPACK, bytes([0x83, 0x82]), headers=[(':method', 'POST'), (':method', 'GET')])
+    case.drain()
 
 
 def malformed(case):
