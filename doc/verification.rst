@@ -202,7 +202,9 @@ prints ``FIGURE lanes`` with the lane count that ``STATUS`` reports.
      - ``edges``
      - Huffman text in pairs of 6-bit and 7-bit codes
 
-The windows of figures 1 to 4 are about 10,000 core cycles long. On the RTL
+The windows marked decode count towards ``decode_bytes_per_cycle``, so the
+``workload`` run prints the lowest of figures 0, 2, 3 and 4. The windows of
+figures 1 to 4 are about 10,000 core cycles long. On the RTL
 of commit 5492315, halving or doubling them moved each figure by less than
 1%.
 
