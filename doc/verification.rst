@@ -57,7 +57,8 @@ that starts with ``//`` is a comment. Fields not listed are zero.
      - ring reset
      - hold ``ring_rst_n`` low for [15:0] ring cycles; with [16] set, send the
        next ring command in the first ring cycle with ``ring_rst_n`` high (a
-       later send fails)
+       later send fails); with [17] set, the reset lies inside a train of
+       write frames (see Ring reset train)
    * - 0x08
      - wait
      - [31:0] core cycles
@@ -66,8 +67,9 @@ that starts with ``//`` is a comment. Fields not listed are zero.
      - start a throughput window
    * - 0x0A
      - mark end
-     - end the window after a drain and print a figure: [7:0] 0
-       ``decode_bytes_per_cycle``, 1 ``huffman_bytes_per_cycle``
+     - end the window after a drain and print its figure, named by [7:0]
+       (see Throughput); with [8] set, the window also counts towards
+       ``decode_bytes_per_cycle``
    * - 0x0B
      - egress ready
      - [7:0] percentage of cycles with ``m_axis_tready`` high (100: always),
@@ -109,12 +111,116 @@ again with the result of its check: for a beat, the cycle it is accepted and
 the count of compared and wrong egress beats of its stream, and for a ring
 command, the status and data of its response.
 
+Ring reset train
+~~~~~~~~~~~~~~~~
+
+With bit 17 of the ring reset command set, the ring side sends back-to-back
+write frames for a later node and pulls ``ring_rst_n`` low inside them. The
+release falls on word [23:22] of frame [31:24], counted from 0, so word 0
+is the header and the words of that frame before it arrive in the reset.
+Frames of the train carry hop count [21:18], which must not be zero, address
+[55:40] and data [87:56], with the frame's number added to the low half.
+The train goes on for [39:32] frames from the frame of the release. With bit
+16 set the release must fall on a frame boundary, the train ends there and
+the next ring command is sent in the first ring cycle after the reset.
+
+Every word of the train is judged 12 ring cycles after it was sent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frame
+     - Word at the output
+   * - all four words sent after the release
+     - must leave, with the hop count of the header one lower
+   * - ends before the reset, word due before the reset
+     - must leave unchanged
+   * - ends before the reset, word due in its first 4 ring cycles
+     - may leave, and must then be unchanged
+   * - ends before the reset, word due later
+     - must not leave, since it was inside the node
+   * - has a word sent in the reset, such as the frame cut by the release
+     - no word of the frame may leave
+
+The train ends once every word has been judged, and the log gives the
+frames that had to pass, those that had to be lost, and the words of lost
+frames that left the node.
+
+Throughput
+~~~~~~~~~~
+
 Throughput is the count of ``m_axis_tkeep`` bytes in non-record beats
-between the window's marks, divided by its core cycles. A window below its
-floor fails the run: 2 x ``LANES`` bytes a cycle for the decode figure and 2
-for the Huffman figure. The run named
-``workload`` also prints ``FIGURE lanes`` with the lane count that
-``STATUS`` reports.
+between the window's marks, divided by its core cycles. The ingress is
+offered a beat in every cycle of a window and the egress is always ready.
+Each window prints its own figure, and a window without a byte or a cycle,
+or one that names no figure, fails the run. The bench holds no rate: the
+sign-off goals judge the figures. At its end command a run prints ``FIGURE
+decode_bytes_per_cycle``, the lowest of its windows that count towards it.
+The run named ``workload`` fails if it measured no such window, and it also
+prints ``FIGURE lanes`` with the lane count that ``STATUS`` reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 14 38
+
+   * - [7:0]
+     - Figure
+     - Run
+     - Window
+   * - 0
+     - ``workload_bytes_per_cycle`` (decode)
+     - ``workload``
+     - generated request and response headers on two HPACK and two QPACK
+       connections (0 to 3), whose values repeat, so that after warm-up most
+       fields are indexed
+   * - 2
+     - ``spec_workload_bytes_per_cycle`` (decode)
+     - ``workload``
+     - the workload of Specification, Throughput: RFC 7541, Appendix C.4.1
+       to C.4.3 repeated on an HPACK connection of 2048 bytes and C.6.1 to
+       C.6.3 on one of 256 bytes, beside two QPACK connections whose sections
+       on four streams each hold three static references and three dynamic
+       references (``www.example.com``, a user-agent and a cookie, inserted on
+       the encoder stream); connections 4 to 7
+   * - 3
+     - ``coded_workload_bytes_per_cycle`` (decode)
+     - ``workload``
+     - request and response blocks on two HPACK and two QPACK connections
+       with four streams each, in which the paths, cookies, entity tags and
+       request ids are new Huffman-coded literals beside static and dynamic
+       indexed fields; connections 9 to 12
+   * - 4
+     - ``coded_shared_bank_bytes_per_cycle`` (decode)
+     - ``workload``
+     - the same on connections 0, 8, 16 and 24, whose descriptors share a
+       macro
+   * - 5
+     - ``shared_bank_bytes_per_cycle``
+     - ``shared_bank``
+     - the window of figure 0 on connections 0, 8, 16 and 24
+   * - 1
+     - ``huffman_bytes_per_cycle``
+     - ``huffman``
+     - Huffman-coded literal names and values of symbols whose codes are at
+       most 8 bits, ten fields to a job, on two HPACK and two QPACK
+       connections with four streams each
+   * - 6
+     - ``huffman_fifth_connection_bytes_per_cycle``
+     - ``huffman``
+     - the same literals on connections 0 to 3, with a short job on a fifth
+       connection before every third long one, so that each lane takes a
+       share
+   * - 7
+     - ``huffman_pairs_bytes_per_cycle``
+     - ``edges``
+     - Huffman text in pairs of 6-bit and 7-bit codes
+
+The windows marked decode count towards ``decode_bytes_per_cycle``, so the
+``workload`` run prints the lowest of figures 0, 2, 3 and 4. The windows of
+figures 1 to 4 are about 10,000 core cycles long. On the RTL
+of commit 5492315, halving or doubling them moved each figure by less than
+1%.
 
 Runs
 ----
@@ -126,20 +232,23 @@ Runs
    * - Run
      - Traffic
    * - ``workload``
-     - two HPACK and two QPACK connections, several concurrent streams on
-       each QPACK connection, realistic request and response headers; prints
-       ``FIGURE decode_bytes_per_cycle`` and ``FIGURE lanes``
+     - the throughput windows of figures 0, 2, 3 and 4, each after a warm-up
+       of its own; prints their figures, ``FIGURE decode_bytes_per_cycle``
+       and ``FIGURE lanes``
    * - ``huffman``
-     - Huffman-coded literals only; prints ``FIGURE huffman_bytes_per_cycle``
+     - Huffman-coded literals only, the windows of figures 6 and 1
    * - ``shared_bank``
-     - the workload on connections 0, 8, 16 and 24, whose descriptors share a
-       macro
+     - the workload of figure 0 on connections 0, 8, 16 and 24, whose
+       descriptors share a macro
    * - ``core_reset``
      - core reset in mid-traffic, a beat offered in the first cycle after it,
        reset while the egress is held back
    * - ``ring_reset``
      - ring reset in mid-traffic, a ring access in the first ring cycle after
-       it, decoding carries on
+       it, decoding carries on; resets of 6 ring cycles inside trains of
+       write frames for a node two or three hops on, released after the
+       header of a frame and after its third word, and on a frame boundary
+       with an access in the first ring cycle after it
    * - ``ecc``
      - single and double errors injected into the data banks and the blocked
        store
@@ -152,11 +261,16 @@ Runs
        ring, initialize and cancel commands, and the named cases of errors
        after asked lookups and of a close beside a parked section
    * - ``static_load``
-     - static load, a write refused while decode is enabled
+     - static load, a write refused while decode is enabled; HPACK entries 2
+       and 3 loaded again with decode disabled as entries of 255 + 255 bytes
+       (32 rows) and 255 + 241 bytes (31 rows), looked up by the block
+       ``83 82`` and beside a standard entry, then the standard entries again
    * - ``malformed``
      - malformed representations, bad indices, Huffman errors, an encoder
        chunk cut inside an instruction, size updates, Required Insert Count
-       wrap at a capacity of 1536
+       wrap at a capacity of 1536, a negative Base (Sign 1 with Delta Base
+       equal to the Required Insert Count, ``04 83 11`` after three inserts,
+       and a Required Insert Count of 1), which is error 0x06
    * - ``order``
      - back-to-back jobs of one connection on different lanes with the banks
        busy, encoder insert followed at once by a section that reads it,
@@ -167,9 +281,13 @@ Runs
        values, entries larger than the table, commands to closed
        connections, a full blocked store, errors while the egress is held,
        a job after a failed never-indexed field in each lane, two parked
-       sections of one stream replayed while the first decodes, and a
-       window of Huffman text in 6-bit and 7-bit code pairs; prints
-       ``FIGURE huffman_bytes_per_cycle``
+       sections of one stream replayed while the first decodes, a window of
+       Huffman text in 6-bit and 7-bit code pairs (figure 7), and relative and
+       post-base indices of 256 and more after 300 inserts on a table of 2048
+       bytes (``2d ff ac 01 1f f0 01 1f f1 01`` for entries 255 and 256, Base
+       600 with relative index 300 for entry 299, name references), with
+       indices at the Required Insert Count and of evicted entries, one of
+       them 256 below a live one, that must fail with 0x02
 
 Named cases
 ~~~~~~~~~~~
@@ -530,9 +648,13 @@ never holds.
 Mutant survivors
 ----------------
 
-The sign-off mutant draw catches 27 of 30 over all modules and 18 of 20 in
-control logic (bars 85% and 70%). Three former survivors are caught by the
-``edges`` run, and the five left change nothing that the interface defines.
+The sign-off mutant draw caught 27 of 30 over all modules and 18 of 20 in
+control logic (bars 85% and 70%) when it was last run, with a bench that
+still failed a window below a rate floor. The Huffman mutant below was
+caught only by that floor, so the draw is expected to catch 26 of 30 until
+it is run again. Two former survivors are caught by the ``edges`` run, the
+Huffman mutant changes only a rate, and the five others change nothing that
+the interface defines.
 
 .. list-table::
    :header-rows: 1
@@ -542,8 +664,9 @@ control logic (bars 85% and 70%). Three former survivors are caught by the
      - Effect
    * - ``hdec_huffman``, the two-symbol decision for a 6-bit code followed
        by a 7-bit code disabled
-     - caught by ``edges``: its window of such pairs falls from 2.16 to 1.91
-       bytes a cycle, below the floor of 2
+     - not caught: the window of such pairs in ``edges``
+       (``huffman_pairs_bytes_per_cycle``) falls from 2.16 to 1.91 bytes a
+       cycle, and the bench fails no run on a rate
    * - ``hdec_lane_bytes``, bit 1 of the next slot in ``parse_last`` stuck
        at 0
      - the parser may leave its drain state one cycle later after a failed
@@ -571,10 +694,9 @@ control logic (bars 85% and 70%). Three former survivors are caught by the
        (control)
      - a lane record never has its queued bit set without its running bit
 
-The catch of the Huffman survivor rests on a throughput floor with 8% of
-margin, and it is caught in lanes 0 and 2 but not in lane 1. The catches
-of the packer and dispatcher survivors depend on the dispatcher's choice of
-the lowest idle lane.
+The sign-off goals judge the rates, and the mutant draw does not apply
+them. The catches of the packer and dispatcher survivors depend on the
+dispatcher's choice of the lowest idle lane.
 
 Correction write-back (release 1.2)
 -----------------------------------

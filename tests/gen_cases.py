@@ -36,8 +36,16 @@ OP_WAIT_SWEEP = 0x0C
 OP_RING_CHECK = 0x0D
 OP_CASE = 0x10
 
-FIGURE_DECODE = 0
+# throughput figures that mark end names, and the flag of those that count towards decode_bytes_per_cycle
+FIGURE_WORKLOAD = 0
 FIGURE_HUFFMAN = 1
+FIGURE_SPEC_WORKLOAD = 2
+FIGURE_CODED_WORKLOAD = 3
+FIGURE_CODED_SHARED_BANK = 4
+FIGURE_SHARED_BANK = 5
+FIGURE_HUFFMAN_FIFTH_CONNECTION = 6
+FIGURE_HUFFMAN_PAIRS = 7
+DECODE_FIGURE = 1 << 8
 
 # rough cost model of the bench, in core cycles
 RING_ACCESS = 32
@@ -483,7 +491,7 @@ class QpackPeer:
 
 # runs
 
-def workload_on(case, conns, rounds):
+def workload_on(case, conns, rounds, figure=FIGURE_WORKLOAD | DECODE_FIGURE, more=()):
     generator = random.Random(2026)
     case.setup({conns[0]: config(), conns[1]: config(),
                 conns[2]: config(True, 2048, 16), conns[3]: config(True, 2048, 16)})
@@ -509,18 +517,186 @@ def workload_on(case, conns, rounds):
     for _ in range(rounds):
         for index, peer in enumerate(peers):
             peer.send(traffic(index))
-    case.mark_end(FIGURE_DECODE)
+    case.mark_end(figure)
+    for run in more:
+        run(case)
     case.ring_read(m.REG_CLOSES, 0xFFFF)
     case.memory_counters()
     case.end()
 
 
 def workload(case):
-    workload_on(case, (0, 1, 2, 3), 36)
+    workload_on(case, (0, 1, 2, 3), 36, more=(
+        spec_workload,
+        functools.partial(coded_workload, conns=(9, 10, 11, 12), figure=FIGURE_CODED_WORKLOAD),
+        functools.partial(coded_workload, conns=(0, 8, 16, 24), figure=FIGURE_CODED_SHARED_BANK)))
 
 
 def shared_bank(case):
-    workload_on(case, (0, 8, 16, 24), 36)
+    workload_on(case, (0, 8, 16, 24), 36, FIGURE_SHARED_BANK)
+
+
+def open_conns(case, configs):
+    for conn, value in sorted(configs.items()):
+        case.ring_write(m.REG_CONN_CONFIG + conn, value)
+    # the configuration must land before the initialize command takes its capacity
+    case.wait(1)
+    for conn in sorted(configs):
+        case.command(conn, m.CMD_INIT)
+    case.drain()
+
+
+# RFC 7541, HPACK: Header Compression for HTTP/2, Appendix C.4 (C.4.1 to C.4.3, requests with Huffman
+# coding) and Appendix C.6 (C.6.1 to C.6.3, responses with Huffman coding, table size 256)
+RFC7541_C4 = [
+    bytes.fromhex('828684418cf1e3c2e5f23a6ba0ab90f4ff'),
+    bytes.fromhex('828684be5886a8eb10649cbf'),
+    bytes.fromhex('828785bf408825a849e95ba97d7f8925a849e95bb8e8b4bf'),
+]
+RFC7541_C4_HEADERS = [
+    [(':method', 'GET'), (':scheme', 'http'), (':path', '/'), (':authority', 'www.example.com')],
+    [(':method', 'GET'), (':scheme', 'http'), (':path', '/'), (':authority', 'www.example.com'),
+     ('cache-control', 'no-cache')],
+    [(':method', 'GET'), (':scheme', 'https'), (':path', '/index.html'), (':authority', 'www.example.com'),
+     ('custom-key', 'custom-value')],
+]
+RFC7541_C6 = [
+    bytes.fromhex('488264025885aec3771a4b6196d07abe941054d444a8200595040b8166e082a62d1bff6e919d29ad171863c78f'
+                  '0b97c8e9ae82ae43d3'),
+    bytes.fromhex('4883640effc1c0bf'),
+    bytes.fromhex('88c16196d07abe941054d444a8200595040b8166e084a62d1bffc05a839bd9ab77ad94e7821dd7f2e6c7b335df'
+                  'dfcd5b3960d5af27087f3672c1ab270fb5291f9587316065c003ed4ee5b1063d5007'),
+]
+RFC7541_C6_HEADERS = [
+    [(':status', '302'), ('cache-control', 'private'), ('date', 'Mon, 21 Oct 2013 20:13:21 GMT'),
+     ('location', 'https://www.example.com')],
+    [(':status', '307'), ('cache-control', 'private'), ('date', 'Mon, 21 Oct 2013 20:13:21 GMT'),
+     ('location', 'https://www.example.com')],
+    [(':status', '200'), ('cache-control', 'private'), ('date', 'Mon, 21 Oct 2013 20:13:22 GMT'),
+     ('location', 'https://www.example.com'), ('content-encoding', 'gzip'),
+     ('set-cookie', 'foo=ASDJKHQKBZXOQWEOPIUAXQWEOIU; max-age=3600; version=1')],
+]
+
+SPEC_COOKIE = 'session=7d3f9a0c51e24b88a6c0f1d2e3b4a596; theme=dark; lang=en-US'
+QPACK_STREAMS = (0, 4, 8, 12)
+HPACK_STREAMS = (1, 3, 5, 7)
+
+
+def spec_workload(case, conns=(4, 5, 6, 7), rounds=66):
+    """Specification, Throughput: the blocks of RFC 7541, Appendix C.4 and C.6 repeated on an HPACK
+    connection of 2048 bytes and one of 256 bytes, beside two QPACK connections whose sections on four
+    streams hold three static and three dynamic references."""
+    requests, responses, *sections = conns
+    open_conns(case, {requests: config(), responses: config(False, 256),
+                      sections[0]: config(True, 2048, 16), sections[1]: config(True, 2048, 16)})
+    inserted = [(':authority', 'www.example.com'), ('user-agent', USER_AGENTS[0]), ('cookie', SPEC_COOKIE)]
+    for conn in sections:
+        case.job(conn, ENCODER_STREAM | conn, m.KIND_ENCODER,
+                 e_capacity(2048) + e_insert_static(0, inserted[0][1]) + e_insert_static(95, inserted[1][1])
+                 + e_insert_static(5, inserted[2][1]), headers=[])
+    section = q_prefix(3, 3) + q_static(17) + q_static(23) + q_static(1) + b''.join(q_dynamic(k, 3) for k in range(3))
+    section_headers = [(':method', 'GET'), (':scheme', 'https'), (':path', '/')] + inserted
+
+    def send_round(k):
+        case.job(requests, HPACK_STREAMS[k % 4], m.KIND_HPACK, RFC7541_C4[k % 3], headers=RFC7541_C4_HEADERS[k % 3])
+        case.job(responses, HPACK_STREAMS[k % 4], m.KIND_HPACK, RFC7541_C6[k % 3], headers=RFC7541_C6_HEADERS[k % 3])
+        for conn in sections:
+            case.job(conn, QPACK_STREAMS[k % 4], m.KIND_SECTION, section, headers=section_headers)
+
+    case.comment('specification workload: RFC 7541 C.4 and C.6 blocks, QPACK sections of static and dynamic references')
+    for k in range(3):
+        send_round(k)
+    case.drain()
+    case.mark_start()
+    for k in range(3, 3 + rounds):
+        send_round(k)
+    case.mark_end(FIGURE_SPEC_WORKLOAD | DECODE_FIGURE)
+
+
+def request_id(generator):
+    return '%08x-%04x-4%03x-%04x-%012x' % (generator.getrandbits(32), generator.getrandbits(16), generator.getrandbits(12),
+                                          generator.getrandbits(16), generator.getrandbits(48))
+
+
+def coded_path(generator):
+    return '/api/v2/orders/%d/items?page=%d&sort=created' % (generator.randrange(10**6, 10**7), generator.randrange(1, 40))
+
+
+def coded_cookie(generator):
+    return 'session=%032x; cart=%d; seen=%d' % (generator.getrandbits(128), generator.randrange(100),
+                                               generator.randrange(10**9, 10**10))
+
+
+def coded_workload(case, conns, figure, rounds=22):
+    """Request and response blocks whose paths, cookies and request ids are Huffman-coded literals, beside
+    static and dynamic indexed fields, on two HPACK and two QPACK connections with four streams each."""
+    generator = random.Random(4242)
+    requests, responses, qpack_requests, qpack_responses = conns
+    open_conns(case, {requests: config(), responses: config(),
+                      qpack_requests: config(True, 2048, 16), qpack_responses: config(True, 2048, 16)})
+    authority = (':authority', 'shop.example.com')
+    agent = ('user-agent', USER_AGENTS[1])
+    accept = ('accept', ACCEPT_HTML)
+    server = ('server', 'nginx/1.24.0')
+    content = ('content-type', 'application/json')
+    control = ('cache-control', 'private, no-store, max-age=0')
+
+    case.comment('coded workload on connections %s: the indexed entries' % ', '.join(map(str, conns)))
+    case.job(requests, 1, m.KIND_HPACK, hp_literal(1, authority[1], 'inc') + hp_literal(58, agent[1], 'inc')
+             + hp_literal(19, accept[1], 'inc'), headers=[authority, agent, accept])
+    case.job(responses, 1, m.KIND_HPACK, hp_literal(54, server[1], 'inc') + hp_literal(31, content[1], 'inc')
+             + hp_literal(24, control[1], 'inc'), headers=[server, content, control])
+    case.job(qpack_requests, ENCODER_STREAM | qpack_requests, m.KIND_ENCODER,
+             e_capacity(2048) + e_insert_static(0, authority[1]) + e_insert_static(95, agent[1])
+             + e_insert('accept', accept[1]), headers=[])
+    case.job(qpack_responses, ENCODER_STREAM | qpack_responses, m.KIND_ENCODER,
+             e_capacity(2048) + e_insert_static(92, server[1]) + e_insert_static(44, content[1])
+             + e_insert_static(36, control[1]), headers=[])
+    case.drain()
+
+    def send_round(k):
+        path, cookie, identifier = coded_path(generator), coded_cookie(generator), request_id(generator)
+        headers = [(':method', 'GET'), (':scheme', 'https'), authority, (':path', path), agent, accept,
+                   ('cookie', cookie), ('x-request-id', identifier), ('accept-encoding', 'gzip, deflate')]
+        payload = (hp_indexed(2) + hp_indexed(7) + hp_indexed(64) + hp_literal(4, path, coded=True) + hp_indexed(63)
+                   + hp_indexed(62) + hp_literal(32, cookie, coded=True)
+                   + hp_literal('x-request-id', identifier, coded=True) + hp_indexed(16))
+        case.job(requests, HPACK_STREAMS[k % 4], m.KIND_HPACK, payload, headers=headers)
+
+        identifier = request_id(generator)
+        tag = '"%016x"' % generator.getrandbits(64)
+        set_cookie = 'session=%032x; Path=/; Secure; HttpOnly' % generator.getrandbits(128)
+        headers = [(':status', '200'), server, content, control, ('etag', tag), ('set-cookie', set_cookie),
+                   ('x-request-id', identifier)]
+        payload = (hp_indexed(8) + hp_indexed(64) + hp_indexed(63) + hp_indexed(62) + hp_literal(34, tag, coded=True)
+                   + hp_literal(55, set_cookie, coded=True) + hp_literal('x-request-id', identifier, coded=True))
+        case.job(responses, HPACK_STREAMS[k % 4], m.KIND_HPACK, payload, headers=headers)
+
+        path, cookie, identifier = coded_path(generator), coded_cookie(generator), request_id(generator)
+        headers = [(':method', 'GET'), (':scheme', 'https'), authority, (':path', path), agent, accept,
+                   ('cookie', cookie), ('x-request-id', identifier), ('accept-encoding', 'gzip, deflate, br')]
+        payload = (q_prefix(3, 3) + q_static(17) + q_static(23) + q_dynamic(0, 3) + q_static_name(1, path, coded=True)
+                   + q_dynamic(1, 3) + q_dynamic(2, 3) + q_static_name(5, cookie, coded=True)
+                   + q_literal('x-request-id', identifier, coded=True) + q_static(31))
+        case.job(qpack_requests, QPACK_STREAMS[k % 4], m.KIND_SECTION, payload, headers=headers)
+
+        identifier = request_id(generator)
+        tag = '"%016x"' % generator.getrandbits(64)
+        set_cookie = 'session=%032x; Path=/; Secure; HttpOnly' % generator.getrandbits(128)
+        headers = [(':status', '200'), server, content, control, ('etag', tag), ('set-cookie', set_cookie),
+                   ('x-request-id', identifier)]
+        payload = (q_prefix(3, 3) + q_static(25) + b''.join(q_dynamic(j, 3) for j in range(3))
+                   + q_static_name(7, tag, coded=True) + q_static_name(14, set_cookie, coded=True)
+                   + q_literal('x-request-id', identifier, coded=True))
+        case.job(qpack_responses, QPACK_STREAMS[k % 4], m.KIND_SECTION, payload, headers=headers)
+
+    for k in range(2):
+        send_round(k)
+    case.drain()
+    case.mark_start()
+    for k in range(2, 2 + rounds):
+        send_round(k)
+    case.mark_end(figure | DECODE_FIGURE)
 
 
 HUFFMAN_TEXT = [
@@ -571,9 +747,34 @@ def huffman_run(case):
                 send(4, 2 * k + 1, 1)
             conn = conns[(3 * k + position) % 4]
             send(conn, 4 * k + 8)
-    case.mark_end(FIGURE_HUFFMAN)
+    case.mark_end(FIGURE_HUFFMAN_FIFTH_CONNECTION)
+    short_huffman(case, conns)
     case.memory_counters()
     case.end()
+
+
+def short_huffman(case, conns, rounds=9):
+    """Literals whose names and values take only codes of at most 8 bits, Huffman-coded, on two HPACK and
+    two QPACK connections with four streams each."""
+    generator = random.Random(88)
+    case.comment('huffman literals of codes up to 8 bits on four connections, four streams each')
+
+    def send(conn, k):
+        headers = [HUFFMAN_TEXT[(k + 5 * j) % len(HUFFMAN_TEXT)] for j in range(10)]
+        headers = [(name, value + '-%05d' % generator.randrange(100000)) for name, value in headers]
+        if conn in conns[2:]:
+            payload = q_prefix(0, 0) + b''.join(q_literal(n, v, coded=True) for n, v in headers)
+            case.job(conn, QPACK_STREAMS[k % 4], m.KIND_SECTION, payload, headers=headers)
+        else:
+            payload = b''.join(hp_literal(n, v, 'none', coded=True) for n, v in headers)
+            case.job(conn, HPACK_STREAMS[k % 4], m.KIND_HPACK, payload, headers=headers)
+
+    case.drain()
+    case.mark_start()
+    for k in range(rounds):
+        for conn in conns:
+            send(conn, k)
+    case.mark_end(FIGURE_HUFFMAN)
 
 
 def core_reset_run(case):
@@ -667,12 +868,50 @@ def ring_reset_run(case):
     for _ in range(2):
         peers[1].send(private(response(generator, 10)))
         peers[3].send(private(response(generator, 10)))
+
+    def traffic():
+        peers[0].send(private(request(generator, 'm.example.org', USER_AGENTS[1], cookie)))
+        peers[3].send(private(response(generator, 11)))
+    ring_reset_frames(case, traffic)
     case.egress_ready(100)
     case.drain()
     case.ring_read(m.REG_STATUS, 0x3)
     case.read_counter(m.REG_CLOSES)
     case.memory_counters()
     case.end()
+
+
+def ring_reset_train(case, cycles, phase, before, after=8, hop=3, address=0x100B, data=0x4179AAAA, send_next=False):
+    """A ring reset of cycles ring cycles inside back-to-back write frames for the node hop places on. It is
+    released at word phase of frame before, and after frames follow from that frame on, unless the next ring
+    command is sent in the first ring cycle after the reset."""
+    assert hop and before * 4 + phase >= cycles + 4 and not (send_next and phase)
+    case.emit(OP_RING_RESET, cycles | int(send_next) << 16 | 1 << 17 | hop << 18 | phase << 22 | before << 24
+              | (0 if send_next else after) << 32 | address << 40 | data << 56)
+    case.model.ring_reset()
+    case.barrier()
+    case.ring_time += 4 * (4 * (before + after) + 12)
+
+
+def ring_reset_frames(case, traffic):
+    # the frames are for a later node, so this node must let every whole frame pass and drop every word
+    # of a frame that the reset cut, with the lanes decoding meanwhile
+    case.comment('ring reset inside back-to-back frames for a later node, released after the header of a frame')
+    for _ in range(2):
+        traffic()
+    ring_reset_train(case, 6, 1, 6)
+    case.ring_read(m.REG_ID)
+    case.comment('the same, with a write of CONTROL for a farther node and the release after three words')
+    traffic()
+    ring_reset_train(case, 6, 3, 7, hop=2, address=m.REG_CONTROL, data=0x00010000)
+    case.ring_read(m.REG_CONTROL)
+    case.comment('ring reset inside back-to-back frames, released on a frame boundary, access in the first cycle')
+    traffic()
+    ring_reset_train(case, 6, 0, 6, send_next=True)
+    case.ring_write(m.REG_CONN_CONFIG + 6, config(True, 1024, 2))
+    case.ring_read(m.REG_CONN_CONFIG + 6)
+    case.ring_write(m.REG_CONN_CONFIG + 5, config(), hop=1)
+    case.ring_read(m.REG_STATUS, 0x3)
 
 
 def ecc(case):
@@ -943,7 +1182,48 @@ def static_load(case):
              headers=[('user-agent', 'curl/8.5.0'), (':authority', 'example.com')])
     case.job(1, 400, m.KIND_SECTION, q_prefix(0, 0) + q_static_name(95, 'curl/8.5.0') + q_static_name(85, ''),
              headers=[('user-agent', 'curl/8.5.0'), ('content-security-policy', '')])
+    long_static_entries(case)
     case.end()
+
+
+# HPACK entries 2 and 3 replaced by entries of 32 and 31 rows, the longest that 8-bit name and value
+# lengths allow, placed in rows that the standard image leaves free
+LONG_STATIC_ROWS = (160, 192)
+
+
+def long_static_entries(case):
+    case.comment('static entries of 255 + 255 bytes (32 rows) and 255 + 241 bytes (31 rows)')
+    entries = {2: (bytes(0x61 + (7 * k) % 26 for k in range(255)), bytes(0x30 + (3 * k) % 10 for k in range(255))),
+               3: (bytes(0x41 + (5 * k) % 26 for k in range(255)), bytes(0x61 + (11 * k) % 26 for k in range(241)))}
+    standard = static_image.row_words(0, 0)
+    descriptors = list(standard)
+    rows = {}
+    for (index, (name, value)), first in zip(sorted(entries.items()), LONG_STATIC_ROWS):
+        content = name + value
+        for k in range((len(content) + 15) // 16):
+            rows[first + k] = content[16 * k:16 * k + 16].ljust(16, b'\0')
+        descriptors[index] = first | len(name) << 8 | len(value) << 16 | 1 << 24
+    assert static_image.used_rows(0) <= LONG_STATIC_ROWS[0] and max(rows) == LONG_STATIC_ROWS[1] + 30
+    assert len(rows) == 32 + 31 and LONG_STATIC_ROWS[0] + 32 == LONG_STATIC_ROWS[1]
+
+    def load(words_of_row):
+        case.drain()
+        case.ring_write(m.REG_CONTROL, 0)
+        for row, words in sorted(words_of_row.items()):
+            for word, data in enumerate(words):
+                case.ring_write(m.REG_HPACK_STATIC + 4 * row + word, data)
+        case.ring_write(m.REG_CONTROL, 1)
+        # beats and ring accesses run side by side, so the next block must wait for the load
+        case.wait(1)
+
+    load({0: descriptors, **{row: [int.from_bytes(data[4 * w:4 * w + 4], 'little') for w in range(4)]
+                             for row, data in rows.items()}})
+    case.job(0, 201, m.KIND_HPACK, bytes([0x83, 0x82]), headers=[entries[3], entries[2]])
+    case.job(0, 203, m.KIND_HPACK, bytes([0x82, 0x84, 0x83]), headers=[entries[2], (':path', '/'), entries[3]])
+    case.comment('standard entries 2 and 3 again')
+    load({0: standard})
+    case.job(0, 205, m.KIND_HPACK, bytes([0x83, 0x82]), headers=[(':method', 'POST'), (':method', 'GET')])
+    case.drain()
 
 
 def malformed(case):
@@ -1021,6 +1301,23 @@ def malformed(case):
     case.command(1, 0x7E)
     case.job(1, 28, m.KIND_SECTION, q_prefix(0, 0) + q_static(25), headers=[(':status', '200')])
     case.drain()
+    case.read_counter(m.REG_CLOSES)
+
+    case.comment('negative base: Sign 1 with Delta Base equal to the Required Insert Count')
+    reopen(1)
+    case.job(1, ENCODER_STREAM, m.KIND_ENCODER,
+             e_capacity(2048) + e_insert('x-a', '1') + e_insert('x-b', '2') + e_insert('x-c', '3'), headers=[])
+    case.drain()
+    negative = bytes.fromhex('048311')
+    assert negative == q_prefix(3, -1) + q_post_base(0, -1)
+    case.job(1, 32, m.KIND_SECTION, negative)
+    case.job(1, 36, m.KIND_SECTION, q_prefix(0, 0) + q_static(25))
+    reopen(1)
+    case.job(1, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert('x-a', '1'), headers=[])
+    case.drain()
+    case.job(1, 40, m.KIND_SECTION, q_prefix(1, 0) + q_post_base(0, 0), headers=[('x-a', '1')])
+    case.job(1, 44, m.KIND_SECTION, bytes.fromhex('02') + integer(1, 7, 0x80) + q_static(25))
+    reopen(1)
     case.read_counter(m.REG_CLOSES)
 
     case.comment('required insert count wraps at a capacity of 1536')
@@ -1339,6 +1636,7 @@ def edges(case):
     failed_field_lanes(case)
     replay_lanes(case)
     huffman_pairs(case)
+    wide_indices(case)
     case.read_counter(m.REG_CLOSES)
     case.memory_counters()
     case.end()
@@ -1396,6 +1694,44 @@ def replay_lanes(case):
         case.drain()
 
 
+def wide_indices(case):
+    # 300 entries of 34 to 36 bytes on a table of 2048 bytes leave entries 244 to 299 in it, so a
+    # relative or post-base index of 256 or more still names a live entry
+    case.comment('relative and post-base indices of 256 and more')
+    conns = (20, 21, 22, 23)
+    open_conns(case, {conn: config(True, 2048, 4) for conn in conns})
+    inserts = [e_capacity(2048)] + [e_insert('n%d' % k, '') for k in range(300)]
+    for conn in conns:
+        for start in range(0, len(inserts), 60):
+            case.job(conn, ENCODER_STREAM | conn, m.KIND_ENCODER, b''.join(inserts[start:start + 60]), headers=[])
+    case.drain()
+    assert [e.absolute for e in case.model.conns[20].entries][0] == 244
+
+    def entry(k, value=''):
+        return ('n%d' % k, value)
+
+    post_base = bytes.fromhex('2dffac011ff0011ff101')
+    assert post_base == q_prefix(300, 0) + q_post_base(255, 0) + q_post_base(256, 0)
+    case.job(20, 4, m.KIND_SECTION, post_base, headers=[entry(255), entry(256)])
+    case.job(20, 8, m.KIND_SECTION, q_prefix(300, 600) + q_dynamic(299, 600), headers=[entry(299)])
+    case.job(20, 12, m.KIND_SECTION,
+             q_prefix(300, 600) + q_dynamic(250, 600) + q_dynamic_name(270, 600, 'named') + q_dynamic(299, 600),
+             headers=[entry(250), entry(270, 'named'), entry(299)])
+    case.job(20, 16, m.KIND_SECTION,
+             q_prefix(300, 0) + q_post_base_name(260, 0, 'post') + q_post_base(299, 0) + q_post_base(244, 0),
+             headers=[entry(260, 'post'), entry(299), entry(244)])
+    case.drain()
+
+    # past the table: at the Required Insert Count, and evicted entries, one of them 256 below a live one
+    case.comment('indices of 256 and more past the table')
+    case.job(21, 4, m.KIND_SECTION, q_prefix(300, 0) + q_post_base(255, 0) + q_post_base(300, 0))
+    case.job(22, 4, m.KIND_SECTION, q_prefix(300, 600) + q_dynamic(299, 600) + q_dynamic(300, 600))
+    case.job(23, 4, m.KIND_SECTION, q_prefix(300, 600) + q_dynamic(43, 600))
+    case.drain()
+    case.job(20, 20, m.KIND_SECTION, q_prefix(300, 0) + q_post_base(243, 0))
+    case.drain()
+
+
 def symbols_with_codes(lengths, lower=False):
     return ''.join(chr(s) for s in range(0x20, 0x7F)
                    if huffman.CODES[s][1] in lengths and (chr(s).islower() or not lower))
@@ -1436,7 +1772,7 @@ def huffman_pairs(case):
         send(19, 2 * k + 1, 1)
         send(conns[2 * k % 4], 4 * k + 8, 10)
         send(conns[(2 * k + 1) % 4], 4 * k + 8, 10)
-    case.mark_end(FIGURE_HUFFMAN)
+    case.mark_end(FIGURE_HUFFMAN_PAIRS)
 
 
 # named cases at the ports: every job answered, and each stream in arrival order

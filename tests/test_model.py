@@ -189,6 +189,15 @@ def test_rfc7541_examples_agree_with_hpack_package():
             assert decoder.decode(bytes.fromhex(hexdata)) == RESPONSES[stream]
 
 
+def test_throughput_blocks_are_those_of_rfc7541():
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    import gen_cases
+    assert [block.hex() for block in gen_cases.RFC7541_C4] == [hexdata for hexdata, _ in C4]
+    assert [block.hex() for block in gen_cases.RFC7541_C6] == C6
+    assert gen_cases.RFC7541_C4_HEADERS == [headers for _, headers in C4]
+    assert gen_cases.RFC7541_C6_HEADERS == RESPONSES
+
+
 # random header lists from independent encoders
 
 WORDS = ['gzip', 'text/html', 'max-age=3600', 'keep-alive', 'session', 'Mozilla/5.0', 'en-US', 'no-cache', '']
@@ -472,6 +481,32 @@ def test_post_base_name_reference():
     check_headers(beats, [('x-b', 'new'), ('x-b', '')])
     assert [line[2] for line in m.unpack(beats)][1]
     beats = block.job(6, 8, m.KIND_SECTION, bytes([0x03, 0x80, 0x01, 0x01]) + b'v')
+    assert beats[-1].error and beats[-1].data == bytes([m.ERR_INDEX])
+
+
+def test_negative_base_is_an_invalid_required_insert_count():
+    # RFC 9204, Section 4.5.1.2: a Sign bit of 1 is invalid when Delta Base is at or above the Required Insert Count
+    block = make_slice({6: config(qpack=True)})
+    chunk = set_capacity(2048) + b''.join(encoder_insert_literal(b'x-%d' % k, b'%d' % k) for k in range(3))
+    check_headers(block.job(6, 1, m.KIND_ENCODER, chunk), [])
+    beats = block.job(6, 4, m.KIND_SECTION, bytes.fromhex('048311'))
+    assert [(b.error, b.data) for b in beats] == [(True, bytes([m.ERR_RIC]))]
+    assert block.conns[6].closed
+    assert block.job(6, 8, m.KIND_SECTION, bytes([0x00, 0x00, 0xC0 | 25]))[0].data == bytes([m.ERR_CLOSED])
+    block.job(6, 2, m.KIND_COMMAND, bytes([m.CMD_INIT]))
+    check_headers(block.job(6, 1, m.KIND_ENCODER, chunk), [])
+    check_headers(block.job(6, 12, m.KIND_SECTION, bytes.fromhex('048211')), [('x-1', '1')])
+
+
+def test_relative_and_post_base_indices_beyond_255():
+    # RFC 9204, Section 4.5.1.2 allows any Base that is not negative
+    block = make_slice({6: config(qpack=True)})
+    chunk = set_capacity(2048) + b''.join(encoder_insert_literal(b'n%d' % k, b'') for k in range(300))
+    check_headers(block.job(6, 1, m.KIND_ENCODER, chunk), [])
+    check_headers(block.job(6, 4, m.KIND_SECTION, bytes.fromhex('2dffac011ff0011ff101')), [('n255', ''), ('n256', '')])
+    base_600 = bytes([0x2D]) + integer(300, 7)
+    check_headers(block.job(6, 8, m.KIND_SECTION, base_600 + integer(300, 6, 0x80)), [('n299', '')])
+    beats = block.job(6, 12, m.KIND_SECTION, base_600 + integer(556, 6, 0x80))
     assert beats[-1].error and beats[-1].data == bytes([m.ERR_INDEX])
 
 
