@@ -39,6 +39,9 @@ module hdec_ring (
   logic in_request;
   logic in_local;
   logic [15:0] entry_data;
+  logic [1:0] stage_header;
+  logic header_passes;
+  logic frame_lost;
 
   logic frame_local;
   logic frame_read;
@@ -74,9 +77,10 @@ module hdec_ring (
   );
 
   // frame position
-  // the entry side ignores rst, which leaves its synchronizer two cycles after
-  // the port. A frame that arrives in the first cycle after a ring reset is then
-  // still carried, while the reset clears every older word.
+  // the count and stages 0 and 1 ignore rst, which follows the port by two
+  // cycles. Words are dropped on their way into stage 2 instead, so a word is
+  // lost exactly when the port was low as it arrived, and the frame boundaries
+  // hold through the reset.
   always_ff @(posedge clk) begin
     if (ring_in_valid) begin
       in_position <= in_position + 2'd1;
@@ -110,8 +114,8 @@ module hdec_ring (
     end
   end
 
-  // decision on the last word of a local frame
-  assign decide = ring_in_valid & (in_position == 2'd3) & frame_local;
+  // decision on the last word of a local frame, whose header is then in stage 2
+  assign decide = ring_in_valid & (in_position == 2'd3) & frame_local & stage_valid[2];
   assign refuse_reset = decide & core_in_reset;
   assign accept = decide & !core_in_reset & !busy;
 
@@ -208,13 +212,27 @@ module hdec_ring (
 
   always_ff @(posedge clk) begin
     stage_valid[1:0] <= {stage_valid[0], ring_in_valid};
+    stage_header <= {stage_header[0], in_header};
+  end
+
+  // frames cut by a reset
+  // every frame that meets a reset loses a word, so its later words are dropped
+  // up to the next header
+  assign header_passes = stage_valid[1] & stage_header[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_lost <= 1'b1;
+    end else if (header_passes) begin
+      frame_lost <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid[DEPTH-1:2] <= '0;
     end else begin
-      stage_valid[DEPTH-1:2] <= stage_valid[DEPTH-2:1];
+      stage_valid[DEPTH-1:2] <= {stage_valid[DEPTH-2:2], stage_valid[1] & (stage_header[1] | !frame_lost)};
     end
   end
 
