@@ -1311,6 +1311,7 @@ def malformed(case):
     negative = bytes.fromhex('048311')
     assert negative == q_prefix(3, -1) + q_post_base(0, -1)
     case.job(1, 32, m.KIND_SECTION, negative)
+    case.drain()
     case.job(1, 36, m.KIND_SECTION, q_prefix(0, 0) + q_static(25))
     reopen(1)
     case.job(1, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert('x-a', '1'), headers=[])
