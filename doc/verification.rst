@@ -156,7 +156,7 @@ Runs
    * - ``malformed``
      - malformed representations, bad indices, Huffman errors, an encoder
        chunk cut inside an instruction, size updates, Required Insert Count
-       wrap at a capacity of 1536
+       wrap at a capacity of 1536, and the named case of a negative Base
    * - ``order``
      - back-to-back jobs of one connection on different lanes with the banks
        busy, encoder insert followed at once by a section that reads it,
@@ -174,9 +174,10 @@ Runs
 Named cases
 ~~~~~~~~~~~
 
-The named cases end the ``close`` and ``blocked`` runs, controls first,
-because the first hang ends a run. Each case configures and initializes its
-own connections, checks every beat against the model, and ends with a drain.
+The named cases end the ``close``, ``blocked`` and ``malformed`` runs,
+controls first, because the first hang ends a run. Each case configures and
+initializes its own connections, checks every beat against the model, and
+ends with a drain.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +238,19 @@ own connections, checks every beat against the model, and ends with a drain.
        section on stream 0xA is answered with two resubmit records and
        ``RESUBMITS`` reads 3. After the resume command and a second insert
        only the newly sent section of stream 0xA decodes
+   * - ``negative_base_past_256``
+     - conns 4 to 7 (QPACK, 2048 bytes, limit 2). Conns 4 and 5 insert 300
+       entries, the last ten named ``n290`` to ``n299``. On conn 4 the
+       section ``2d ff ac 01 1f 9c 02`` (Required Insert Count 300, Sign 1,
+       Delta Base 299, post-base index 299) decodes ``n299``, and
+       ``2d ff ad 01 1f 9c 02`` (Delta Base 300, so Base -1, with the
+       post-base index naming entry 298) fails with 0x06, after which a
+       section gets 0x09. On conn 5 the same pair with Required Insert
+       Count 301 parks, and the insert of ``n300`` releases it, so the first
+       decodes ``n300`` and the second fails with 0x06. Conn 6, with three
+       inserts, decodes ``04 82 10`` and fails ``04 83 11``, and conn 7
+       decodes ``00 00 d9`` and fails ``00 80 d9``. ``CLOSES`` reads 4 and
+       ``CONN_STATUS`` reads all four closed
 
 Gate-level and layout checks
 ----------------------------

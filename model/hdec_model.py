@@ -724,7 +724,7 @@ class Slice:
         reader, _, sign, delta = self.section_prefix(conn, payload, required)
         base = required - delta - 1 if sign else required + delta
         if base < 0:
-            raise DecodeError(ERR_MALFORMED)
+            raise DecodeError(ERR_RIC)
 
         def dynamic(index, name_only):
             if index < 0 or index >= required:

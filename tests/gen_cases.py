@@ -1042,7 +1042,60 @@ def malformed(case):
     case.drain()
     case.read_counter(m.REG_CLOSES)
     case.memory_counters()
+    named_cases(case, malformed_cases)
     case.end()
+
+
+# Sign 1 with Delta Base equal to a Required Insert Count above 256 gives Base -1 (RFC 9204, Section 4.5.1.2),
+# while the post-base index still names a live entry; conn 4 decodes at once, conn 5 on replay, and conns 6
+# and 7 do the same with counts of 3 and 0
+def negative_base_past_256(case):
+    label(case, 'negative_base_past_256')
+    settings = {conn: config(True, 2048, 2) for conn in (4, 5, 6, 7)}
+    for conn, value in sorted(settings.items()):
+        case.ring_write(m.REG_CONN_CONFIG + conn, value)
+    case.wait(1)
+    for conn in sorted(settings):
+        case.command(conn, m.CMD_INIT)
+    inserts = [e_capacity(2048) + e_insert('a', '') + e_duplicate(0) * 289,
+               b''.join(e_insert('n%d' % k, '') for k in range(290, 300))]
+    for conn in (4, 5):
+        for chunk in inserts:
+            case.job(conn, ENCODER_STREAM, m.KIND_ENCODER, chunk, headers=[])
+    case.job(6, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + b''.join(e_insert('x%d' % k, '') for k in range(3)),
+             headers=[])
+    case.drain()
+    assert case.model.conns[4].inserts == case.model.conns[5].inserts == 300
+
+    case.job(4, 4, m.KIND_SECTION, q_prefix(300, 0) + q_post_base(299, 0), headers=[('n299', '')])
+    refused = q_prefix(300, -1) + q_post_base(298, -1)
+    assert refused == bytes([0x2D, 0xFF, 0xAD, 0x01, 0x1F, 0x9C, 0x02])
+    assert case.job(4, 8, m.KIND_SECTION, refused)[-1].data == bytes([m.ERR_RIC])
+    case.drain()
+    assert case.job(4, 12, m.KIND_SECTION, q_prefix(300, 0) + q_post_base(299, 0))[-1].data == bytes([m.ERR_CLOSED])
+
+    assert case.job(5, 4, m.KIND_SECTION, q_prefix(301, 0) + q_post_base(300, 0)) == []
+    assert case.job(5, 8, m.KIND_SECTION, q_prefix(301, -1) + q_post_base(299, -1)) == []
+    beats = case.job(5, ENCODER_STREAM, m.KIND_ENCODER, e_insert('n300', ''))
+    assert m.unpack([b for b in beats if b.stream == 4]) == [(b'n300', b'', False)]
+    assert [b.data for b in beats if b.stream == 8] == [bytes([m.ERR_RIC])]
+
+    case.job(6, 4, m.KIND_SECTION, bytes([0x04, 0x82, 0x10]), headers=[('x0', '')])
+    assert case.job(6, 8, m.KIND_SECTION, bytes([0x04, 0x83, 0x11]))[-1].data == bytes([m.ERR_RIC])
+    case.job(7, 4, m.KIND_SECTION, bytes([0x00, 0x00, 0xD9]), headers=[(':status', '200')])
+    assert case.job(7, 8, m.KIND_SECTION, bytes([0x00, 0x80, 0xD9]))[-1].data == bytes([m.ERR_RIC])
+    case.drain()
+    assert case.read_counter(m.REG_CLOSES) == 4
+    for conn in sorted(settings):
+        case.ring_read(m.REG_CONN_STATUS + conn, 0x1)
+    case.wait(1)
+    for conn in sorted(settings):
+        case.command(conn, m.CMD_INIT)
+    case.drain()
+
+
+def malformed_cases():
+    return [('negative_base_past_256', negative_base_past_256)]
 
 
 def order(case):
@@ -1619,7 +1672,7 @@ def alone(case, build):
 
 
 def named_case(name):
-    for cases in (close_cases, blocked_cases):
+    for cases in (close_cases, blocked_cases, malformed_cases):
         for case_name, build in cases():
             if case_name == name:
                 return functools.partial(alone, build=build)
