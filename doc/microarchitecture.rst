@@ -106,16 +106,12 @@ Dispatcher to lane (per lane)
      - 2
      - 0 HPACK block, 1 QPACK field section, 2 encoder-stream chunk
    * - ``job_ric``
-     - 8
-     - Required Insert Count modulo 256 (field sections)
+     - 17
+     - Required Insert Count of a field section modulo 65536 in bits
+       [15:0], with bit 16 set for a count of 65536 or more
    * - ``job_ric_zero``
      - 1
      - Required Insert Count is 0
-   * - ``job_ric_whole``
-     - 1
-     - ``job_ric`` is the whole Required Insert Count: the count is below
-       256, and the connection's insert count had not reached 256 when the
-       section arrived
    * - ``in_valid`` / ``in_ready``
      - 1
      - byte beats of the jobs, in order
@@ -132,6 +128,11 @@ Dispatcher to lane (per lane)
 A field section's beats start with its encoded Required Insert Count, which
 the lane skips; the lane decodes the sign and Delta Base itself and resolves
 each dynamic reference from them and its index without forming ``Base``.
+The parser registers whether the Sign bit is set with a Delta Base at or
+above ``job_ric``, and in the next cycle, before the first field line,
+ends such a section with error 0x06 (RFC 9204, Section 4.5.1.2). A count of
+65536 or more is above every Delta Base, because a prefix integer above
+65535 is refused with 0x01.
 Replayed sections come through the same port, in beats of up to
 seven bytes.
 
@@ -256,9 +257,9 @@ Other table-manager ports: ``cfg_capacity`` (12 bits a connection) and
 ``ic_valid``, ``ic_conn``, ``ic_count[7:0]`` to the dispatcher after every
 close of a table-modifying job; a state query from the dispatcher,
 ``q_valid`` / ``q_ready``, ``q_conn``, answered by ``q_rsp_valid``,
-``q_rsp_count[7:0]`` (insert count modulo 256), ``q_rsp_count_mod[6:0]``
-(insert count modulo twice MaxEntries) and ``q_rsp_wrapped`` (insert count
-256 or more); ``sweep_done`` after the pointer sweep that follows a reset.
+``q_rsp_count[16:0]`` (insert count, whose bits [16:8] stop at 0x1ff) and
+``q_rsp_count_mod[6:0]`` (insert count modulo twice MaxEntries);
+``sweep_done`` after the pointer sweep that follows a reset.
 
 Table manager to crossbar (per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

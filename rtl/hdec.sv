@@ -204,9 +204,8 @@ module hdec
   logic [5*LANES-1:0] job_conn;
   logic [32*LANES-1:0] job_stream;
   logic [2*LANES-1:0] job_kind;
-  logic [8*LANES-1:0] job_ric;
+  logic [17*LANES-1:0] job_ric;
   logic [LANES-1:0] job_ric_zero;
-  logic [LANES-1:0] job_ric_whole;
   logic [LANES-1:0] done;
   logic [LANES-1:0] done_error;
 
@@ -217,9 +216,8 @@ module hdec
   logic q_ready;
   logic [4:0] q_conn;
   logic q_rsp_valid;
-  logic [7:0] q_rsp_count;
+  logic [16:0] q_rsp_count;
   logic [6:0] q_rsp_count_mod;
-  logic q_rsp_wrapped;
   logic ic_valid;
   logic [4:0] ic_conn;
   logic [7:0] ic_count;
@@ -283,7 +281,6 @@ module hdec
     .job_kind(job_kind),
     .job_ric(job_ric),
     .job_ric_zero(job_ric_zero),
-    .job_ric_whole(job_ric_whole),
     .done(done),
     .done_error(done_error),
     .conn_closed(conn_closed),
@@ -297,7 +294,6 @@ module hdec
     .q_rsp_valid(q_rsp_valid),
     .q_rsp_count(q_rsp_count),
     .q_rsp_count_mod(q_rsp_count_mod),
-    .q_rsp_wrapped(q_rsp_wrapped),
     .ic_valid(ic_valid),
     .ic_conn(ic_conn),
     .ic_count(ic_count),
@@ -437,9 +433,8 @@ module hdec
       .job_conn(job_conn[5*l +: 5]),
       .job_stream(job_stream[32*l +: 32]),
       .job_kind(job_kind[2*l +: 2]),
-      .job_ric(job_ric[8*l +: 8]),
+      .job_ric(job_ric[17*l +: 17]),
       .job_ric_zero(job_ric_zero[l]),
-      .job_ric_whole(job_ric_whole[l]),
       .in_valid(in_valid[l]),
       .in_ready(in_ready[l]),
       .in_data(in_data[128*l +: 128]),
@@ -564,7 +559,6 @@ module hdec
     .q_rsp_valid(q_rsp_valid),
     .q_rsp_count(q_rsp_count),
     .q_rsp_count_mod(q_rsp_count_mod),
-    .q_rsp_wrapped(q_rsp_wrapped),
     .sweep_done(sweep_done)
   );
 

@@ -31,9 +31,8 @@ module hdec_dispatch
   output logic [5*LANES-1:0]     job_conn,
   output logic [32*LANES-1:0]    job_stream,
   output logic [2*LANES-1:0]     job_kind,
-  output logic [8*LANES-1:0]     job_ric,
+  output logic [17*LANES-1:0]    job_ric,
   output logic [LANES-1:0]       job_ric_zero,
-  output logic [LANES-1:0]       job_ric_whole,
 
   input  logic [LANES-1:0]       done,
   input  logic [LANES-1:0]       done_error,
@@ -49,9 +48,8 @@ module hdec_dispatch
   input  logic                   q_ready,
   output logic [4:0]             q_conn,
   input  logic                   q_rsp_valid,
-  input  logic [7:0]             q_rsp_count,
+  input  logic [16:0]            q_rsp_count,
   input  logic [6:0]             q_rsp_count_mod,
-  input  logic                   q_rsp_wrapped,
 
   input  logic                   ic_valid,
   input  logic [4:0]             ic_conn,
@@ -178,9 +176,8 @@ module hdec_dispatch
   logic [4:0]       assign_conn;
   logic [31:0]      assign_stream;
   logic [1:0]       assign_kind;
-  logic [7:0]       assign_ric;
+  logic [16:0]      assign_ric;
   logic             assign_ric_zero;
-  logic             assign_ric_whole;
 
   for (genvar l = 0; l < LANES; l++) begin : records
     logic [1:0] kept;
@@ -257,9 +254,8 @@ module hdec_dispatch
         job_conn[5*l +: 5] <= assign_conn;
         job_stream[32*l +: 32] <= assign_stream;
         job_kind[2*l +: 2] <= assign_kind;
-        job_ric[8*l +: 8] <= assign_ric;
+        job_ric[17*l +: 17] <= assign_ric;
         job_ric_zero[l] <= assign_ric_zero;
-        job_ric_whole[l] <= assign_ric_whole;
       end
     end
   end
@@ -325,9 +321,8 @@ module hdec_dispatch
   logic [3:0]       ahead [SLOTS];
   logic [4:0]       parked_conn [SLOTS];
   logic [31:0]      parked_stream [SLOTS];
-  logic [7:0]       parked_ric [SLOTS];
+  logic [16:0]      parked_ric [SLOTS];
   logic [SLOTS-1:0] parked_zero;
-  logic [SLOTS-1:0] parked_whole;
   logic [3:0]       age [SLOTS];
   logic [4:0]       age_count;
 
@@ -344,9 +339,8 @@ module hdec_dispatch
   logic [4:0]       head_conn;
   logic [31:0]      head_stream;
   logic [1:0]       head_kind;
-  logic [7:0]       section_ric;
+  logic [16:0]      section_ric;
   logic             section_zero;
-  logic             section_whole;
   logic             stream_parked;
   logic [3:0]       stream_last;
   logic [3:0]       slot_first;
@@ -373,7 +367,7 @@ module hdec_dispatch
       // a count at most 191 past the Required Insert Count releases it
       for (int i = 0; i < SLOTS; i++) begin
         logic [7:0] lead;
-        lead = insert_count - parked_ric[i];
+        lead = insert_count - parked_ric[i][7:0];
         if (insert_valid & (parked_conn[i] == insert_conn) & (lead < 8'd192)) begin
           parked_ready[i] <= 1'b1;
         end
@@ -398,7 +392,6 @@ module hdec_dispatch
       parked_stream[slot_first] <= head_stream;
       parked_ric[slot_first] <= section_ric;
       parked_zero[slot_first] <= section_zero;
-      parked_whole[slot_first] <= section_whole;
       ahead[slot_first] <= stream_last;
     end
   end
@@ -435,9 +428,8 @@ module hdec_dispatch
   logic [3:0]  port_slot;
   logic [4:0]  port_conn;
   logic [31:0] port_stream;
-  logic [7:0]  port_ric;
+  logic [16:0] port_ric;
   logic        port_zero;
-  logic        port_whole;
   logic        port_ready;
   logic        port_behind;
 
@@ -447,7 +439,6 @@ module hdec_dispatch
   assign port_stream = parked_stream[port_slot];
   assign port_ric = parked_ric[port_slot];
   assign port_zero = parked_zero[port_slot];
-  assign port_whole = parked_whole[port_slot];
   assign port_ready = parked_ready[port_slot];
   assign port_behind = behind[port_slot];
 
@@ -686,9 +677,8 @@ module hdec_dispatch
   end
 
   // required insert count
-  logic [7:0]        table_count;
+  logic [16:0]       table_count;
   logic [6:0]        table_count_mod;
-  logic              table_wrapped;
   logic signed [9:0] ric_offset;
   logic signed [9:0] ric_delta;
   logic              ric_error;
@@ -811,7 +801,6 @@ module hdec_dispatch
     assign_kind = head_kind;
     assign_ric = section_ric;
     assign_ric_zero = section_zero;
-    assign_ric_whole = section_whole;
     case (state)
       HEAD_DECIDE: begin
         if (head_closed & ~head_purging & (head_kind != KIND_COMMAND)) begin
@@ -834,7 +823,6 @@ module hdec_dispatch
         assign_kind = KIND_QPACK_SECTION;
         assign_ric = port_ric;
         assign_ric_zero = port_zero;
-        assign_ric_whole = port_whole;
       end
       default: ;
     endcase
@@ -960,8 +948,7 @@ module hdec_dispatch
             end else begin
               if ((head_byte == 8'd0) | (head_byte == 8'hff)) begin
                 section_zero <= 1'b1;
-                section_whole <= 1'b1;
-                section_ric <= 8'd0;
+                section_ric <= '0;
                 ric_blocked <= 1'b0;
                 ric_error <= (head_byte == 8'hff) | base_malformed;
                 ric_code <= ((head_byte == 8'hff) & ~long_malformed) ? ERR_RIC : ERR_MALFORMED;
@@ -998,7 +985,6 @@ module hdec_dispatch
           if (q_rsp_valid) begin
             table_count <= q_rsp_count;
             table_count_mod <= q_rsp_count_mod;
-            table_wrapped <= q_rsp_wrapped;
             state <= RIC_OFFSET;
           end
         end
@@ -1020,14 +1006,13 @@ module hdec_dispatch
         end
 
         RIC_CHECK: begin
-          logic signed [9:0] required;
-          required = 10'(table_count) + ric_delta;
+          logic signed [18:0] required;
+          required = 19'(table_count) + 19'(ric_delta);
           section_zero <= (head_byte == 8'd0);
-          section_ric <= (head_byte == 8'd0) ? 8'd0 : required[7:0];
-          // the 8 bits hold the whole count only while the insert count has stayed below 256
-          section_whole <= ~table_wrapped & (required[9:8] == 2'b00);
+          // a count of 65536 or more is above every Delta Base, and bit 16 stands for all of them
+          section_ric <= (head_byte == 8'd0) ? '0 : {required > 19'sd65535, required[15:0]};
           ric_blocked <= (head_byte != 8'd0) & (ric_delta > 10'sd0);
-          if ((head_byte > full_range) | (~table_wrapped & (required <= 10'sd0))) begin
+          if ((head_byte > full_range) | (required <= 19'sd0)) begin
             ric_error <= 1'b1;
             ric_code <= ERR_RIC;
           end else begin

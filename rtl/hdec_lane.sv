@@ -8,9 +8,8 @@ module hdec_lane (
   input  logic [4:0]   job_conn,
   input  logic [31:0]  job_stream,
   input  logic [1:0]   job_kind,
-  input  logic [7:0]   job_ric,
+  input  logic [16:0]  job_ric,
   input  logic         job_ric_zero,
-  input  logic         job_ric_whole,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_data,
@@ -92,9 +91,8 @@ module hdec_lane (
   logic [4:0]  conn;
   logic [31:0] stream;
   logic [1:0]  kind;
-  logic [7:0]  ric;
+  logic [16:0] ric;
   logic        ric_zero;
-  logic        ric_whole;
   logic        closed;
   logic        opened;
   logic        open_due;
@@ -117,7 +115,6 @@ module hdec_lane (
       kind <= job_kind;
       ric <= job_ric;
       ric_zero <= job_ric_zero;
-      ric_whole <= job_ric_whole;
       closed <= conn_closed[job_conn];
     end
   end
@@ -225,8 +222,6 @@ module hdec_lane (
     .job_kind(kind),
     .job_closed(closed),
     .job_ric(ric),
-    .job_ric_zero(ric_zero),
-    .job_ric_whole(ric_whole),
     .stop(stop),
     .finished(parse_done),
     .failed(parse_failed),
@@ -405,7 +400,7 @@ module hdec_lane (
     .clear(clear),
     .opened(opened),
     .qpack_table(kind != KIND_HPACK),
-    .ric(ric),
+    .ric(ric[7:0]),
     .ric_zero(ric_zero),
     .lq_valid(lq_push),
     .lq_ready(lq_ready),

@@ -4,9 +4,7 @@ module hdec_lane_parser (
   input  logic         start,
   input  logic [1:0]   job_kind,
   input  logic         job_closed,
-  input  logic [7:0]   job_ric,
-  input  logic         job_ric_zero,
-  input  logic         job_ric_whole,
+  input  logic [16:0]  job_ric,
   input  logic         stop,
   output logic         finished,
   output logic         failed,
@@ -326,10 +324,12 @@ module hdec_lane_parser (
   assign relative_lookup = {relative_distance[17:6] != '0, 2'b00, relative_distance[5:0]};
   assign post_lookup = {!delta_sign || (post_distance[17:6] != '0), 2'b00, post_distance[5:0]};
 
-  // a negative Base (RFC 9204, Section 4.5.1.2) is found only where the lane has the whole Required
-  // Insert Count, which is 0 or below 256
+  // a negative Base (RFC 9204, Section 4.5.1.2) is registered with Delta Base and refused in the next cycle,
+  // ahead of the first representation
   logic negative_base;
-  assign negative_base = now_sbit && (job_ric_zero || (job_ric_whole && ((val[15:8] != '0) || (val[7:0] >= job_ric))));
+  logic refuse_base;
+
+  assign refuse_base = negative_base && (state == ST_REP) && can && !stop;
 
   always_comb begin
     w_pop = '0;
@@ -402,7 +402,10 @@ module hdec_lane_parser (
       w_one = 1'b1;
     end
 
-    if (int_long && !stop) begin
+    if (refuse_base) begin
+      fail = 1'b1;
+      fail_code = ERR_RIC;
+    end else if (int_long && !stop) begin
       fail = 1'b1;
     end else if (int_done && !stop) begin
       case (role_now)
@@ -466,12 +469,6 @@ module hdec_lane_parser (
             cq_push = 1'b1;
             cq_source = SRC_DYNAMIC;
             cq_whole = 1'b1;
-          end
-        end
-        R_BASE: begin
-          if (negative_base) begin
-            fail = 1'b1;
-            fail_code = ERR_RIC;
           end
         end
         R_E_NAME_REF: begin
@@ -705,6 +702,14 @@ module hdec_lane_parser (
       delta_base <= val;
       delta_sign <= now_sbit;
       relative_operand <= now_sbit ? {2'b00, val} : ~{2'b00, val};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      negative_base <= 1'b0;
+    end else if ((state == ST_BASE) || (state == ST_FIN && role == R_BASE)) begin
+      negative_base <= now_sbit && ({1'b0, val} >= job_ric);
     end
   end
 

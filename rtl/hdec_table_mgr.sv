@@ -56,9 +56,8 @@ module hdec_table_mgr
   output logic                  q_ready,
   input  logic [4:0]            q_conn,
   output logic                  q_rsp_valid,
-  output logic [7:0]            q_rsp_count,
+  output logic [16:0]           q_rsp_count,
   output logic [6:0]            q_rsp_count_mod,
-  output logic                  q_rsp_wrapped,
 
   output logic                  sweep_done
 );
@@ -117,8 +116,10 @@ module hdec_table_mgr
   logic [8:0]       write_pointer [LANES];
   logic [9:0]       entry_words [LANES];
 
-  logic [CONNS-1:0] wrapped;
-  logic [CONNS-1:0] unit_conn_select;
+  // bits [16:8] of each insert count, held at 9'h1ff once reached
+  logic [8:0]       count_high [CONNS];
+  logic [8:0]       read_high;
+  logic [8:0]       work_high;
   logic             unit_wrapped;
 
   // table unit
@@ -703,6 +704,7 @@ module hdec_table_mgr
       if (unit_commit)
         work_max <= pointer_rdata[45:34];
       work_count_mod <= pointer_rdata[14:8];
+      work_high <= read_high;
     end
     if (unit_state == U_CHECK) begin
       unit_error <= reject && unit_qpack;
@@ -716,6 +718,8 @@ module hdec_table_mgr
     if (unit_state == U_WRITE) begin
       work_size <= requested_size[11:0];
       work_count_mod <= ({1'b0, work_count_mod} + 8'd1 >= modulus) ? '0 : work_count_mod + 7'd1;
+      if (unit_count == 8'hff && work_high != 9'h1ff)
+        work_high <= work_high + 9'd1;
     end
     if (unit_state == U_EVICT_WAIT || unit_state == U_NEWEST_WAIT) begin
       held_sum <= descriptor[32:21];
@@ -830,18 +834,18 @@ module hdec_table_mgr
     end
   end
 
-  // wrapped flags
-  assign unit_conn_select = CONNS'(1) << unit_conn;
-  assign unit_wrapped = (wrapped & unit_conn_select) != '0;
+  // high count bits, read and written beside the pointer row
+  always_ff @(posedge clk) begin
+    if (pointer_ren)
+      read_high <= count_high[pointer_raddr];
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      wrapped <= '0;
-    end else begin
-      wrapped <= (wrapped | ((unit_state == U_WRITE && unit_count == 8'hff) ? unit_conn_select : '0))
-                 & ~(init_grant ? CONNS'(1) << init_conn : '0);
-    end
+    if (pointer_wen)
+      count_high[pointer_waddr] <= (sweep_done && unit_state == U_STORE) ? work_high : '0;
   end
+
+  assign unit_wrapped = read_high != '0;
 
   // state query, answered from the pointer file output
   always_ff @(posedge clk) begin
@@ -851,12 +855,7 @@ module hdec_table_mgr
       q_rsp_valid <= query_grant;
   end
 
-  always_ff @(posedge clk) begin
-    if (query_grant)
-      q_rsp_wrapped <= (wrapped & (CONNS'(1) << q_conn)) != '0;
-  end
-
-  assign q_rsp_count = pointer_rdata[7:0];
+  assign q_rsp_count = {read_high, pointer_rdata[7:0]};
   assign q_rsp_count_mod = pointer_rdata[14:8];
 
   // insert count report
