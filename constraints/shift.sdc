@@ -9,8 +9,10 @@ set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # test controls
-# shift mode holds scan enable and test mode high for the whole pattern load
-set_case_analysis 1 [get_ports scan_en]
+# the tester holds scan_en and test_mode high for the whole pattern load. The constant goes on the scan flops'
+# SE pins and not on scan_en, because OpenSTA passes no clock through a clock gate whose SE is held at 1 and
+# would leave every gated flop untimed. The gates' SE pins are bounded from scan_en below.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 set_case_analysis 1 [get_ports test_mode]
 
 # drive and load
@@ -76,6 +78,13 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# scan enable
+# scan_en stays high while the chains shift and reaches the clock gates of both domains, so its wire to the
+# gates is bounded to one shift period, with no hold check
+set_input_delay -clock core_clk 0 [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # ring and core crossings
 # the chains never cross domains, and capture across them goes through hdec_sync as in functional mode,

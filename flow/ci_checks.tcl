@@ -23,8 +23,8 @@ foreach line [split $text "\n"] {
 }
 
 # unconstrained endpoints
-# the functional mode cuts the scan inputs, so the chain heads are timed in shift alone. In shift, OpenSTA
-# passes no clock through a gate whose test enable is held high, so only the functional mode is held to this.
+# the functional mode cuts the scan inputs, so the chain heads are timed in shift alone. The shift mode cuts the
+# functional inputs, which the tester holds, so a clocked register that only they reach is untimed in shift alone.
 set chain_heads {}
 foreach net [$block getNets] {
   if {[regexp {^scan_in_\d+_chain$} [$net getName]]} {
@@ -35,22 +35,55 @@ foreach net [$block getNets] {
     }
   }
 }
+set held_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {![regexp {^(core_clk|ring_clk|core_rst_n|ring_rst_n|scan_en|test_mode|scan_in\[\d+\])$} $name]} {
+    lappend held_inputs $name
+  }
+}
+
+proc held_only {name held_inputs} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "lib_pin_name == CLK"]
+  if {[llength $clock_pin] != 1 || [llength [get_property $clock_pin clocks]] == 0} {
+    return 0
+  }
+  set starts [get_fanin -to $pin -startpoints_only -flat]
+  foreach start $starts {
+    if {[get_full_name $start] ni $held_inputs} {
+      return 0
+    }
+  }
+  return [llength $starts]
+}
+
 sta::redirect_string_begin
 check_setup -verbose
 set text [sta::redirect_string_end]
 puts $text
 set kind ""
+set excused 0
 foreach line [split $text "\n"] {
   if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> kind]} {
-    if {$mode eq "func" && ![string match "unconstrained endpoint*" $kind]} {
+    if {![string match "unconstrained endpoint*" $kind]} {
       lappend failures "check_setup: $line"
     }
     continue
   }
-  if {$mode eq "func" && [string match "unconstrained endpoint*" $kind] && [regexp {^  (\S+)$} $line -> pin] && $pin ni $chain_heads} {
+  if {![string match "unconstrained endpoint*" $kind] || ![regexp {^  (\S+)$} $line -> pin]} {
+    continue
+  }
+  if {$mode eq "func" && $pin in $chain_heads || $mode eq "shift" && [held_only $pin $held_inputs]} {
+    incr excused
+  } else {
     lappend failures "unconstrained endpoint $pin"
   }
 }
+puts "ci_checks: $excused unconstrained endpoints cut on purpose in $mode"
 report_checks -unconstrained -path_delay max -group_path_count 1 -format end
 
 # macros
