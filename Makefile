@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(BUILD) RESULTS_DIR=$(BUILD) LOG_DIR=$(BUILD)/logs REPORTS_DIR=$(BUILD)/reports \
 	OBJECTS_DIR=$(BUILD)/objects NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: ci-rtl ci-coverage ci-layout ci-early ci-floorplan ci-placed ci-placed-layout ci-placed-gates ci-placed-scan ci-placed-latency ci-reset check-tests-layout check-tests-gates venv check-views synth floorplan place report detail cts grt route eco final signoff views own-checks check-tests coverage layout-checks gatesim placed-netlist bus-plan image ci-flow ci latency model clean-flow
+.PHONY: ci-rtl ci-coverage ci-layout ci-early ci-floorplan ci-placed ci-placed-layout ci-placed-gates ci-placed-scan ci-placed-latency ci-reset check-tests-layout check-tests-gates check-tests-constraints venv check-views synth floorplan place report detail cts grt route eco final signoff views own-checks check-tests coverage layout-checks gatesim placed-netlist bus-plan image ci-flow ci latency model clean-flow
 
 synth:
 	$(ORFS) $(BUILD)/1_synth.odb
@@ -140,10 +140,14 @@ gatesim:
 	python3 scripts/reset_x.py $(GATE_NETLIST) --build $(BUILD)/gatesim/reset
 
 # each own check fails on a damaged copy of its input
-check-tests: check-tests-layout check-tests-gates
+check-tests: check-tests-layout check-tests-gates check-tests-constraints
 
 check-tests-layout:
 	$(OPENROAD_PYTHON) tests/test_layout_checks.py $(LAYOUT_DB) --work $(BUILD)/check_tests/layout
+
+# the shift mode's constraints on a small netlist of gated chain ends
+check-tests-constraints:
+	python3 tests/test_shift_constraints.py --work $(BUILD)/check_tests/shift_constraints
 
 # the gate cases each simulate a netlist of their own, four at a time
 check-tests-gates:
@@ -189,7 +193,7 @@ ci-coverage:
 	python3 scripts/coverage.py
 
 ci-layout: ci-flow
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-early ci-floorplan ci-placed
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-early ci-floorplan ci-placed check-tests-constraints
 
 ci-early:
 	signoff run signoff/hdec.toml --early $(BUILD)/3_3_place_gp.odb
