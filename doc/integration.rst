@@ -489,7 +489,13 @@ uncertainty in both modes. Every port is taken as driven by
      - input
      - asynchronous
      - both
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - none
+     - input
+     - constant 0 in functional, and in shift at most 10,000 to every clock
+       gate
+     - both
+   * - ``test_mode``
      -
      - input
      - constant, 0 in functional and 1 in shift
@@ -502,9 +508,12 @@ input budget of the egress side. Both are registered at the boundary
 (Interface, Ports), so each ready path in the chip starts or ends at a block
 register. Inside the block, only the path from a reset pin to the first
 stage of its synchronizer is timed, to at most 1,000 ps without clock latency
-and with no hold check. Neither mode
-times a change of ``scan_en`` or ``test_mode``, so the chip's test
-constraints must cover the change of ``scan_en`` between shift and capture.
+and with no hold check. In the shift mode the scan flops' enables are held
+at 1, and the path from ``scan_en`` to the test enable of every clock gate is
+bounded in the same way to one shift period, so the clocks pass the gates and
+the flops behind them are timed. Neither mode times a change of ``scan_en``
+at the scan flops or of ``test_mode``, so the chip's test constraints must
+cover the change of ``scan_en`` between shift and capture.
 
 Supply pins and bumps
 ---------------------
