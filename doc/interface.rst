@@ -559,7 +559,10 @@ has been set over the ring. The static tables survive a core reset and need
 no reload.
 
 A ring reset alone clears the ring node and holds ``ring_out_valid`` low for
-its duration. Decoding continues, and the configuration is kept.
+its duration. Words inside the node and words that arrive during the reset
+are lost, and so are the later words of a frame whose header the reset
+removed. Frames that arrive whole after the reset pass. Decoding continues,
+and the configuration is kept.
 
 Neither side accepts a transfer while in reset.
 

@@ -551,7 +551,9 @@ chip integrator uses.
 The SDC views stand alone. They need neither the sign-off command's SDC
 procedures that the source constraints call nor ``HDEC_TEST_FREE``, so the
 functional view holds
-``scan_en`` and ``test_mode`` at 0 and the shift view holds them at 1.
+``scan_en`` and ``test_mode`` at 0, and the shift view holds ``test_mode`` at
+1 and the SE pin of every scan flop at 1, leaving ``scan_en`` free so that
+the clock gates pass their clocks.
 
 The flow's own abstract, ``write_abstract_lef -bloat_occupied_layers``, puts
 one rectangle over the block on every layer that carries wiring, M7 included,
