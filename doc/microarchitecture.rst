@@ -32,7 +32,8 @@ Unit map
    * - ``hdec``
      - top: reset synchronizers, clock gates, units, scan ports
    * - ``hdec_ingress``
-     - ingress skid register, block framing, one beat register per lane
+     - ingress skid register, block framing, an input queue of eight beats
+       and a beat register per lane
    * - ``hdec_dispatch``
      - job assignment, connection and stream order, QPACK prefix decode,
        parking and replay, commands, records for closed connections

@@ -151,6 +151,7 @@ module hdec
   logic [2:0] rt_lane;
   logic rt_busy;
   logic [2:0] rt_busy_lane;
+  logic [QUEUE_W*LANES-1:0] lane_level;
   logic rp_valid;
   logic rp_ready;
   logic [2:0] rp_lane;
@@ -167,6 +168,7 @@ module hdec
   hdec_ingress u_ingress (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .cfg_decode_enable(cfg_decode_enable),
     .sweep_done(sweep_done),
     .s_axis_tdata(s_axis_tdata),
@@ -185,6 +187,7 @@ module hdec
     .rt_lane(rt_lane),
     .rt_busy(rt_busy),
     .rt_busy_lane(rt_busy_lane),
+    .lane_level(lane_level),
     .rp_valid(rp_valid),
     .rp_ready(rp_ready),
     .rp_lane(rp_lane),
@@ -269,6 +272,7 @@ module hdec
     .rt_lane(rt_lane),
     .rt_busy(rt_busy),
     .rt_busy_lane(rt_busy_lane),
+    .lane_level(lane_level),
     .rp_valid(rp_valid),
     .rp_ready(rp_ready),
     .rp_lane(rp_lane),

@@ -18,6 +18,7 @@ module hdec_dispatch
   output logic [2:0]             rt_lane,
   input  logic                   rt_busy,
   input  logic [2:0]             rt_busy_lane,
+  input  logic [QUEUE_W*LANES-1:0] lane_level,
 
   output logic                   rp_valid,
   input  logic                   rp_ready,
@@ -586,9 +587,28 @@ module hdec_dispatch
     head_limit <= cfg_blocked_limit[5*look_conn +: 5];
   end
 
+  // a job for a busy lane goes to the one with the fewest input beats queued
+  logic [LANES-1:0] usable;
+  logic [2:0]       least;
+
+  always_comb begin
+    logic [QUEUE_W-1:0] level;
+    usable = lane_room;
+    if (rt_busy) begin
+      usable = usable & ~(LANES'(1) << rt_busy_lane);
+    end
+    least = '0;
+    level = '1;
+    for (int l = 0; l < LANES; l++) begin
+      if (usable[l] & (lane_level[QUEUE_W*l +: QUEUE_W] < level)) begin
+        least = 3'(l);
+        level = lane_level[QUEUE_W*l +: QUEUE_W];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [LANES-1:0] target;
-    logic [LANES-1:0] usable;
     target = look_table ? lane_table_match : lane_stream_match;
     pred_valid <= |target;
     pred_lane <= '0;
@@ -598,17 +618,8 @@ module hdec_dispatch
       end
     end
     pred_room <= |(target & lane_room);
-    usable = lane_room;
-    if (rt_busy) begin
-      usable = usable & ~(LANES'(1) << rt_busy_lane);
-    end
     free_valid <= |usable;
-    free_lane <= '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      if (usable[l]) begin
-        free_lane <= 3'(l);
-      end
-    end
+    free_lane <= least;
     for (int l = LANES - 1; l >= 0; l--) begin
       if (usable[l] & lane_idle[l]) begin
         free_lane <= 3'(l);

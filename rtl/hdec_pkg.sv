@@ -6,6 +6,10 @@ package hdec_pkg;
   localparam int CONNS = 32;
   localparam int LANE_TAG_W = 3;
 
+  // beats of the input queue in front of each lane
+  localparam int INPUT_DEPTH = 8;
+  localparam int QUEUE_W = $clog2(INPUT_DEPTH + 1);
+
   // stream widths
   localparam int TUSER_IN_W = 39;
   localparam int TUSER_OUT_W = 74;
