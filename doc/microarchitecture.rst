@@ -32,8 +32,8 @@ Unit map
    * - ``hdec``
      - top: reset synchronizers, clock gates, units, scan ports
    * - ``hdec_ingress``
-     - ingress skid register, block framing, an input queue of eight beats
-       and a beat register per lane
+     - ingress skid register, block framing, an input queue of nine beats
+       a lane
    * - ``hdec_dispatch``
      - job assignment, connection and stream order, QPACK prefix decode,
        parking and replay, commands, records for closed connections
@@ -55,7 +55,7 @@ Unit map
      - one ``hdec_sram_2048x39``, (39,32) encode, decode, error injection,
        and from release 1.2 the correction write-back slot
    * - ``hdec_static``
-     - two ``hdec_sram_256x128``, shared lookup port, static load
+     - two ``hdec_sram_256x128``, a lookup pipeline a table, static load
    * - ``hdec_egress``
      - merge of lane output and dispatcher records, egress skid register
    * - ``hdec_ring``

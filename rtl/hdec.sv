@@ -413,6 +413,7 @@ module hdec
   logic [128*LANES-1:0] st_data;
   logic [5*LANES-1:0] st_data_count;
   logic [LANES-1:0] st_data_last;
+  logic [LANES-1:0] st_row_sent;
   logic [LANES-1:0] st_hold;
 
   logic [LANES-1:0] out_valid;
@@ -492,6 +493,7 @@ module hdec
       .st_data(st_data[128*l +: 128]),
       .st_data_count(st_data_count[5*l +: 5]),
       .st_data_last(st_data_last[l]),
+      .st_row_sent(st_row_sent[l]),
       .st_hold(st_hold[l]),
       .out_valid(out_valid[l]),
       .out_ready(out_ready[l]),
@@ -662,6 +664,7 @@ module hdec
     .st_data(st_data),
     .st_data_count(st_data_count),
     .st_data_last(st_data_last),
+    .st_row_sent(st_row_sent),
     .ld_valid(ld_valid),
     .ld_table(ld_table),
     .ld_row(ld_row),

@@ -146,60 +146,34 @@ module hdec_ingress
   assign bus_count = streaming ? hd_count : rp_count;
   assign bus_last = streaming ? hd_last : rp_last;
 
-  // input queue a lane, in front of the lane's beat register
+  // input queue a lane
   // a job's beats enter the queue at the ingress rate, so the next job can be routed while the lane
-  // still decodes this one
+  // still decodes this one, and the lane writes the head beat straight into its byte slots
   for (genvar l = 0; l < LANES; l++) begin : lane
-    logic          bus_valid;
-    logic          take;
-    logic          held;
-    logic          out_free;
-    logic          queue_push;
-    logic          queue_pop;
-    logic [133:0]  queue_head;
-    logic [QUEUE_W-1:0] queue_used;
-    logic [133:0]  beat;
+    logic               bus_valid;
+    logic [133:0]       head;
+    logic [QUEUE_W-1:0] used;
 
     assign bus_valid = streaming ? (head_valid & (stream_lane == 3'(l))) : (rp_valid & (rp_lane == 3'(l)));
-    assign bus_ready[l] = queue_used != QUEUE_W'(INPUT_DEPTH);
-    assign take = bus_valid & bus_ready[l];
-    assign out_free = ~held | in_ready[l];
-    assign queue_pop = out_free & (queue_used != '0);
-    assign queue_push = take & ~(out_free & (queue_used == '0));
+    assign bus_ready[l] = used != QUEUE_W'(INPUT_DEPTH);
 
     hdec_lane_fifo #(.WIDTH(134), .DEPTH(INPUT_DEPTH)) u_queue (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
       .clear(1'b0),
-      .push(queue_push),
+      .push(bus_valid & bus_ready[l]),
       .push_data({bus_last, bus_count, bus_data}),
-      .pop(queue_pop),
-      .head(queue_head),
-      .used(queue_used)
+      .pop(in_valid[l] & in_ready[l]),
+      .head(head),
+      .used(used)
     );
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        held <= 1'b0;
-      end else if (out_free) begin
-        held <= queue_pop | take;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (queue_pop) begin
-        beat <= queue_head;
-      end else if (out_free & take) begin
-        beat <= {bus_last, bus_count, bus_data};
-      end
-    end
-
-    assign lane_level[QUEUE_W*l +: QUEUE_W] = queue_used;
-    assign in_valid[l] = held;
-    assign in_data[128*l +: 128] = beat[127:0];
-    assign in_count[5*l +: 5] = beat[132:128];
-    assign in_last[l] = beat[133];
+    assign lane_level[QUEUE_W*l +: QUEUE_W] = used;
+    assign in_valid[l] = used != '0;
+    assign in_data[128*l +: 128] = head[127:0];
+    assign in_count[5*l +: 5] = head[132:128];
+    assign in_last[l] = head[133];
   end
 
 endmodule

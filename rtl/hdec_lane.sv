@@ -65,6 +65,7 @@ module hdec_lane (
   input  logic [127:0] st_data,
   input  logic [4:0]   st_data_count,
   input  logic         st_data_last,
+  input  logic         st_row_sent,
   output logic         st_hold,
   // lane to egress
   output logic         out_valid,
@@ -444,6 +445,7 @@ module hdec_lane (
     .st_data_valid(st_data_valid),
     .st_data(st_data),
     .st_data_last(st_data_last),
+    .st_row_sent(st_row_sent),
     .st_hold(st_hold),
     .dr_valid(dr_valid),
     .dr_error(dr_error),

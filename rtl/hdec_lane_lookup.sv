@@ -47,6 +47,7 @@ module hdec_lane_lookup (
   input  logic         st_data_valid,
   input  logic [127:0] st_data,
   input  logic         st_data_last,
+  input  logic         st_row_sent,
   output logic         st_hold,
   // answers to the emitter, in request order per table
   output logic         dr_valid,
@@ -71,6 +72,7 @@ module hdec_lane_lookup (
 
   localparam int WORDS = 16;
   localparam int ROWS = 3;
+  localparam int ANSWERS = 3;
   localparam int WW = $clog2(WORDS + 1);
   localparam int RW = $clog2(ROWS + 1);
 
@@ -197,13 +199,16 @@ module hdec_lane_lookup (
   assign local_error = dyn_ok && h_bad && !lk_valid && (dyn_asked == 3'd0);
 
   // static lookups in flight
-  logic        st_asked;
-  logic [4:0]  rows_due;
+  // every asked lookup has its place in the answer queue, and the row hold keeps the rows within the row
+  // buffer
+  logic [1:0]  st_asked;
+  logic [6:0]  rows_due;
+  logic [6:0]  rows_owed;
   logic [1:0]  sr_used;
   logic [RW-1:0] sw_used;
   logic        st_go;
 
-  assign st_go = !tq_empty && !st_valid && !st_asked && (sr_used != 2'd2) && (5'(sw_used) + rows_due <= 5'd1);
+  assign st_go = !tq_empty && !st_valid && (st_asked + sr_used < 2'(ANSWERS));
   assign dq_pop = dyn_go || local_error;
   assign tq_pop = st_go;
 
@@ -248,9 +253,11 @@ module hdec_lane_lookup (
   assign rsp_bytes = {1'b0, lk_rsp_name_len} + (rsp_only ? 12'd0 : {1'b0, lk_rsp_value_len});
   assign rsp_words = lk_rsp_error ? 10'd0 : 10'((rsp_bytes + 12'd3) >> 2);
 
+  // name-only flags of asked static lookups
+  logic [ANSWERS-1:0] st_only;
   logic [8:0] st_bytes;
   logic [4:0] st_rows;
-  assign st_bytes = {1'b0, st_rsp_name_len} + (st_name_only ? 9'd0 : {1'b0, st_rsp_value_len});
+  assign st_bytes = {1'b0, st_rsp_name_len} + (st_only[0] ? 9'd0 : {1'b0, st_rsp_value_len});
   assign st_rows = st_rsp_error ? 5'd0 : 5'((st_bytes + 9'd15) >> 4);
 
   always_ff @(posedge clk) begin
@@ -259,7 +266,8 @@ module hdec_lane_lookup (
       words_due <= '0;
       only_count <= '0;
       only_flags <= '0;
-      st_asked <= 1'b0;
+      st_asked <= '0;
+      st_only <= '0;
       rows_due <= '0;
     end else begin
       dyn_asked <= dyn_asked + 3'(dyn_go) - 3'(lk_rsp_valid);
@@ -271,42 +279,33 @@ module hdec_lane_lookup (
         only_flags[1'(only_count - 2'(lk_rsp_valid))] <= h_name_only;
       end
       only_count <= only_count + 2'(dyn_go) - 2'(lk_rsp_valid);
-      if (st_go) begin
-        st_asked <= 1'b1;
-      end else if (st_rsp_valid) begin
-        st_asked <= 1'b0;
-      end
+      st_asked <= st_asked + 2'(st_go) - 2'(st_rsp_valid);
       if (st_rsp_valid) begin
-        rows_due <= st_rows;
-      end else if (st_data_valid && st_data_last) begin
-        rows_due <= '0;
-      end else if (st_data_valid && rows_due != 5'd0) begin
-        rows_due <= rows_due - 5'd1;
+        st_only <= {1'b0, st_only[ANSWERS-1:1]};
       end
+      if (st_go) begin
+        st_only[st_asked - 2'(st_rsp_valid)] <= t_name_only;
+      end
+      rows_due <= rows_owed - 7'(st_data_valid);
     end
   end
 
   // return holds
-  // the word hold leaves room for the words already requested, and the row hold counts a row as issued
-  // in every unheld cycle that still owed one, since the static port does not report its issues
-  logic [1:0] row_sent;
-  logic [4:0] rows_owed;
-  logic       row_maybe;
-
+  // the word hold leaves room for the words already requested. The row hold is a register, so that the
+  // static port sees no path through the lane, and it counts the rows read for the lane and not yet
+  // delivered, and one more in every unheld cycle
   assign ret_hold = dw_used >= WW'(WORDS - 8);
-  assign rows_owed = st_rsp_valid ? st_rows : rows_due;
-  assign row_maybe = !st_hold && (rows_owed > {4'd0, row_sent[0]} + {4'd0, row_sent[1]});
-  assign st_hold = (4'(sw_used) + 4'(row_sent[0]) + 4'(row_sent[1])) >= 4'(ROWS);
+  assign rows_owed = rows_due + (st_rsp_valid ? 7'(st_rows) : 7'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      row_sent <= '0;
+      st_hold <= 1'b0;
     end else begin
-      row_sent <= {row_sent[0], row_maybe};
+      st_hold <= (3'(sw_used) + 3'(st_row_sent) + 3'(st_data_valid) + 3'(!st_hold)) >= 3'(ROWS);
     end
   end
 
-  assign busy = (dyn_asked != 3'd0) || (words_due != 10'd0) || st_asked || (rows_due != 5'd0) || lk_valid || st_valid;
+  assign busy = (dyn_asked != 3'd0) || (words_due != 10'd0) || (st_asked != 2'd0) || (rows_due != 7'd0) || lk_valid || st_valid;
 
   // answer queues
   logic dw_full;
@@ -315,7 +314,7 @@ module hdec_lane_lookup (
 
   assign dr_full = dr_used == 2'd3;
   assign dw_full = dw_used == WW'(WORDS);
-  assign sr_full = sr_used == 2'd2;
+  assign sr_full = sr_used == 2'(ANSWERS);
   assign sw_full = sw_used == RW'(ROWS);
 
   hdec_lane_fifo #(.WIDTH(23), .DEPTH(3)) u_dyn_rsp (
@@ -342,7 +341,7 @@ module hdec_lane_lookup (
     .used(dw_used)
   );
 
-  hdec_lane_fifo #(.WIDTH(17), .DEPTH(2)) u_st_rsp (
+  hdec_lane_fifo #(.WIDTH(17), .DEPTH(ANSWERS)) u_st_rsp (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
