@@ -83,7 +83,15 @@ running in a lane goes to the same lane, behind it. The predecessor of an
 HPACK block or an encoder-stream chunk is the previous table-modifying job of
 the connection; the predecessor of a field section is the previous section of
 the same connection and stream. A lane holds at most two jobs, one running
-and one queued.
+and one queued. A job with no predecessor in a lane goes to an idle lane,
+the lowest first, or else to the lane with room whose input queue holds the
+fewest beats.
+
+The ingress keeps an input queue of nine beats (``INPUT_DEPTH``) for each
+lane, and the lane reads its beats from the head of that queue. The beats of
+a routed job enter the queue at one a cycle while the lane still runs the
+job before, and the dispatcher takes the next job once the last beat is
+queued. A replayed section goes through the same queue.
 
 Dispatcher to lane (per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,9 +231,9 @@ of one entry.
 ``ret_hold`` (lane to table manager, one a lane): while it is high, the table
 manager issues no new read request for that lane. The lane raises it while
 its return buffer has 8 or fewer free words, which covers the words already
-in the pipeline. ``st_hold`` does the same for the static port, with room for
-the rows in flight. Insert words of a held lane are still accepted, as long
-as they overwrite none of the lane's unread words. A copy sends its word *k*
+in the pipeline. ``st_hold`` does the same for the static port (Static
+tables). Insert words of a held lane are still accepted, as long as they
+overwrite none of the lane's unread words. A copy sends its word *k*
 only after source word *k* has returned, so this holds for every copy.
 
 Lookup data returns on the crossbar's lane return port as 32-bit words, in
@@ -339,9 +347,28 @@ Static tables (per lane)
 ``st_index[6:0]``, ``st_name_only``. Answer: ``st_rsp_valid``,
 ``st_rsp_error``, ``st_rsp_name_len[7:0]``, ``st_rsp_value_len[7:0]``, then
 the entry's bytes as ``st_data_valid``, ``st_data[127:0]``,
-``st_data_count[4:0]``, ``st_data_last``, 16 bytes a cycle. One lookup is
-served at a time, round robin among lanes. Static load from the registers:
-``ld_valid``, ``ld_table``, ``ld_row[7:0]``, ``ld_data[127:0]``.
+``st_data_count[4:0]``, ``st_data_last``, 16 bytes a cycle. ``st_row_sent``
+marks a row read for the lane that reaches ``st_data_valid`` in the next
+cycle. Answers to a lane come in the order of its lookups. Static load from
+the registers: ``ld_valid``, ``ld_table``, ``ld_row[7:0]``,
+``ld_data[127:0]``.
+
+Each table has its own pipeline on its own macro. A request register takes
+one lookup a cycle, round robin among the lanes that ask that table. The
+macro reads the descriptor row, and the cycle after the read the descriptor
+is answered and its entry is queued, two entries at most. The queued entries
+have their rows read in lookup order, one a cycle. A descriptor is read
+while the queued entries and a descriptor read in the cycle before number
+fewer than two, and a row otherwise, so entries of one row take two reads a
+lookup. The rows of the two tables take turns at one shared answer
+register. A static load takes its table's port for the cycle.
+
+A lane asks a static lookup at most every other cycle and keeps up to three
+in flight, one for each place in its answer queue. ``st_hold`` is a register
+of the lane. It rises when the rows in the lane's row buffer of three, the
+rows marked by ``st_row_sent`` and ``st_data_valid``, and one more for an
+unheld cycle would fill the buffer. A held lane gets no row, and its queued
+entry waits at the head of its table.
 
 Lane to egress (per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,12 +395,37 @@ Throughput
 
 Each lane decodes Huffman strings at two symbols a cycle when both codes are
 8 bits or shorter, and one symbol a cycle otherwise. Raw literal bytes and
-table copies move at 4 bytes a cycle or more. The parser runs ahead of the
+table copies move at up to 4 bytes a cycle. The parser runs ahead of the
 Huffman engine, so prefix integers and string headers cost it no cycles. The
-engine decodes one string at a time, so a string's last symbol takes a cycle
-of its own. A lane keeps at least two lookups in flight.
+engine decodes one string at a time, so the last symbol of a string of odd
+length takes a cycle of its own. A lane keeps up to two dynamic and three
+static lookups in flight. Specification, Throughput gives the lane cycles of
+each kind of field content.
 
-The ingress holds one beat for each lane and streams a job into its lane at
-the lane's pace. The next job starts only when the current one has entered
-its lane, so long jobs are fed to one lane at a time. Header blocks of
-ordinary size are short enough that all lanes stay busy.
+A lane reads its input at the rate at which it decodes it: up to 4 bytes a
+cycle of raw literals, and about 1.5 bytes a cycle of Huffman text of short
+codes (two symbols of 5 to 8 bits). The ingress writes one beat a cycle, so
+it waits only while the job it routes does not fit the free part of its
+lane's queue. Let jobs of *L* beats go round robin to the lanes, and let *D*
+be the beats that a lane holds, its queue of ``INPUT_DEPTH`` and the two
+slots of its byte buffer. The ingress leaves each lane with *D* beats and
+returns to it after routing a job to each of the other ``LANES`` - 1 lanes.
+In that time the lane must not run dry, and the ingress must have routed
+the rest of its job, so every lane stays busy when
+
+    *D* >= *L* x (``LANES`` - 1) / ``LANES``.
+
+With ``INPUT_DEPTH`` of 9, *D* is 11 beats, and jobs of up to 16 beats
+(256 bytes) keep three lanes busy. The jobs of the specification's workload
+(RFC 7541 C.4 and C.6 blocks, QPACK sections of three static and three
+dynamic references) are at most 5 beats, and request and response blocks
+with Huffman-coded paths, cookies and request ids are 5 to 8 beats, so the
+ingress waits for no lane on either. Huffman-only header blocks of ten
+literal field lines of short codes are 24 to 29 beats and would need a queue
+of 16. Each beat of queue costs 134 flops a lane, so the depth holds the
+jobs of ordinary header blocks whole and leaves long Huffman-only jobs
+limited by the ingress. In runs of these three workloads over four
+connections with the ingress always full and the egress always ready, the
+figures were 6.14, 6.23 and 3.05 bytes a cycle with a queue of 9 beats, and
+the Huffman-only workload reached 3.99 with 13 and 5.28 with 17, against its
+engine bound of 5.94.
