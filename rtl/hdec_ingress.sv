@@ -148,26 +148,64 @@ module hdec_ingress
 
   // input queue a lane
   // a job's beats enter the queue at the ingress rate, so the next job can be routed while the lane
-  // still decodes this one, and the lane writes the head beat straight into its byte slots
+  // still decodes this one, and the lane writes the head beat straight into its byte slots. The pointers
+  // are one-hot, so that the head is one AND-OR level over the entries.
   for (genvar l = 0; l < LANES; l++) begin : lane
-    logic               bus_valid;
-    logic [133:0]       head;
-    logic [QUEUE_W-1:0] used;
+    logic                   bus_valid;
+    logic                   push;
+    logic                   pop;
+    logic [INPUT_DEPTH-1:0] write_hot;
+    logic [INPUT_DEPTH-1:0] read_hot;
+    logic [QUEUE_W-1:0]     used;
+    logic [133:0]           entry [INPUT_DEPTH];
+    logic [133:0]           head;
 
     assign bus_valid = streaming ? (head_valid & (stream_lane == 3'(l))) : (rp_valid & (rp_lane == 3'(l)));
     assign bus_ready[l] = used != QUEUE_W'(INPUT_DEPTH);
+    assign push = bus_valid & bus_ready[l];
+    assign pop = in_valid[l] & in_ready[l];
 
-    hdec_lane_fifo #(.WIDTH(134), .DEPTH(INPUT_DEPTH)) u_queue (
-      .clk(clk),
-      .rst(rst),
-      .scan_en(scan_en),
-      .clear(1'b0),
-      .push(bus_valid & bus_ready[l]),
-      .push_data({bus_last, bus_count, bus_data}),
-      .pop(in_valid[l] & in_ready[l]),
-      .head(head),
-      .used(used)
-    );
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_hot <= INPUT_DEPTH'(1);
+        read_hot <= INPUT_DEPTH'(1);
+        used <= '0;
+      end else begin
+        if (push) begin
+          write_hot <= {write_hot[INPUT_DEPTH-2:0], write_hot[INPUT_DEPTH-1]};
+        end
+        if (pop) begin
+          read_hot <= {read_hot[INPUT_DEPTH-2:0], read_hot[INPUT_DEPTH-1]};
+        end
+        used <= used + QUEUE_W'(push) - QUEUE_W'(pop);
+      end
+    end
+
+    for (genvar e = 0; e < INPUT_DEPTH; e++) begin : g_entry
+      logic         gclk;
+      logic [133:0] beat;
+
+      hdec_clock_gate u_gate (
+        .clk(clk),
+        .enable(push & write_hot[e]),
+        .rst(rst),
+        .scan_en(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        beat <= {bus_last, bus_count, bus_data};
+      end
+
+      assign entry[e] = beat;
+    end
+
+    always_comb begin
+      head = '0;
+      for (int e = 0; e < INPUT_DEPTH; e++) begin
+        head = head | ({134{read_hot[e]}} & entry[e]);
+      end
+    end
 
     assign lane_level[QUEUE_W*l +: QUEUE_W] = used;
     assign in_valid[l] = used != '0;
