@@ -560,7 +560,8 @@ Contention
    * - a static-table write and decode
      - the write is refused (status 2) while decode is enabled
    * - two lanes on the static tables
-     - round robin among lanes, one lookup at a time
+     - round robin among the lanes that ask a table, one new lookup a cycle
+       for each table, and each lane answered in the order of its lookups
    * - a correction write-back and an insert write (copies included) to
        the same bank and row (release 1.2)
      - the granted write wins: a write in the correction's cycle stops the
