@@ -32,8 +32,8 @@ Unit map
    * - ``hdec``
      - top: reset synchronizers, clock gates, units, scan ports
    * - ``hdec_ingress``
-     - ingress skid register, block framing, an input queue of nine beats
-       a lane
+     - ingress skid register, block framing, an input queue of two beats a
+       lane
    * - ``hdec_dispatch``
      - job assignment, connection and stream order, QPACK prefix decode,
        parking and replay, commands, records for closed connections
@@ -85,9 +85,11 @@ the connection; the predecessor of a field section is the previous section of
 the same connection and stream. A lane holds at most two jobs, one running
 and one queued. A job with no predecessor in a lane goes to an idle lane,
 the lowest first, or else to the lane with room whose input queue holds the
-fewest beats.
+fewest beats. While the queue is shorter than four beats, a job of more than
+one beat goes only to an idle lane, because behind a running job it would
+hold the ingress until that job ends.
 
-The ingress keeps an input queue of nine beats (``INPUT_DEPTH``) for each
+The ingress keeps an input queue of two beats (``INPUT_DEPTH``) for each
 lane, and the lane reads its beats from the head of that queue. The beats of
 a routed job enter the queue at one a cycle while the lane still runs the
 job before, and the dispatcher takes the next job once the last beat is
@@ -406,26 +408,85 @@ A lane reads its input at the rate at which it decodes it: up to 4 bytes a
 cycle of raw literals, and about 1.5 bytes a cycle of Huffman text of short
 codes (two symbols of 5 to 8 bits). The ingress writes one beat a cycle, so
 it waits only while the job it routes does not fit the free part of its
-lane's queue. Let jobs of *L* beats go round robin to the lanes, and let *D*
-be the beats that a lane holds, its queue of ``INPUT_DEPTH`` and the two
-slots of its byte buffer. The ingress leaves each lane with *D* beats and
-returns to it after routing a job to each of the other ``LANES`` - 1 lanes.
-In that time the lane must not run dry, and the ingress must have routed
-the rest of its job, so every lane stays busy when
+lane's queue. A lane reads the beats of a queued job only once it starts
+that job, so a job behind a running one must fit the queue whole, and the
+ingress otherwise waits until the running job ends. Let jobs of *L* beats go
+round robin to the lanes, and let *D* be the beats that a running lane
+holds, its queue of ``INPUT_DEPTH`` and the two slots of its byte buffer.
+The ingress leaves each lane with *D* beats and returns to it after routing
+a job to each of the other ``LANES`` - 1 lanes. In that time the lane must
+not run dry, and the ingress must have routed the rest of its job, so every
+lane stays busy when
 
+    ``INPUT_DEPTH`` >= *L* for a job behind a running one, and
     *D* >= *L* x (``LANES`` - 1) / ``LANES``.
 
-With ``INPUT_DEPTH`` of 9, *D* is 11 beats, and jobs of up to 16 beats
-(256 bytes) keep three lanes busy. The jobs of the specification's workload
-(RFC 7541 C.4 and C.6 blocks, QPACK sections of three static and three
-dynamic references) are at most 5 beats, and request and response blocks
-with Huffman-coded paths, cookies and request ids are 5 to 8 beats, so the
-ingress waits for no lane on either. Huffman-only header blocks of ten
-literal field lines of short codes are 24 to 29 beats and would need a queue
-of 16. Each beat of queue costs 134 flops a lane, so the depth holds the
-jobs of ordinary header blocks whole and leaves long Huffman-only jobs
-limited by the ingress. In runs of these three workloads over four
-connections with the ingress always full and the egress always ready, the
-figures were 6.14, 6.23 and 3.05 bytes a cycle with a queue of 9 beats, and
-the Huffman-only workload reached 3.99 with 13 and 5.28 with 17, against its
-engine bound of 5.94.
+The jobs of the specification's workload (RFC 7541 C.4 and C.6 blocks, and
+QPACK sections of three static and three dynamic references) are at most 5
+beats, and request and response blocks with Huffman-coded paths, cookies and
+request ids are 5 to 8 beats, so both need a queue of 5 beats or more.
+Huffman-only header blocks of ten literal field lines of short codes are 24
+to 29 beats and would need 16.
+
+A beat of queue is 134 flops a lane, about 164 um² of synthesized area for
+the three lanes. The outline was fixed at a starting utilization of 50%
+(Specification, Floorplan), and the floorplan check holds the synthesized
+cells and macros to at most 50.5% of the core, 45,474.7 um², which leaves
+455 um² over the 45,019.8 um² of the frozen RTL for every change. The queue
+is therefore two beats deep. The table gives the figures of the three
+workloads over four connections, with the ingress always full and the
+egress always ready, for each depth of the queue on this RTL. The area is
+that added to the ingress over a depth of 1, which holds as many beats as
+the single beat register of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``INPUT_DEPTH``
+     - Added area (um²)
+     - Specification's workload
+     - Request and response blocks
+     - Huffman-only blocks
+   * - 1
+     - 0
+     - 5.41
+     - 2.88
+     - 2.08
+   * - 2
+     - 164
+     - 5.92
+     - 3.44
+     - 2.17
+   * - 3
+     - 327
+     - 5.96
+     - 4.51
+     - 2.26
+   * - 4
+     - 491
+     - 5.79
+     - 5.91
+     - 2.36
+   * - 5
+     - 655
+     - 6.14
+     - 6.11
+     - 2.47
+   * - 6
+     - 819
+     - 6.16
+     - 6.20
+     - 2.59
+   * - 9
+     - 1,310
+     - 6.14
+     - 6.23
+     - 3.05
+   * - 17
+     - 2,619
+     - 6.14
+     - 6.22
+     - 5.28
+
+The engine bound of the Huffman-only workload is 5.94 (Specification,
+Throughput).
