@@ -428,16 +428,17 @@ request ids are 5 to 8 beats, so both need a queue of 5 beats or more.
 Huffman-only header blocks of ten literal field lines of short codes are 24
 to 29 beats and would need 16.
 
-A beat of queue is 134 flops a lane, about 164 um² of synthesized area for
-the three lanes. The outline was fixed at a starting utilization of 50%
-(Specification, Floorplan), and the floorplan check holds the synthesized
-cells and macros to at most 50.5% of the core, 45,474.7 um², which leaves
-455 um² over the 45,019.8 um² of the frozen RTL for every change. The queue
-is therefore two beats deep. The table gives the figures of the three
-workloads over four connections, with the ingress always full and the
-egress always ready, for each depth of the queue on this RTL. The area is
-that added to the ingress over a depth of 1, which holds as many beats as
-the single beat register of the frozen RTL.
+A beat of queue is 134 flops a lane, about 160 um² of synthesized area for
+the three lanes (the flow's synthesis with depths of 2 and 9). The outline
+was fixed at a starting utilization of 50% (Specification, Floorplan), and
+the floorplan check holds the synthesized cells and macros to at most 50.5%
+of the core, 45,474.7 um², which leaves 455 um² over the 45,019.8 um² of the
+frozen RTL for every change. The queue is therefore two beats deep, and the
+queue, the lane choice and the static tables' pipelines add 233.3 um² to the
+frozen RTL. The table gives the figures of the three workloads over four
+connections, with the ingress always full and the egress always ready, for
+each depth of the queue on this RTL. The area is that added over a depth of
+1, which holds as many beats as the single beat register of the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -453,37 +454,37 @@ the single beat register of the frozen RTL.
      - 2.88
      - 2.08
    * - 2
-     - 164
+     - 160
      - 5.92
      - 3.44
      - 2.17
    * - 3
-     - 327
+     - 320
      - 5.96
      - 4.51
      - 2.26
    * - 4
-     - 491
+     - 480
      - 5.79
      - 5.91
      - 2.36
    * - 5
-     - 655
+     - 640
      - 6.14
      - 6.11
      - 2.47
    * - 6
-     - 819
+     - 800
      - 6.16
      - 6.20
      - 2.59
    * - 9
-     - 1,310
+     - 1,280
      - 6.14
      - 6.23
      - 3.05
    * - 17
-     - 2,619
+     - 2,560
      - 6.14
      - 6.22
      - 5.28
