@@ -415,11 +415,11 @@ round robin to the lanes, and let *D* be the beats that a running lane
 holds, its queue of ``INPUT_DEPTH`` and the two slots of its byte buffer.
 The ingress leaves each lane with *D* beats and returns to it after routing
 a job to each of the other ``LANES`` - 1 lanes. In that time the lane must
-not run dry, and the ingress must have routed the rest of its job, so every
-lane stays busy when
+not run dry, and the ingress must have routed the rest of its job. Every
+lane therefore stays busy when both of these hold:
 
-    ``INPUT_DEPTH`` >= *L* for a job behind a running one, and
-    *D* >= *L* x (``LANES`` - 1) / ``LANES``.
+- ``INPUT_DEPTH`` >= *L*, for a job routed behind a running one
+- *D* >= *L* x (``LANES`` - 1) / ``LANES``
 
 The jobs of the specification's workload (RFC 7541 C.4 and C.6 blocks, and
 QPACK sections of three static and three dynamic references) are at most 5
