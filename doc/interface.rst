@@ -594,7 +594,8 @@ Contention
    * - a static-table write and decode
      - the write is refused (status 2) while decode is enabled
    * - two lanes on the static tables
-     - round robin among lanes, one lookup at a time
+     - round robin among the lanes that ask a table, one new lookup a cycle
+       for each table, and each lane answered in the order of its lookups
    * - a counter clear and a counted event in one cycle
      - the event is counted or not, and the order is free
    * - a counter read while counted events are in flight

@@ -32,7 +32,8 @@ Unit map
    * - ``hdec``
      - top: reset synchronizers, clock gates, units, scan ports
    * - ``hdec_ingress``
-     - ingress skid register, block framing, one beat register per lane
+     - ingress skid register, block framing, an input queue of two beats a
+       lane
    * - ``hdec_dispatch``
      - job assignment, connection and stream order, QPACK prefix decode,
        parking and replay, commands, records for closed connections
@@ -54,7 +55,7 @@ Unit map
      - one ``hdec_sram_2048x39``, (39,32) encode, decode, error injection,
        and from release 1.2 the correction write-back slot
    * - ``hdec_static``
-     - two ``hdec_sram_256x128``, shared lookup port, static load
+     - two ``hdec_sram_256x128``, a lookup pipeline a table, static load
    * - ``hdec_egress``
      - merge of lane output and dispatcher records, egress skid register
    * - ``hdec_ring``
@@ -82,7 +83,17 @@ running in a lane goes to the same lane, behind it. The predecessor of an
 HPACK block or an encoder-stream chunk is the previous table-modifying job of
 the connection; the predecessor of a field section is the previous section of
 the same connection and stream. A lane holds at most two jobs, one running
-and one queued.
+and one queued. A job with no predecessor in a lane goes to an idle lane,
+the lowest first, or else to the lane with room whose input queue holds the
+fewest beats. While the queue is shorter than four beats, a job of more than
+one beat goes only to an idle lane, because behind a running job it would
+hold the ingress until that job ends.
+
+The ingress keeps an input queue of two beats (``INPUT_DEPTH``) for each
+lane, and the lane reads its beats from the head of that queue. The beats of
+a routed job enter the queue at one a cycle while the lane still runs the
+job before, and the dispatcher takes the next job once the last beat is
+queued. A replayed section goes through the same queue.
 
 Dispatcher to lane (per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -241,9 +252,9 @@ of one entry.
 ``ret_hold`` (lane to table manager, one a lane): while it is high, the table
 manager issues no new read request for that lane. The lane raises it while
 its return buffer has 8 or fewer free words, which covers the words already
-in the pipeline. ``st_hold`` does the same for the static port, with room for
-the rows in flight. Insert words of a held lane are still accepted, as long
-as they overwrite none of the lane's unread words. A copy sends its word *k*
+in the pipeline. ``st_hold`` does the same for the static port (Static
+tables). Insert words of a held lane are still accepted, as long as they
+overwrite none of the lane's unread words. A copy sends its word *k*
 only after source word *k* has returned, so this holds for every copy.
 
 Lookup data returns on the crossbar's lane return port as 32-bit words, in
@@ -357,9 +368,28 @@ Static tables (per lane)
 ``st_index[6:0]``, ``st_name_only``. Answer: ``st_rsp_valid``,
 ``st_rsp_error``, ``st_rsp_name_len[7:0]``, ``st_rsp_value_len[7:0]``, then
 the entry's bytes as ``st_data_valid``, ``st_data[127:0]``,
-``st_data_count[4:0]``, ``st_data_last``, 16 bytes a cycle. One lookup is
-served at a time, round robin among lanes. Static load from the registers:
-``ld_valid``, ``ld_table``, ``ld_row[7:0]``, ``ld_data[127:0]``.
+``st_data_count[4:0]``, ``st_data_last``, 16 bytes a cycle. ``st_row_sent``
+marks a row read for the lane that reaches ``st_data_valid`` in the next
+cycle. Answers to a lane come in the order of its lookups. Static load from
+the registers: ``ld_valid``, ``ld_table``, ``ld_row[7:0]``,
+``ld_data[127:0]``.
+
+Each table has its own pipeline on its own macro. A request register takes
+one lookup a cycle, round robin among the lanes that ask that table. The
+macro reads the descriptor row, and the cycle after the read the descriptor
+is answered and its entry is queued, two entries at most. The queued entries
+have their rows read in lookup order, one a cycle. A descriptor is read
+while the queued entries and a descriptor read in the cycle before number
+fewer than two, and a row otherwise, so entries of one row take two reads a
+lookup. The rows of the two tables take turns at one shared answer
+register. A static load takes its table's port for the cycle.
+
+A lane asks a static lookup at most every other cycle and keeps up to three
+in flight, one for each place in its answer queue. ``st_hold`` is a register
+of the lane. It rises when the rows in the lane's row buffer of three, the
+rows marked by ``st_row_sent`` and ``st_data_valid``, and one more for an
+unheld cycle would fill the buffer. A held lane gets no row, and its queued
+entry waits at the head of its table.
 
 Lane to egress (per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,12 +416,97 @@ Throughput
 
 Each lane decodes Huffman strings at two symbols a cycle when both codes are
 8 bits or shorter, and one symbol a cycle otherwise. Raw literal bytes and
-table copies move at 4 bytes a cycle or more. The parser runs ahead of the
+table copies move at up to 4 bytes a cycle. The parser runs ahead of the
 Huffman engine, so prefix integers and string headers cost it no cycles. The
-engine decodes one string at a time, so a string's last symbol takes a cycle
-of its own. A lane keeps at least two lookups in flight.
+engine decodes one string at a time, so the last symbol of a string of odd
+length takes a cycle of its own. A lane keeps up to two dynamic and three
+static lookups in flight. Specification, Throughput gives the lane cycles of
+each kind of field content.
 
-The ingress holds one beat for each lane and streams a job into its lane at
-the lane's pace. The next job starts only when the current one has entered
-its lane, so long jobs are fed to one lane at a time. Header blocks of
-ordinary size are short enough that all lanes stay busy.
+A lane reads its input at the rate at which it decodes it: up to 4 bytes a
+cycle of raw literals, and about 1.5 bytes a cycle of Huffman text of short
+codes (two symbols of 5 to 8 bits). The ingress writes one beat a cycle, so
+it waits only while the job it routes does not fit the free part of its
+lane's queue. A lane reads the beats of a queued job only once it starts
+that job, so a job behind a running one must fit the queue whole, and the
+ingress otherwise waits until the running job ends. Let jobs of *L* beats go
+round robin to the lanes, and let *D* be the beats that a running lane
+holds, its queue of ``INPUT_DEPTH`` and the two slots of its byte buffer.
+The ingress leaves each lane with *D* beats and returns to it after routing
+a job to each of the other ``LANES`` - 1 lanes. In that time the lane must
+not run dry, and the ingress must have routed the rest of its job. Every
+lane therefore stays busy when both of these hold:
+
+- ``INPUT_DEPTH`` >= *L*, for a job routed behind a running one
+- *D* >= *L* x (``LANES`` - 1) / ``LANES``
+
+The jobs of the specification's workload (RFC 7541 C.4 and C.6 blocks, and
+QPACK sections of three static and three dynamic references) are at most 5
+beats, and request and response blocks with Huffman-coded paths, cookies and
+request ids are 5 to 8 beats, so both need a queue of 5 beats or more.
+Huffman-only header blocks of ten literal field lines of short codes are 24
+to 29 beats and would need 16.
+
+A beat of queue is 134 flops a lane, about 160 um² of synthesized area for
+the three lanes (the flow's synthesis with depths of 2 and 9). The outline
+was fixed at a starting utilization of 50% (Specification, Floorplan), and
+the floorplan check holds the synthesized cells and macros to at most 50.5%
+of the core, 45,474.7 um², which leaves 455 um² over the 45,019.8 um² of the
+frozen RTL for every change. The queue is therefore two beats deep, and the
+queue, the lane choice and the static tables' pipelines add 233.3 um² to the
+frozen RTL. The table gives the figures of the three workloads over four
+connections, with the ingress always full and the egress always ready, for
+each depth of the queue on this RTL. The area is that added over a depth of
+1, which holds as many beats as the single beat register of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``INPUT_DEPTH``
+     - Added area (um²)
+     - Specification's workload
+     - Request and response blocks
+     - Huffman-only blocks
+   * - 1
+     - 0
+     - 5.41
+     - 2.88
+     - 2.08
+   * - 2
+     - 160
+     - 5.92
+     - 3.44
+     - 2.17
+   * - 3
+     - 320
+     - 5.96
+     - 4.51
+     - 2.26
+   * - 4
+     - 480
+     - 5.79
+     - 5.91
+     - 2.36
+   * - 5
+     - 640
+     - 6.14
+     - 6.11
+     - 2.47
+   * - 6
+     - 800
+     - 6.16
+     - 6.20
+     - 2.59
+   * - 9
+     - 1,280
+     - 6.14
+     - 6.23
+     - 3.05
+   * - 17
+     - 2,560
+     - 6.14
+     - 6.22
+     - 5.28
+
+The engine bound of the Huffman-only workload is 5.94 (Specification,
+Throughput).

@@ -151,6 +151,7 @@ module hdec
   logic [2:0] rt_lane;
   logic rt_busy;
   logic [2:0] rt_busy_lane;
+  logic [QUEUE_W*LANES-1:0] lane_level;
   logic rp_valid;
   logic rp_ready;
   logic [2:0] rp_lane;
@@ -167,6 +168,7 @@ module hdec
   hdec_ingress u_ingress (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .cfg_decode_enable(cfg_decode_enable),
     .sweep_done(sweep_done),
     .s_axis_tdata(s_axis_tdata),
@@ -185,6 +187,7 @@ module hdec
     .rt_lane(rt_lane),
     .rt_busy(rt_busy),
     .rt_busy_lane(rt_busy_lane),
+    .lane_level(lane_level),
     .rp_valid(rp_valid),
     .rp_ready(rp_ready),
     .rp_lane(rp_lane),
@@ -268,6 +271,7 @@ module hdec
     .rt_lane(rt_lane),
     .rt_busy(rt_busy),
     .rt_busy_lane(rt_busy_lane),
+    .lane_level(lane_level),
     .rp_valid(rp_valid),
     .rp_ready(rp_ready),
     .rp_lane(rp_lane),
@@ -407,6 +411,7 @@ module hdec
   logic [128*LANES-1:0] st_data;
   logic [5*LANES-1:0] st_data_count;
   logic [LANES-1:0] st_data_last;
+  logic [LANES-1:0] st_row_sent;
   logic [LANES-1:0] st_hold;
 
   logic [LANES-1:0] out_valid;
@@ -486,6 +491,7 @@ module hdec
       .st_data(st_data[128*l +: 128]),
       .st_data_count(st_data_count[5*l +: 5]),
       .st_data_last(st_data_last[l]),
+      .st_row_sent(st_row_sent[l]),
       .st_hold(st_hold[l]),
       .out_valid(out_valid[l]),
       .out_ready(out_ready[l]),
@@ -655,6 +661,7 @@ module hdec
     .st_data(st_data),
     .st_data_count(st_data_count),
     .st_data_last(st_data_last),
+    .st_row_sent(st_row_sent),
     .ld_valid(ld_valid),
     .ld_table(ld_table),
     .ld_row(ld_row),

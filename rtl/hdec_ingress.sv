@@ -3,6 +3,7 @@ module hdec_ingress
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   cfg_decode_enable,
   input  logic                   sweep_done,
 
@@ -24,6 +25,7 @@ module hdec_ingress
   input  logic [2:0]             rt_lane,
   output logic                   rt_busy,
   output logic [2:0]             rt_busy_lane,
+  output logic [QUEUE_W*LANES-1:0] lane_level,
 
   input  logic                   rp_valid,
   output logic                   rp_ready,
@@ -144,33 +146,72 @@ module hdec_ingress
   assign bus_count = streaming ? hd_count : rp_count;
   assign bus_last = streaming ? hd_last : rp_last;
 
-  // one beat register a lane
+  // input queue a lane
+  // a job's beats enter the queue at the ingress rate, so the next job can be routed while the lane
+  // still decodes this one, and the lane writes the head beat straight into its byte slots. The pointers
+  // are one-hot, so that the head is one AND-OR level over the entries.
   for (genvar l = 0; l < LANES; l++) begin : lane
-    logic         bus_valid;
-    logic         held;
-    logic [133:0] beat;
+    logic                   bus_valid;
+    logic                   push;
+    logic                   pop;
+    logic [INPUT_DEPTH-1:0] write_hot;
+    logic [INPUT_DEPTH-1:0] read_hot;
+    logic [QUEUE_W-1:0]     used;
+    logic [133:0]           entry [INPUT_DEPTH];
+    logic [133:0]           head;
 
     assign bus_valid = streaming ? (head_valid & (stream_lane == 3'(l))) : (rp_valid & (rp_lane == 3'(l)));
-    assign bus_ready[l] = ~held | in_ready[l];
+    assign bus_ready[l] = used != QUEUE_W'(INPUT_DEPTH);
+    assign push = bus_valid & bus_ready[l];
+    assign pop = in_valid[l] & in_ready[l];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        held <= 1'b0;
-      end else if (bus_ready[l]) begin
-        held <= bus_valid;
+        write_hot <= INPUT_DEPTH'(1);
+        read_hot <= INPUT_DEPTH'(1);
+        used <= '0;
+      end else begin
+        if (push) begin
+          write_hot <= {write_hot[INPUT_DEPTH-2:0], write_hot[INPUT_DEPTH-1]};
+        end
+        if (pop) begin
+          read_hot <= {read_hot[INPUT_DEPTH-2:0], read_hot[INPUT_DEPTH-1]};
+        end
+        used <= used + QUEUE_W'(push) - QUEUE_W'(pop);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (bus_valid & bus_ready[l]) begin
+    for (genvar e = 0; e < INPUT_DEPTH; e++) begin : g_entry
+      logic         gclk;
+      logic [133:0] beat;
+
+      hdec_clock_gate u_gate (
+        .clk(clk),
+        .enable(push & write_hot[e]),
+        .rst(rst),
+        .scan_en(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk) begin
         beat <= {bus_last, bus_count, bus_data};
       end
+
+      assign entry[e] = beat;
     end
 
-    assign in_valid[l] = held;
-    assign in_data[128*l +: 128] = beat[127:0];
-    assign in_count[5*l +: 5] = beat[132:128];
-    assign in_last[l] = beat[133];
+    always_comb begin
+      head = '0;
+      for (int e = 0; e < INPUT_DEPTH; e++) begin
+        head = head | ({134{read_hot[e]}} & entry[e]);
+      end
+    end
+
+    assign lane_level[QUEUE_W*l +: QUEUE_W] = used;
+    assign in_valid[l] = used != '0;
+    assign in_data[128*l +: 128] = head[127:0];
+    assign in_count[5*l +: 5] = head[132:128];
+    assign in_last[l] = head[133];
   end
 
 endmodule
