@@ -32,7 +32,7 @@ Unit map
    * - ``hdec``
      - top: reset synchronizers, clock gates, units, scan ports
    * - ``hdec_ingress``
-     - ingress skid register, block framing, an input queue of two beats a
+     - ingress skid register, block framing, an input queue of five beats a
        lane
    * - ``hdec_dispatch``
      - job assignment, connection and stream order, QPACK prefix decode,
@@ -85,11 +85,9 @@ the connection; the predecessor of a field section is the previous section of
 the same connection and stream. A lane holds at most two jobs, one running
 and one queued. A job with no predecessor in a lane goes to an idle lane,
 the lowest first, or else to the lane with room whose input queue holds the
-fewest beats. While the queue is shorter than four beats, a job of more than
-one beat goes only to an idle lane, because behind a running job it would
-hold the ingress until that job ends.
+fewest beats.
 
-The ingress keeps an input queue of two beats (``INPUT_DEPTH``) for each
+The ingress keeps an input queue of five beats (``INPUT_DEPTH``) for each
 lane, and the lane reads its beats from the head of that queue. The beats of
 a routed job enter the queue at one a cycle while the lane still runs the
 job before, and the dispatcher takes the next job once the last beat is
@@ -448,65 +446,38 @@ Huffman-only header blocks of ten literal field lines of short codes are 24
 to 29 beats and would need 16.
 
 A beat of queue is 134 flops a lane, about 160 um² of synthesized area for
-the three lanes (the flow's synthesis with depths of 2 and 9). The outline
-was fixed at a starting utilization of 50% (Specification, Floorplan), and
-the floorplan check holds the synthesized cells and macros to at most 50.5%
-of the core, 45,474.7 um², which leaves 455 um² over the 45,019.8 um² of the
-frozen RTL for every change. The queue is therefore two beats deep, and the
-queue, the lane choice and the static tables' pipelines add 233.3 um² to the
-frozen RTL. The table gives the figures of the three workloads over four
-connections, with the ingress always full and the egress always ready, for
-each depth of the queue on this RTL. The area is that added over a depth of
-1, which holds as many beats as the single beat register of the frozen RTL.
+the three lanes (the flow's synthesis with depths of 2 and 9). The queue is
+five beats deep. The table gives the figures of the bench's windows
+(Verification, Throughput) for three depths, each from ``signoff run
+--only bench`` on this RTL with only ``INPUT_DEPTH`` changed.
 
 .. list-table::
    :header-rows: 1
 
    * - ``INPUT_DEPTH``
-     - Added area (um²)
      - Specification's workload
      - Request and response blocks
      - Huffman-only blocks
-   * - 1
-     - 0
-     - 5.41
-     - 2.88
-     - 2.08
    * - 2
-     - 160
-     - 5.92
-     - 3.44
-     - 2.17
-   * - 3
-     - 320
-     - 5.96
-     - 4.51
-     - 2.26
-   * - 4
-     - 480
-     - 5.79
-     - 5.91
-     - 2.36
+     - 5.27
+     - 3.63
+     - 2.21
    * - 5
-     - 640
-     - 6.14
-     - 6.11
-     - 2.47
+     - 5.42
+     - 6.72
+     - 2.48
    * - 6
-     - 800
-     - 6.16
-     - 6.20
-     - 2.59
-   * - 9
-     - 1,280
-     - 6.14
-     - 6.23
-     - 3.05
-   * - 17
-     - 2,560
-     - 6.14
-     - 6.22
-     - 5.28
+     - 5.47
+     - 6.77
+     - 2.58
 
-The engine bound of the Huffman-only workload is 5.94 (Specification,
-Throughput).
+The Huffman-only blocks of 24 to 29 beats do not fit a queue behind a
+running job, so each holds the ingress until its lane has read most of it.
+What limits the specification's workload at 5.4 bytes a cycle has not been
+traced. The engine bound of the Huffman-only workload is 5.94
+(Specification, Throughput).
+
+The outline was fixed at a starting utilization of 50% (Specification,
+Floorplan). The repaired RTL, at 46,539.8 um² of synthesized cells and
+macros against 45,019.8 um² for the frozen RTL, fills 51.7% of the core
+(``make synth``), which is an open miss of that target.

@@ -595,8 +595,6 @@ module hdec_dispatch
   // a job for a busy lane goes to the one with the fewest input beats queued. With a queue of fewer than
   // four beats, a job of more than one beat behind a running one would hold the ingress until that job
   // ends, so such a job waits for an idle lane.
-  localparam bit SHORT_QUEUE = INPUT_DEPTH < 4;
-
   logic [LANES-1:0] usable;
   logic [2:0]       least;
 
@@ -627,7 +625,7 @@ module hdec_dispatch
       end
     end
     pred_room <= |(target & lane_room);
-    free_valid <= (look_replay | hd_last | ~SHORT_QUEUE) ? |usable : |(usable & lane_idle);
+    free_valid <= |usable;
     free_lane <= least;
     for (int l = LANES - 1; l >= 0; l--) begin
       if (usable[l] & lane_idle[l]) begin
