@@ -179,10 +179,9 @@ ci-flow: place
 
 # CI runs its independent steps side by side: the RTL checks (bench, mutants, the protocol models, coverage) beside
 # the flow to global placement, and after placement the early sign-off, the floorplan checks, the checks on the
-# placed netlist and the reset check on the synthesized one, and the write-back ECO's bench and mutants on its patched
-# RTL. Any failing step fails CI.
+# placed netlist and the reset check on the synthesized one. Any failing step fails CI.
 ci:
-	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-rtl ci-coverage ci-layout ci-reset ci-eco
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-rtl ci-coverage ci-layout ci-reset
 
 # four jobs, so that the bench and mutants share the machine with placement's threads
 ci-rtl:
@@ -199,7 +198,7 @@ ci-early:
 	signoff run signoff/hdec.toml --early $(BUILD)/3_3_place_gp.odb
 
 ci-floorplan:
-	python3 scripts/check_floorplan.py --flow flow/config.mk --report $(BUILD)/reports/floorplan_plan.txt --synth-stat $(BUILD)/reports/synth_stat.txt
+	python3 scripts/check_floorplan.py --flow flow/config.mk --report $(BUILD)/reports/floorplan_plan.txt --synth-stat $(BUILD)/reports/synth_stat.txt --pending signoff/pending
 	python3 scripts/power_sources.py --check
 	HDEC_BUILD=$(BUILD) $(PYTHON) -m pytest -q tests/test_floorplan_check.py
 

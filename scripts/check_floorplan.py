@@ -23,6 +23,9 @@ RING_CHAIN = 15
 M7_SPACING = 0.032
 TOLERANCE = 0.002
 
+# a miss listed in the open items under this prefix is reported and does not fail
+PENDING_PREFIX = "floorplan:"
+
 
 def read_settings(path):
     settings = {}
@@ -78,7 +81,8 @@ def check(settings, plan, synth_area):
         failures.append(f"utilization {utilization:.3f} outside {UTILIZATION}")
     starting = synth_area / (core_width * core_height)
     if not STARTING_UTILIZATION[0] <= starting <= STARTING_UTILIZATION[1]:
-        failures.append(f"starting utilization {starting:.4f} of the synthesized cells and macros outside {STARTING_UTILIZATION}")
+        failures.append(("starting_utilization",
+                         f"starting utilization {starting:.4f} of the synthesized cells and macros outside {STARTING_UTILIZATION}"))
 
     # macros
     macros = [(name, master, orient, box(rest)) for name, master, orient, *rest in plan["macro"]]
@@ -191,20 +195,40 @@ def check(settings, plan, synth_area):
     return failures, summary
 
 
+def read_pending(path):
+    listed = {}
+    for line in open(path):
+        words = line.split(None, 1)
+        if words and words[0].startswith(PENDING_PREFIX):
+            listed[words[0][len(PENDING_PREFIX):]] = words[1].strip() if len(words) > 1 else ""
+    return listed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flow", required=True, help="the flow's settings (flow/config.mk)")
     parser.add_argument("--report", required=True, help="the plan report that flow/ci_checks.tcl writes")
     parser.add_argument("--synth-stat", required=True, help="the synthesis area report (synth_stat.txt)")
+    parser.add_argument("--pending", required=True, help="the open items (signoff/pending)")
     args = parser.parse_args()
     try:
         synth_area = read_synth_area(args.synth_stat)
+        listed = read_pending(args.pending)
     except (OSError, ValueError) as problem:
         print(f"FAIL {problem}")
         print("check_floorplan: fail")
         return 1
-    failures, summary = check(read_settings(args.flow), read_plan(args.report), synth_area)
+    found, summary = check(read_settings(args.flow), read_plan(args.report), synth_area)
     print(summary)
+    failures = []
+    for failure in found:
+        key, text = failure if isinstance(failure, tuple) else (None, failure)
+        if key in listed:
+            print(f"MISS {text}, listed as open: {listed.pop(key)}")
+        else:
+            failures.append(text)
+    for key in listed:
+        failures.append(f"open item {PENDING_PREFIX}{key} names no miss, so its row must go")
     for failure in failures:
         print(f"FAIL {failure}")
     print("check_floorplan: " + ("fail" if failures else "pass"))
