@@ -288,3 +288,14 @@ are estimates.
      - not measured
      - not run
      - ``r23_writeback_eco_late_slot.rst``
+   * - 25
+     - bec5c4e (repairs after release 1.1, before the input queues)
+     - global route
+     - 88,449 synthesized
+     - 55% after the global-route repair
+     - -92.6 on global routes
+     - -4.37
+     - -7.7
+     - 0
+     - not run
+     - ``r25_repaired_rtl_trial.rst``
