@@ -16,7 +16,7 @@ eco-src:
 eco-rtl: eco-src
 	signoff run signoff/hdec_eco.toml --only lock,design,bench,mutants -j $(THREADS)
 
-# in CI, beside the release's own RTL checks
+# the write-back's RTL checks, at the commit whose RTL its patches fit
 ci-eco:
 	$(MAKE) --no-print-directory eco-rtl THREADS=4
 	$(MAKE) --no-print-directory eco-upset-run
