@@ -1990,10 +1990,34 @@ def resubmit_state(case):
     case.drain()
 
 
+# the resubmit record of a section taken out of the store must wait for the section of its stream that
+# still decodes in a lane
+def resubmit_behind_running(case):
+    label(case, 'resubmit_behind_running')
+    open_connections(case, {9: config(True, 2048, 16)})
+    big = ('x-big', 'b' * 120)
+    case.job(9, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert(*big), headers=[])
+    case.drain()
+    blocked = q_prefix(2, 2) + q_dynamic(1, 2)
+    case.job(9, 0xA, m.KIND_SECTION, q_prefix(1, 1) + q_dynamic(0, 1) * 60, headers=[big] * 60)
+    assert case.job(9, 0xA, m.KIND_SECTION, blocked) == []
+    for stream in range(0x100, 0x10F):
+        assert case.job(9, stream, m.KIND_SECTION, blocked) == []
+    assert len(case.model.parked) == m.STORE_SLOTS
+    assert [b.resubmit for b in case.job(9, 0xA, m.KIND_SECTION, blocked)] == [True, True]
+    beats = case.job(9, ENCODER_STREAM, m.KIND_ENCODER, e_insert('k', 'v'), headers=[])
+    assert len([b for b in beats if b.last]) == 16 and not [b for b in beats if b.stream == 0xA]
+    case.drain()
+    assert case.read_counter(m.REG_RESUBMITS) == 2
+    case.command(9, m.CMD_RESUME)
+    case.drain()
+
+
 def blocked_cases():
     controls, failing = parked_cases()[:3], parked_cases()[3:]
     return controls + [('resubmit_full_store_order', resubmit_full_store),
-                       ('resubmit_state_order', resubmit_state)] + failing
+                       ('resubmit_state_order', resubmit_state),
+                       ('resubmit_behind_running', resubmit_behind_running)] + failing
 
 
 # cases that end a run: its controls first, since the first hang ends the run
