@@ -1691,6 +1691,7 @@ def edges(case):
     replay_lanes(case)
     huffman_pairs(case)
     wide_indices(case)
+    cut_beats(case)
     case.read_counter(m.REG_CLOSES)
     case.memory_counters()
     case.end()
@@ -1784,6 +1785,98 @@ def wide_indices(case):
     case.drain()
     case.job(20, 20, m.KIND_SECTION, q_prefix(300, 0) + q_post_base(243, 0))
     case.drain()
+
+
+def offer_pieces(case, conn, stream, kind, payload, sizes, headers=None):
+    payload = bytes(payload)
+    assert sum(sizes) == len(payload) and min(sizes) >= 1 and max(sizes) <= 16
+    tuser = conn | stream << 5 | kind << 37
+    start = 0
+    for k, size in enumerate(sizes):
+        chunk = payload[start:start + size]
+        start += size
+        case.emit(OP_BEAT, int.from_bytes(chunk, 'little') | ((1 << size) - 1) << 128
+                  | int(k == len(sizes) - 1) << 144 | tuser << 145)
+    return case.finish(conn, stream, kind, payload, len(sizes), headers)
+
+
+def random_sizes(generator, length):
+    sizes = []
+    while sum(sizes) < length:
+        sizes.append(min(generator.randint(1, 16), length - sum(sizes)))
+    return sizes
+
+
+def offset_sizes(first, length):
+    rest = length - first
+    return [first] + [16] * (rest // 16) + ([rest % 16] if rest % 16 else [])
+
+
+def cut_beats(case):
+    # the bytes of a beat follow those of the beat before whatever its length, so every field must
+    # decode alike when a job comes in beats of 1 to 16 bytes; long jobs of other connections keep the
+    # lower lanes busy so that each lane takes a share
+    case.comment('jobs in beats of 1 to 16 bytes, in each lane')
+    generator = random.Random(41)
+    big = ('x-big', 'b' * 120)
+    holders = (24, 25)
+    hpack_conn, qpack_conn = 26, 27
+    open_conns(case, {24: config(), 25: config(), hpack_conn: config(), qpack_conn: config(True, 2048, 4)})
+    for holder in holders:
+        case.job(holder, 1, m.KIND_HPACK, hp_literal(*big, 'inc'), headers=[big])
+    case.drain()
+
+    def fields(count):
+        chosen = [HUFFMAN_TEXT[generator.randrange(len(HUFFMAN_TEXT))] for _ in range(count)]
+        return [(name, value[:generator.randint(1, len(value))]) for name, value in chosen]
+
+    def hold(lane, stream):
+        for holder in holders[:lane]:
+            case.job(holder, stream, m.KIND_HPACK, hp_indexed(62) * 4, headers=[big] * 4)
+
+    for lane in range(m.LANES):
+        hold(lane, 3 + 2 * lane)
+        headers = fields(8)
+        payload = b''.join(hp_literal(n, v, 'none', coded=k % 2 == 1) for k, (n, v) in enumerate(headers))
+        payload = hp_indexed(2) + payload + hp_literal(4, '/cut/beats/%d' % lane) + hp_indexed(8)
+        offer_pieces(case, hpack_conn, 1 + 2 * lane, m.KIND_HPACK, payload, random_sizes(generator, len(payload)),
+                     headers=[(':method', 'GET')] + headers + [(':path', '/cut/beats/%d' % lane), (':status', '200')])
+        case.drain()
+
+        hold(lane, 21 + 2 * lane)
+        inserted = [('x-cut-%d' % k, 'cut-value-%d-%d' % (lane, k)) for k in range(6)]
+        chunk = (e_capacity(2048) if lane == 0 else b'') + b''.join(e_insert(n, v, coded=k % 2 == 0)
+                                                                   for k, (n, v) in enumerate(inserted))
+        offer_pieces(case, qpack_conn, ENCODER_STREAM | qpack_conn, m.KIND_ENCODER, chunk,
+                     random_sizes(generator, len(chunk)), headers=[])
+        case.drain()
+
+        hold(lane, 41 + 2 * lane)
+        count = 6 * (lane + 1)
+        headers = fields(4)
+        section = (q_prefix(count, count) + b''.join(q_dynamic(count - 1 - k, count) for k in range(6))
+                   + b''.join(q_literal(n, v, coded=k % 2 == 0) for k, (n, v) in enumerate(headers))
+                   + q_static(25))
+        offer_pieces(case, qpack_conn, 4 * lane, m.KIND_SECTION, section, random_sizes(generator, len(section)),
+                     headers=inserted[::-1] + headers + [(':status', '200')])
+        case.drain()
+
+    # a long Huffman value is fed four bytes at a time and slower than it arrives, so the input ring fills
+    # up; a first beat of each length from 1 to 15, with the value starting at the same offset in a word,
+    # puts the write position at every offset within a slot when the ring is full
+    case.comment('long huffman values after a first beat of 1 to 15 bytes, in each lane')
+    value = ''.join(v for _, v in HUFFMAN_TEXT)[:200]
+    for lane in range(m.LANES):
+        for first in range(1, 16):
+            stream = 61 + 32 * lane + 2 * first
+            name = 'x-long'
+            while (len(hp_literal(name, value, 'none', coded=True)) - len(HUFFMAN.encode(value.encode()))) % 4 != first % 4:
+                name += 'n'
+            hold(lane, stream)
+            payload = hp_literal(name, value, 'none', coded=True)
+            offer_pieces(case, hpack_conn, stream, m.KIND_HPACK, payload, offset_sizes(first, len(payload)),
+                         headers=[(name, value)])
+            case.drain()
 
 
 def symbols_with_codes(lengths, lower=False):
