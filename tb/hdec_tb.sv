@@ -13,6 +13,8 @@ module hdec_tb;
   localparam int TAIL_CYCLES = 200;
   localparam int SWEEP_POLLS = 256;
   localparam int FAILURE_LIMIT = 50;
+  localparam int ENGINE_ALLOWANCE_PERCENT = 5;
+  localparam int ENGINE_ALLOWANCE_CYCLES = 40;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_BEAT = 8'h01;
@@ -291,6 +293,8 @@ module hdec_tb;
   logic started = 1'b0;
   int unsigned decode_windows = 0;
   real decode_lowest = 0.0;
+  int unsigned engine_windows = 0;
+  real engine_worst = 0.0;
 
   // core side state
   int unsigned core_cycle = 0;
@@ -578,8 +582,12 @@ module hdec_tb;
         end
         OP_MARK_END: begin
           drain(int'(barrier), barrier, FINAL_DRAIN_CYCLES);
-          report_window(commands[barrier][7:0], commands[barrier][8], egress_bytes - window_start_bytes,
-                        core_cycle - window_start_cycle);
+          if (commands[barrier][47:16] != 0) begin
+            check_engine(commands[barrier][47:16], egress_bytes - window_start_bytes, core_cycle - window_start_cycle);
+          end else begin
+            report_window(commands[barrier][7:0], commands[barrier][8], egress_bytes - window_start_bytes,
+                          core_cycle - window_start_cycle);
+          end
         end
         default: begin
           drain(int'(barrier), barrier, FINAL_DRAIN_CYCLES);
@@ -589,6 +597,10 @@ module hdec_tb;
               @(posedge core_clk);
             end
             $display("FIGURE lanes %0d", lanes);
+          end
+          if (engine_windows != 0) begin
+            $display("bench: %0d engine windows, the slowest %0.1f%% over its engine cycles", engine_windows,
+                     100.0 * (engine_worst - 1.0));
           end
           if (decode_windows != 0) begin
             $display("FIGURE decode_bytes_per_cycle %0.3f", decode_lowest);
@@ -642,6 +654,22 @@ module hdec_tb;
       end
     end
   endtask
+
+  // the window's job runs in one lane, and the command gives the engine cycles that its strings take
+  function automatic void check_engine(int unsigned engine, longint unsigned bytes, int unsigned cycles);
+    int unsigned limit;
+    real ratio;
+    limit = engine + engine * ENGINE_ALLOWANCE_PERCENT / 100 + ENGINE_ALLOWANCE_CYCLES;
+    ratio = real'(cycles) / real'(engine);
+    $display("bench: engine window of %0d bytes in %0d cycles, %0d engine cycles, limit %0d", bytes, cycles, engine, limit);
+    if (bytes == 0) begin
+      fail(-1, "engine window is empty");
+    end else if (cycles > limit) begin
+      fail(-1, $sformatf("engine window took %0d cycles, over its limit of %0d for %0d engine cycles", cycles, limit, engine));
+    end
+    engine_worst = engine_windows == 0 || ratio > engine_worst ? ratio : engine_worst;
+    engine_windows = engine_windows + 1;
+  endfunction
 
   function automatic void check_leftover();
     stream_key_t key;

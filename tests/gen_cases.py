@@ -1690,6 +1690,7 @@ def edges(case):
     failed_field_lanes(case)
     replay_lanes(case)
     huffman_pairs(case)
+    engine_rate(case)
     wide_indices(case)
     cut_beats(case)
     case.read_counter(m.REG_CLOSES)
@@ -1920,6 +1921,63 @@ def huffman_pairs(case):
         send(conns[2 * k % 4], 4 * k + 8, 10)
         send(conns[(2 * k + 1) % 4], 4 * k + 8, 10)
     case.mark_end(FIGURE_HUFFMAN_PAIRS)
+
+
+def engine_cycles(strings):
+    # Specification, Throughput: one cycle for a pair of successive codes of at most 8 bits in a string,
+    # and one for each other symbol
+    cycles = 0
+    for text in strings:
+        k = 0
+        while k < len(text):
+            short = huffman.CODES[ord(text[k])][1] <= 8
+            k += 2 if short and k + 1 < len(text) and huffman.CODES[ord(text[k + 1])][1] <= 8 else 1
+            cycles += 1
+    return cycles
+
+
+def engine_rate(case):
+    # one Huffman job at a time, with short jobs of other connections holding the lanes below it; a
+    # symbol whose code is longer than 8 bits after each pair of a window's code lengths makes every
+    # pair start at the head of the engine's window
+    case.comment('huffman engine cycles in each lane')
+    generator = random.Random(97)
+    lengths = range(5, 9)
+    long_codes = symbols_with_codes([10])
+    big = ('x-big', 'b' * 120)
+    holders = (28, 29)
+    conn = 30
+    open_conns(case, {28: config(), 29: config(), conn: config()})
+    for holder in holders:
+        case.job(holder, 1, m.KIND_HPACK, hp_literal(*big, 'inc'), headers=[big])
+    case.drain()
+
+    streams = iter(range(1, 1000, 2))
+
+    def window(lane, headers):
+        stream = next(streams)
+        for holder in holders[:lane]:
+            case.job(holder, stream, m.KIND_HPACK, hp_indexed(62) * 3, headers=[big] * 3)
+        payload = b''.join(hp_literal(n, v, 'none', coded=True) for n, v in headers)
+        cycles = engine_cycles([text for field in headers for text in field])
+        case.mark_start()
+        case.job(conn, stream, m.KIND_HPACK, payload, headers=headers)
+        case.mark_end(cycles << 16)
+
+    for lane in range(m.LANES):
+        names, values = symbols_with_codes(lengths, True), symbols_with_codes(lengths)
+        window(lane, [(''.join(generator.choice(names) for _ in range(generator.randint(6, 16))),
+                       ''.join(generator.choice(values) for _ in range(generator.randint(40, 80))))
+                      for _ in range(24)])
+        for first in lengths:
+            for second in lengths:
+                heads, tails = symbols_with_codes([first]), symbols_with_codes([second])
+
+                def text():
+                    return ''.join(generator.choice(heads) + generator.choice(tails) + generator.choice(long_codes)
+                                   for _ in range(6))
+
+                window(lane, [(text(), text()) for _ in range(8)])
 
 
 # named cases at the ports: every job answered, and each stream in arrival order
