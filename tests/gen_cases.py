@@ -1690,7 +1690,9 @@ def edges(case):
     failed_field_lanes(case)
     replay_lanes(case)
     huffman_pairs(case)
+    engine_rate(case)
     wide_indices(case)
+    cut_beats(case)
     case.read_counter(m.REG_CLOSES)
     case.memory_counters()
     case.end()
@@ -1786,6 +1788,98 @@ def wide_indices(case):
     case.drain()
 
 
+def offer_pieces(case, conn, stream, kind, payload, sizes, headers=None):
+    payload = bytes(payload)
+    assert sum(sizes) == len(payload) and min(sizes) >= 1 and max(sizes) <= 16
+    tuser = conn | stream << 5 | kind << 37
+    start = 0
+    for k, size in enumerate(sizes):
+        chunk = payload[start:start + size]
+        start += size
+        case.emit(OP_BEAT, int.from_bytes(chunk, 'little') | ((1 << size) - 1) << 128
+                  | int(k == len(sizes) - 1) << 144 | tuser << 145)
+    return case.finish(conn, stream, kind, payload, len(sizes), headers)
+
+
+def random_sizes(generator, length):
+    sizes = []
+    while sum(sizes) < length:
+        sizes.append(min(generator.randint(1, 16), length - sum(sizes)))
+    return sizes
+
+
+def offset_sizes(first, length):
+    rest = length - first
+    return [first] + [16] * (rest // 16) + ([rest % 16] if rest % 16 else [])
+
+
+def cut_beats(case):
+    # the bytes of a beat follow those of the beat before whatever its length, so every field must
+    # decode alike when a job comes in beats of 1 to 16 bytes; long jobs of other connections keep the
+    # lower lanes busy so that each lane takes a share
+    case.comment('jobs in beats of 1 to 16 bytes, in each lane')
+    generator = random.Random(41)
+    big = ('x-big', 'b' * 120)
+    holders = (24, 25)
+    hpack_conn, qpack_conn = 26, 27
+    open_conns(case, {24: config(), 25: config(), hpack_conn: config(), qpack_conn: config(True, 2048, 4)})
+    for holder in holders:
+        case.job(holder, 1, m.KIND_HPACK, hp_literal(*big, 'inc'), headers=[big])
+    case.drain()
+
+    def fields(count):
+        chosen = [HUFFMAN_TEXT[generator.randrange(len(HUFFMAN_TEXT))] for _ in range(count)]
+        return [(name, value[:generator.randint(1, len(value))]) for name, value in chosen]
+
+    def hold(lane, stream):
+        for holder in holders[:lane]:
+            case.job(holder, stream, m.KIND_HPACK, hp_indexed(62) * 4, headers=[big] * 4)
+
+    for lane in range(m.LANES):
+        hold(lane, 3 + 2 * lane)
+        headers = fields(8)
+        payload = b''.join(hp_literal(n, v, 'none', coded=k % 2 == 1) for k, (n, v) in enumerate(headers))
+        payload = hp_indexed(2) + payload + hp_literal(4, '/cut/beats/%d' % lane) + hp_indexed(8)
+        offer_pieces(case, hpack_conn, 1 + 2 * lane, m.KIND_HPACK, payload, random_sizes(generator, len(payload)),
+                     headers=[(':method', 'GET')] + headers + [(':path', '/cut/beats/%d' % lane), (':status', '200')])
+        case.drain()
+
+        hold(lane, 21 + 2 * lane)
+        inserted = [('x-cut-%d' % k, 'cut-value-%d-%d' % (lane, k)) for k in range(6)]
+        chunk = (e_capacity(2048) if lane == 0 else b'') + b''.join(e_insert(n, v, coded=k % 2 == 0)
+                                                                   for k, (n, v) in enumerate(inserted))
+        offer_pieces(case, qpack_conn, ENCODER_STREAM | qpack_conn, m.KIND_ENCODER, chunk,
+                     random_sizes(generator, len(chunk)), headers=[])
+        case.drain()
+
+        hold(lane, 41 + 2 * lane)
+        count = 6 * (lane + 1)
+        headers = fields(4)
+        section = (q_prefix(count, count) + b''.join(q_dynamic(count - 1 - k, count) for k in range(6))
+                   + b''.join(q_literal(n, v, coded=k % 2 == 0) for k, (n, v) in enumerate(headers))
+                   + q_static(25))
+        offer_pieces(case, qpack_conn, 4 * lane, m.KIND_SECTION, section, random_sizes(generator, len(section)),
+                     headers=inserted[::-1] + headers + [(':status', '200')])
+        case.drain()
+
+    # a long Huffman value is fed four bytes at a time and slower than it arrives, so the input ring fills
+    # up; a first beat of each length from 1 to 15, with the value starting at the same offset in a word,
+    # puts the write position at every offset within a slot when the ring is full
+    case.comment('long huffman values after a first beat of 1 to 15 bytes, in each lane')
+    value = ''.join(v for _, v in HUFFMAN_TEXT)[:200]
+    for lane in range(m.LANES):
+        for first in range(1, 16):
+            stream = 61 + 32 * lane + 2 * first
+            name = 'x-long'
+            while (len(hp_literal(name, value, 'none', coded=True)) - len(HUFFMAN.encode(value.encode()))) % 4 != first % 4:
+                name += 'n'
+            hold(lane, stream)
+            payload = hp_literal(name, value, 'none', coded=True)
+            offer_pieces(case, hpack_conn, stream, m.KIND_HPACK, payload, offset_sizes(first, len(payload)),
+                         headers=[(name, value)])
+            case.drain()
+
+
 def symbols_with_codes(lengths, lower=False):
     return ''.join(chr(s) for s in range(0x20, 0x7F)
                    if huffman.CODES[s][1] in lengths and (chr(s).islower() or not lower))
@@ -1827,6 +1921,63 @@ def huffman_pairs(case):
         send(conns[2 * k % 4], 4 * k + 8, 10)
         send(conns[(2 * k + 1) % 4], 4 * k + 8, 10)
     case.mark_end(FIGURE_HUFFMAN_PAIRS)
+
+
+def engine_cycles(strings):
+    # Specification, Throughput: one cycle for a pair of successive codes of at most 8 bits in a string,
+    # and one for each other symbol
+    cycles = 0
+    for text in strings:
+        k = 0
+        while k < len(text):
+            short = huffman.CODES[ord(text[k])][1] <= 8
+            k += 2 if short and k + 1 < len(text) and huffman.CODES[ord(text[k + 1])][1] <= 8 else 1
+            cycles += 1
+    return cycles
+
+
+def engine_rate(case):
+    # one Huffman job at a time, with short jobs of other connections holding the lanes below it; a
+    # symbol whose code is longer than 8 bits after each pair of a window's code lengths makes every
+    # pair start at the head of the engine's window
+    case.comment('huffman engine cycles in each lane')
+    generator = random.Random(97)
+    lengths = range(5, 9)
+    long_codes = symbols_with_codes([10])
+    big = ('x-big', 'b' * 120)
+    holders = (28, 29)
+    conn = 30
+    open_conns(case, {28: config(), 29: config(), conn: config()})
+    for holder in holders:
+        case.job(holder, 1, m.KIND_HPACK, hp_literal(*big, 'inc'), headers=[big])
+    case.drain()
+
+    streams = iter(range(1, 1000, 2))
+
+    def window(lane, headers):
+        stream = next(streams)
+        for holder in holders[:lane]:
+            case.job(holder, stream, m.KIND_HPACK, hp_indexed(62) * 3, headers=[big] * 3)
+        payload = b''.join(hp_literal(n, v, 'none', coded=True) for n, v in headers)
+        cycles = engine_cycles([text for field in headers for text in field])
+        case.mark_start()
+        case.job(conn, stream, m.KIND_HPACK, payload, headers=headers)
+        case.mark_end(cycles << 16)
+
+    for lane in range(m.LANES):
+        names, values = symbols_with_codes(lengths, True), symbols_with_codes(lengths)
+        window(lane, [(''.join(generator.choice(names) for _ in range(generator.randint(6, 16))),
+                       ''.join(generator.choice(values) for _ in range(generator.randint(40, 80))))
+                      for _ in range(24)])
+        for first in lengths:
+            for second in lengths:
+                heads, tails = symbols_with_codes([first]), symbols_with_codes([second])
+
+                def text():
+                    return ''.join(generator.choice(heads) + generator.choice(tails) + generator.choice(long_codes)
+                                   for _ in range(6))
+
+                window(lane, [(text(), text()) for _ in range(8)])
 
 
 # named cases at the ports: every job answered, and each stream in arrival order
@@ -1990,10 +2141,34 @@ def resubmit_state(case):
     case.drain()
 
 
+# the resubmit record of a section taken out of the store must wait for the section of its stream that
+# still decodes in a lane
+def resubmit_behind_running(case):
+    label(case, 'resubmit_behind_running')
+    open_connections(case, {9: config(True, 2048, 16)})
+    big = ('x-big', 'b' * 120)
+    case.job(9, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert(*big), headers=[])
+    case.drain()
+    blocked = q_prefix(2, 2) + q_dynamic(1, 2)
+    case.job(9, 0xA, m.KIND_SECTION, q_prefix(1, 1) + q_dynamic(0, 1) * 60, headers=[big] * 60)
+    assert case.job(9, 0xA, m.KIND_SECTION, blocked) == []
+    for stream in range(0x100, 0x10F):
+        assert case.job(9, stream, m.KIND_SECTION, blocked) == []
+    assert len(case.model.parked) == m.STORE_SLOTS
+    assert [b.resubmit for b in case.job(9, 0xA, m.KIND_SECTION, blocked)] == [True, True]
+    beats = case.job(9, ENCODER_STREAM, m.KIND_ENCODER, e_insert('k', 'v'), headers=[])
+    assert len([b for b in beats if b.last]) == 16 and not [b for b in beats if b.stream == 0xA]
+    case.drain()
+    assert case.read_counter(m.REG_RESUBMITS) == 2
+    case.command(9, m.CMD_RESUME)
+    case.drain()
+
+
 def blocked_cases():
     controls, failing = parked_cases()[:3], parked_cases()[3:]
     return controls + [('resubmit_full_store_order', resubmit_full_store),
-                       ('resubmit_state_order', resubmit_state)] + failing
+                       ('resubmit_state_order', resubmit_state),
+                       ('resubmit_behind_running', resubmit_behind_running)] + failing
 
 
 # cases that end a run: its controls first, since the first hang ends the run
