@@ -587,10 +587,13 @@ Contention
    * - a ring write to a connection's settings during a job
      - takes effect from the connection's next job
    * - a close or initialization during a job of the connection
-     - a close is caused by the job itself and ends it; an initialization
-       command waits, in arrival order, until earlier jobs have ended
+     - a close ends the job that caused it, and a section of the connection
+       that started decoding in another lane finishes normally (Connection
+       close); an initialization command waits, in arrival order, until
+       earlier jobs have ended
    * - a reopen over the ring during a job of the connection
-     - only a closed connection reopens, and it has no job running
+     - only a closed connection reopens, and only once no job of it is
+       left in a lane
    * - a static-table write and decode
      - the write is refused (status 2) while decode is enabled
    * - two lanes on the static tables

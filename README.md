@@ -50,9 +50,11 @@ typical-only timing views and are estimates. Runs are listed in
 
 ## RTL freeze
 
-The RTL is frozen at commit 38c0a22. Line coverage is 96.9% and branch
-coverage 96.7% over the twelve bench runs (`make coverage`, in CI). A later
-RTL change needs a reason from a report, a review or a failing test.
+Release 1.1's RTL was frozen at commit 38c0a22. The repaired RTL changes it
+only where a bench case failed; it is not frozen until its layout closes.
+Line coverage is 97.0% and branch coverage 96.9% over the twelve bench runs
+(`make coverage`, in CI, on e8c3901). A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Layout of the repository
 
