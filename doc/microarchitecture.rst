@@ -473,8 +473,15 @@ five beats deep. The table gives the figures of the bench's windows
 
 The Huffman-only blocks of 24 to 29 beats do not fit a queue behind a
 running job, so each holds the ingress until its lane has read most of it.
-What limits the specification's workload at 5.4 bytes a cycle has not been
-traced. The engine bound of the Huffman-only workload is 5.94
+The specification's workload is held at 5.4 bytes a cycle by the lanes'
+time outside decoding. In a cycle trace of the bench's window on this RTL,
+all three lanes were busy 98.1% of the cycles, and of that time 56.7% went
+to decoding, 11.9% to waiting for lookup answers, 11.7% to waiting for
+table commits, 9.7% to starting a job and 8.1% to ending one. A round of
+the workload (four jobs, 681 bytes) took 373 lane-cycles, and 6 bytes a
+cycle needs at most 340. The ingress waited for the lanes, not the other
+way round: ``s_axis_tready`` was low in 91.9% of the cycles, most of them
+while an HPACK job waited for room behind its predecessor. The engine bound of the Huffman-only workload is 5.94
 (Specification, Throughput).
 
 The outline was fixed at a starting utilization of 50% (Specification,

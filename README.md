@@ -135,10 +135,14 @@ Repairs since release 1.1, each with a bench case that fails on release
 
 Known limits of the checks and the design:
 
-- The throughput misses: the specification's workload is held to 5.42
-  bytes a cycle by a cause not yet traced, and a Huffman-only block of 24
-  to 29 beats holds the ingress behind a running job (Microarchitecture,
-  Throughput).
+- The throughput misses: on the specification's workload the lanes are
+  busy 98% of the time but spend 43% of it outside decoding, waiting for
+  lookups and table commits and starting and ending jobs, which holds the
+  window to 5.42 bytes a cycle; a Huffman-only block of 24 to 29 beats
+  holds the ingress behind a running job (Microarchitecture, Throughput).
+  Overlapping a job's end with the next job's start in a lane and a
+  shorter table commit together are estimated, from the trace and not
+  built, to reach about 6.3 bytes a cycle for about 520 flops.
 - The repaired RTL fills 51.7% of the fixed outline at the start. The
   floorplan check reports that miss and fails only if it is not listed in
   `signoff/pending`.
