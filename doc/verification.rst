@@ -267,8 +267,7 @@ The 10-bit code ends each pair, so every pair of the window's lengths
 starts at the head of the engine's window. A string of pairs alone would
 lose only one cycle when the engine took such a pair in two cycles, because
 the later pairs would start one symbol on. Short strings are not used,
-because the parser then sets the pace although the table counts no cycles
-for string headers. With a command file outside the twelve runs, on the RTL
+because the parser then sets the pace (Specification, Throughput). With a command file outside the twelve runs, on the RTL
 of commit f501da7, literals with names and values of 4 symbols took 543
 cycles against 300 engine cycles, and of 8 symbols 316 cycles against 296.
 
