@@ -1183,6 +1183,7 @@ def static_load(case):
     case.job(1, 400, m.KIND_SECTION, q_prefix(0, 0) + q_static_name(95, 'curl/8.5.0') + q_static_name(85, ''),
              headers=[('user-agent', 'curl/8.5.0'), ('content-security-policy', '')])
     long_static_entries(case)
+    every_byte_static_entry(case)
     case.end()
 
 
@@ -1206,23 +1207,80 @@ def long_static_entries(case):
     assert static_image.used_rows(0) <= LONG_STATIC_ROWS[0] and max(rows) == LONG_STATIC_ROWS[1] + 30
     assert len(rows) == 32 + 31 and LONG_STATIC_ROWS[0] + 32 == LONG_STATIC_ROWS[1]
 
-    def load(words_of_row):
-        case.drain()
-        case.ring_write(m.REG_CONTROL, 0)
-        for row, words in sorted(words_of_row.items()):
-            for word, data in enumerate(words):
-                case.ring_write(m.REG_HPACK_STATIC + 4 * row + word, data)
-        case.ring_write(m.REG_CONTROL, 1)
-        # beats and ring accesses run side by side, so the next block must wait for the load
-        case.wait(1)
-
-    load({0: descriptors, **{row: [int.from_bytes(data[4 * w:4 * w + 4], 'little') for w in range(4)]
-                             for row, data in rows.items()}})
+    load_hpack_static(case, {0: descriptors, **{row: row_words(data) for row, data in rows.items()}})
     case.job(0, 201, m.KIND_HPACK, bytes([0x83, 0x82]), headers=[entries[3], entries[2]])
     case.job(0, 203, m.KIND_HPACK, bytes([0x82, 0x84, 0x83]), headers=[entries[2], (':path', '/'), entries[3]])
+    long_static_drain(case, entries)
     case.comment('standard entries 2 and 3 again')
-    load({0: standard})
+    load_hpack_static(case, {0: standard})
     case.job(0, 205, m.KIND_HPACK, bytes([0x83, 0x82]), headers=[(':method', 'POST'), (':method', 'GET')])
+    case.drain()
+
+
+def row_words(data):
+    return [int.from_bytes(data[4 * w:4 * w + 4], 'little') for w in range(4)]
+
+
+def load_hpack_static(case, words_of_row):
+    case.drain()
+    case.ring_write(m.REG_CONTROL, 0)
+    for row, words in sorted(words_of_row.items()):
+        for word, data in enumerate(words):
+            case.ring_write(m.REG_HPACK_STATIC + 4 * row + word, data)
+    case.ring_write(m.REG_CONTROL, 1)
+    # beats and ring accesses run side by side, so the next block must wait for the load
+    case.wait(1)
+
+
+def long_static_drain(case, entries):
+    # the dynamic reference fails only when the table manager answers, after the lane has asked for both
+    # long entries, so the lane drops their 63 rows before it retires. The other lanes are full, so the
+    # block of conn 5 waits in that lane and gets any row still due. The idle cycles move each trial by one
+    # cycle against the one before
+    case.comment('long static entries asked behind a failing reference, in each lane')
+    big = ('x-big', 'b' * 120)
+    holders = (2, 3)
+    conn, after = 4, 5
+    open_conns(case, {2: config(), 3: config(), conn: config(), after: config()})
+    for holder in holders:
+        case.job(holder, 1, m.KIND_HPACK, hp_literal(*big, 'inc'), headers=[big])
+    case.drain()
+    streams = iter(range(301, 1000, 2))
+    for lane in range(m.LANES):
+        for idle in range(8):
+            stream = next(streams)
+            holding = [(holder, hp_indexed(62) * 10, [big] * 10) for holder in holders]
+            jobs = holding[:lane] + [(conn, hp_indexed(99) + bytes([0x82, 0x83]), None)] + holding[lane:]
+            for k, (each, payload, headers) in enumerate(jobs):
+                case.job(each, stream, m.KIND_HPACK, payload, idle=idle if k == 0 else 0, headers=headers)
+            for holder in holders:
+                case.job(holder, stream + 1, m.KIND_HPACK, hp_indexed(62), headers=[big])
+            case.job(after, stream, m.KIND_HPACK, bytes([0x83, 0x82]), headers=[entries[3], entries[2]])
+            case.drain()
+            case.command(conn, m.CMD_INIT)
+            case.drain()
+
+
+# HPACK entry 4, in the first slot of descriptor row 1, replaced by an entry that holds every byte value in
+# order, so that bit 7 is set in bytes 2 of its rows from the ninth on and in its value length of 156
+EVERY_BYTE_ROW = 224
+
+
+def every_byte_static_entry(case):
+    case.comment('static entry of every byte value')
+    content = bytes(range(256))
+    name, value = content[:100], content[100:]
+    standard = static_image.row_words(0, 1)
+    descriptors = list(standard)
+    descriptors[0] = EVERY_BYTE_ROW | len(name) << 8 | len(value) << 16 | 1 << 24
+    rows = {EVERY_BYTE_ROW + k: content[16 * k:16 * k + 16] for k in range(16)}
+    assert max(rows) < static_image.ROWS and EVERY_BYTE_ROW > LONG_STATIC_ROWS[1] + 30
+    load_hpack_static(case, {1: descriptors, **{row: row_words(data) for row, data in rows.items()}})
+    case.job(0, 207, m.KIND_HPACK, hp_indexed(4) + hp_literal(4, 'x') + hp_indexed(5),
+             headers=[(name, value), (name, b'x'), (':path', '/index.html')])
+    case.comment('standard entry 4 again')
+    load_hpack_static(case, {1: standard})
+    case.job(0, 209, m.KIND_HPACK, hp_indexed(4), headers=[(':path', '/')])
     case.drain()
 
 
