@@ -315,7 +315,9 @@ Runs
      - static load, a write refused while decode is enabled; HPACK entries 2
        and 3 loaded again with decode disabled as entries of 255 + 255 bytes
        (32 rows) and 255 + 241 bytes (31 rows), looked up by the block
-       ``83 82`` and beside a standard entry, then the standard entries again
+       ``83 82`` and beside a standard entry, and asked behind a failing
+       reference in each lane, then the standard entries again; HPACK entry
+       4 loaded as an entry of every byte value (see Static-table cases)
    * - ``malformed``
      - malformed representations, bad indices, Huffman errors, an encoder
        chunk cut inside an instruction, size updates, Required Insert Count
@@ -346,6 +348,31 @@ Runs
        each length from 1 to 15 bytes and 16-byte beats after it, with the
        value's offset in the job congruent to that length modulo 4, so that
        the lane's input ring is full at every write offset within a slot
+
+Static-table cases
+~~~~~~~~~~~~~~~~~~
+
+The long entries of ``static_load`` lie in rows 160 to 222, which the
+standard HPACK image leaves free. After the blocks ``83 82`` and ``82 84 83``
+have read them, 24 trials follow, eight in each lane. In each trial the block
+``e3 82 83`` of conn 4 fails at index 99 with 0x02. The table manager
+answers that reference only after the lane has asked for both long entries,
+so the lane must take in and drop their 63 rows before it retires. Conns 2
+and 3 keep the other two lanes busy with blocks of ten references to a
+dynamic entry with a value of 120 bytes, and each has a block of one
+reference queued behind it. The block ``83 82`` of conn 5 therefore queues in
+the lane of the failing block and starts as soon as that lane retires. The
+first block of the *k*-th trial in a lane waits *k* idle cycles, which moves
+the drain against the core clock. The cycle of each drain in which 32 rows
+are still due falls twice on each cycle modulo 4 in every lane (seen on the
+RTL of commit d01761b with a probe outside the bench).
+
+After the standard entries 2 and 3 are restored, HPACK entry 4 (the first
+slot of descriptor row 1) is loaded in rows 224 to 239 as a name of 100 bytes
+and a value of 156 bytes that hold the byte values 0x00 to 0xFF in order.
+The block ``84 04 01 78 85`` reads it whole, then as the name of a literal,
+and then entry 5. Bit 7 is thus set in the entry's value length and in byte 2
+of its last eight rows. The standard entry 4 is then restored and read.
 
 Named cases
 ~~~~~~~~~~~
@@ -735,7 +762,11 @@ of 20 in control logic. On the RTL of commit c7b141f with the bench before
 the engine windows, the beat cuts and ``resubmit_behind_running``, it caught
 25 of 30 and 18 of 20. With them (commit f501da7, the same RTL) it catches
 28 of 30 and 18 of 20. The draw is the same on both commits, because it
-depends only on the RTL.
+depends only on the RTL. The RTL of commit d01761b gives another draw, of
+which the bench of that commit caught 27 of 30 and 18 of 20. With the
+static-table cases (commit 18338e9, the same RTL) it catches 29 of 30 and 18
+of 20, and the survivors are the clock-gate term and the two control mutants
+below.
 
 .. list-table::
    :header-rows: 1
@@ -759,6 +790,22 @@ depends only on the RTL.
        input ring with the write position at byte 1 of a slot also
        overwrites the byte after it, the oldest byte of the Huffman value
        still to be fed
+   * - ``hdec_lane_lookup``, bit 5 of the rows added to ``rows_owed``
+       inverted in lane 2
+     - caught by the static-table trials in ``static_load``: the lane's count
+       of rows due gains an extra 32 (modulo 128) in every cycle but that of
+       an answer of 32 rows, so with 32 rows still due it reads zero in one
+       cycle of four. Lane 2 retires in such a cycle of its drain, and the
+       block of conn 5 queued behind it takes the remaining rows of the
+       dropped entries as its own. Without a job queued in the lane the
+       stopped job goes on dropping the rows, and the mutant only delays a
+       retirement by up to 3 cycles, within the engine windows' allowance
+   * - ``hdec_sram_256x128``, bit 23 of the HPACK static table's write data
+       stuck at 0
+     - caught by the static entry of every byte value in ``static_load``:
+       the value length of entry 4 reads 28 in place of 156. The standard
+       images hold ASCII text and no value of 128 bytes or more, so no other
+       image sets the bit
    * - ``hdec_clock_gate``, the reset term of packer byte gate 9 in lane 2
        stuck low
      - not caught: the registers behind the gate have no reset and are
