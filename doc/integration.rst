@@ -635,7 +635,8 @@ Every flop of the block is a scan flop on one of 16 chains, which shift at
 100 MHz in the shift mode. Chains 0 to 14 hold the ``core_clk`` flops and
 chain 15 the ``ring_clk`` flops, so no chain crosses a clock domain.
 ``scan_en`` is the shift enable of every flop and the test enable of every
-clock gate. ``test_mode`` is read by no logic in the block and is kept for
+clock gate, and the shift mode's constraints hold the flops' shift enables
+at 1 while the gates pass their clocks. ``test_mode`` is read by no logic in the block and is kept for
 the chip's test controller. During capture the synchronized resets take the
 values loaded into their synchronizers (Specification, Test).
 
@@ -650,18 +651,19 @@ values loaded into their synchronizers (Specification, Test).
    * - 0 to 13
      - ``scan_in[n]``, ``scan_out[n]``
      - ``core_clk``
-     - 986 each
+     - 1,174 each
    * - 14
      - ``scan_in[14]``, ``scan_out[14]``
      - ``core_clk``
-     - 980
+     - 1,167
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``ring_clk``
-     - 312
+     - 315
 
-The 16 chains hold all 15,096 flops of the netlist. The longest chain takes
-986 shift cycles, 9.86 us at 100 MHz. A chain can invert between its input
+The 16 chains hold all 17,918 flops of the netlist (the placed netlist of
+commit d01761b; release 1.1 had 15,096). The longest chain takes 1,174
+shift cycles, 11.74 us at 100 MHz. A chain can invert between its input
 and output, and the hand-off netlist gives its parity. The scan ports are
 timed only in the shift mode (Port budgets).
 
