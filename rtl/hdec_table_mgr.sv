@@ -71,14 +71,10 @@ module hdec_table_mgr
 
   typedef enum logic [3:0] {
     U_IDLE,
-    U_PREPARE,
     U_FETCH,
     U_CHECK,
-    U_EVICT_READ,
-    U_EVICT_WAIT,
-    U_EVICT_APPLY,
+    U_EVICT,
     U_WRITE,
-    U_OPEN_READ,
     U_OPEN_LOAD,
     U_NEWEST_READ,
     U_NEWEST_WAIT,
@@ -131,6 +127,7 @@ module hdec_table_mgr
   logic [8:0]        commit_words;
   logic [11:0]       entry_sum;
   logic [11:0]       held_sum;
+  logic [13:0]       excess;
   logic              unit_error;
 
   // size, maximum size and insert count modulo twice MaxEntries stay in the
@@ -324,7 +321,10 @@ module hdec_table_mgr
   logic [LANES-1:0] lookup_grant;
   logic [LANES-1:0] lookup_mask;
 
-  assign unit_port = unit_state == U_EVICT_READ || unit_state == U_NEWEST_READ || unit_state == U_WRITE;
+  // a table operation reads the oldest descriptors from its fetch on, one
+  // ahead of each eviction, whether or not it evicts
+  assign unit_port = unit_state == U_FETCH || unit_state == U_CHECK || unit_state == U_EVICT
+                     || unit_state == U_NEWEST_READ || unit_state == U_WRITE;
   assign lookup_grant = unit_port ? '0 : round_robin(lookup_request, lookup_mask);
   assign lk_ready = lookup_grant;
 
@@ -332,8 +332,12 @@ module hdec_table_mgr
     case (unit_state)
       U_NEWEST_READ:
         unit_slot = 6'(unit_count - 8'd1);
-      U_EVICT_READ:
+      U_FETCH:
         unit_slot = 6'(unit_count - {1'b0, unit_entries});
+      U_CHECK:
+        unit_slot = 6'(unit_count - {1'b0, unit_entries} + 8'd1);
+      U_EVICT:
+        unit_slot = 6'(unit_count - {1'b0, unit_entries} + 8'd2);
       default:
         unit_slot = unit_count[5:0];
     endcase
@@ -576,6 +580,7 @@ module hdec_table_mgr
   logic [12:0] requested_size;
   logic        reject;
   logic [12:0] evicted_size;
+  logic        evict_more;
   logic [7:0]  modulus;
   logic        grant_open;
   logic        grant_table;
@@ -590,6 +595,7 @@ module hdec_table_mgr
   assign requested_size = {1'b0, work_size} + needed;
   assign reject = unit_commit && needed > {1'b0, work_max};
   assign evicted_size = {1'b0, held_sum} + 13'd32;
+  assign evict_more = $signed(excess) > $signed({1'b0, evicted_size}) && unit_entries != 7'd1;
   assign modulus = {unit_capacity[11:5], 1'b0};
 
   always_comb begin
@@ -606,6 +612,10 @@ module hdec_table_mgr
         grant_table = grant_table | table_pending[lane];
         grant_write_job = grant_write_job | write_job[lane];
         grant_commit = grant_commit | (ins_op[2*lane +: 2] == 2'd1);
+      end
+    // the picked lane is the granted one, so the lengths come from flops
+    for (int lane = 0; lane < LANES; lane++)
+      if (unit_pick[lane]) begin
         grant_name = grant_name | ins_name_len[11*lane +: 11];
         grant_value = grant_value | ins_value_len[11*lane +: 11];
         grant_size = grant_size | ins_size[12*lane +: 12];
@@ -628,47 +638,48 @@ module hdec_table_mgr
         U_IDLE:
           if (unit_grant != '0) begin
             if (grant_open)
-              unit_state <= U_OPEN_READ;
+              unit_state <= U_OPEN_LOAD;
             else if (grant_table)
-              unit_state <= U_PREPARE;
+              unit_state <= U_FETCH;
             else
               done_close <= 1'b1;
           end
-        U_PREPARE:
+        U_FETCH:
           if (!unit_commit && work_max > unit_capacity) begin
             unit_state <= U_IDLE;
             done_insert <= 1'b1;
             done_error <= 1'b1;
           end else begin
-            unit_state <= U_FETCH;
+            unit_state <= U_CHECK;
           end
-        U_FETCH:
-          unit_state <= U_CHECK;
         U_CHECK:
           if (reject) begin
             unit_state <= U_STORE;
           end else if (requested_size > {1'b0, work_max} && unit_entries != '0) begin
-            unit_state <= U_EVICT_READ;
+            unit_state <= U_EVICT;
           end else if (unit_commit) begin
             unit_state <= U_WRITE;
           end else begin
             unit_state <= U_STORE;
           end
-        U_EVICT_READ:
-          unit_state <= U_EVICT_WAIT;
-        U_EVICT_WAIT:
-          unit_state <= U_EVICT_APPLY;
-        U_EVICT_APPLY:
-          unit_state <= U_CHECK;
-        U_WRITE:
+        U_EVICT:
+          if (evict_more)
+            unit_state <= U_EVICT;
+          else if (unit_commit)
+            unit_state <= U_WRITE;
+          else
+            unit_state <= U_STORE;
+        // the lane is answered as the descriptor is written, since the
+        // pointer row write that follows changes nothing the lane sees
+        U_WRITE: begin
           unit_state <= U_STORE;
+          done_insert <= 1'b1;
+        end
         U_STORE: begin
           unit_state <= U_IDLE;
-          done_insert <= 1'b1;
+          done_insert <= !unit_commit || reject;
           done_error <= unit_error;
         end
-        U_OPEN_READ:
-          unit_state <= U_OPEN_LOAD;
         U_OPEN_LOAD:
           if (unit_write_job && (pointer_rdata[7:0] != 8'd0 || unit_wrapped)) begin
             unit_state <= U_NEWEST_READ;
@@ -696,9 +707,8 @@ module hdec_table_mgr
       unit_commit <= grant_commit;
       unit_name <= grant_name;
       work_max <= grant_commit ? {1'b0, grant_value} : grant_size;
+      entry_sum <= {1'b0, grant_name} + {1'b0, grant_value};
     end
-    if (unit_state == U_PREPARE)
-      entry_sum <= {1'b0, unit_name} + {1'b0, work_max[10:0]};
     if (unit_state == U_FETCH) begin
       work_size <= pointer_rdata[33:22];
       if (unit_commit)
@@ -707,21 +717,28 @@ module hdec_table_mgr
       work_high <= read_high;
     end
     if (unit_state == U_CHECK) begin
+      excess <= 14'(requested_size) - {2'b0, work_max};
       unit_error <= reject && unit_qpack;
       if (reject && !unit_qpack)
         work_size <= '0;
       else if (!reject && unit_entries == '0)
         work_size <= '0;
     end
-    if (unit_state == U_EVICT_APPLY)
-      work_size <= ({1'b0, work_size} > evicted_size) ? work_size - evicted_size[11:0] : '0;
+    // the last eviction empties the table or leaves room for the entry
+    if (unit_state == U_EVICT) begin
+      excess <= excess - {1'b0, evicted_size};
+      if (unit_entries == 7'd1)
+        work_size <= '0;
+      else
+        work_size <= ({1'b0, work_size} > evicted_size) ? work_size - evicted_size[11:0] : '0;
+    end
     if (unit_state == U_WRITE) begin
       work_size <= requested_size[11:0];
       work_count_mod <= ({1'b0, work_count_mod} + 8'd1 >= modulus) ? '0 : work_count_mod + 7'd1;
       if (unit_count == 8'hff && work_high != 9'h1ff)
         work_high <= work_high + 9'd1;
     end
-    if (unit_state == U_EVICT_WAIT || unit_state == U_NEWEST_WAIT) begin
+    if (unit_state == U_CHECK || unit_state == U_EVICT || unit_state == U_NEWEST_WAIT) begin
       held_sum <= descriptor[32:21];
       held_offset <= descriptor[8:0];
     end
@@ -765,9 +782,8 @@ module hdec_table_mgr
         entry_words[lane] <= entry_words[lane] + 10'd1;
       if (selected) begin
         case (unit_state)
-          U_OPEN_READ:
-            capacity[lane] <= config_capacity;
           U_OPEN_LOAD: begin
+            capacity[lane] <= config_capacity;
             insert_count[lane] <= pointer_rdata[7:0];
             entries[lane] <= pointer_rdata[21:15];
             write_pointer[lane] <= '0;
@@ -781,7 +797,7 @@ module hdec_table_mgr
               if (!unit_qpack)
                 entries[lane] <= '0;
             end
-          U_EVICT_APPLY:
+          U_EVICT:
             entries[lane] <= unit_entries - 7'd1;
           U_WRITE: begin
             insert_count[lane] <= unit_count + 8'd1;
@@ -800,16 +816,27 @@ module hdec_table_mgr
   logic query_grant;
   logic init_grant;
   logic unit_read;
+  logic [4:0] pick_conn;
 
-  assign unit_read = unit_state == U_OPEN_READ || unit_state == U_PREPARE;
+  // a picked lane's row is read in the cycle of its grant, and a pick that
+  // is not granted wastes the read. The lane's own connection is the one of
+  // its job, also for an open
+  always_comb begin
+    pick_conn = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (unit_pick[lane])
+        pick_conn = pick_conn | open_conn[5*lane +: 5];
+  end
+
+  assign unit_read = unit_state == U_IDLE && unit_pick != '0;
   assign query_grant = sweep_done && q_valid && !unit_read;
-  assign init_grant = sweep_done && init_valid && unit_state != U_STORE && unit_state != U_OPEN_READ;
+  assign init_grant = sweep_done && init_valid && unit_state != U_STORE && unit_state != U_OPEN_LOAD;
   assign q_ready = query_grant;
   assign init_ready = init_grant;
 
   logic [CONNS-1:0] config_select;
 
-  assign config_conn = !sweep_done ? sweep_row : (unit_state == U_OPEN_READ ? unit_conn : init_conn);
+  assign config_conn = !sweep_done ? sweep_row : (unit_state == U_OPEN_LOAD ? unit_conn : init_conn);
   assign config_select = CONNS'(1) << config_conn;
 
   always_comb begin
@@ -821,7 +848,7 @@ module hdec_table_mgr
   assign config_qpack = (cfg_qpack & config_select) != '0;
 
   assign pointer_ren = query_grant || unit_read;
-  assign pointer_raddr = unit_read ? unit_conn : q_conn;
+  assign pointer_raddr = unit_read ? pick_conn : q_conn;
   assign pointer_wen = !sweep_done || init_grant || unit_state == U_STORE;
 
   always_comb begin
