@@ -693,11 +693,11 @@ module hdec_lane (
             parse_done_seen <= 1'b0;
             answered <= '0;
             opened <= 1'b0;
+            open_due <= !conn_closed[job_conn];
             state <= T_START;
           end
         end
         T_START: begin
-          open_due <= !closed;
           state <= T_RUN;
         end
         default: begin

@@ -154,19 +154,22 @@ module hdec_lane_insert (
     ins_size <= iq_size;
   end
 
-  // answers, one per commit or size update
+  // answers, one per commit or size update, counted in the cycle they arrive
   logic asked;
+  logic failed_seen;
+
   assign asked = send && (send_op != OP_WORD);
-  assign pending = (outstanding != 8'd0) || commit_due || (ins_valid && ins_op != OP_WORD);
+  assign pending = (outstanding > 8'(ins_rsp_valid)) || commit_due || (ins_valid && ins_op != OP_WORD);
+  assign failed = failed_seen || (ins_rsp_valid && ins_rsp_error);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       outstanding <= '0;
-      failed <= 1'b0;
+      failed_seen <= 1'b0;
     end else begin
       outstanding <= outstanding + 8'(asked) - 8'(ins_rsp_valid);
       if (ins_rsp_valid && ins_rsp_error) begin
-        failed <= 1'b1;
+        failed_seen <= 1'b1;
       end
     end
   end

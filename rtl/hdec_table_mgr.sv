@@ -128,7 +128,6 @@ module hdec_table_mgr
   logic [11:0]       entry_sum;
   logic [11:0]       held_sum;
   logic [13:0]       excess;
-  logic              unit_error;
 
   // size, maximum size and insert count modulo twice MaxEntries stay in the
   // pointer row during a job, and a table operation works on a copy
@@ -138,13 +137,20 @@ module hdec_table_mgr
   logic [8:0]        held_offset;
 
   logic              done_open;
-  logic              done_close;
   logic              done_insert;
   logic              done_error;
 
   logic [LANES-1:0]  in_service;
+  logic [LANES-1:0]  lookup_hold;
 
-  assign in_service = (unit_state != U_IDLE) ? unit_lane : '0;
+  // the lane's state is final once its descriptor is written, so its words
+  // and lookups go on while the pointer row is stored
+  assign in_service = (unit_state != U_IDLE && unit_state != U_STORE) ? unit_lane : '0;
+
+  // the lane's slot is loaded before the newest descriptor is read, so its
+  // lookups need not wait for the write pointer
+  assign lookup_hold = (unit_state == U_NEWEST_READ || unit_state == U_NEWEST_WAIT
+                        || unit_state == U_NEWEST_FINISH) ? '0 : in_service;
 
   // pointer file
   logic        pointer_ren;
@@ -239,6 +245,8 @@ module hdec_table_mgr
   logic [LANES-1:0] unit_request;
   logic [LANES-1:0] unit_grant;
   logic [LANES-1:0] unit_mask;
+  logic [LANES-1:0] close_write;
+  logic [LANES-1:0] close_done;
 
   logic             s1_valid;
   logic [LANES-1:0] s1_lane;
@@ -262,7 +270,7 @@ module hdec_table_mgr
     assign mine_s1[lane] = s1_valid && s1_lane[lane];
     assign lookups_idle[lane] = !mine_s1[lane] && queue_count[lane] == 2'd0 && !streaming[lane];
     assign pending_ok = mine_s1[lane] ? queue_count[lane] == 2'd0 : queue_count[lane] != 2'd2;
-    assign lookup_request[lane] = lk_valid[lane] && active[lane] && !in_service[lane] && !unit_pick[lane] && pending_ok;
+    assign lookup_request[lane] = lk_valid[lane] && active[lane] && !lookup_hold[lane] && !unit_pick[lane] && pending_ok;
 
     assign rq_advance[lane] = !rq_valid[lane] || rq_ready[lane];
 
@@ -298,8 +306,8 @@ module hdec_table_mgr
   logic [LANES-1:0] unit_wanted;
   logic             pick_valid;
 
-  assign unit_request = (table_request & ~lk_valid | open_request | close_request) & ~in_service;
-  assign unit_wanted = table_pending | open_request | close_request;
+  assign unit_request = (table_request & ~lk_valid | open_request) & ~in_service;
+  assign unit_wanted = table_pending | open_request;
   assign pick_valid = (unit_pick & unit_wanted) != '0;
   assign unit_grant = (unit_state == U_IDLE) ? unit_pick & unit_wanted : '0;
 
@@ -508,7 +516,7 @@ module hdec_table_mgr
       if (rst)
         clear_late <= 1'b0;
       else
-        clear_late <= !mine_s1[lane] && !queued && (!busy || clear_next);
+        clear_late <= !mine_s1[lane] && !queued && (!busy || clear_next) && !in_service[lane];
     end
 
     assign write_clear[lane] = !busy || (ret_hold[lane] && clear_late);
@@ -583,8 +591,6 @@ module hdec_table_mgr
   logic        evict_more;
   logic [7:0]  modulus;
   logic        grant_open;
-  logic        grant_table;
-  logic        grant_write_job;
   logic        grant_commit;
   logic [10:0] grant_name;
   logic [10:0] grant_value;
@@ -600,8 +606,6 @@ module hdec_table_mgr
 
   always_comb begin
     grant_open = 1'b0;
-    grant_table = 1'b0;
-    grant_write_job = 1'b0;
     grant_commit = 1'b0;
     grant_name = '0;
     grant_value = '0;
@@ -609,8 +613,6 @@ module hdec_table_mgr
     for (int lane = 0; lane < LANES; lane++)
       if (unit_grant[lane]) begin
         grant_open = grant_open | open_request[lane];
-        grant_table = grant_table | table_pending[lane];
-        grant_write_job = grant_write_job | write_job[lane];
         grant_commit = grant_commit | (ins_op[2*lane +: 2] == 2'd1);
       end
     // the picked lane is the granted one, so the lengths come from flops
@@ -626,24 +628,16 @@ module hdec_table_mgr
     if (rst) begin
       unit_state <= U_IDLE;
       done_open <= 1'b0;
-      done_close <= 1'b0;
       done_insert <= 1'b0;
       done_error <= 1'b0;
     end else begin
       done_open <= 1'b0;
-      done_close <= 1'b0;
       done_insert <= 1'b0;
       done_error <= 1'b0;
       case (unit_state)
         U_IDLE:
-          if (unit_grant != '0) begin
-            if (grant_open)
-              unit_state <= U_OPEN_LOAD;
-            else if (grant_table)
-              unit_state <= U_FETCH;
-            else
-              done_close <= 1'b1;
-          end
+          if (unit_grant != '0)
+            unit_state <= grant_open ? U_OPEN_LOAD : U_FETCH;
         U_FETCH:
           if (!unit_commit && work_max > unit_capacity) begin
             unit_state <= U_IDLE;
@@ -652,49 +646,45 @@ module hdec_table_mgr
           end else begin
             unit_state <= U_CHECK;
           end
+        // the lane is answered once the last eviction is decided. Its next
+        // operation waits for the state update all the same
         U_CHECK:
           if (reject) begin
             unit_state <= U_STORE;
+            done_insert <= 1'b1;
+            done_error <= unit_qpack;
           end else if (requested_size > {1'b0, work_max} && unit_entries != '0) begin
             unit_state <= U_EVICT;
-          end else if (unit_commit) begin
-            unit_state <= U_WRITE;
           end else begin
-            unit_state <= U_STORE;
+            unit_state <= unit_commit ? U_WRITE : U_STORE;
+            done_insert <= 1'b1;
           end
         U_EVICT:
-          if (evict_more)
+          if (evict_more) begin
             unit_state <= U_EVICT;
-          else if (unit_commit)
-            unit_state <= U_WRITE;
-          else
-            unit_state <= U_STORE;
-        // the lane is answered as the descriptor is written, since the
-        // pointer row write that follows changes nothing the lane sees
-        U_WRITE: begin
-          unit_state <= U_STORE;
-          done_insert <= 1'b1;
-        end
-        U_STORE: begin
-          unit_state <= U_IDLE;
-          done_insert <= !unit_commit || reject;
-          done_error <= unit_error;
-        end
-        U_OPEN_LOAD:
-          if (unit_write_job && (pointer_rdata[7:0] != 8'd0 || unit_wrapped)) begin
-            unit_state <= U_NEWEST_READ;
           end else begin
-            unit_state <= U_IDLE;
-            done_open <= 1'b1;
+            unit_state <= unit_commit ? U_WRITE : U_STORE;
+            done_insert <= 1'b1;
           end
+        U_WRITE:
+          unit_state <= U_STORE;
+        U_STORE:
+          unit_state <= U_IDLE;
+        // the open is answered with the row, and the lane's table work
+        // waits until the write pointer is found
+        U_OPEN_LOAD: begin
+          done_open <= 1'b1;
+          if (unit_write_job && (pointer_rdata[7:0] != 8'd0 || unit_wrapped))
+            unit_state <= U_NEWEST_READ;
+          else
+            unit_state <= U_IDLE;
+        end
         U_NEWEST_READ:
           unit_state <= U_NEWEST_WAIT;
         U_NEWEST_WAIT:
           unit_state <= U_NEWEST_FINISH;
-        U_NEWEST_FINISH: begin
+        U_NEWEST_FINISH:
           unit_state <= U_IDLE;
-          done_open <= 1'b1;
-        end
         default:
           unit_state <= U_IDLE;
       endcase
@@ -718,7 +708,6 @@ module hdec_table_mgr
     end
     if (unit_state == U_CHECK) begin
       excess <= 14'(requested_size) - {2'b0, work_max};
-      unit_error <= reject && unit_qpack;
       if (reject && !unit_qpack)
         work_size <= '0;
       else if (!reject && unit_entries == '0)
@@ -746,7 +735,7 @@ module hdec_table_mgr
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_answers
     assign open_ready[lane] = done_open && unit_lane[lane];
-    assign close_ready[lane] = done_close && unit_lane[lane];
+    assign close_ready[lane] = close_done[lane] || close_request[lane] && !write_job[lane];
     assign ins_rsp_valid[lane] = done_insert && unit_lane[lane];
     assign ins_rsp_error[lane] = done_error;
   end
@@ -764,10 +753,9 @@ module hdec_table_mgr
     always_ff @(posedge clk) begin
       if (rst) begin
         active[lane] <= 1'b0;
-      end else if (unit_state == U_IDLE && unit_grant[lane] && !open_request[lane] && !table_pending[lane]) begin
+      end else if (close_write[lane] || close_request[lane] && !write_job[lane]) begin
         active[lane] <= 1'b0;
-      end else if (selected && (unit_state == U_NEWEST_FINISH || (unit_state == U_OPEN_LOAD
-                   && !(unit_write_job && (pointer_rdata[7:0] != 8'd0 || unit_wrapped))))) begin
+      end else if (selected && unit_state == U_OPEN_LOAD) begin
         active[lane] <= 1'b1;
       end
     end
@@ -885,20 +873,33 @@ module hdec_table_mgr
   assign q_rsp_count = {read_high, pointer_rdata[7:0]};
   assign q_rsp_count_mod = pointer_rdata[14:8];
 
-  // insert count report
-  logic close_write;
-
-  assign close_write = unit_state == U_IDLE && unit_grant != '0 && !grant_open && !grant_table && grant_write_job;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      ic_valid <= 1'b0;
-    else
-      ic_valid <= close_write;
+  // closes and the insert count report
+  // a close changes no table state, so it passes the table unit. A job that
+  // writes the table reports its insert count, one a cycle, and is answered
+  // with its report
+  always_comb begin
+    close_write = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--)
+      if (close_request[lane] && write_job[lane] && !(unit_lane[lane] && unit_state != U_IDLE))
+        close_write = LANES'(1) << lane;
   end
 
-  // the closed lane stays selected in the cycle after its close
-  assign ic_conn = unit_conn;
-  assign ic_count = unit_count;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ic_valid <= 1'b0;
+      close_done <= '0;
+    end else begin
+      ic_valid <= close_write != '0;
+      close_done <= close_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++)
+      if (close_write[lane]) begin
+        ic_conn <= conn[lane];
+        ic_count <= insert_count[lane];
+      end
+  end
 
 endmodule
