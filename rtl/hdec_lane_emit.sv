@@ -353,7 +353,7 @@ module hdec_lane_emit (
   assign sw_pop = go && by == BY_ROWS && row_done;
 
   // command fetch
-  // a field that ends with nothing left to do takes the next command in the same cycle
+  // a field that ends with nothing left to do, or whose commit leaves, takes the next command in the same cycle
   logic field_ends;
   logic look_now;
 
@@ -425,7 +425,15 @@ module hdec_lane_emit (
       if (take && cq_kind == CMD_SIZE) begin
         state <= E_SIZE;
       end else if (take && cq_kind == CMD_END) begin
-        state <= E_END_WAIT;
+        // a commit leaving in this cycle is not counted as pending until the next
+        if (ins_pending || state == E_COMMIT) begin
+          state <= E_END_WAIT;
+        end else if (ins_failed) begin
+          err_code <= table_error;
+          state <= E_ERROR;
+        end else begin
+          state <= E_JOB_END;
+        end
       end else if (take && cq_kind != CMD_FIELD && cq_kind != CMD_DUP) begin
         err_code <= cq_value_len[7:0];
         state <= E_ERROR;

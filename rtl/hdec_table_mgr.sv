@@ -136,7 +136,6 @@ module hdec_table_mgr
   logic [6:0]        work_count_mod;
   logic [8:0]        held_offset;
 
-  logic              done_open;
   logic              done_insert;
   logic              done_error;
 
@@ -627,11 +626,9 @@ module hdec_table_mgr
   always_ff @(posedge clk) begin
     if (rst) begin
       unit_state <= U_IDLE;
-      done_open <= 1'b0;
       done_insert <= 1'b0;
       done_error <= 1'b0;
     end else begin
-      done_open <= 1'b0;
       done_insert <= 1'b0;
       done_error <= 1'b0;
       case (unit_state)
@@ -673,7 +670,6 @@ module hdec_table_mgr
         // the open is answered with the row, and the lane's table work
         // waits until the write pointer is found
         U_OPEN_LOAD: begin
-          done_open <= 1'b1;
           if (unit_write_job && (pointer_rdata[7:0] != 8'd0 || unit_wrapped))
             unit_state <= U_NEWEST_READ;
           else
@@ -734,7 +730,7 @@ module hdec_table_mgr
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_answers
-    assign open_ready[lane] = done_open && unit_lane[lane];
+    assign open_ready[lane] = unit_state == U_OPEN_LOAD && unit_lane[lane];
     assign close_ready[lane] = close_done[lane] || close_request[lane] && !write_job[lane];
     assign ins_rsp_valid[lane] = done_insert && unit_lane[lane];
     assign ins_rsp_error[lane] = done_error;
