@@ -103,8 +103,9 @@ module hdec_lane (
   logic        start;
   logic        retiring;
 
-  // a job is taken only after the done pulse of the job before it
-  assign job_ready = (state == T_IDLE) && !retiring;
+  // a job is taken while the job before it retires, since its packer is drained and its close goes ahead of
+  // the new job's open. Its done pulse follows when its last beat has left
+  assign job_ready = state == T_IDLE;
   assign clear = job_valid && job_ready;
   assign start = state == T_START;
 
@@ -629,7 +630,6 @@ module hdec_lane (
   );
 
   // open, close and done
-  // a drained job retires, with its close, before the next job is taken
   logic finish_ok;
   logic parse_done_seen;
   logic retire_open;
@@ -646,7 +646,7 @@ module hdec_lane (
   assign close_valid = retiring && retire_open && !retire_closed;
   // an insert word left by a failed entry is still sent, since it would otherwise reach the table of the next job
   assign finish_ok = emit_done && parse_done_seen && pack_drained && !ins_pending && !ins_valid_int && !look_busy
-                     && !open_due;
+                     && !open_due && !retiring;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -368,11 +368,8 @@ module hdec_lane_pack (
     end
   end
 
-  // the job's connection and stream stay in place until its last beat has left the lane
+  // a beat keeps its job's connection and stream, because the next job can be taken while the last beat waits
   logic out_clk;
-
-  assign out_conn = job_conn;
-  assign out_stream = job_stream;
 
   hdec_clock_gate u_out_gate (
     .clk(clk),
@@ -383,6 +380,8 @@ module hdec_lane_pack (
   );
 
   always_ff @(posedge out_clk) begin
+    out_conn <= job_conn;
+    out_stream <= job_stream;
     out_data <= full_data;
     if (merge) begin
       out_keep <= 16'hffff;
