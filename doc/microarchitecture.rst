@@ -164,12 +164,22 @@ answers and words of those already asked, and its ``done`` waits until
 every one of them has returned and every insert word it has sent has been
 taken.
 
+A lane takes its next job once the job before it has handed its last
+operation to the output packer and its table work has ended. The earlier
+job then retires beside the new one: its close goes to the table manager
+ahead of the new job's open, and its ``done`` follows its close and its
+last beat. Each beat in the packer's output register keeps the connection
+and stream of its own job. A job queued behind one of its own connection is
+offered to the lane only from the ``done`` of that job, so jobs of
+different connections are the only ones that overlap.
+
 Table manager (per lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Open and close bracket every job that touches the dynamic table. The table
 manager loads the connection's state from the pointer file into the lane's
-slot at open and writes it back at close for a table-modifying job.
+slot at open, and each commit or size update of a table-modifying job
+writes it back as it ends.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +189,7 @@ slot at open and writes it back at close for a table-modifying job.
      - Meaning
    * - ``open_valid`` / ``open_ready``
      - 1
-     - ``open_ready`` rises when the state is loaded
+     - ``open_ready`` rises in the cycle the pointer row is loaded
    * - ``open_conn``
      - 5
      -
@@ -192,7 +202,8 @@ slot at open and writes it back at close for a table-modifying job.
    * - ``close_valid`` / ``close_ready``
      - 1
      - ``close_ready`` once every insert write of the lane has been granted
-       a bank and the state is written back
+       a bank, in the same cycle for a field section and in the next, with
+       the insert count report, for a table-modifying job
    * - ``lk_valid`` / ``lk_ready``
      - 1
      - lookup request
@@ -246,6 +257,21 @@ descriptor, moves the insert count and evicts the oldest entries until the
 table fits. An HPACK entry larger than the maximum size empties the table and
 is not added, with no error. The table manager writes no more than 512 words
 of one entry.
+
+Opens, commits and size updates share one table unit. Its round robin picks
+a lane a cycle ahead of the grant, and the connection's pointer row is read
+in the cycle of the grant. An open loads the row into the lane's slot in
+the next cycle and is answered then. For a table-modifying job of a
+non-empty table the unit goes on for three cycles to find the write pointer
+from the newest descriptor, while the lane's lookups are already served and
+its insert words and table operations wait. A commit or size update takes a
+check cycle after the row fetch, one cycle for each evicted entry, a
+descriptor write (commits only) and a pointer row store. The oldest
+descriptors are read one ahead of their use, from the row fetch on, so the
+size of each evicted entry is in a register when its cycle comes. The lane
+is answered once the last eviction is decided, and its insert words and
+lookups wait until the descriptor is written. A close changes no table
+state and does not use the table unit.
 
 ``ret_hold`` (lane to table manager, one a lane): while it is high, the table
 manager issues no new read request for that lane. The lane raises it while
@@ -449,7 +475,8 @@ A beat of queue is 134 flops a lane, about 160 um² of synthesized area for
 the three lanes (the flow's synthesis with depths of 2 and 9). The queue is
 five beats deep. The table gives the figures of the bench's windows
 (Verification, Throughput) for three depths, each from ``signoff run
---only bench`` on this RTL with only ``INPUT_DEPTH`` changed.
+--only bench`` on the RTL of commit 0f72907 with only ``INPUT_DEPTH``
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -459,32 +486,74 @@ five beats deep. The table gives the figures of the bench's windows
      - Request and response blocks
      - Huffman-only blocks
    * - 2
-     - 5.27
-     - 3.63
+     - 5.73
+     - 3.66
      - 2.21
    * - 5
-     - 5.42
-     - 6.72
+     - 6.16
+     - 6.94
      - 2.48
    * - 6
-     - 5.47
-     - 6.77
+     - 6.16
+     - 6.96
      - 2.58
 
 The Huffman-only blocks of 24 to 29 beats do not fit a queue behind a
 running job, so each holds the ingress until its lane has read most of it.
-The specification's workload is held at 5.4 bytes a cycle by the lanes'
-time outside decoding. In a cycle trace of the bench's window on this RTL,
-all three lanes were busy 98.1% of the cycles, and of that time 56.7% went
-to decoding, 11.9% to waiting for lookup answers, 11.7% to waiting for
-table commits, 9.7% to starting a job and 8.1% to ending one. A round of
-the workload (four jobs, 681 bytes) took 373 lane-cycles, and 6 bytes a
-cycle needs at most 340. The ingress waited for the lanes, not the other
-way round: ``s_axis_tready`` was low in 91.9% of the cycles, most of them
-while an HPACK job waited for room behind its predecessor. The engine bound of the Huffman-only workload is 5.94
-(Specification, Throughput).
+The engine bound of the Huffman-only workload is 5.94 (Specification,
+Throughput).
+
+The specification's workload is limited by the lanes' time outside
+decoding, because the ingress waits for the lanes and not the other way
+round. At commit e2e54d9 the workload read 5.42 bytes a cycle, and a round
+of it (four jobs, 681 bytes) took 373 lane-cycles, where 6 bytes a cycle
+allows 340. The table unit then held a commit for 8.4 cycles on average,
+with 0.86 evictions a commit, and a lane took its next job only after the
+done of the one before. The table gives the bench's figures after each
+change, from ``signoff run --only bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Specification's workload
+     - Request and response blocks
+   * - e2e54d9
+     - none
+     - 5.42
+     - 6.72
+   * - 513b610
+     - pointer row read at the grant, one cycle an eviction, answer before
+       the descriptor write
+     - 5.79
+     - 6.74
+   * - 6c2a22e
+     - open answered with the row, lookups beside the newest descriptor
+       read, closes outside the table unit, answers counted on arrival
+     - 6.01
+     - 6.81
+   * - 84aa231
+     - end command straight to the job-end record, open answered in the
+       cycle of the load
+     - 6.04
+     - 6.82
+   * - 0f72907
+     - next job taken while the one before retires
+     - 6.16
+     - 6.94
+
+A cycle trace of the bench's window on the RTL of commit 0f72907 shows
+64.4% of the lane-cycles in decoding, 14.9% waiting for lookup answers and
+words, 6.1% waiting for table commits, 8.2% starting a job or waiting for
+the parser, and 5.6% ending a job. A
+round takes 332 lane-cycles, and ``s_axis_tready`` is low in 91.1% of the
+cycles. No other window of the bench fell below its figure at e2e54d9.
 
 The outline was fixed at a starting utilization of 50% (Specification,
-Floorplan). The repaired RTL, at 46,539.8 um² of synthesized cells and
-macros against 45,019.8 um² for the frozen RTL, fills 51.7% of the core
-(``make synth``), which is an open miss of that target.
+Floorplan). The repaired RTL of commit 0f72907, at 46,579.1 um² of
+synthesized cells and macros against 45,019.8 um² for the frozen RTL, fills
+51.7% of the core (``make synth``), which is an open miss of that target.
+The throughput changes since commit e2e54d9 add 39.3 um² to its
+46,539.8 um². The same synthesis gives 46,642.2 um² at commit 513b610 and
+46,586.6 um² at commit 84aa231.

@@ -353,7 +353,7 @@ module hdec_lane_emit (
   assign sw_pop = go && by == BY_ROWS && row_done;
 
   // command fetch
-  // a field that ends with nothing left to do, or whose commit leaves, takes the next command in the same cycle
+  // a field that ends with nothing left to do takes the next command in the same cycle
   logic field_ends;
   logic look_now;
 
