@@ -426,14 +426,7 @@ module hdec_lane_emit (
         state <= E_SIZE;
       end else if (take && cq_kind == CMD_END) begin
         // a commit leaving in this cycle is not counted as pending until the next
-        if (ins_pending || state == E_COMMIT) begin
-          state <= E_END_WAIT;
-        end else if (ins_failed) begin
-          err_code <= table_error;
-          state <= E_ERROR;
-        end else begin
-          state <= E_JOB_END;
-        end
+        state <= (ins_pending || ins_failed || state == E_COMMIT) ? E_END_WAIT : E_JOB_END;
       end else if (take && cq_kind != CMD_FIELD && cq_kind != CMD_DUP) begin
         err_code <= cq_value_len[7:0];
         state <= E_ERROR;

@@ -712,10 +712,7 @@ module hdec_table_mgr
     // the last eviction empties the table or leaves room for the entry
     if (unit_state == U_EVICT) begin
       excess <= excess - {1'b0, evicted_size};
-      if (unit_entries == 7'd1)
-        work_size <= '0;
-      else
-        work_size <= ({1'b0, work_size} > evicted_size) ? work_size - evicted_size[11:0] : '0;
+      work_size <= (unit_entries == 7'd1 || {1'b0, work_size} <= evicted_size) ? '0 : work_size - evicted_size[11:0];
     end
     if (unit_state == U_WRITE) begin
       work_size <= requested_size[11:0];
