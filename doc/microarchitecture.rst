@@ -510,7 +510,8 @@ of it (four jobs, 681 bytes) took 373 lane-cycles, where 6 bytes a cycle
 allows 340. The table unit then held a commit for 8.4 cycles on average,
 with 0.86 evictions a commit, and a lane took its next job only after the
 done of the one before. The table gives the bench's figures after each
-change, from ``signoff run --only bench``.
+change, from ``signoff run --only bench``, and the synthesized area of
+cells and macros, from ``make synth`` with two threads.
 
 .. list-table::
    :header-rows: 1
@@ -519,29 +520,46 @@ change, from ``signoff run --only bench``.
      - Change
      - Specification's workload
      - Request and response blocks
+     - Area (um²)
    * - e2e54d9
      - none
      - 5.42
      - 6.72
+     - 46,478.7
    * - 513b610
      - pointer row read at the grant, one cycle an eviction, answer before
        the descriptor write
      - 5.79
      - 6.74
+     - 46,642.2
    * - 6c2a22e
      - open answered with the row, lookups beside the newest descriptor
        read, closes outside the table unit, answers counted on arrival
      - 6.01
      - 6.81
+     - not synthesized
    * - 84aa231
      - end command straight to the job-end record, open answered in the
        cycle of the load
      - 6.04
      - 6.82
+     - 46,586.6
    * - 0f72907
      - next job taken while the one before retires
      - 6.16
      - 6.94
+     - 46,579.1
+   * - 05c2e9e
+     - the same logic, written so that the bench covers it
+     - 6.16
+     - 6.94
+     - 46,565.1
+
+The area moves by some tens of um² from one synthesis to the next. The
+output beat's connection and stream registers (37 flops a lane) are an
+example: without them, a lane takes its next job only after the last beat
+has left, the workload reads 6.07 bytes a cycle, and the synthesized area
+is 46,567.9 um², no smaller.
 
 A cycle trace of the bench's window on the RTL of commit 0f72907 shows
 64.4% of the lane-cycles in decoding, 14.9% waiting for lookup answers and
@@ -551,9 +569,9 @@ round takes 332 lane-cycles, and ``s_axis_tready`` is low in 91.1% of the
 cycles. No other window of the bench fell below its figure at e2e54d9.
 
 The outline was fixed at a starting utilization of 50% (Specification,
-Floorplan). The repaired RTL of commit 0f72907, at 46,579.1 um² of
+Floorplan). The repaired RTL of commit 05c2e9e, at 46,565.1 um² of
 synthesized cells and macros against 45,019.8 um² for the frozen RTL, fills
 51.7% of the core (``make synth``), which is an open miss of that target.
-The throughput changes since commit e2e54d9 add 39.3 um² to its
-46,539.8 um². The same synthesis gives 46,642.2 um² at commit 513b610 and
-46,586.6 um² at commit 84aa231.
+The throughput changes add 86.4 um² to the 46,478.7 um² that the same
+synthesis gives for the RTL of commit e2e54d9, for which an earlier run
+recorded 46,539.8 um².
