@@ -564,9 +564,13 @@ is 46,567.9 um², no smaller.
 A cycle trace of the bench's window on the RTL of commit 0f72907 shows
 64.4% of the lane-cycles in decoding, 14.9% waiting for lookup answers and
 words, 6.1% waiting for table commits, 8.2% starting a job or waiting for
-the parser, and 5.6% ending a job. A
-round takes 332 lane-cycles, and ``s_axis_tready`` is low in 91.1% of the
-cycles. No other window of the bench fell below its figure at e2e54d9.
+the parser, and 5.6% ending a job. A round takes 332 lane-cycles, and
+``s_axis_tready`` is low in 91.1% of the cycles.
+
+No other throughput window of the bench fell below its figure at e2e54d9.
+Of the 51 engine windows of the ``edges`` run, 45 took fewer cycles than at
+e2e54d9 and one took one cycle more (214 cycles for 192 engine cycles,
+limit 241).
 
 The outline was fixed at a starting utilization of 50% (Specification,
 Floorplan). The repaired RTL of commit 05c2e9e, at 46,565.1 um² of
