@@ -425,7 +425,8 @@ module hdec_lane_emit (
       if (take && cq_kind == CMD_SIZE) begin
         state <= E_SIZE;
       end else if (take && cq_kind == CMD_END) begin
-        state <= E_END_WAIT;
+        // a commit leaving in this cycle is not counted as pending until the next
+        state <= (ins_pending || ins_failed || state == E_COMMIT) ? E_END_WAIT : E_JOB_END;
       end else if (take && cq_kind != CMD_FIELD && cq_kind != CMD_DUP) begin
         err_code <= cq_value_len[7:0];
         state <= E_ERROR;

@@ -71,14 +71,10 @@ module hdec_table_mgr
 
   typedef enum logic [3:0] {
     U_IDLE,
-    U_PREPARE,
     U_FETCH,
     U_CHECK,
-    U_EVICT_READ,
-    U_EVICT_WAIT,
-    U_EVICT_APPLY,
+    U_EVICT,
     U_WRITE,
-    U_OPEN_READ,
     U_OPEN_LOAD,
     U_NEWEST_READ,
     U_NEWEST_WAIT,
@@ -131,7 +127,7 @@ module hdec_table_mgr
   logic [8:0]        commit_words;
   logic [11:0]       entry_sum;
   logic [11:0]       held_sum;
-  logic              unit_error;
+  logic [13:0]       excess;
 
   // size, maximum size and insert count modulo twice MaxEntries stay in the
   // pointer row during a job, and a table operation works on a copy
@@ -140,14 +136,20 @@ module hdec_table_mgr
   logic [6:0]        work_count_mod;
   logic [8:0]        held_offset;
 
-  logic              done_open;
-  logic              done_close;
   logic              done_insert;
   logic              done_error;
 
   logic [LANES-1:0]  in_service;
+  logic [LANES-1:0]  lookup_hold;
 
-  assign in_service = (unit_state != U_IDLE) ? unit_lane : '0;
+  // the lane's state is final once its descriptor is written, so its words
+  // and lookups go on while the pointer row is stored
+  assign in_service = (unit_state != U_IDLE && unit_state != U_STORE) ? unit_lane : '0;
+
+  // the lane's slot is loaded before the newest descriptor is read, so its
+  // lookups need not wait for the write pointer
+  assign lookup_hold = (unit_state == U_NEWEST_READ || unit_state == U_NEWEST_WAIT
+                        || unit_state == U_NEWEST_FINISH) ? '0 : in_service;
 
   // pointer file
   logic        pointer_ren;
@@ -242,6 +244,8 @@ module hdec_table_mgr
   logic [LANES-1:0] unit_request;
   logic [LANES-1:0] unit_grant;
   logic [LANES-1:0] unit_mask;
+  logic [LANES-1:0] close_write;
+  logic [LANES-1:0] close_done;
 
   logic             s1_valid;
   logic [LANES-1:0] s1_lane;
@@ -265,7 +269,7 @@ module hdec_table_mgr
     assign mine_s1[lane] = s1_valid && s1_lane[lane];
     assign lookups_idle[lane] = !mine_s1[lane] && queue_count[lane] == 2'd0 && !streaming[lane];
     assign pending_ok = mine_s1[lane] ? queue_count[lane] == 2'd0 : queue_count[lane] != 2'd2;
-    assign lookup_request[lane] = lk_valid[lane] && active[lane] && !in_service[lane] && !unit_pick[lane] && pending_ok;
+    assign lookup_request[lane] = lk_valid[lane] && active[lane] && !lookup_hold[lane] && !unit_pick[lane] && pending_ok;
 
     assign rq_advance[lane] = !rq_valid[lane] || rq_ready[lane];
 
@@ -301,8 +305,8 @@ module hdec_table_mgr
   logic [LANES-1:0] unit_wanted;
   logic             pick_valid;
 
-  assign unit_request = (table_request & ~lk_valid | open_request | close_request) & ~in_service;
-  assign unit_wanted = table_pending | open_request | close_request;
+  assign unit_request = (table_request & ~lk_valid | open_request) & ~in_service;
+  assign unit_wanted = table_pending | open_request;
   assign pick_valid = (unit_pick & unit_wanted) != '0;
   assign unit_grant = (unit_state == U_IDLE) ? unit_pick & unit_wanted : '0;
 
@@ -324,7 +328,10 @@ module hdec_table_mgr
   logic [LANES-1:0] lookup_grant;
   logic [LANES-1:0] lookup_mask;
 
-  assign unit_port = unit_state == U_EVICT_READ || unit_state == U_NEWEST_READ || unit_state == U_WRITE;
+  // a table operation reads the oldest descriptors from its fetch on, one
+  // ahead of each eviction, whether or not it evicts
+  assign unit_port = unit_state == U_FETCH || unit_state == U_CHECK || unit_state == U_EVICT
+                     || unit_state == U_NEWEST_READ || unit_state == U_WRITE;
   assign lookup_grant = unit_port ? '0 : round_robin(lookup_request, lookup_mask);
   assign lk_ready = lookup_grant;
 
@@ -332,8 +339,12 @@ module hdec_table_mgr
     case (unit_state)
       U_NEWEST_READ:
         unit_slot = 6'(unit_count - 8'd1);
-      U_EVICT_READ:
+      U_FETCH:
         unit_slot = 6'(unit_count - {1'b0, unit_entries});
+      U_CHECK:
+        unit_slot = 6'(unit_count - {1'b0, unit_entries} + 8'd1);
+      U_EVICT:
+        unit_slot = 6'(unit_count - {1'b0, unit_entries} + 8'd2);
       default:
         unit_slot = unit_count[5:0];
     endcase
@@ -504,7 +515,7 @@ module hdec_table_mgr
       if (rst)
         clear_late <= 1'b0;
       else
-        clear_late <= !mine_s1[lane] && !queued && (!busy || clear_next);
+        clear_late <= !mine_s1[lane] && !queued && (!busy || clear_next) && !in_service[lane];
     end
 
     assign write_clear[lane] = !busy || (ret_hold[lane] && clear_late);
@@ -576,10 +587,9 @@ module hdec_table_mgr
   logic [12:0] requested_size;
   logic        reject;
   logic [12:0] evicted_size;
+  logic        evict_more;
   logic [7:0]  modulus;
   logic        grant_open;
-  logic        grant_table;
-  logic        grant_write_job;
   logic        grant_commit;
   logic [10:0] grant_name;
   logic [10:0] grant_value;
@@ -590,12 +600,11 @@ module hdec_table_mgr
   assign requested_size = {1'b0, work_size} + needed;
   assign reject = unit_commit && needed > {1'b0, work_max};
   assign evicted_size = {1'b0, held_sum} + 13'd32;
+  assign evict_more = $signed(excess) > $signed({1'b0, evicted_size}) && unit_entries != 7'd1;
   assign modulus = {unit_capacity[11:5], 1'b0};
 
   always_comb begin
     grant_open = 1'b0;
-    grant_table = 1'b0;
-    grant_write_job = 1'b0;
     grant_commit = 1'b0;
     grant_name = '0;
     grant_value = '0;
@@ -603,9 +612,11 @@ module hdec_table_mgr
     for (int lane = 0; lane < LANES; lane++)
       if (unit_grant[lane]) begin
         grant_open = grant_open | open_request[lane];
-        grant_table = grant_table | table_pending[lane];
-        grant_write_job = grant_write_job | write_job[lane];
         grant_commit = grant_commit | (ins_op[2*lane +: 2] == 2'd1);
+      end
+    // the picked lane is the granted one, so the lengths come from flops
+    for (int lane = 0; lane < LANES; lane++)
+      if (unit_pick[lane]) begin
         grant_name = grant_name | ins_name_len[11*lane +: 11];
         grant_value = grant_value | ins_value_len[11*lane +: 11];
         grant_size = grant_size | ins_size[12*lane +: 12];
@@ -615,75 +626,61 @@ module hdec_table_mgr
   always_ff @(posedge clk) begin
     if (rst) begin
       unit_state <= U_IDLE;
-      done_open <= 1'b0;
-      done_close <= 1'b0;
       done_insert <= 1'b0;
       done_error <= 1'b0;
     end else begin
-      done_open <= 1'b0;
-      done_close <= 1'b0;
       done_insert <= 1'b0;
       done_error <= 1'b0;
       case (unit_state)
         U_IDLE:
-          if (unit_grant != '0) begin
-            if (grant_open)
-              unit_state <= U_OPEN_READ;
-            else if (grant_table)
-              unit_state <= U_PREPARE;
-            else
-              done_close <= 1'b1;
-          end
-        U_PREPARE:
+          if (unit_grant != '0)
+            unit_state <= grant_open ? U_OPEN_LOAD : U_FETCH;
+        U_FETCH:
           if (!unit_commit && work_max > unit_capacity) begin
             unit_state <= U_IDLE;
             done_insert <= 1'b1;
             done_error <= 1'b1;
           end else begin
-            unit_state <= U_FETCH;
+            unit_state <= U_CHECK;
           end
-        U_FETCH:
-          unit_state <= U_CHECK;
+        // the lane is answered once the last eviction is decided. Its next
+        // operation waits for the state update all the same
         U_CHECK:
           if (reject) begin
             unit_state <= U_STORE;
+            done_insert <= 1'b1;
+            done_error <= unit_qpack;
           end else if (requested_size > {1'b0, work_max} && unit_entries != '0) begin
-            unit_state <= U_EVICT_READ;
-          end else if (unit_commit) begin
-            unit_state <= U_WRITE;
+            unit_state <= U_EVICT;
           end else begin
-            unit_state <= U_STORE;
+            unit_state <= unit_commit ? U_WRITE : U_STORE;
+            done_insert <= 1'b1;
           end
-        U_EVICT_READ:
-          unit_state <= U_EVICT_WAIT;
-        U_EVICT_WAIT:
-          unit_state <= U_EVICT_APPLY;
-        U_EVICT_APPLY:
-          unit_state <= U_CHECK;
+        U_EVICT:
+          if (evict_more) begin
+            unit_state <= U_EVICT;
+          end else begin
+            unit_state <= unit_commit ? U_WRITE : U_STORE;
+            done_insert <= 1'b1;
+          end
         U_WRITE:
           unit_state <= U_STORE;
-        U_STORE: begin
+        U_STORE:
           unit_state <= U_IDLE;
-          done_insert <= 1'b1;
-          done_error <= unit_error;
-        end
-        U_OPEN_READ:
-          unit_state <= U_OPEN_LOAD;
-        U_OPEN_LOAD:
-          if (unit_write_job && (pointer_rdata[7:0] != 8'd0 || unit_wrapped)) begin
+        // the open is answered with the row, and the lane's table work
+        // waits until the write pointer is found
+        U_OPEN_LOAD: begin
+          if (unit_write_job && (pointer_rdata[7:0] != 8'd0 || unit_wrapped))
             unit_state <= U_NEWEST_READ;
-          end else begin
+          else
             unit_state <= U_IDLE;
-            done_open <= 1'b1;
-          end
+        end
         U_NEWEST_READ:
           unit_state <= U_NEWEST_WAIT;
         U_NEWEST_WAIT:
           unit_state <= U_NEWEST_FINISH;
-        U_NEWEST_FINISH: begin
+        U_NEWEST_FINISH:
           unit_state <= U_IDLE;
-          done_open <= 1'b1;
-        end
         default:
           unit_state <= U_IDLE;
       endcase
@@ -696,9 +693,8 @@ module hdec_table_mgr
       unit_commit <= grant_commit;
       unit_name <= grant_name;
       work_max <= grant_commit ? {1'b0, grant_value} : grant_size;
+      entry_sum <= {1'b0, grant_name} + {1'b0, grant_value};
     end
-    if (unit_state == U_PREPARE)
-      entry_sum <= {1'b0, unit_name} + {1'b0, work_max[10:0]};
     if (unit_state == U_FETCH) begin
       work_size <= pointer_rdata[33:22];
       if (unit_commit)
@@ -707,29 +703,32 @@ module hdec_table_mgr
       work_high <= read_high;
     end
     if (unit_state == U_CHECK) begin
-      unit_error <= reject && unit_qpack;
+      excess <= 14'(requested_size) - {2'b0, work_max};
       if (reject && !unit_qpack)
         work_size <= '0;
       else if (!reject && unit_entries == '0)
         work_size <= '0;
     end
-    if (unit_state == U_EVICT_APPLY)
-      work_size <= ({1'b0, work_size} > evicted_size) ? work_size - evicted_size[11:0] : '0;
+    // the last eviction empties the table or leaves room for the entry
+    if (unit_state == U_EVICT) begin
+      excess <= excess - {1'b0, evicted_size};
+      work_size <= (unit_entries == 7'd1 || {1'b0, work_size} <= evicted_size) ? '0 : work_size - evicted_size[11:0];
+    end
     if (unit_state == U_WRITE) begin
       work_size <= requested_size[11:0];
       work_count_mod <= ({1'b0, work_count_mod} + 8'd1 >= modulus) ? '0 : work_count_mod + 7'd1;
       if (unit_count == 8'hff && work_high != 9'h1ff)
         work_high <= work_high + 9'd1;
     end
-    if (unit_state == U_EVICT_WAIT || unit_state == U_NEWEST_WAIT) begin
+    if (unit_state == U_CHECK || unit_state == U_EVICT || unit_state == U_NEWEST_WAIT) begin
       held_sum <= descriptor[32:21];
       held_offset <= descriptor[8:0];
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_answers
-    assign open_ready[lane] = done_open && unit_lane[lane];
-    assign close_ready[lane] = done_close && unit_lane[lane];
+    assign open_ready[lane] = unit_state == U_OPEN_LOAD && unit_lane[lane];
+    assign close_ready[lane] = close_done[lane] || close_request[lane] && !write_job[lane];
     assign ins_rsp_valid[lane] = done_insert && unit_lane[lane];
     assign ins_rsp_error[lane] = done_error;
   end
@@ -747,10 +746,9 @@ module hdec_table_mgr
     always_ff @(posedge clk) begin
       if (rst) begin
         active[lane] <= 1'b0;
-      end else if (unit_state == U_IDLE && unit_grant[lane] && !open_request[lane] && !table_pending[lane]) begin
+      end else if (close_write[lane] || close_request[lane] && !write_job[lane]) begin
         active[lane] <= 1'b0;
-      end else if (selected && (unit_state == U_NEWEST_FINISH || (unit_state == U_OPEN_LOAD
-                   && !(unit_write_job && (pointer_rdata[7:0] != 8'd0 || unit_wrapped))))) begin
+      end else if (selected && unit_state == U_OPEN_LOAD) begin
         active[lane] <= 1'b1;
       end
     end
@@ -765,9 +763,8 @@ module hdec_table_mgr
         entry_words[lane] <= entry_words[lane] + 10'd1;
       if (selected) begin
         case (unit_state)
-          U_OPEN_READ:
-            capacity[lane] <= config_capacity;
           U_OPEN_LOAD: begin
+            capacity[lane] <= config_capacity;
             insert_count[lane] <= pointer_rdata[7:0];
             entries[lane] <= pointer_rdata[21:15];
             write_pointer[lane] <= '0;
@@ -781,7 +778,7 @@ module hdec_table_mgr
               if (!unit_qpack)
                 entries[lane] <= '0;
             end
-          U_EVICT_APPLY:
+          U_EVICT:
             entries[lane] <= unit_entries - 7'd1;
           U_WRITE: begin
             insert_count[lane] <= unit_count + 8'd1;
@@ -800,16 +797,27 @@ module hdec_table_mgr
   logic query_grant;
   logic init_grant;
   logic unit_read;
+  logic [4:0] pick_conn;
 
-  assign unit_read = unit_state == U_OPEN_READ || unit_state == U_PREPARE;
+  // a picked lane's row is read in the cycle of its grant, and a pick that
+  // is not granted wastes the read. The lane's own connection is the one of
+  // its job, also for an open
+  always_comb begin
+    pick_conn = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (unit_pick[lane])
+        pick_conn = pick_conn | open_conn[5*lane +: 5];
+  end
+
+  assign unit_read = unit_state == U_IDLE && unit_pick != '0;
   assign query_grant = sweep_done && q_valid && !unit_read;
-  assign init_grant = sweep_done && init_valid && unit_state != U_STORE && unit_state != U_OPEN_READ;
+  assign init_grant = sweep_done && init_valid && unit_state != U_STORE && unit_state != U_OPEN_LOAD;
   assign q_ready = query_grant;
   assign init_ready = init_grant;
 
   logic [CONNS-1:0] config_select;
 
-  assign config_conn = !sweep_done ? sweep_row : (unit_state == U_OPEN_READ ? unit_conn : init_conn);
+  assign config_conn = !sweep_done ? sweep_row : (unit_state == U_OPEN_LOAD ? unit_conn : init_conn);
   assign config_select = CONNS'(1) << config_conn;
 
   always_comb begin
@@ -821,7 +829,7 @@ module hdec_table_mgr
   assign config_qpack = (cfg_qpack & config_select) != '0;
 
   assign pointer_ren = query_grant || unit_read;
-  assign pointer_raddr = unit_read ? unit_conn : q_conn;
+  assign pointer_raddr = unit_read ? pick_conn : q_conn;
   assign pointer_wen = !sweep_done || init_grant || unit_state == U_STORE;
 
   always_comb begin
@@ -858,20 +866,33 @@ module hdec_table_mgr
   assign q_rsp_count = {read_high, pointer_rdata[7:0]};
   assign q_rsp_count_mod = pointer_rdata[14:8];
 
-  // insert count report
-  logic close_write;
-
-  assign close_write = unit_state == U_IDLE && unit_grant != '0 && !grant_open && !grant_table && grant_write_job;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      ic_valid <= 1'b0;
-    else
-      ic_valid <= close_write;
+  // closes and the insert count report
+  // a close changes no table state, so it passes the table unit. A job that
+  // writes the table reports its insert count, one a cycle, and is answered
+  // with its report
+  always_comb begin
+    close_write = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--)
+      if (close_request[lane] && write_job[lane] && !(unit_lane[lane] && unit_state != U_IDLE))
+        close_write = LANES'(1) << lane;
   end
 
-  // the closed lane stays selected in the cycle after its close
-  assign ic_conn = unit_conn;
-  assign ic_count = unit_count;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ic_valid <= 1'b0;
+      close_done <= '0;
+    end else begin
+      ic_valid <= close_write != '0;
+      close_done <= close_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++)
+      if (close_write[lane]) begin
+        ic_conn <= conn[lane];
+        ic_count <= insert_count[lane];
+      end
+  end
 
 endmodule
