@@ -31,11 +31,11 @@ synthesis figures of the repaired RTL where those differ.
 | Hold at SS, TT and FF, both modes | no violation | +12.1 ps at FF, +25.0 ps at TT, +33.6 ps at SS; in the shift mode these cover only the flops that no clock gate clocks, because run 19's shift constraints held `scan_en` at 1 and OpenSTA then passes no clock through a gate. The repaired constraints time every flop in the shift mode; no layout has been signed off with them | run 19, a6cca23 |
 | Port registers at every corner | within 50 ps of the mean clock arrival | core-clock port registers in the functional mode 23.0 ps at SS, 28.8 ps at TT, 30.7 ps at FF, none of 570 over; sign-off's `port_skew_ns` figure, 31.7 ps, is the largest item over every mode and clock, the ring-clock port registers in the shift mode (limit 500 ps) | run 19, a6cca23; run 20 the same |
 | Clock-pin slew at TT | at most 60 ps | 54.1 ps, none of 15,096 pins over | run 19, a6cca23 |
-| Sustained decode, workload over four connections | 2 bytes a lane a cycle | not met on the repaired RTL: 5.42 bytes a cycle (1.81 a lane) on the specification's workload of RFC 7541 C.4 and C.6 blocks and QPACK sections, the lowest window; 6.72 on request and response blocks with Huffman-coded fields, 7.32 on the repeated-value workload. Release 1.1's RTL reads 6.90 on the repeated-value workload and 4.56 on the specification's in the same bench | bench `workload`, e2e54d9 |
-| Huffman-only decode over four connections | 2 bytes a lane a cycle | not met: 2.48 bytes a cycle for the block (0.83 a lane), against 2.11 with one lane fed at a time in release 1.1 | bench `huffman`, e2e54d9 |
+| Sustained decode, workload over four connections | 2 bytes a lane a cycle | met by the repaired RTL's bench, not yet on a layout: 6.16 bytes a cycle (2.05 a lane) on the specification's workload of RFC 7541 C.4 and C.6 blocks and QPACK sections, the lowest window; 6.94 on request and response blocks with Huffman-coded fields, 7.54 on the repeated-value workload. Release 1.1's RTL reads 6.90 on the repeated-value workload and 4.56 on the specification's in the same bench | bench `workload`, 05c2e9e |
+| Huffman-only decode over four connections | 2 bytes a lane a cycle | not met: 2.48 bytes a cycle for the block (0.83 a lane), against 2.11 with one lane fed at a time in release 1.1 | bench `huffman`, 05c2e9e |
 | Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank through the top on RTL and on the routed netlist; bank 7 is the farthest, 278.7 um from lane 2 | `scripts/lookup_latency.py`, run 19 |
 | Standard cells | 84,244 with three lanes (the planned size) | release 1.1: 84,244 synthesized by sign-off's count, 14,327 um2 of logic cells after routing; repaired RTL: 94,235 synthesized (`make synth`) | run 19, a6cca23; e2e54d9 |
-| Starting utilization | 50% | release 1.1: 49.99% of the frozen core, 367.308 x 245.16 um, and 54.61% of the core with macros after routing; repaired RTL: not met, 51.7% (46,539.8 um2 of cells and macros) of the same core | run 19, a6cca23; `make synth`, e2e54d9 |
+| Starting utilization | 50% | release 1.1: 49.99% of the frozen core, 367.308 x 245.16 um, and 54.61% of the core with macros after routing; repaired RTL: not met, 51.7% (46,565.1 um2 of cells and macros) of the same core | run 19, a6cca23; `make synth`, 05c2e9e |
 | SLVT share of cells | at most 28% | 9.71% | `scripts/check_vt.py`, run 19 |
 | Static IR drop per rail | at most 3% | 2.58% VDD (18.1 mV), 1.77% VSS (estimate: memories at their limit powers) | run 19, a6cca23 |
 | Reserved M7 tracks | no block wiring | 1,925 tracks, no shape on any; the buses use none | `scripts/check_m7.py`, `doc/bus_plan.rst`, run 19 |
@@ -43,8 +43,8 @@ synthesis figures of the repaired RTL where those differ.
 
 The bench figures come from `signoff run signoff/hdec.toml` on the RTL of
 the commit named. The throughput figures are those of the sign-off goals
-`decode_bytes_per_lane_cycle` and `huffman_bytes_per_lane_cycle`, which
-`signoff/pending` lists as open. Figures that involve the SRAM macros rest on their
+`decode_bytes_per_lane_cycle` and `huffman_bytes_per_lane_cycle`; the second
+stands in `signoff/pending` as open. Figures that involve the SRAM macros rest on their
 typical-only timing views and are estimates. Runs are listed in
 `runs/runs.rst`.
 
@@ -106,8 +106,8 @@ a6cca23 (35.8 before its independent steps ran side by side).
 ## Status
 
 `runs/signoff.csv` holds run 19's recorded figures. `signoff/pending` lists
-three open misses of the repaired RTL: the two throughput goals and the
-starting utilization, each with its figure.
+two open misses of the repaired RTL, the Huffman-only throughput goal and
+the starting utilization, each with its figure.
 
 Repairs since release 1.1, each with a bench case that fails on release
 1.1's RTL (`doc/verification.rst` lists them):
@@ -130,19 +130,22 @@ Repairs since release 1.1, each with a bench case that fails on release
 - The shift mode holds the scan flops' SE pins at 1 in place of `scan_en`,
   so the clock gates pass their clocks and every flop is timed; CI holds
   the shift mode to its unconstrained endpoints.
-- The ingress keeps an input queue of five beats a lane, and the static
-  tables take a new lookup each cycle with several in flight.
+- The ingress keeps an input queue of five beats a lane, the static
+  tables take a new lookup each cycle with several in flight, the table
+  unit commits in fewer cycles and answers a job's open earlier, and a
+  lane takes its next job while the one before retires.
 
 Known limits of the checks and the design:
 
-- The throughput misses: on the specification's workload the lanes are
-  busy 98% of the time but spend 43% of it outside decoding, waiting for
-  lookups and table commits and starting and ending jobs, which holds the
-  window to 5.42 bytes a cycle; a Huffman-only block of 24 to 29 beats
-  holds the ingress behind a running job (Microarchitecture, Throughput).
-  Overlapping a job's end with the next job's start in a lane and a
-  shorter table commit together are estimated, from the trace and not
-  built, to reach about 6.3 bytes a cycle for about 520 flops.
+- The Huffman-only miss: a block of 24 to 29 beats holds the ingress
+  behind a running job (Microarchitecture, Throughput), and the engines'
+  own bound on that text is 5.94 bytes a cycle.
+- The specification's workload meets its figure by 2.6% (6.16 bytes a
+  cycle). The table unit's shorter commit, the earlier open answers and the
+  overlap of a job's end with the next job's start that give it have no
+  timing figure on a layout yet, and no bench case aims at the orderings
+  they rely on (a new job's table traffic waiting for its open, the open
+  waiting for the old job's close).
 - The repaired RTL fills 51.7% of the fixed outline at the start. The
   floorplan check reports that miss and fails only if it is not listed in
   `signoff/pending`.
