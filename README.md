@@ -34,7 +34,7 @@ synthesis figures of the repaired RTL where those differ.
 | Sustained decode, workload over four connections | 2 bytes a lane a cycle | met by the repaired RTL's bench, not yet on a layout: 6.16 bytes a cycle (2.05 a lane) on the specification's workload of RFC 7541 C.4 and C.6 blocks and QPACK sections, the lowest window; 6.94 on request and response blocks with Huffman-coded fields, 7.54 on the repeated-value workload. Release 1.1's RTL reads 6.90 on the repeated-value workload and 4.56 on the specification's in the same bench | bench `workload`, 05c2e9e |
 | Huffman-only decode over four connections | 2 bytes a lane a cycle | not met: 2.48 bytes a cycle for the block (0.83 a lane), against 2.11 with one lane fed at a time in release 1.1 | bench `huffman`, 05c2e9e |
 | Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank through the top on RTL and on the routed netlist; bank 7 is the farthest, 278.7 um from lane 2 | `scripts/lookup_latency.py`, run 19 |
-| Standard cells | 84,244 with three lanes (the planned size) | release 1.1: 84,244 synthesized by sign-off's count, 14,327 um2 of logic cells after routing; repaired RTL: 94,235 synthesized (`make synth`) | run 19, a6cca23; e2e54d9 |
+| Standard cells | 84,244 with three lanes (the planned size) | release 1.1: 84,244 synthesized by sign-off's count, 14,327 um2 of logic cells after routing; repaired RTL: 94,530 synthesized (`make synth`) | run 19, a6cca23; 05c2e9e |
 | Starting utilization | 50% | release 1.1: 49.99% of the frozen core, 367.308 x 245.16 um, and 54.61% of the core with macros after routing; repaired RTL: not met, 51.7% (46,565.1 um2 of cells and macros) of the same core | run 19, a6cca23; `make synth`, 05c2e9e |
 | SLVT share of cells | at most 28% | 9.71% | `scripts/check_vt.py`, run 19 |
 | Static IR drop per rail | at most 3% | 2.58% VDD (18.1 mV), 1.77% VSS (estimate: memories at their limit powers) | run 19, a6cca23 |
