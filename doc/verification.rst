@@ -757,15 +757,11 @@ Mutant survivors
 ----------------
 
 The sign-off mutant draw must catch 26 of 30 mutants over all modules and 14
-of 20 in control logic. On the RTL of commit c7b141f with the bench before
-the engine windows, the beat cuts and ``resubmit_behind_running``, it caught
-25 of 30 and 18 of 20. With them (commit f501da7, the same RTL) it catches
-28 of 30 and 18 of 20. The draw is the same on both commits, because it
-depends only on the RTL. The RTL of commit d01761b gives another draw, of
-which the bench of that commit caught 27 of 30 and 18 of 20. With the
-static-table cases (commit 18338e9, the same RTL) it catches 29 of 30 and 18
-of 20, and the survivors are the clock-gate term and the two control mutants
-below.
+of 20 in control logic. On the RTL of commit 05c2e9e, with the bench of
+commit 5a792a2 (CI on a clean clone), it catches 29 of 30 and 18 of 20, and
+the survivors are the clock-gate term and the two control mutants below.
+The draw depends only on the RTL, so a new bench case changes what is
+caught, not what is drawn.
 
 .. list-table::
    :header-rows: 1
