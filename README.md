@@ -53,7 +53,7 @@ typical-only timing views and are estimates. Runs are listed in
 Release 1.1's RTL was frozen at commit 38c0a22. The repaired RTL changes it
 only where a bench case failed; it is not frozen until its layout closes.
 Line coverage is 97.0% and branch coverage 96.9% over the twelve bench runs
-(`make coverage`, in CI, on e8c3901). A later RTL change needs a reason
+(`make coverage`, in CI, on 5a792a2). A later RTL change needs a reason
 from a report, a review or a failing test.
 
 ## Layout of the repository
@@ -100,8 +100,8 @@ ImageMagick.
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every generated netlist, database and log and is not
-committed. CI on a clean clone with an empty HOME took 15.6 minutes on
-a6cca23 (35.8 before its independent steps ran side by side).
+committed. CI on a clean clone with an empty HOME took 24.9 minutes on
+d01761b, with the repaired RTL's larger bench and placement.
 
 ## Status
 
