@@ -592,9 +592,7 @@ module hdec_dispatch
     head_limit <= cfg_blocked_limit[5*look_conn +: 5];
   end
 
-  // a job for a busy lane goes to the one with the fewest input beats queued. With a queue of fewer than
-  // four beats, a job of more than one beat behind a running one would hold the ingress until that job
-  // ends, so such a job waits for an idle lane.
+  // a job for a busy lane goes to the one with the fewest input beats queued
   logic [LANES-1:0] usable;
   logic [2:0]       least;
 
