@@ -109,7 +109,7 @@ d01761b, with the repaired RTL's larger bench and placement.
 two open misses of the repaired RTL, the Huffman-only throughput goal and
 the starting utilization, each with its figure.
 
-Repairs since release 1.1, each with a bench case that fails on release
+Repairs since release 1.1, each with a bench case or check that fails on release
 1.1's RTL (`doc/verification.rst` lists them):
 
 - A job that stops at an error drains the lookups that its lane asked
