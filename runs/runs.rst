@@ -299,3 +299,14 @@ are estimates.
      - 0
      - not run
      - ``r25_repaired_rtl_trial.rst``
+   * - 26
+     - cef51cc (the repaired RTL with input queues, static pipelines and job overlap)
+     - global route
+     - 94,530 synthesized
+     - 57% after the global-route repair
+     - -21.2 on global routes
+     - -0.217
+     - -29.2
+     - 0
+     - not run
+     - ``r26_repaired_rtl_grt.rst``

@@ -18,8 +18,9 @@ rebuilds and signs off that release.
 
 The RTL and constraints on this branch carry the repairs made after release
 1.1 (Status). They have not been laid out or signed off: `make signoff` here
-builds the repaired design, and only run 25 (`runs/r25_repaired_rtl_trial.rst`,
-an earlier state of the repairs) has taken it as far as global route. The
+builds the repaired design, and runs 25 and 26
+(`runs/r25_repaired_rtl_trial.rst`, `runs/r26_repaired_rtl_grt.rst`) have
+taken it as far as global route. The
 targets table gives release 1.1's layout figures, and the bench and
 synthesis figures of the repaired RTL where those differ.
 
@@ -100,8 +101,8 @@ ImageMagick.
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every generated netlist, database and log and is not
-committed. CI on a clean clone with an empty HOME took 24.9 minutes on
-d01761b, with the repaired RTL's larger bench and placement.
+committed. CI on a clean clone with an empty HOME took 22.9 minutes on
+5a792a2, with the repaired RTL's larger bench and placement.
 
 ## Status
 
@@ -152,7 +153,11 @@ Known limits of the checks and the design:
 - Run 25, on an earlier state of the repairs, read -92.6 ps on global
   routes through hold delay cells that the repair put on setup-critical
   paths, with about eleven thousand cells under the flow's hold heading.
-  The layout of the repaired RTL is not closed.
+  Run 26, on the repaired RTL, met setup after the tree and read -21.2 ps
+  of setup and -29.2 ps of hold on its global routes, with no overflow and
+  14,934 cells under the flow's hold heading
+  (`runs/r26_repaired_rtl_grt.rst`). The
+  layout of the repaired RTL is not closed.
 - No bench case reaches an insert count near 65,536, where the
   Required Insert Count carried with a section saturates.
 - Found and not repaired: when a replayed parked section fails, a second
