@@ -28,7 +28,7 @@ route, as planned.
 Synthesis gave 94,530 cells and 46,565.1 um² of cells and macros, 51.7% of
 the core (the open starting-utilization miss). Global routing ended with no
 overflow (M2 23.7%, M3 27.0%, M6 27.1% of the tracks, against 20.9%, 24.2%
-and 24.4% in run 25). The setup repair after global route ended at -8.8 ps
+and 24.4% in run 25). The setup repair after global route ended at -8.8 ps, before the hold repair,
 on a packer clock-gate enable of lane 0 (``u_pack.u_op_gate``), against
 -28.3 ps on the Huffman engine's loop in run 25. The new paths of the input
 queues, the static pipelines and the table unit do not appear among the
