@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.join(HERE, '..', 'model'))
 
 import hdec_model as m  # noqa: E402
 import huffman  # noqa: E402
+from rfc7541_examples import C4, C6, RESPONSES  # noqa: E402
 import static_image  # noqa: E402
 
 # strings are Huffman-coded by the hpack package, so that the model's code table is checked by every run
@@ -548,34 +549,10 @@ def open_conns(case, configs):
 
 # RFC 7541, HPACK: Header Compression for HTTP/2, Appendix C.4 (C.4.1 to C.4.3, requests with Huffman
 # coding) and Appendix C.6 (C.6.1 to C.6.3, responses with Huffman coding, table size 256)
-RFC7541_C4 = [
-    bytes.fromhex('828684418cf1e3c2e5f23a6ba0ab90f4ff'),
-    bytes.fromhex('828684be5886a8eb10649cbf'),
-    bytes.fromhex('828785bf408825a849e95ba97d7f8925a849e95bb8e8b4bf'),
-]
-RFC7541_C4_HEADERS = [
-    [(':method', 'GET'), (':scheme', 'http'), (':path', '/'), (':authority', 'www.example.com')],
-    [(':method', 'GET'), (':scheme', 'http'), (':path', '/'), (':authority', 'www.example.com'),
-     ('cache-control', 'no-cache')],
-    [(':method', 'GET'), (':scheme', 'https'), (':path', '/index.html'), (':authority', 'www.example.com'),
-     ('custom-key', 'custom-value')],
-]
-RFC7541_C6 = [
-    bytes.fromhex('488264025885aec3771a4b6196d07abe941054d444a8200595040b8166e082a62d1bff6e919d29ad171863c78f'
-                  '0b97c8e9ae82ae43d3'),
-    bytes.fromhex('4883640effc1c0bf'),
-    bytes.fromhex('88c16196d07abe941054d444a8200595040b8166e084a62d1bffc05a839bd9ab77ad94e7821dd7f2e6c7b335df'
-                  'dfcd5b3960d5af27087f3672c1ab270fb5291f9587316065c003ed4ee5b1063d5007'),
-]
-RFC7541_C6_HEADERS = [
-    [(':status', '302'), ('cache-control', 'private'), ('date', 'Mon, 21 Oct 2013 20:13:21 GMT'),
-     ('location', 'https://www.example.com')],
-    [(':status', '307'), ('cache-control', 'private'), ('date', 'Mon, 21 Oct 2013 20:13:21 GMT'),
-     ('location', 'https://www.example.com')],
-    [(':status', '200'), ('cache-control', 'private'), ('date', 'Mon, 21 Oct 2013 20:13:22 GMT'),
-     ('location', 'https://www.example.com'), ('content-encoding', 'gzip'),
-     ('set-cookie', 'foo=ASDJKHQKBZXOQWEOPIUAXQWEOIU; max-age=3600; version=1')],
-]
+RFC7541_C4 = [bytes.fromhex(block) for block, _ in C4]
+RFC7541_C4_HEADERS = [headers for _, headers in C4]
+RFC7541_C6 = [bytes.fromhex(block) for block in C6]
+RFC7541_C6_HEADERS = RESPONSES
 
 SPEC_COOKIE = 'session=7d3f9a0c51e24b88a6c0f1d2e3b4a596; theme=dark; lang=en-US'
 QPACK_STREAMS = (0, 4, 8, 12)
