@@ -631,6 +631,14 @@ def coded_workload(case, conns, figure, rounds=22):
              + e_insert_static(36, control[1]), headers=[])
     case.drain()
 
+    def response():
+        identifier = request_id(generator)
+        tag = '"%016x"' % generator.getrandbits(64)
+        set_cookie = 'session=%032x; Path=/; Secure; HttpOnly' % generator.getrandbits(128)
+        headers = [(':status', '200'), server, content, control, ('etag', tag), ('set-cookie', set_cookie),
+                   ('x-request-id', identifier)]
+        return identifier, tag, set_cookie, headers
+
     def send_round(k):
         path, cookie, identifier = coded_path(generator), coded_cookie(generator), request_id(generator)
         headers = [(':method', 'GET'), (':scheme', 'https'), authority, (':path', path), agent, accept,
@@ -640,11 +648,7 @@ def coded_workload(case, conns, figure, rounds=22):
                    + hp_literal('x-request-id', identifier, coded=True) + hp_indexed(16))
         case.job(requests, HPACK_STREAMS[k % 4], m.KIND_HPACK, payload, headers=headers)
 
-        identifier = request_id(generator)
-        tag = '"%016x"' % generator.getrandbits(64)
-        set_cookie = 'session=%032x; Path=/; Secure; HttpOnly' % generator.getrandbits(128)
-        headers = [(':status', '200'), server, content, control, ('etag', tag), ('set-cookie', set_cookie),
-                   ('x-request-id', identifier)]
+        identifier, tag, set_cookie, headers = response()
         payload = (hp_indexed(8) + hp_indexed(64) + hp_indexed(63) + hp_indexed(62) + hp_literal(34, tag, coded=True)
                    + hp_literal(55, set_cookie, coded=True) + hp_literal('x-request-id', identifier, coded=True))
         case.job(responses, HPACK_STREAMS[k % 4], m.KIND_HPACK, payload, headers=headers)
@@ -657,11 +661,7 @@ def coded_workload(case, conns, figure, rounds=22):
                    + q_literal('x-request-id', identifier, coded=True) + q_static(31))
         case.job(qpack_requests, QPACK_STREAMS[k % 4], m.KIND_SECTION, payload, headers=headers)
 
-        identifier = request_id(generator)
-        tag = '"%016x"' % generator.getrandbits(64)
-        set_cookie = 'session=%032x; Path=/; Secure; HttpOnly' % generator.getrandbits(128)
-        headers = [(':status', '200'), server, content, control, ('etag', tag), ('set-cookie', set_cookie),
-                   ('x-request-id', identifier)]
+        identifier, tag, set_cookie, headers = response()
         payload = (q_prefix(3, 3) + q_static(25) + b''.join(q_dynamic(j, 3) for j in range(3))
                    + q_static_name(7, tag, coded=True) + q_static_name(14, set_cookie, coded=True)
                    + q_literal('x-request-id', identifier, coded=True))
