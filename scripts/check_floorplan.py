@@ -23,8 +23,9 @@ RING_CHAIN = 15
 M7_SPACING = 0.032
 TOLERANCE = 0.002
 
-# a miss listed in the open items under this prefix is reported and does not fail
-PENDING_PREFIX = "floorplan:"
+# a miss listed in the open items under a key with this prefix (a key of the project's own, without a colon) is
+# reported and does not fail
+PENDING_PREFIX = "floorplan_"
 
 
 def read_settings(path):

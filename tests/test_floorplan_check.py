@@ -60,7 +60,7 @@ def test_listed_miss_passes(tmp_path, plan_text):
     stat = tmp_path / "synth_stat.txt"
     stat.write_text("   Chip area for module '\\hdec': 50000.0\n")
     pending = tmp_path / "pending"
-    pending.write_text("floorplan:starting_utilization  not met: the repaired RTL fills more of the fixed outline\n")
+    pending.write_text("floorplan_starting_utilization  not met: the repaired RTL fills more of the fixed outline\n")
     code, output = check_floorplan(PLAN, stat, pending=pending)
     assert code == 0 and "MISS starting utilization" in output, output
 
@@ -69,7 +69,7 @@ def test_stale_listing_fails(tmp_path, plan_text):
     stat = tmp_path / "synth_stat.txt"
     stat.write_text("   Chip area for module '\\hdec': 45019.8\n")
     pending = tmp_path / "pending"
-    pending.write_text("floorplan:starting_utilization  not met\n")
+    pending.write_text("floorplan_starting_utilization  not met\n")
     code, output = check_floorplan(PLAN, stat, pending=pending)
     assert code == 1 and "names no miss" in output, output
 
