@@ -503,6 +503,14 @@ running job, so each holds the ingress until its lane has read most of it.
 The engine bound of the Huffman-only workload is 5.94 (Specification,
 Throughput).
 
+A trial with ``INPUT_DEPTH`` of 32 and nothing else changed (commit
+040d222, ``signoff run --only design,bench``) read 5.56 bytes a cycle on the
+Huffman-only blocks, 6.16 on the specification's workload and 6.98 on the
+request and response blocks. Such queues would add 27 beats to each lane,
+about 4,300 um² at 160 um² a beat, for which the fixed outline has no room.
+Deeper queues cannot reach 6 on that text either, because the engine bound
+lies below it.
+
 The specification's workload is limited by the lanes' time outside
 decoding, because the ingress waits for the lanes and not the other way
 round. At commit e2e54d9 the workload read 5.42 bytes a cycle, and a round

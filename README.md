@@ -140,7 +140,9 @@ Known limits of the checks and the design:
 
 - The Huffman-only miss: a block of 24 to 29 beats holds the ingress
   behind a running job (Microarchitecture, Throughput), and the engines'
-  own bound on that text is 5.94 bytes a cycle.
+  own bound on that text is 5.94 bytes a cycle. A bench trial with queues
+  of 32 beats a lane read 5.56, with about 4,300 um² more area than the
+  fixed outline can take.
 - The specification's workload meets its figure by 2.6% (6.16 bytes a
   cycle). The table unit's shorter commit, the earlier open answers and the
   overlap of a job's end with the next job's start that give it have no
