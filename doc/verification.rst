@@ -327,7 +327,8 @@ Runs
    * - ``order``
      - back-to-back jobs of one connection on different lanes with the banks
        busy, encoder insert followed at once by a section that reads it,
-       empty strings and never-indexed fields, egress back-pressure
+       empty strings and never-indexed fields, egress back-pressure, and the
+       sweeps of table jobs around a job's close (see Ordering cases)
    * - ``edges``
      - indices past the static and dynamic tables, jobs cut inside a value
        or a Huffman string, literal names longer than 24 bytes with empty
@@ -372,6 +373,107 @@ and a value of 156 bytes that hold the byte values 0x00 to 0xFF in order.
 The block ``84 04 01 78 85`` reads it whole, then as the name of a literal,
 and then entry 5. Bit 7 is thus set in the entry's value length and in byte 2
 of its last eight rows. The standard entry 4 is then restored and read.
+
+Ordering cases
+~~~~~~~~~~~~~~
+
+The ``order`` run ends with seven sweeps (``overlap_*``) aimed at the job
+overlap of Microarchitecture, Dispatcher to lane, and at Specification,
+Ordering rules 1, 3, 5, 6, 7 and 8. A trial sends two table-modifying jobs
+of one connection, conn 1 (HPACK) or conn 4 (QPACK), each with a table of
+256 bytes, and ends with a drain. The first job ends on one of three
+operations and the second begins with one of three. A sweep holds the shape
+of the first job and rotates that of the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Shape
+     - First job
+     - Second job
+   * - 0
+     - two inserts of 78 bytes, which evict once the table is full
+     - HPACK: the newest and the oldest entry by index; QPACK: Duplicate of
+       the newest entry. Then an insert of 48 bytes
+   * - 1
+     - HPACK: an insert of 183 bytes, which evicts all but one entry at
+       most; QPACK: an insert whose name is taken from the oldest entry and
+       which evicts exactly that entry
+     - an insert whose name is taken from the oldest entry and which evicts
+       exactly that entry (QPACK: a Duplicate of the oldest entry when the
+       table is full enough for it to evict its source), then the newest
+       entry in an HPACK block
+   * - 2
+     - a size update that evicts the oldest entry and one back to 256 bytes
+       (in HPACK, a block of size updates only)
+     - the same two size updates, then the newest entry (QPACK: Duplicate
+       of the newest), then an insert of 48 bytes
+
+Each QPACK pair is followed by a section that reads every live entry, with
+its Required Insert Count at the insert count after the pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Job whose arrival is swept
+   * - ``overlap_one_lane_1``, ``_4``
+     - the second job of the pair, in the lane of the first
+   * - ``overlap_behind_other_1``, ``_4``
+     - a block of conn 5 (a lookup and an insert) behind the first job,
+       while conns 2 and 3 hold lanes 1 and 2 with blocks of three
+       references to an entry of 120 bytes and one more queued behind
+       each; the second job follows at once and waits for the first
+   * - ``overlap_across_lanes_1``, ``_4``
+     - the second job, while conns 2 and 3 hold lanes 1 and 2 with short
+       static blocks only and the block of conn 5 is queued behind the
+       first job
+   * - ``overlap_section_4``
+     - the reading section behind the second chunk
+
+A sweep takes 15 gaps a cycle apart for each shape of the first job, 315
+trials in all. The first gap of each was set with a probe outside the
+bench on the RTL of commit c4e846c, which logged the lanes' takes, opens,
+closes, lookups, insert operations and done pulses and the ingress
+handshake. On that RTL the swept job reaches the ingress from about 3 cycles
+before the first job's last lookup, insert word, commit or size update to 1
+cycle after its done pulse, in every sweep but the QPACK sweeps of shape 1,
+whose first job varies in length from trial to trial (there from 22 cycles
+before). The second job then opens 4 to 11 cycles after the first job's
+close in one lane, and 8 to 12 cycles after it in lane 1. Behind a first job
+of size updates, and in 14 of the 15 QPACK trials of shape 1, the lanes of
+the holders are still busy when the first job ends, so the second job
+queues behind the block of conn 5 in lane 0 instead of opening in lane 1.
+The block of conn 5 opens 2 to 11 cycles after the close. A timing change
+of the RTL can move the close out of a sweep, which then still checks every
+beat but no longer straddles the close.
+
+The sweeps were seen to fail. A copy of the command file whose expectations
+for the first trial of each sweep were computed as if the later job had
+overtaken the first (the second HPACK block against the table before the
+first, and the reading section against the table before the second chunk,
+which parks it) fails in all seven, in ``overlap_one_lane_1`` with
+``FAIL cmd 2743 ... egress conn 1 stream 00000003: tdata exp
+75726f6c6966632d32303073326f2d78 got 6e6b6865622d3130306f3130306f2d78``.
+With the dispatcher's decision on a section no longer waiting for a
+table-modifying job of its connection in a lane (one condition removed in
+``hdec_dispatch``), ``overlap_section_4`` hangs with ``FAIL cmd 15875 in
+case overlap_section_4 no egress beat for 10000 cycles, 8 expected beats
+outstanding``, while the ``order`` run of commit c4e846c passes. Six other
+single changes passed both runs: an open taken while the lane's slot is
+still active, a close taken while the table unit serves the lane, lookups
+not held during a table operation, an insert word ahead of queued lookups,
+a job finished before its insert answers, and a job queued behind one of
+its own connection offered before that job's done pulse. Whether another
+condition keeps each of these orders, or the traffic does not reach it, was
+not analysed.
+
+The sweeps add about 55,000 core cycles to the run. In two passes of
+``signoff run --only design,bench -j 2`` its simulation took 1.6 s and
+2.2 s, against 0.19 s before them, and the twelve runs took 9.0 s and
+10.7 s, against 6.3 s.
 
 Named cases
 ~~~~~~~~~~~

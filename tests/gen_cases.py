@@ -1510,8 +1510,173 @@ def order(case):
                      q_static_name(5, 'x', never=True), headers=None)
     case.egress_ready(100)
     case.drain()
+    table_overlap(case)
     case.memory_counters()
     case.end()
+
+
+# table jobs back to back: the first job of a pair ends on an insert, an eviction or a size update, and the
+# later job begins with a lookup, a copy or a size update. Each sweep moves the later job's arrival a cycle
+# at a time across the first job's close. The first gaps were set with a probe outside the bench, so a
+# change of the RTL's timing can move the close out of a sweep (Verification, Ordering cases)
+
+OVERLAP_HPACK = 1
+OVERLAP_HOLDERS = (2, 3)
+OVERLAP_QPACK = 4
+OVERLAP_OTHER = 5
+OVERLAP_CAPACITY = 256
+HOLD = ('x-hold', 'h' * 120)
+
+# first cycle of each sweep by protocol and shape of the first job
+OVERLAP_SWEEPS = {
+    'one_lane': {OVERLAP_HPACK: (36, 35, 19), OVERLAP_QPACK: (35, 22, 19)},
+    'behind_other': {OVERLAP_HPACK: (23, 19, 7), OVERLAP_QPACK: (21, 1, 7)},
+    'across_lanes': {OVERLAP_HPACK: (17, 17, 0), OVERLAP_QPACK: (17, 0, 0)},
+    'section': {OVERLAP_QPACK: (84, 73, 102)},
+}
+OVERLAP_STEPS = 15
+
+
+def overlap_value(tag, k, length=36):
+    return '%s%03d-' % (tag, k % 1000) + ''.join(chr(0x61 + (k + 3 * j) % 26) for j in range(length))
+
+
+def evicting_value(state, name, tag, k):
+    # the new entry needs the room of the oldest one and no more, so it evicts exactly that one
+    size = OVERLAP_CAPACITY - state.size + state.entries[0].size // 2 + 1
+    length = max(size, len(name) + m.ENTRY_OVERHEAD + 5) - len(name) - m.ENTRY_OVERHEAD - 5
+    assert OVERLAP_CAPACITY - state.size < len(name) + length + 5 + m.ENTRY_OVERHEAD <= \
+        OVERLAP_CAPACITY - state.size + state.entries[0].size
+    return overlap_value(tag, k, length)
+
+
+def without_oldest(state):
+    return state.size - state.entries[0].size if len(state.entries) > 1 else state.size
+
+
+def hpack_first(state, shape, k):
+    if shape == 0:
+        return b''.join(hp_literal('x-o%03d' % (2 * k + j), overlap_value('o', 2 * k + j), 'inc') for j in (0, 1))
+    if shape == 1:
+        return hp_literal('x-long', overlap_value('l', k, 140), 'inc')
+    return hp_size(without_oldest(state)) + hp_size(OVERLAP_CAPACITY)
+
+
+def hpack_second(state, shape, k):
+    count = len(state.entries)
+    refill = hp_literal('x-r%03d' % (k % 1000), 'r' * 10, 'inc')
+    if shape == 0:
+        return hp_indexed(62) + hp_indexed(61 + count) + refill
+    if shape == 1:
+        name = state.entries[0].name
+        return hp_literal(61 + count, evicting_value(state, name, 'c', k), 'inc') + hp_indexed(62) + refill
+    return hp_size(without_oldest(state)) + hp_size(OVERLAP_CAPACITY) + hp_indexed(62) + refill
+
+
+def qpack_first(state, shape, k):
+    if shape == 0:
+        return b''.join(e_insert('x-q%03d' % (2 * k + j), overlap_value('q', 2 * k + j)) for j in (0, 1))
+    if shape == 1:
+        name = state.entries[0].name
+        return e_insert_dynamic(len(state.entries) - 1, evicting_value(state, name, 'd', k))
+    return e_capacity(without_oldest(state)) + e_capacity(OVERLAP_CAPACITY)
+
+
+def qpack_second(state, shape, k):
+    refill = e_insert('x-r%03d' % (k % 1000), 'r' * 10)
+    if shape == 0:
+        return e_duplicate(0) + refill
+    if shape == 1 and state.size + state.entries[0].size > OVERLAP_CAPACITY:
+        return e_duplicate(len(state.entries) - 1)
+    if shape == 1:
+        name = state.entries[0].name
+        return e_insert_dynamic(len(state.entries) - 1, evicting_value(state, name, 'e', k))
+    return e_capacity(without_oldest(state)) + e_capacity(OVERLAP_CAPACITY) + e_duplicate(0) + refill
+
+
+def qpack_reader(state):
+    required = state.inserts
+    return q_prefix(required, required, OVERLAP_CAPACITY) + \
+        b''.join(q_dynamic(entry.absolute, required) for entry in reversed(state.entries)) + q_static(25)
+
+
+OVERLAP_SHAPES = {OVERLAP_HPACK: (m.KIND_HPACK, hpack_first, hpack_second),
+                  OVERLAP_QPACK: (m.KIND_ENCODER, qpack_first, qpack_second)}
+
+
+def hold(case, conn, stream, count):
+    if count:
+        case.job(conn, stream, m.KIND_HPACK, hp_indexed(62) * count, headers=[HOLD] * count)
+    else:
+        case.job(conn, stream, m.KIND_HPACK, hp_indexed(2), headers=[(':method', 'GET')])
+
+
+class OverlapTrials:
+    def __init__(self, case):
+        self.case = case
+        self.trial = 0
+
+    # a section that reads every entry follows each pair of encoder chunks
+    def pair(self, conn, shapes, gap, between=None, reader_gap=0):
+        case = self.case
+        kind, first, second = OVERLAP_SHAPES[conn]
+        k = self.trial
+        stream = 1 + 4 * k if kind == m.KIND_HPACK else ENCODER_STREAM | conn
+        state = case.model.conns[conn]
+        beats = case.job(conn, stream, kind, first(state, shapes[0], k))
+        if between is not None:
+            between(k)
+        beats += case.job(conn, stream + 2 * (kind == m.KIND_HPACK), kind, second(state, shapes[1], k), gap)
+        if kind == m.KIND_ENCODER:
+            beats += case.job(conn, 4 * k, m.KIND_SECTION, qpack_reader(state), reader_gap)
+        assert not any(b.error for b in beats), (case.name, conn, k)
+        self.trial += 1
+
+    # lanes 1 and 2 run jobs of the holders with one more queued behind each, so that the job of the
+    # other connection can only queue behind the first job of the pair. Long holders keep the lanes until
+    # the pair has ended, and short ones free them near its close, so that the second job can open in
+    # another lane
+    def held(self, k, count, gap):
+        for queued in (False, True):
+            for conn in OVERLAP_HOLDERS:
+                hold(self.case, conn, 0x101 + 4 * k + 2 * queued, 1 if queued and count else count)
+        self.case.job(OVERLAP_OTHER, 1 + 2 * k, m.KIND_HPACK,
+                      hp_indexed(62) + hp_literal('x-p', 'p%03d' % k, 'inc'), gap)
+
+    def sweep(self, group, conn):
+        case = self.case
+        for first_shape, start in enumerate(OVERLAP_SWEEPS[group][conn]):
+            for step in range(OVERLAP_STEPS):
+                shapes = (first_shape, step % 3)
+                gap = start + step
+                if group == 'one_lane':
+                    self.pair(conn, shapes, gap)
+                elif group == 'behind_other':
+                    self.pair(conn, shapes, 0, lambda k: self.held(k, 3, gap))
+                elif group == 'across_lanes':
+                    self.pair(conn, shapes, gap, lambda k: self.held(k, 0, 0))
+                else:
+                    self.pair(conn, (0, first_shape), 0, reader_gap=gap)
+                case.drain()
+
+
+def table_overlap(case):
+    open_conns(case, {OVERLAP_HPACK: config(False, OVERLAP_CAPACITY), OVERLAP_HOLDERS[0]: config(),
+                      OVERLAP_HOLDERS[1]: config(), OVERLAP_QPACK: config(True, OVERLAP_CAPACITY, 4),
+                      OVERLAP_OTHER: config(False, OVERLAP_CAPACITY)})
+    for conn in OVERLAP_HOLDERS:
+        case.job(conn, 1, m.KIND_HPACK, hp_literal(*HOLD, 'inc'), headers=[HOLD])
+    case.job(OVERLAP_HPACK, 1, m.KIND_HPACK, b''.join(hp_literal('x-o%d' % j, overlap_value('s', j), 'inc')
+                                                     for j in range(3)))
+    case.job(OVERLAP_QPACK, ENCODER_STREAM | OVERLAP_QPACK, m.KIND_ENCODER, e_capacity(OVERLAP_CAPACITY)
+             + b''.join(e_insert('x-q%d' % j, overlap_value('s', j)) for j in range(3)), headers=[])
+    case.job(OVERLAP_OTHER, 1, m.KIND_HPACK, hp_literal('x-p', 'start', 'inc'))
+    case.drain()
+    trials = OverlapTrials(case)
+    for group, conns in OVERLAP_SWEEPS.items():
+        for conn in conns:
+            label(case, 'overlap_%s_%d' % (group, conn))
+            trials.sweep(group, conn)
 
 
 def edges(case):

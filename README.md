@@ -144,9 +144,11 @@ Known limits of the checks and the design:
 - The specification's workload meets its figure by 2.6% (6.16 bytes a
   cycle). The table unit's shorter commit, the earlier open answers and the
   overlap of a job's end with the next job's start that give it have no
-  timing figure on a layout yet, and no bench case aims at the orderings
-  they rely on (a new job's table traffic waiting for its open, the open
-  waiting for the old job's close).
+  timing figure on a layout yet. The ordering sweeps of the `order` run aim
+  at the orderings they rely on, with gaps centred on this RTL's timing by a
+  probe outside the bench. Six one-line breaks of those orderings in the
+  lanes, the table unit and the dispatcher pass them (Verification,
+  Ordering cases).
 - The repaired RTL fills 51.7% of the fixed outline at the start. The
   floorplan check reports that miss and fails only if it is not listed in
   `signoff/pending`.
