@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(BUILD) RESULTS_DIR=$(BUILD) LOG_DIR=$(BUILD)/logs REPORTS_DIR=$(BUILD)/reports \
 	OBJECTS_DIR=$(BUILD)/objects NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: ci-rtl ci-coverage ci-layout ci-early ci-floorplan ci-placed ci-placed-layout ci-placed-gates ci-placed-scan ci-placed-latency ci-reset check-tests-layout check-tests-gates check-tests-constraints venv check-views synth floorplan place report detail cts grt route eco final signoff views own-checks check-tests coverage layout-checks gatesim placed-netlist bus-plan image ci-flow ci latency model clean-flow
+.PHONY: ci-rtl ci-coverage ci-layout ci-early ci-floorplan ci-placed ci-placed-layout ci-placed-gates ci-placed-scan ci-placed-latency ci-reset check-tests-layout check-tests-gates check-tests-constraints venv check-views synth floorplan place report detail cts grt route eco final signoff views own-checks check-tests coverage layout-checks gatesim placed-netlist bus-plan image ci-flow ci latency model insert-count clean-flow
 
 synth:
 	$(ORFS) $(BUILD)/1_synth.odb
@@ -225,6 +225,32 @@ ci-reset: synth
 # indexed lookup latency at every bank through the top, and the farthest bank on the layout
 latency:
 	$(PYTHON) scripts/lookup_latency.py --layout $(LAYOUT_DB)
+
+# insert counts past 65,536 and parked sections released by long chunks, outside CI because the first
+# file takes about 1.2 million core cycles; the bench is built as in sign-off, with two threads
+LONG_BUILD ?= $(CURDIR)/build/long
+LONG_TESTS = long/insert_count long/release_lead
+LONG_RTL = rtl/hdec_pkg.sv $(filter-out rtl/hdec_pkg.sv,$(wildcard rtl/*.sv))
+
+insert-count:
+	rm -rf $(LONG_BUILD)
+	mkdir -p $(LONG_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module hdec_tb --Mdir $(LONG_BUILD) -o bench -j 2 \
+	  -Irtl tb/asap7_seq_cells.v $(wildcard tb/models/*.v) $(LONG_RTL) tb/hdec_port_check.sv tb/hdec_tb.sv \
+	  > $(LONG_BUILD)/build.log 2>&1 || { tail -20 $(LONG_BUILD)/build.log; echo 'LONG FAIL: the bench does not build'; exit 1; }
+	verdict=PASS; \
+	for test in $(LONG_TESTS); do \
+	  log=$(LONG_BUILD)/$$(basename $$test).log; \
+	  $(LONG_BUILD)/bench +test=$$test +watchdog=3000000 +period_ns=1 > $$log 2>&1 || true; \
+	  grep -E '^(FAIL|bench: case|BENCH)' $$log | head -20; \
+	  if [ "$$(tail -n 20 $$log | grep -E '^BENCH (PASS|FAIL)$$' | tail -1)" = 'BENCH PASS' ]; then \
+	    echo "$$test: BENCH PASS"; \
+	  else \
+	    echo "$$test: BENCH FAIL ($$log)"; verdict=FAIL; \
+	  fi; \
+	done; \
+	echo "LONG $$verdict"; test $$verdict = PASS
 
 # protocol models, outside CI
 model:

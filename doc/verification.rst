@@ -97,6 +97,8 @@ jobs in flight are lost by the reset. A beat that arrives with no expectation,
 a mismatch, an unknown status or data on a ring response, or a drain that
 times out is an error. The bench has a watchdog.
 
+``+watchdog=N`` sets the watchdog to *N* core cycles in place of 400,000.
+
 A failure names its command, and also its case when a case command comes
 before that command in the file. The bench logs each case as the ingress
 reaches it. A drain fails when no egress beat arrives for 10,000 cycles while
@@ -563,6 +565,84 @@ ends with a drain.
        inserts, decodes ``04 82 10`` and fails ``04 83 11``, and conn 7
        decodes ``00 00 d9`` and fails ``00 80 d9``. ``CLOSES`` reads 4 and
        ``CONN_STATUS`` reads all four closed
+
+Insert counts
+-------------
+
+Two command files in ``tests/cases/long`` lie outside the twelve runs,
+because the first takes about 1.2 million core cycles (29 s of simulation).
+``make insert-count`` builds the bench with Verilator on two threads, plays
+both with ``+watchdog=3000000`` and ends on ``LONG PASS`` or ``LONG FAIL``.
+It is not part of CI.
+
+``long/insert_count`` drives conn 4 (QPACK, 160 bytes, MaxEntries 5) past
+131,072 inserts and conn 5 (128 bytes, MaxEntries 4) past 65,536, both
+with entries of 32 to 39 bytes, so that every insert evicts once the table
+is full. At each count
+*P* of 256, 65,280, 65,536, 130,816 (0x1ff00, where the high count bits
+stop) and 131,072, three sections with Required Insert Counts *P* - 1, *P*
+and *P* + 1 park at a count of *P* - 2 and are released one insert at a
+time, and three more with the same counts decode at once. Conn 5 takes the
+counts of 256 and 65,536 only. At a count of 65,537 both connections then
+decode a post-base reference with Sign 1 at each of these prefixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Required Insert Count
+     - Delta Base
+     - Base
+     - Post-base index
+     - Outcome
+   * - 65535
+     - 65534
+     - 0
+     - 65534
+     - entry 65534
+   * - 65536
+     - 65535
+     - 0
+     - 65535
+     - entry 65535
+   * - 65536
+     - 65534
+     - 1
+     - 65534
+     - entry 65535
+   * - 65537
+     - 65535
+     - 1
+     - 65535
+     - entry 65536
+   * - 65535
+     - 65535
+     - -1
+     - 65534
+     - error 0x06 (conn 5 only), then 0x09 for its next section
+
+On the RTL of commit c4e846c the file passes. With bit 16 of the section's
+Required Insert Count in the dispatcher set only above 65,536 (a copy of the
+RTL with that one comparison changed), the second row gets error 0x06,
+``FAIL cmd 17486 in case sign_base_at_65536 egress conn 4 stream 00000050:
+tkeep exp 003f got 0001 (got bytes ...06)``, and the later sections of the
+connection get 0x09.
+
+The Specification states for counts past 0x1ff00 only that the stop does
+not change the negative-Base check. The file expects the model's outcome,
+which follows RFC 9204 at every count, and reaches 131,073, one count past
+the point where the stopped count first differs from the true one by 256.
+
+``long/release_lead`` parks a section one insert ahead of conn 4's count
+and releases it with a single chunk of *n* inserts, for *n* of 190, 191,
+192, 193, 255 and 256, so that the chunk carries the count *n* - 1 past the
+section's Required Insert Count. The Interface (QPACK blocked sections and
+resubmit) sets no limit on a chunk's inserts, so each section must decode
+after its chunk. It fails on the RTL of commit c4e846c at *n* = 193: the
+chunk's empty beat leaves, the section (stream 0x304, Required Insert Count
+575, count 767 after the chunk) never does, and the run ends with ``FAIL
+cmd 133 in case release_lead_193 no egress beat for 10000 cycles, 1
+expected beats outstanding``. The first hang ends the run, so 255 and 256
+are not reached.
 
 Gate-level and layout checks
 ----------------------------

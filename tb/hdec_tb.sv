@@ -151,6 +151,7 @@ module hdec_tb;
   logic loaded = 1'b0;
   logic unknown_probe;
   string cases_folder = "tests/cases";
+  int unsigned watchdog_cycles = WATCHDOG_CYCLES;
   int unsigned case_starts [$];
 
   function automatic logic [7:0] opcode_at(int unsigned index);
@@ -417,6 +418,7 @@ module hdec_tb;
       finish_bench();
     end
     void'($value$plusargs("cases=%s", cases_folder));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
     path = {cases_folder, "/", test_name, "/cmd.hex"};
     $readmemh(path, commands);
     for (int unsigned i = 0; i < COMMAND_LIMIT && !found_end && !finished; i++) begin
@@ -837,7 +839,7 @@ module hdec_tb;
       since_release = since_release + 1;
     end
 
-    if (core_cycle >= WATCHDOG_CYCLES) begin
+    if (core_cycle >= watchdog_cycles) begin
       fail(int'(ingress_position), $sformatf("watchdog after %0d core cycles: ingress at cmd %0d, ring at cmd %0d, fences %0d/%0d",
                                              core_cycle, ingress_position, ring_position, ingress_fence, ring_fence));
       show_outstanding(32'hFFFF_FFFF);

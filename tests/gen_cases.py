@@ -2848,6 +2848,122 @@ def writeback_upset(case, bank=UPSET_BANK):
     case.end()
 
 
+# insert counts past 65,536, outside the bench runs (make insert-count). The Required Insert Count of a
+# section is carried as 16 bits and a flag for 65,536 or more, the pointer row keeps the count modulo 256
+# and modulo twice MaxEntries, and the high count bits stop at 0x1ff (Specification, Pointer rows)
+LONG_CHUNK = 250
+LONG_POINTS = {4: (256, 65280, 65536, 130816, 131072), 5: (256, 65536)}
+
+
+class InsertCounter:
+    def __init__(self, case, capacities):
+        self.case = case
+        self.capacities = capacities
+        self.stream = {conn: 0 for conn in capacities}
+        for conn, capacity in sorted(capacities.items()):
+            self.chunk(conn, e_capacity(capacity))
+
+    def count(self, conn):
+        return self.case.model.conns[conn].inserts
+
+    def chunk(self, conn, payload):
+        return self.case.job(conn, ENCODER_STREAM | conn, m.KIND_ENCODER, payload)
+
+    def section(self, conn, required, base, lines):
+        self.stream[conn] += 4
+        payload = q_prefix(required, base, self.capacities[conn]) + b''.join(lines)
+        return self.case.job(conn, self.stream[conn], m.KIND_SECTION, payload)
+
+    # empty entries up to a count, a chunk at a time for each connection in turn
+    def fill(self, targets):
+        while any(self.count(conn) < target for conn, target in targets.items()):
+            for conn, target in sorted(targets.items()):
+                more = min(LONG_CHUNK, target - self.count(conn))
+                if more > 0:
+                    self.chunk(conn, e_insert('', '') * more)
+
+    def named(self, conn):
+        absolute = self.count(conn)
+        return self.chunk(conn, e_insert('n%d' % absolute, ''))
+
+    # sections with Required Insert Counts of point - 1, point and point + 1: parked from a count of
+    # point - 2 and released one insert at a time, then decoded at once
+    def around(self, conn, point):
+        case = self.case
+        assert self.count(conn) == point - 2
+        for required in (point - 1, point, point + 1):
+            lines = [q_dynamic(required - 1, required), q_dynamic(required - 2, required)]
+            assert self.section(conn, required, required, lines) == []
+        for required in (point - 1, point, point + 1):
+            beats = self.named(conn)
+            assert [b.stream for b in beats if b.last][1:] == [self.stream[conn] - 4 * (point + 1 - required)]
+        for required in (point - 1, point, point + 1):
+            lines = [q_dynamic(required - 1, required), q_static(25)]
+            beats = self.section(conn, required, required, lines)
+            assert m.unpack(beats)[0][0] == b'n%d' % (required - 1), (conn, point, required)
+        case.drain()
+
+
+def insert_count(case):
+    case.setup({})
+    open_conns(case, {4: config(True, 160, 4), 5: config(True, 128, 4)})
+    label(case, 'insert_count_past_65536')
+    counter = InsertCounter(case, {4: 160, 5: 128})
+    for point in (256, 65280, 65536):
+        counter.fill({conn: point - 5 for conn in (4, 5) if point in LONG_POINTS[conn]})
+        for conn in (4, 5):
+            if point in LONG_POINTS[conn]:
+                for _ in range(3):
+                    counter.named(conn)
+                counter.around(conn, point)
+
+    # Sign 1 with Delta Base 65534 or 65535 around a count of 65,536 (RFC 9204, Section 4.5.1.2): Base 0
+    # or 1 with post-base indices of 65534 and 65535, and Base -1 at a Required Insert Count of 65535
+    label(case, 'sign_base_at_65536')
+    for conn in (4, 5):
+        assert counter.count(conn) == 65537
+        for required, delta, index in ((65535, 65534, 65534), (65536, 65535, 65535), (65536, 65534, 65534),
+                                       (65537, 65535, 65535)):
+            base = required - delta - 1
+            beats = counter.section(conn, required, base, [q_post_base(base + index, base)])
+            assert m.unpack(beats) == [(b'n%d' % (base + index), b'', False)], (conn, required, delta)
+    assert counter.section(5, 65535, -1, [q_post_base(65534, -1)])[-1].data == bytes([m.ERR_RIC])
+    assert counter.section(5, 65537, 65537, [q_dynamic(65536, 65537)])[-1].data == bytes([m.ERR_CLOSED])
+    case.drain()
+
+    label(case, 'insert_count_stop_at_0x1ff00')
+    for point in (130816, 131072):
+        counter.fill({4: point - 5})
+        for _ in range(3):
+            counter.named(4)
+        counter.around(4, point)
+    assert case.read_counter(m.REG_CLOSES) == 1
+    case.end()
+
+
+# a section parked one insert ahead is released by one chunk whose inserts carry the count 189 to 255 past
+# its Required Insert Count (Interface, QPACK blocked sections and resubmit)
+def release_lead(case):
+    case.setup({})
+    open_conns(case, {4: config(True, 160, 4)})
+    case.job(4, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(160) + e_insert('a', ''), headers=[])
+    for lead in (190, 191, 192, 193, 255, 256):
+        label(case, 'release_lead_%d' % lead)
+        required = case.model.conns[4].inserts + 1
+        assert case.job(4, 4 * lead, m.KIND_SECTION, q_prefix(required, required, 160) + q_static(17)) == []
+        beats = case.job(4, ENCODER_STREAM, m.KIND_ENCODER, e_insert('', '') * lead)
+        assert m.unpack([b for b in beats if b.stream == 4 * lead]) == [(b':method', b'GET', False)]
+        assert case.model.conns[4].inserts - required == lead - 1
+        case.drain()
+    case.end()
+
+
+LONG_RUNS = [
+    ('long/insert_count', insert_count),
+    ('long/release_lead', release_lead),
+]
+
+
 # not bench runs of their own: the ecc run of the ECO's bench plays eco/writeback after its own commands,
 # and the own upset bench plays eco/writeback_upset (bank 3) and the files of banks 0 and 7; the subfolder
 # keeps them out of release 1.1's runs
@@ -2900,7 +3016,8 @@ def main():
     if arguments.case and not wanted:
         return
     print('%-12s %8s %6s %6s %9s %9s %7s' % ('run', 'cycles', 'rows', 'jobs', 'decoded', 'window', 'B/cyc'))
-    for name, build, writeback in [(n, b, False) for n, b in RUNS] + [(n, b, True) for n, b in WRITEBACK_RUNS]:
+    for name, build, writeback in ([(n, b, False) for n, b in RUNS] + [(n, b, True) for n, b in WRITEBACK_RUNS]
+                                   + [(n, b, False) for n, b in LONG_RUNS]):
         if wanted and name not in wanted:
             continue
         case = generate(name, build, arguments.out, writeback)

@@ -96,6 +96,7 @@ ImageMagick.
 | `make coverage` | line and branch coverage of the RTL over every bench run |
 | `make bus-plan` | regenerates `doc/bus_plan.rst` from the routed database |
 | `make model` | the Murphi models (outside CI, about 18 minutes with a layout run beside it) |
+| `make insert-count` | the bench on `tests/cases/long`: insert counts past 65,536 and 131,072, and parked sections released by long encoder chunks (outside CI, about a minute with the build) |
 | `make eco-src`, `eco-rtl`, `eco-upset` | at commit 5492315, the release 1.2 write-back: patched copy of the RTL and testbench, its lock, design, bench and mutant checks, and the own upset bench |
 | `make eco-signoff`, `eco-views` | at commit 5492315, the write-back ECO from release 1.1's routed database to GDS, its sign-off and the own checks on it; its hand-off views, read back |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -160,15 +161,19 @@ Known limits of the checks and the design:
   14,934 cells under the flow's hold heading
   (`runs/r26_repaired_rtl_grt.rst`). The
   layout of the repaired RTL is not closed.
-- No bench case reaches an insert count near 65,536, where the
-  Required Insert Count carried with a section saturates.
+- Insert counts near 65,536, where the Required Insert Count carried with
+  a section saturates, and past 0x1ff00, where the high count bits stop,
+  are checked only by `make insert-count`, outside CI (Verification,
+  Insert counts).
 - Found and not repaired: when a replayed parked section fails, a second
   section of its connection released by the same insert gets 0x09, where
   the reference model gives 0x0A; static-table rows written after
   `CONTROL` has been cleared and decode enabled again report done but are
   not used; a never-indexed literal whose name's first word is
   uncorrectable leaves an empty beat before its 0x04 record, where the
-  model leaves none.
+  model leaves none; a parked section is not released by one encoder chunk
+  that carries the insert count 192 or more past its Required Insert Count
+  (`release_lead_193` of `make insert-count`).
 - The hand-off shift SDC holds one case-analysis line for each scan flop.
 - Specification, Ordering rule 10 says the purge runs once no job of the
   connection is in a lane; the dispatcher starts it without that check.
