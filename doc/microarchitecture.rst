@@ -289,8 +289,9 @@ value follows it directly.
 Other table-manager ports: ``cfg_capacity`` (12 bits a connection) and
 ``cfg_qpack`` from the registers; ``init_valid`` / ``init_ready`` with
 ``init_conn`` from the dispatcher (empty the table, insert count 0);
-``ic_valid``, ``ic_conn``, ``ic_count[7:0]`` to the dispatcher after every
-close of a table-modifying job; a state query from the dispatcher,
+``ic_valid``, ``ic_conn``, ``ic_count[7:0]`` and ``ic_many`` (the job made
+64 inserts or more) to the dispatcher after every close of a
+table-modifying job; a state query from the dispatcher,
 ``q_valid`` / ``q_ready``, ``q_conn``, answered by ``q_rsp_valid``,
 ``q_rsp_count[16:0]`` (insert count, whose bits [16:8] stop at 0x1ff) and
 ``q_rsp_count_mod[6:0]`` (insert count modulo twice MaxEntries);

@@ -637,12 +637,12 @@ and releases it with a single chunk of *n* inserts, for *n* of 190, 191,
 192, 193, 255 and 256, so that the chunk carries the count *n* - 1 past the
 section's Required Insert Count. The Interface (QPACK blocked sections and
 resubmit) sets no limit on a chunk's inserts, so each section must decode
-after its chunk. It fails on the RTL of commit c4e846c at *n* = 193: the
-chunk's empty beat leaves, the section (stream 0x304, Required Insert Count
-575, count 767 after the chunk) never does, and the run ends with ``FAIL
-cmd 133 in case release_lead_193 no egress beat for 10000 cycles, 1
-expected beats outstanding``. The first hang ends the run, so 255 and 256
-are not reached.
+after its chunk. The same steps run in the ``blocked`` run of the bench,
+ahead of its closing cases. On the RTL of commit c4e846c, whose insert
+count report carries only the count's low byte, the section of *n* = 193
+(Required Insert Count 575, count 767 after the chunk) never leaves, and
+the ``blocked`` run ends with ``FAIL cmd 921 in case release_lead_193 no
+egress beat for 10000 cycles, 1 expected beats outstanding``.
 
 Gate-level and layout checks
 ----------------------------

@@ -224,6 +224,7 @@ module hdec
   logic ic_valid;
   logic [4:0] ic_conn;
   logic [7:0] ic_count;
+  logic ic_many;
 
   logic pk_valid;
   logic pk_ready;
@@ -301,6 +302,7 @@ module hdec
     .ic_valid(ic_valid),
     .ic_conn(ic_conn),
     .ic_count(ic_count),
+    .ic_many(ic_many),
     .reopen_valid(reopen_valid),
     .reopen_conn(reopen_conn),
     .inc_resubmit(inc_resubmit),
@@ -559,6 +561,7 @@ module hdec
     .ic_valid(ic_valid),
     .ic_conn(ic_conn),
     .ic_count(ic_count),
+    .ic_many(ic_many),
     .q_valid(q_valid),
     .q_ready(q_ready),
     .q_conn(q_conn),

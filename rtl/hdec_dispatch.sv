@@ -55,6 +55,7 @@ module hdec_dispatch
   input  logic                   ic_valid,
   input  logic [4:0]             ic_conn,
   input  logic [7:0]             ic_count,
+  input  logic                   ic_many,
 
   input  logic                   reopen_valid,
   input  logic [4:0]             reopen_conn,
@@ -336,6 +337,7 @@ module hdec_dispatch
   logic             insert_valid;
   logic [4:0]       insert_conn;
   logic [7:0]       insert_count;
+  logic             insert_many;
 
   logic [4:0]       head_conn;
   logic [31:0]      head_stream;
@@ -357,6 +359,7 @@ module hdec_dispatch
   always_ff @(posedge clk) begin
     insert_conn <= ic_conn;
     insert_count <= ic_count;
+    insert_many <= ic_many;
   end
 
   always_ff @(posedge clk) begin
@@ -365,11 +368,12 @@ module hdec_dispatch
       parked_ready <= '0;
       behind <= '0;
     end else begin
-      // a count at most 191 past the Required Insert Count releases it
+      // a section parks at most 64 inserts ahead of the count, so a count at most 191 past its Required Insert
+      // Count releases it, and so does a job of 64 inserts or more, whose count can be any distance past it
       for (int i = 0; i < SLOTS; i++) begin
         logic [7:0] lead;
         lead = insert_count - parked_ric[i][7:0];
-        if (insert_valid & (parked_conn[i] == insert_conn) & (lead < 8'd192)) begin
+        if (insert_valid & (parked_conn[i] == insert_conn) & ((lead < 8'd192) | insert_many)) begin
           parked_ready[i] <= 1'b1;
         end
         if (park_remove & (ahead[i] == target_slot)) begin

@@ -51,6 +51,7 @@ module hdec_table_mgr
   output logic                  ic_valid,
   output logic [4:0]            ic_conn,
   output logic [7:0]            ic_count,
+  output logic                  ic_many,
 
   input  logic                  q_valid,
   output logic                  q_ready,
@@ -108,6 +109,7 @@ module hdec_table_mgr
   logic [4:0]       conn [LANES];
   logic [11:0]      capacity [LANES];
   logic [7:0]       insert_count [LANES];
+  logic [6:0]       job_inserts [LANES];
   logic [6:0]       entries [LANES];
   logic [8:0]       write_pointer [LANES];
   logic [9:0]       entry_words [LANES];
@@ -766,6 +768,7 @@ module hdec_table_mgr
           U_OPEN_LOAD: begin
             capacity[lane] <= config_capacity;
             insert_count[lane] <= pointer_rdata[7:0];
+            job_inserts[lane] <= '0;
             entries[lane] <= pointer_rdata[21:15];
             write_pointer[lane] <= '0;
             entry_words[lane] <= '0;
@@ -782,6 +785,8 @@ module hdec_table_mgr
             entries[lane] <= unit_entries - 7'd1;
           U_WRITE: begin
             insert_count[lane] <= unit_count + 8'd1;
+            if (!job_inserts[lane][6])
+              job_inserts[lane] <= job_inserts[lane] + 7'd1;
             entries[lane] <= unit_entries + 7'd1;
             write_pointer[lane] <= unit_write_pointer + commit_words;
             entry_words[lane] <= '0;
@@ -892,6 +897,7 @@ module hdec_table_mgr
       if (close_write[lane]) begin
         ic_conn <= conn[lane];
         ic_count <= insert_count[lane];
+        ic_many <= job_inserts[lane][6];
       end
   end
 

@@ -1054,6 +1054,9 @@ def blocked(case):
     case.drain()
     case.read_counter(m.REG_CLOSES)
     case.ring_read(m.REG_CONN_STATUS + 1, 0x1)
+
+    case.comment('one chunk carrying the count far past a parked section')
+    release_lead_steps(case)
     named_cases(case, blocked_cases)
     case.memory_counters()
     case.end()
@@ -2943,8 +2946,7 @@ def insert_count(case):
 
 # a section parked one insert ahead is released by one chunk whose inserts carry the count 189 to 255 past
 # its Required Insert Count (Interface, QPACK blocked sections and resubmit)
-def release_lead(case):
-    case.setup({})
+def release_lead_steps(case):
     open_conns(case, {4: config(True, 160, 4)})
     case.job(4, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(160) + e_insert('a', ''), headers=[])
     for lead in (190, 191, 192, 193, 255, 256):
@@ -2955,6 +2957,11 @@ def release_lead(case):
         assert m.unpack([b for b in beats if b.stream == 4 * lead]) == [(b':method', b'GET', False)]
         assert case.model.conns[4].inserts - required == lead - 1
         case.drain()
+
+
+def release_lead(case):
+    case.setup({})
+    release_lead_steps(case)
     case.end()
 
 

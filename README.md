@@ -129,6 +129,9 @@ Repairs since release 1.1, each with a bench case or check that fails on release
   Count, so indices of 256 or more decode, and a Sign bit of 1 with Delta
   Base at or above the whole Required Insert Count is error 0x06.
 - Static answers of 32 rows are counted whole.
+- A table-modifying job of 64 inserts or more releases every parked section
+  of its connection, so one encoder chunk may carry the insert count any
+  distance past a Required Insert Count.
 - The shift mode holds the scan flops' SE pins at 1 in place of `scan_en`,
   so the clock gates pass their clocks and every flop is timed; CI holds
   the shift mode to its unconstrained endpoints.
@@ -173,9 +176,7 @@ Known limits of the checks and the design:
   `CONTROL` has been cleared and decode enabled again report done but are
   not used; a never-indexed literal whose name's first word is
   uncorrectable leaves an empty beat before its 0x04 record, where the
-  model leaves none; a parked section is not released by one encoder chunk
-  that carries the insert count 192 or more past its Required Insert Count
-  (`release_lead_193` of `make insert-count`).
+  model leaves none.
 - The hand-off shift SDC holds one case-analysis line for each scan flop.
 - Specification, Ordering rule 10 says the purge runs once no job of the
   connection is in a lane; the dispatcher starts it without that check.
