@@ -637,8 +637,10 @@ and releases it with a single chunk of *n* inserts, for *n* of 190, 191,
 192, 193, 255 and 256, so that the chunk carries the count *n* - 1 past the
 section's Required Insert Count. The Interface (QPACK blocked sections and
 resubmit) sets no limit on a chunk's inserts, so each section must decode
-after its chunk. The same steps run in the ``blocked`` run of the bench,
-ahead of its closing cases. On the RTL of commit c4e846c, whose insert
+after its chunk. Each chunk runs three times, alone and behind long HPACK
+jobs on one and two other connections, so that it also takes lanes 1 and 2.
+The same steps run in the ``blocked`` run of the bench, ahead of its closing
+cases. On the RTL of commit c4e846c, whose insert
 count report carries only the count's low byte, the section of *n* = 193
 (Required Insert Count 575, count 767 after the chunk) never leaves, and
 the ``blocked`` run ends with ``FAIL cmd 921 in case release_lead_193 no

@@ -2946,17 +2946,28 @@ def insert_count(case):
 
 # a section parked one insert ahead is released by one chunk whose inserts carry the count 189 to 255 past
 # its Required Insert Count (Interface, QPACK blocked sections and resubmit)
+# long HPACK jobs on conns 30 and 31 hold the lower lanes, so that the chunk also runs in lanes 1 and 2
+RELEASE_HOLDERS = (30, 31)
+
+
 def release_lead_steps(case):
-    open_conns(case, {4: config(True, 160, 4)})
+    open_conns(case, {4: config(True, 160, 4), RELEASE_HOLDERS[0]: config(), RELEASE_HOLDERS[1]: config()})
     case.job(4, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(160) + e_insert('a', ''), headers=[])
+    for conn in RELEASE_HOLDERS:
+        case.job(conn, 1, m.KIND_HPACK, hp_literal(*HOLD, 'inc'), headers=[HOLD])
+    case.drain()
     for lead in (190, 191, 192, 193, 255, 256):
-        label(case, 'release_lead_%d' % lead)
-        required = case.model.conns[4].inserts + 1
-        assert case.job(4, 4 * lead, m.KIND_SECTION, q_prefix(required, required, 160) + q_static(17)) == []
-        beats = case.job(4, ENCODER_STREAM, m.KIND_ENCODER, e_insert('', '') * lead)
-        assert m.unpack([b for b in beats if b.stream == 4 * lead]) == [(b':method', b'GET', False)]
-        assert case.model.conns[4].inserts - required == lead - 1
-        case.drain()
+        for busy in range(len(RELEASE_HOLDERS) + 1):
+            label(case, 'release_lead_%d' % lead + ('_behind_%d' % busy if busy else ''))
+            stream = 4 * lead + busy
+            required = case.model.conns[4].inserts + 1
+            assert case.job(4, stream, m.KIND_SECTION, q_prefix(required, required, 160) + q_static(17)) == []
+            for conn in RELEASE_HOLDERS[:busy]:
+                hold(case, conn, stream, 20)
+            beats = case.job(4, ENCODER_STREAM, m.KIND_ENCODER, e_insert('', '') * lead)
+            assert m.unpack([b for b in beats if b.stream == stream]) == [(b':method', b'GET', False)]
+            assert case.model.conns[4].inserts - required == lead - 1
+            case.drain()
 
 
 def release_lead(case):
