@@ -132,6 +132,25 @@ begin
   return table_in_lanes(c) | section_in_lanes(c);
 end;
 
+-- sent by the host and not answered yet
+function open_section(k: sec_t): boolean;
+begin
+  return sec_where[k] = INGRESS | sec_where[k] = PARKED | sec_where[k] = LANE;
+end;
+
+-- a record carries only the connection and stream, so the host takes the oldest open section
+function oldest_open(c: conn_t; s: stream_t): sec_or_none_t;
+begin
+  for k: sec_t do
+    if open_section(k) then
+      if sec_conn[k] = c & sec_stream[k] = s then
+        return k;
+      endif;
+    endif;
+  endfor;
+  return -1;
+end;
+
 -- the lane that holds the connection's table job, or the stream's section
 function holds_table(l: lane_t; c: conn_t): boolean;
 begin
@@ -174,6 +193,11 @@ begin
     return false;
   endif;
   return VARIANT = 4 | !(exists m: lane_t do m != l & holds_section(m, c, s) endexists);
+end;
+
+function stream_in_lanes(c: conn_t; s: stream_t): boolean;
+begin
+  return exists l: lane_t do holds_section(l, c, s) endexists;
 end;
 
 function parked_of(c: conn_t): boolean;
@@ -224,6 +248,26 @@ begin
     return false;
   endif;
   return first_released(c) != -1;
+end;
+
+-- the head section is one that the dispatcher returns
+function head_returned(): boolean;
+var c: conn_t; k: sec_t;
+begin
+  if ingress_n = 0 then
+    return false;
+  endif;
+  if ingress[0].kind != SECTION then
+    return false;
+  endif;
+  c := ingress[0].conn;
+  k := ingress[0].sec;
+  if closed[c] | replay_waiting(c) then
+    return false;
+  endif;
+  return resubmit[c]
+    | (!table_in_lanes(c) & store_n = SLOTS
+       & (sec_ric[k] > tm_count[c] | parked_stream(c, ingress[0].stream, store_n)));
 end;
 
 -- queues
@@ -295,7 +339,7 @@ var c: conn_t; s: stream_t;
 begin
   c := sec_conn[k];
   s := sec_stream[k];
-  assert k > last_out[c][s] "sections of one stream left out of order";
+  assert k > last_out[c][s] & oldest_open(c, s) = k "sections of one stream left out of order";
   last_out[c][s] := k;
   sec_where[k] := DONE;
 end;
@@ -311,6 +355,7 @@ procedure section_returned(k: sec_t);
 var c: conn_t;
 begin
   c := sec_conn[k];
+  assert oldest_open(c, sec_stream[k]) = k "resubmit record taken for another section of its stream";
   if sec_gen[k] != host_gen[c] then
     sec_where[k] := ABANDONED;
   else
@@ -333,6 +378,31 @@ begin
   else
     table_final(j.conn, j.seq);
   endif;
+end;
+
+-- parked sections of the stream leave the store ahead of a returned section
+procedure take_out(c: conn_t; s: stream_t);
+var p: 0..SLOTS; taken: boolean;
+begin
+  p := 0;
+  taken := false;
+  while p < store_n do
+    if sec_conn[store[p]] = c & sec_stream[store[p]] = s & !(VARIANT = 10 & taken) then
+      section_returned(store[p]);
+      store_remove(p);
+      taken := true;
+    else
+      p := p + 1;
+    endif;
+  end;
+end;
+
+procedure return_section(j: job_t);
+begin
+  if VARIANT != 8 then
+    take_out(j.conn, j.stream);
+  endif;
+  section_returned(j.sec);
 end;
 
 -- host
@@ -387,14 +457,14 @@ ruleset c: conn_t; s: stream_t; ric: count_t do
 end;
 
 -- resume once encoder data has followed the first returned section and every
--- later section of the connection has come back
+-- later section of the connection has come back or is on a cancelled stream
 ruleset c: conn_t do
   rule "host resumes"
     host_resubmit[c] & ingress_n < INGRESS_DEPTH
     & (sec_encoder_after[host_first[c]] | sec_where[host_first[c]] = CANCELLED)
     & !(exists k: sec_t do
-          (sec_where[k] = INGRESS | sec_where[k] = PARKED | sec_where[k] = LANE)
-          & k > host_first[c] & sec_conn[k] = c
+          open_section(k) & k > host_first[c] & sec_conn[k] = c
+          & !host_cancelled[c][sec_stream[k]]
         endexists)
   ==>
   var j: job_t;
@@ -415,6 +485,9 @@ ruleset k: sec_t do
   ==>
   var j: job_t;
   begin
+    assert !(exists m: sec_t do
+               open_section(m) & m > k & sec_conn[m] = sec_conn[k] & sec_stream[m] = sec_stream[k]
+             endexists) "host resent a section behind a later one of its stream";
     undefine j;
     j.kind := SECTION;
     j.conn := sec_conn[k];
@@ -483,12 +556,15 @@ begin
   ingress_pop();
 end;
 
+-- a returned section stays at the head while a section of its stream is in a lane
 rule "dispatcher returns section in resubmit state"
   ingress_n > 0 & ingress[0].kind = SECTION
   & !closed[ingress[0].conn] & resubmit[ingress[0].conn]
+  & !replay_waiting(ingress[0].conn)
+  & (VARIANT = 9 | !stream_in_lanes(ingress[0].conn, ingress[0].stream))
 ==>
 begin
-  section_returned(ingress[0].sec);
+  return_section(ingress[0]);
   ingress_pop();
 end;
 
@@ -498,6 +574,7 @@ rule "dispatcher parks section"
   & !table_in_lanes(ingress[0].conn) & !replay_waiting(ingress[0].conn)
   & (sec_ric[ingress[0].sec] > tm_count[ingress[0].conn]
      | parked_stream(ingress[0].conn, ingress[0].stream, store_n))
+  & (store_n < SLOTS | VARIANT = 9 | !stream_in_lanes(ingress[0].conn, ingress[0].stream))
 ==>
 var k: sec_t;
 begin
@@ -511,7 +588,7 @@ begin
     if VARIANT != 2 then
       resubmit[ingress[0].conn] := true;
     endif;
-    section_returned(k);
+    return_section(ingress[0]);
   endif;
   ingress_pop();
 end;
@@ -815,3 +892,20 @@ invariant "no pending insert writes once a connection's table job has closed"
   forall c: conn_t do
     !table_in_lanes(c) -> pending[c] = 0 | VARIANT = 1
   endforall;
+
+-- the collide size never fills the store, so these hold there at once
+cover "parked sections taken out in the resubmit state"
+  SECTIONS <= SLOTS
+  | (head_returned() & resubmit[ingress[0].conn]
+     & parked_stream(ingress[0].conn, ingress[0].stream, store_n)
+     & !stream_in_lanes(ingress[0].conn, ingress[0].stream));
+
+cover "parked sections taken out of a full store"
+  SECTIONS <= SLOTS
+  | (head_returned() & !resubmit[ingress[0].conn]
+     & parked_stream(ingress[0].conn, ingress[0].stream, store_n)
+     & !stream_in_lanes(ingress[0].conn, ingress[0].stream));
+
+cover "record held behind a section of its stream"
+  SECTIONS <= SLOTS
+  | (head_returned() & stream_in_lanes(ingress[0].conn, ingress[0].stream));

@@ -29,14 +29,16 @@ run() {
   rc=$?
   seconds=$(( $(date +%s) - start ))
   states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$out/$name.log" | tail -n 1)
+  rules=$(sed -n 's/^[[:space:]]*[0-9]* states, \([0-9]*\) rules fired.*/\1/p' "$out/$name.log" | tail -n 1)
   reason=$(grep -A 2 'error trace for' "$out/$name.log" | tail -n 1 | sed -e 's/^[[:space:]]*//' -e 's|^Assertion failed: [^ ]* ||')
   if [ "$rc" -eq 124 ]; then
     echo "FAIL $name: still running after 300 s"
     failed=1
   elif [ "$expect" = pass ] && [ "$rc" -eq 0 ] && grep -q 'No error found' "$out/$name.log"; then
-    echo "PASS $name: $states states, $seconds s"
+    echo "PASS $name: $states states, $rules rules, $seconds s"
+    sed -n 's/^[[:space:]]*\(cover ".*" hit [0-9]* times\)$/  \1/p' "$out/$name.log"
   elif [ "$expect" = fail ] && [ "$rc" -ne 0 ] && [ -n "$reason" ]; then
-    echo "PASS $name: counterexample after $states states ($reason)"
+    echo "PASS $name: counterexample after $states states, $rules rules, $seconds s ($reason)"
   else
     echo "FAIL $name: exit $rc, expected $expect, see $out/$name.log"
     failed=1
@@ -84,7 +86,7 @@ run table_pipeline_writeback "$out/table_pipeline_writeback.m" stuttering pass
 run table_pipeline_rowupset "$out/table_pipeline_rowupset.m" stuttering pass
 
 # variants
-for variant in 1:store 2:store 3:store 4:collide 5:collide 6:collide 7:store; do
+for variant in 1:store 2:store 3:store 4:collide 5:collide 6:collide 7:store 8:store 9:store 10:store; do
   number=${variant%%:*}
   size=${variant#*:}
   sed "s/^  VARIANT: 0;/  VARIANT: $number;/" "$out/messages_$size.m" > "$out/messages_variant$number.m"
