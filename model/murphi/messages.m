@@ -420,8 +420,9 @@ ruleset c: conn_t do
     ingress_push(j);
     host_tables[c] := host_tables[c] + 1;
     host_count[c] := host_count[c] + 1;
+    -- data sent behind a section counts for its resume also before its record comes back
     for k: sec_t do
-      if sec_where[k] = INGRESS | sec_where[k] = PARKED | sec_where[k] = LANE | sec_where[k] = RETURNED then
+      if sec_where[k] = RETURNED | (VARIANT != 11 & open_section(k)) then
         if sec_conn[k] = c then
           sec_encoder_after[k] := true;
         endif;
