@@ -9,12 +9,18 @@ limit of 300 s. It then runs each variant that breaks one rule and requires
 a counterexample from it, so every check is shown to fail on a bad design.
 Build products and logs are written to ``build/model_check/``.
 
+The figures below are from a whole run of ``make model`` on commit cb42a06,
+in which every configuration and each of the 19 variants passed in about 16
+minutes while layout runs shared the machine (load average 9 to 15 on 15
+cores).
+
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Model and size
      - States
+     - Rules fired
      - Time
      - Result
    * - ``messages_collide``
@@ -22,47 +28,67 @@ Build products and logs are written to ``build/model_check/``.
        sections, 2 inserts a connection, one initialize, one cancel, one
        uncorrectable word
      - 10,502,916
-     - 33 s
+     - 31,669,023
+     - 58 s
      - no error
    * - ``messages_store``
      - messages: as above with 4 field sections, 1 insert a connection, one
        cancel, no initialize and no uncorrectable word
-     - 26,714,525
-     - 94 s
+     - 24,466,257
+     - 72,615,471
+     - 144 s
      - no error
    * - ``table_pipeline``
      - pipeline: 2 lanes, 2 connections sharing a descriptor macro, 2 banks,
        a ring of 3 words, 2 descriptor slots, capacity 5, entries of 1 or 2
        words, 3 inserts on connection 0 and 1 on connection 1
      - 13,719,380
-     - 159 s
+     - 53,512,256
+     - 260 s
      - no error
    * - ``table_pipeline_writeback``
      - pipeline with the write-back slots: as above with 2 upsets of a word
        or a slot's row parity, connection 1 from word 1, each lane on its own
        connection and no size updates
      - 2,012,142
-     - 39 s
+     - 6,656,056
+     - 38 s
      - no error
    * - ``table_pipeline_rowupset``
      - as ``table_pipeline_writeback``, with an upset slot row that names
        another row of its bank
      - 2,079,367
-     - 54 s
+     - 6,872,321
+     - 40 s
      - no error
 
-The release 1.1 figures are those of its models, run on this machine with 4
-threads, when a whole run of ``run.sh`` with its ten variants took about 6
-minutes. The write-back configurations and the variants 4 to 8 are from a
-whole run of ``run.sh`` on the model of commit 5c5f5ec, in which every
-configuration and variant passed in about 18 minutes while a layout run
-shared the machine (load average about 12 on 15 cores). In that run
-``table_pipeline`` explored 13,719,380 states, the count of release 1.1, in
-260 s, 40 s under the limit. An earlier run under a heavier load (14 to 16)
-stopped it at the limit, and the release 1.1 file took 297 s under that
-load. The sizes are the smallest at which two lanes meet on one bank, a
-table job meets a section of its connection, and the store overflows while
-sections of one stream are parked.
+The pipeline model is that of commit 5c5f5ec and explores the state counts of
+the runs before. ``table_pipeline`` took 260 s, 40 s under the limit, and an
+earlier run under a load of 14 to 16 stopped it at the limit. The messages
+model changed with the stream take-out (below). The collide size never fills
+the store, so it explores the states that it explored before the take-out.
+The store size explores fewer states than the model before it, as the
+following runs on this machine show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of ``messages_store``
+     - States
+     - Rules fired
+     - Time
+   * - commit c4e846c, before the take-out
+     - 26,714,525
+     - 81,278,413
+     - 145 s
+   * - commit cb42a06
+     - 24,466,257
+     - 72,615,471
+     - 144 s
+
+The sizes are the smallest at which two lanes meet on one bank, a table job
+meets a section of its connection, and the store overflows while sections of
+one stream are parked.
 
 Messages model
 --------------
@@ -92,8 +118,14 @@ a word left over from before an initialization is recognized as stale.
        read passes an insert write still waiting at a bank.
    * - order
      - Field sections of one connection and stream leave in arrival order,
-       error and purge records included. Table jobs of one connection leave
-       in arrival order.
+       error, purge and resubmit records included, so every answer belongs
+       to the oldest open section of its stream. Table jobs of one connection
+       leave in arrival order.
+   * - records
+     - The host takes every resubmit record for the section that the
+       dispatcher returned. The host never resends a section while a later
+       section of its stream is open, so arrival order and section number
+       agree.
    * - unexpected messages
      - A return word with no lookup waiting, a second word in a lane return
        register, an insert write that the table manager did not count, and a
@@ -102,9 +134,41 @@ a word left over from before an initialization is recognized as stale.
      - Every state from which nothing can move must have every job answered
        (Rumur ``--deadlock-detection stuck``, with an idle rule in the
        answered state).
+   * - take-out and hold
+     - Three cover properties must each hold in some state at the store
+       size. A section at the ingress head is returned in the resubmit
+       state, and another is returned because it does not fit, each with
+       sections of its stream parked and none in a lane. A returned section
+       waits behind a section of its stream in a lane. At the collide size
+       the store never fills, and the covers are written to hold in every
+       state. At the store size they held in 1,228, 30,022 and 4,408
+       states.
 
-The host follows the resubmit rule of the integration notes and holds new
-field sections of a connection while it waits to resume it.
+The dispatcher returns a section that does not fit in the store, and every
+section of a connection in the resubmit state, by the rule of Interface,
+QPACK blocked sections and resubmit. It first takes the parked sections of
+that connection and stream out of the store, in arrival order, with a
+resubmit record each. A returned section waits at the ingress head while a
+section of its stream is queued or running in a lane, and the released
+sections of its connection are replayed first (D4).
+
+A record carries only the connection and stream, as at the egress port. The
+host takes each one for the oldest open section of that connection and
+stream, and the model checks that this is the section that the dispatcher
+returned. The host follows Integration, Resubmit. Its resubmit state starts
+with the first record, and it holds new field sections of the connection
+until it resumes. It resumes when every section of the connection sent after
+the first returned one has been answered or is on a cancelled stream, and
+either it has sent encoder-stream data for the connection after it sent the
+first returned section or that section's stream is cancelled. It then
+resends the returned sections in arrival order.
+
+Encoder-stream data counts for the resume when the host sent it after the
+first returned section itself, also before that section's record came back.
+Integration, Resubmit does not say which of the two it means. A host that
+counts only data sent after the record deadlocks (variant 11), because the
+insert that a taken-out section needs can still be in ingress behind the
+section that took it out.
 
 Pipeline model
 --------------
@@ -249,10 +313,11 @@ models fix them. The specification states each one.
      - The host's resubmit state starts with the first resubmit record of a
        connection, also when the host has cancelled that section's stream.
        The host sends the resume command when every section of the
-       connection sent after that first one has come back, and either it has
-       sent encoder-stream data after the first one or the first one's
-       stream is cancelled. It then resends the returned sections in arrival
-       order and holds new sections of the connection until it has resumed.
+       connection sent after that first one has come back or is on a
+       cancelled stream, and either it has sent encoder-stream data after it
+       sent the first one or the first one's stream is cancelled. It then
+       resends the returned sections in arrival order and holds new sections
+       of the connection until it has resumed.
    * - D10
      - A lane's lookups, insert words, commits and size updates pass stage 1
        and stage 2 in the lane's issue order, through one path. An insert
@@ -272,14 +337,26 @@ models fix them. The specification states each one.
      - A lane's request port register holds one request until its bank grants
        it. Returns stay in order and one a cycle because every bank returns
        at the same fixed latency after its grant.
+   * - D14
+     - A section that the dispatcher returns, in the resubmit state or
+       because it does not fit, first takes every parked section of its
+       connection and stream out of the store, with a resubmit record each,
+       in arrival order. Its record and theirs wait while a section of the
+       stream is queued or running in a lane.
+
+Specification, Ordering rule 12 gives the take-out of D14 but not the wait
+behind a section in a lane. Interface, QPACK blocked sections and resubmit
+gives that wait only as the order in which the records leave.
 
 Counterexamples
 ---------------
 
 One counterexample was found in the first version of the rules (found 1).
 The others come from the variants in ``run.sh``, each of which removes one
-rule and must fail. Every one is a test case in the named bench run of
-Verification.
+rule and must fail. Every one but variants 10 and 11 is a test case in the
+named bench run of Verification. Variant 10 has none, because no bench case
+parks two sections of one stream ahead of a take-out. Variant 11 breaks the
+host's procedure, not the block.
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +395,11 @@ Verification.
      - resubmit state
      - ``blocked``
    * - variant 4
-     - The second table job of a connection starts on another lane while the
-       first still runs, and both hold the connection's state.
+     - Two sections of one stream go to different lanes, and the second
+       leaves first. Before the order check covered every answer, the run on
+       commit c4e846c stopped at a second table job of a connection that
+       starts on another lane while the first still runs, so both hold the
+       connection's state.
      - D1
      - ``order``
    * - variant 5
@@ -338,6 +418,33 @@ Verification.
      - As found 1, with the host rule of the first version.
      - D9
      - ``blocked``
+   * - variant 8
+     - Section A of stream 1 (Required Insert Count 1) parks, and section B
+       of stream 1 parks behind it and fills the store. Section C of stream
+       1 does not fit. Without the take-out its record leaves while A and B
+       are parked, and the host takes it for A.
+     - D14
+     - ``blocked``
+   * - variant 9
+     - Two sections of stream 1 fill the store. Section A of stream 0, not
+       blocked, goes to a lane, and section B of stream 0 is blocked and
+       does not fit. Its record leaves while A is still in the lane, and the
+       host takes it for A.
+     - D14
+     - ``blocked``
+   * - variant 10
+     - As variant 8, with a take-out that stops after the first section. B
+       stays parked, and the host takes C's record for B.
+     - D14
+     - none
+   * - variant 11
+     - Section A of connection 0 (Required Insert Count 1) parks beside a
+       section of connection 1 and fills the store. Section B of A's stream
+       does not fit and takes A out, while the insert that A needs is in
+       ingress behind B. The host counts only encoder data sent after A's
+       record, has no insert left to send and never resumes (deadlock).
+     - D9
+     - none
    * - pipeline 1
      - A lookup of the oldest entry of a full ring is followed by a literal
        insert. The insert word passes the lookup's words in stage 2 and
@@ -404,8 +511,9 @@ run above.
      - row parity
      - ``eco-upset``, loads 1 and 9
 
-The variant runs of ``run.sh`` end as follows. State counts vary a little
-from run to run because the search is spread over 4 threads.
+The variant runs of the same run on commit cb42a06 end as follows. State
+counts vary from run to run because the search is spread over 4 threads, and
+every variant stopped within 64 s.
 
 .. list-table::
    :header-rows: 1
@@ -413,80 +521,122 @@ from run to run because the search is spread over 4 threads.
    * - Run
      - Size
      - States to the error
+     - Rules fired
      - Error
    * - ``messages_variant1``
      - store
-     - 18,766
+     - 109,289
+     - 183,878
      - lookup returned a stale word
    * - ``messages_variant2``
      - store
-     - 657,886
+     - 8,748,570
+     - 21,691,895
      - sections of one stream left out of order
    * - ``messages_variant3``
      - store
-     - 2,587,885
+     - 12,318,373
+     - 31,379,524
      - deadlock
    * - ``messages_variant4``
      - collide
-     - 9,767
-     - two table jobs hold one connection
+     - 6,219
+     - 8,224
+     - sections of one stream left out of order
    * - ``messages_variant5``
      - collide
-     - 38,221
+     - 16,205
+     - 28,446
      - sections of one stream left out of order
    * - ``messages_variant6``
      - collide
-     - 828,456
+     - 615,367
+     - 1,319,135
      - sections of one stream left out of order
    * - ``messages_variant7``
      - store
-     - 6,707,567
+     - 4,440,159
+     - 10,304,559
+     - deadlock
+   * - ``messages_variant8``
+     - store
+     - 3,825
+     - 5,727
+     - resubmit record taken for another section of its stream
+   * - ``messages_variant9``
+     - store
+     - 24,919
+     - 40,723
+     - resubmit record taken for another section of its stream
+   * - ``messages_variant10``
+     - store
+     - 3,024
+     - 4,665
+     - resubmit record taken for another section of its stream
+   * - ``messages_variant11``
+     - store
+     - 1,381,547
+     - 3,229,279
      - deadlock
    * - ``table_pipeline_variant1``
      - pipeline
-     - 808,070
+     - 3,274,351
+     - 11,555,500
      - lookup returned a stale or wrong word
    * - ``table_pipeline_variant2``
      - pipeline
-     - 492,281
+     - 328,688
+     - 1,007,715
      - two words into one lane return register in one cycle
    * - ``table_pipeline_variant3``
      - pipeline
-     - 7,467
+     - 61,429
+     - 181,709
      - eviction read the descriptor of another entry
    * - ``table_pipeline_variant4``
      - write-back
-     - 241,238
+     - 99,446
+     - 240,217
      - write-back wrote over a newer word
    * - ``table_pipeline_variant5``
      - write-back
-     - 528,464
+     - 1,076,787
+     - 3,280,337
      - correction loaded over a granted write to its row
    * - ``table_pipeline_variant6``
      - write-back
-     - 6,295
+     - 6,803
+     - 12,927
      - correction not loaded into a free slot
    * - ``table_pipeline_variant7``
      - write-back
-     - 2,958
+     - 10,292
+     - 21,362
      - dropped write-back count against the port rule
    * - ``table_pipeline_variant8``
      - row upsets
-     - 30,537
+     - 152,341
+     - 378,377
      - dropped write-back count against the port rule
 
-Variants 4 to 7 break one write-back rule each on the write-back
+Pipeline variants 4 to 7 break one write-back rule each on the write-back
 configuration: the drain ignores a supersede, the load ignores a write to its
 row in the correction's cycle, the slot's flops run on the memory's gated
-clock, and the drain ignores a failed parity. Variant 8 leaves a supersede
-of a slot whose row fails parity uncounted, on the row-upset configuration.
+clock, and the drain ignores a failed parity. Pipeline variant 8 leaves a
+supersede of a slot whose row fails parity uncounted, on the row-upset
+configuration.
 
 What the models leave out
 -------------------------
 
 The messages model has no bytes, beats or egress interleaving. A job's
 answer leaves at once when it ends, and order is checked per connection and
-stream. It leaves out the blocked-streams limit (error 0x07), the reopen by a
+stream. The take-out and its records are one step, taken once no section of
+the stream is in a lane. The RTL consumes the section first and then holds
+each record at egress, and its dispatcher takes no other job meanwhile. In
+the resubmit state the model also returns a section while a table job of its
+connection is in a lane, where the RTL waits for the table job. The model
+leaves out the blocked-streams limit (error 0x07), the reopen by a
 ``CONN_STATUS`` write (the same transition as the initialize command without
 its place in the ingress order), the static tables, descriptors and
 eviction, the Required Insert Count wrap, and every error but an

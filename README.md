@@ -170,8 +170,10 @@ Known limits of the checks and the design:
 - The hand-off shift SDC holds one case-analysis line for each scan flop.
 - Specification, Ordering rule 10 says the purge runs once no job of the
   connection is in a lane; the dispatcher starts it without that check.
-- The Murphi host model of the resubmit procedure follows the procedure
-  before the stream take-out and has not been run again.
+- The Murphi messages model follows the stream take-out and the host
+  procedure of Integration, Resubmit, and a whole run of `make model` on
+  cb42a06 passed (Model Results). No bench case parks two sections of one
+  stream ahead of a take-out, which the model's variant 10 breaks.
 - The scan check covers shift only. The lookup probe has one lookup in
   flight, from lane 0, and counts cycles in a simulation without delays.
   `scripts/cells_by_unit.py` tests itself only by its `--self-test` option,
