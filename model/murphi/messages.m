@@ -482,7 +482,9 @@ end;
 ruleset k: sec_t do
   rule "host resends returned section"
     sec_where[k] = RETURNED & ingress_n < INGRESS_DEPTH & !host_resubmit[sec_conn[k]]
-    & !(exists m: sec_t do m < k & sec_where[m] = RETURNED & sec_conn[m] = sec_conn[k] endexists)
+    & !(exists m: sec_t do
+          (VARIANT = 12 ? m > k : m < k) & sec_where[m] = RETURNED & sec_conn[m] = sec_conn[k]
+        endexists)
   ==>
   var j: job_t;
   begin

@@ -86,7 +86,7 @@ run table_pipeline_writeback "$out/table_pipeline_writeback.m" stuttering pass
 run table_pipeline_rowupset "$out/table_pipeline_rowupset.m" stuttering pass
 
 # variants
-for variant in 1:store 2:store 3:store 4:collide 5:collide 6:collide 7:store 8:store 9:store 10:store 11:store; do
+for variant in 1:store 2:store 3:store 4:collide 5:collide 6:collide 7:store 8:store 9:store 10:store 11:store 12:store; do
   number=${variant%%:*}
   size=${variant#*:}
   sed "s/^  VARIANT: 0;/  VARIANT: $number;/" "$out/messages_$size.m" > "$out/messages_variant$number.m"
