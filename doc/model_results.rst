@@ -9,10 +9,11 @@ limit of 300 s. It then runs each variant that breaks one rule and requires
 a counterexample from it, so every check is shown to fail on a bad design.
 Build products and logs are written to ``build/model_check/``.
 
-The figures below are from a whole run of ``make model`` on commit cb42a06,
-in which every configuration and each of the 19 variants passed in about 16
-minutes while layout runs shared the machine (load average 9 to 15 on 15
-cores).
+The figures below are from a whole run of ``make model`` on commit c351ce6,
+in which every configuration and each of the 20 variants passed in about 14
+minutes (load average 3 to 6 on 15 cores when sampled). A run on commit
+cb42a06, before variant 12, passed in about 16 minutes under a load of 9 to
+15 and explored the same state counts.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +30,14 @@ cores).
        uncorrectable word
      - 10,502,916
      - 31,669,023
-     - 58 s
+     - 50 s
      - no error
    * - ``messages_store``
      - messages: as above with 4 field sections, 1 insert a connection, one
        cancel, no initialize and no uncorrectable word
      - 24,466,257
      - 72,615,471
-     - 144 s
+     - 139 s
      - no error
    * - ``table_pipeline``
      - pipeline: 2 lanes, 2 connections sharing a descriptor macro, 2 banks,
@@ -44,7 +45,7 @@ cores).
        words, 3 inserts on connection 0 and 1 on connection 1
      - 13,719,380
      - 53,512,256
-     - 260 s
+     - 255 s
      - no error
    * - ``table_pipeline_writeback``
      - pipeline with the write-back slots: as above with 2 upsets of a word
@@ -52,23 +53,24 @@ cores).
        connection and no size updates
      - 2,012,142
      - 6,656,056
-     - 38 s
+     - 35 s
      - no error
    * - ``table_pipeline_rowupset``
      - as ``table_pipeline_writeback``, with an upset slot row that names
        another row of its bank
      - 2,079,367
      - 6,872,321
-     - 40 s
+     - 35 s
      - no error
 
 The pipeline model is that of commit 5c5f5ec and explores the state counts of
-the runs before. ``table_pipeline`` took 260 s, 40 s under the limit, and an
-earlier run under a load of 14 to 16 stopped it at the limit. The messages
-model changed with the stream take-out (below). The collide size never fills
-the store, so it explores the states that it explored before the take-out.
-The store size explores fewer states than the model before it, as the
-following runs on this machine show.
+the runs before. ``table_pipeline`` took 255 s, 45 s under the limit, and
+260 s in the run on cb42a06. An earlier run under a load of 14 to 16 stopped
+it at the limit. The messages model changed with the stream take-out
+(below). The collide size never fills the store, so it explores the states
+that it explored before the take-out. The store size explores fewer states
+than the model before it. The run of commit c4e846c below was made on this
+machine just before the change, under a load of about 13.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +83,10 @@ following runs on this machine show.
      - 26,714,525
      - 81,278,413
      - 145 s
-   * - commit cb42a06
+   * - commit c351ce6
      - 24,466,257
      - 72,615,471
-     - 144 s
+     - 139 s
 
 The sizes are the smallest at which two lanes meet on one bank, a table job
 meets a section of its connection, and the store overflows while sections of
@@ -125,7 +127,7 @@ a word left over from before an initialization is recognized as stale.
      - The host takes every resubmit record for the section that the
        dispatcher returned. The host never resends a section while a later
        section of its stream is open, so arrival order and section number
-       agree.
+       agree (variant 12 breaks it).
    * - unexpected messages
      - A return word with no lookup waiting, a second word in a lane return
        register, an insert write that the table manager did not count, and a
@@ -142,7 +144,9 @@ a word left over from before an initialization is recognized as stale.
        waits behind a section of its stream in a lane. At the collide size
        the store never fills, and the covers are written to hold in every
        state. At the store size they held in 1,228, 30,022 and 4,408
-       states.
+       states. A copy of the store size of commit c351ce6, made outside
+       ``run.sh``, whose host sends only sections with Required Insert
+       Count 0 parks nothing, and Rumur reported all three as not hit.
 
 The dispatcher returns a section that does not fit in the store, and every
 section of a connection in the resubmit state, by the rule of Interface,
@@ -353,10 +357,10 @@ Counterexamples
 
 One counterexample was found in the first version of the rules (found 1).
 The others come from the variants in ``run.sh``, each of which removes one
-rule and must fail. Every one but variants 10 and 11 is a test case in the
+rule and must fail. Every one but variants 10 to 12 is a test case in the
 named bench run of Verification. Variant 10 has none, because no bench case
-parks two sections of one stream ahead of a take-out. Variant 11 breaks the
-host's procedure, not the block.
+parks two sections of one stream ahead of a take-out. Variants 11 and 12
+break the host's procedure, not the block.
 
 .. list-table::
    :header-rows: 1
@@ -426,10 +430,10 @@ host's procedure, not the block.
      - D14
      - ``blocked``
    * - variant 9
-     - Two sections of stream 1 fill the store. Section A of stream 0, not
-       blocked, goes to a lane, and section B of stream 0 is blocked and
-       does not fit. Its record leaves while A is still in the lane, and the
-       host takes it for A.
+     - Section A of stream 1, not blocked, goes to a lane. Sections B
+       (Required Insert Count 1) and C of stream 1 park and fill the store,
+       and section D of stream 1 does not fit. The take-out's first record
+       leaves while A is still in the lane, and the host takes it for A.
      - D14
      - ``blocked``
    * - variant 10
@@ -438,11 +442,17 @@ host's procedure, not the block.
      - D14
      - none
    * - variant 11
-     - Section A of connection 0 (Required Insert Count 1) parks beside a
-       section of connection 1 and fills the store. Section B of A's stream
-       does not fit and takes A out, while the insert that A needs is in
-       ingress behind B. The host counts only encoder data sent after A's
-       record, has no insert left to send and never resumes (deadlock).
+     - Section A (Required Insert Count 1) and a later section of its stream
+       park and fill the store. Section C of the stream does not fit and
+       takes both out, while the insert that A needs is in ingress behind C.
+       The host counts only encoder data sent after A's record, has no
+       insert left to send and never resumes (deadlock).
+     - D9
+     - none
+   * - variant 12
+     - A take-out returns two sections of a stream ahead of a third one's
+       record. After the resume the host resends the newest first, and then
+       an older section of the stream behind it.
      - D9
      - none
    * - pipeline 1
@@ -511,9 +521,9 @@ run above.
      - row parity
      - ``eco-upset``, loads 1 and 9
 
-The variant runs of the same run on commit cb42a06 end as follows. State
+The variant runs of the same run on commit c351ce6 end as follows. State
 counts vary from run to run because the search is spread over 4 threads, and
-every variant stopped within 64 s.
+every variant stopped within 41 s.
 
 .. list-table::
    :header-rows: 1
@@ -525,98 +535,103 @@ every variant stopped within 64 s.
      - Error
    * - ``messages_variant1``
      - store
-     - 109,289
-     - 183,878
+     - 22,623
+     - 39,437
      - lookup returned a stale word
    * - ``messages_variant2``
      - store
-     - 8,748,570
-     - 21,691,895
+     - 484,084
+     - 1,008,501
      - sections of one stream left out of order
    * - ``messages_variant3``
      - store
-     - 12,318,373
-     - 31,379,524
+     - 4,946,653
+     - 12,220,347
      - deadlock
    * - ``messages_variant4``
      - collide
-     - 6,219
-     - 8,224
+     - 7,684
+     - 10,567
      - sections of one stream left out of order
    * - ``messages_variant5``
      - collide
-     - 16,205
-     - 28,446
+     - 18,669
+     - 31,024
      - sections of one stream left out of order
    * - ``messages_variant6``
      - collide
-     - 615,367
-     - 1,319,135
+     - 615,946
+     - 1,320,406
      - sections of one stream left out of order
    * - ``messages_variant7``
      - store
-     - 4,440,159
-     - 10,304,559
+     - 7,043,361
+     - 17,125,864
      - deadlock
    * - ``messages_variant8``
      - store
-     - 3,825
-     - 5,727
+     - 1,012
+     - 1,465
      - resubmit record taken for another section of its stream
    * - ``messages_variant9``
      - store
-     - 24,919
-     - 40,723
+     - 30,203
+     - 51,826
      - resubmit record taken for another section of its stream
    * - ``messages_variant10``
      - store
-     - 3,024
-     - 4,665
+     - 2,323
+     - 3,781
      - resubmit record taken for another section of its stream
    * - ``messages_variant11``
      - store
-     - 1,381,547
-     - 3,229,279
+     - 3,290,213
+     - 8,230,169
      - deadlock
+   * - ``messages_variant12``
+     - store
+     - 783,602
+     - 1,570,179
+     - host resent a section behind a later one of its stream
    * - ``table_pipeline_variant1``
      - pipeline
-     - 3,274,351
-     - 11,555,500
+     - 2,716,874
+     - 9,384,005
      - lookup returned a stale or wrong word
    * - ``table_pipeline_variant2``
      - pipeline
-     - 328,688
-     - 1,007,715
+     - 432,635
+     - 1,369,713
      - two words into one lane return register in one cycle
    * - ``table_pipeline_variant3``
      - pipeline
-     - 61,429
-     - 181,709
+     - 67,389
+     - 205,663
      - eviction read the descriptor of another entry
    * - ``table_pipeline_variant4``
      - write-back
-     - 99,446
-     - 240,217
+     - 207,320
+     - 537,796
      - write-back wrote over a newer word
    * - ``table_pipeline_variant5``
      - write-back
-     - 1,076,787
-     - 3,280,337
+     - 1,053,839
+     - 3,242,602
      - correction loaded over a granted write to its row
    * - ``table_pipeline_variant6``
      - write-back
-     - 6,803
-     - 12,927
+     - 1,454
+     - 2,438
      - correction not loaded into a free slot
    * - ``table_pipeline_variant7``
      - write-back
-     - 10,292
-     - 21,362
+     - 12,996
+     - 27,086
      - dropped write-back count against the port rule
    * - ``table_pipeline_variant8``
      - row upsets
-     - 152,341
-     - 378,377
+     - 757
+     - 1,449
      - dropped write-back count against the port rule
 
 Pipeline variants 4 to 7 break one write-back rule each on the write-back
