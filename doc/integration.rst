@@ -105,8 +105,10 @@ blocked sections and resubmit). The host handles it as follows.
 4. The host sends the resume command (opcode 0x03) when every section of the
    connection that it sent after the first returned one has been answered or
    belongs to a cancelled stream, and either it has sent encoder-stream data
-   for the connection after the first returned section, or that section's
-   stream is cancelled.
+   for the connection after it sent the first returned section, or that
+   section's stream is cancelled. The data counts from the host's own send
+   of that section, not from the arrival of its record, because the inserts
+   that the section needs can follow it in the ingress.
 5. After the resume command, the host resends the returned sections in their
    original order, then the sections it held.
 

@@ -339,7 +339,8 @@ answered with a resubmit record, in arrival order, and the new section's
 resubmit record follows them. A section taken out is not decoded, and its
 stream no longer counts towards the connection's blocked-streams limit. A
 section of a stream with no parked section is answered with a resubmit
-record at once. Sections of one stream therefore leave in arrival order,
+record at once, or, when an earlier section of its stream is still decoding
+in a lane, as soon as that section has left. Sections of one stream therefore leave in arrival order,
 resubmit records included, and a resubmit record belongs to the oldest
 section of its connection and stream that has not been answered yet. The
 host's procedure is given in Integration, Resubmit.

@@ -169,7 +169,7 @@ resends the returned sections in arrival order.
 
 Encoder-stream data counts for the resume when the host sent it after the
 first returned section itself, also before that section's record came back.
-Integration, Resubmit does not say which of the two it means. A host that
+Integration, Resubmit states this reading. A host that
 counts only data sent after the record deadlocks (variant 11), because the
 insert that a taken-out section needs can still be in ingress behind the
 section that took it out.
@@ -348,9 +348,8 @@ models fix them. The specification states each one.
        in arrival order. Its record and theirs wait while a section of the
        stream is queued or running in a lane.
 
-Specification, Ordering rule 12 gives the take-out of D14 but not the wait
-behind a section in a lane. Interface, QPACK blocked sections and resubmit
-gives that wait only as the order in which the records leave.
+Specification, Ordering rule 12 and Interface, QPACK blocked sections and
+resubmit state both the take-out and the wait of D14.
 
 Counterexamples
 ---------------

@@ -537,6 +537,13 @@ ends with a drain.
        section on stream 0xA is answered with two resubmit records, the
        parked one's and its own. 1,000 cycles later one insert releases the
        other 15, stream 0xA gets no field line, and ``RESUBMITS`` reads 2
+   * - ``resubmit_two_parked_order``
+     - conn 9 (limit 16). ``02 00 80`` parks on stream 0xA, a section with
+       Required Insert Count 0 parks behind it, and 14 more take the other
+       records. The first section again on stream 0xA is answered with three
+       resubmit records, after which one insert releases the other 14 and
+       ``RESUBMITS`` reads 3. A dispatcher whose take-out stops after one
+       section hangs here
    * - ``resubmit_state_order``
      - conn 9 (limit 20). A section with Required Insert Count 2 parks on
        stream 0xA and 15 sections with 1 on other streams, and one more on

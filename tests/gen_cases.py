@@ -2324,6 +2324,26 @@ def resubmit_full_store(case):
     case.drain()
 
 
+def resubmit_two_parked(case):
+    label(case, 'resubmit_two_parked_order')
+    open_connections(case, {9: config(True, 2048, 16)})
+    section = bytes([0x02, 0x00, 0x80])
+    assert not case.model.parked
+    assert case.job(9, 0xA, m.KIND_SECTION, section) == []
+    assert case.job(9, 0xA, m.KIND_SECTION, q_prefix(0, 0) + q_static(17)) == []
+    for stream in range(0x100, 0x10E):
+        assert case.job(9, stream, m.KIND_SECTION, section) == []
+    assert len(case.model.parked) == m.STORE_SLOTS
+    assert [b.resubmit for b in case.job(9, 0xA, m.KIND_SECTION, section)] == [True, True, True]
+    beats = case.job(9, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048) + e_insert('k', 'v'), idle=1000,
+                     headers=[])
+    assert len([b for b in beats if b.last]) == 15 and not [b for b in beats if b.stream == 0xA]
+    case.drain()
+    assert case.read_counter(m.REG_RESUBMITS) == 3
+    case.command(9, m.CMD_RESUME)
+    case.drain()
+
+
 def resubmit_state(case):
     label(case, 'resubmit_state_order')
     open_connections(case, {9: config(True, 2048, 20)})
@@ -2370,6 +2390,7 @@ def resubmit_behind_running(case):
 def blocked_cases():
     controls, failing = parked_cases()[:3], parked_cases()[3:]
     return controls + [('resubmit_full_store_order', resubmit_full_store),
+                       ('resubmit_two_parked_order', resubmit_two_parked),
                        ('resubmit_state_order', resubmit_state),
                        ('resubmit_behind_running', resubmit_behind_running)] + failing
 

@@ -182,8 +182,7 @@ Known limits of the checks and the design:
   connection is in a lane; the dispatcher starts it without that check.
 - The Murphi messages model follows the stream take-out and the host
   procedure of Integration, Resubmit, and a whole run of `make model` on
-  c351ce6 passed (Model Results). No bench case parks two sections of one
-  stream ahead of a take-out, which the model's variant 10 breaks.
+  c351ce6 passed (Model Results).
 - The scan check covers shift only. The lookup probe has one lookup in
   flight, from lane 0, and counts cycles in a simulation without delays.
   `scripts/cells_by_unit.py` tests itself only by its `--self-test` option,
