@@ -1514,6 +1514,8 @@ def order(case):
     case.egress_ready(100)
     case.drain()
     table_overlap(case)
+    error_then_own_job(case)
+    error_behind_commit(case)
     case.memory_counters()
     case.end()
 
@@ -1680,6 +1682,54 @@ def table_overlap(case):
         for conn in conns:
             label(case, 'overlap_%s_%d' % (group, conn))
             trials.sweep(group, conn)
+
+
+# failed jobs and the job queued behind each in its lane
+
+FAILED_HPACK = 6
+NEXT_CONN = 7
+FAILED_QPACK = 9
+
+
+# the next job of the connection must be taken only from the failed job's done, when the close is known,
+# and is answered with 0x09
+def error_then_own_job(case):
+    label(case, 'error_then_own_job')
+    open_conns(case, {FAILED_HPACK: config(), NEXT_CONN: config(), FAILED_QPACK: config(True, 2048, 4)})
+    for gap in range(4):
+        for conn, kind, failing, following in (
+                (FAILED_HPACK, m.KIND_HPACK, hp_indexed(70), hp_indexed(2)),
+                (FAILED_QPACK, m.KIND_SECTION, q_prefix(0, 0) + q_static(120), q_prefix(0, 0) + q_static(25))):
+            stream = 1 + 4 * gap
+            assert case.job(conn, stream, kind, failing)[-1].error
+            assert case.job(conn, stream + 2 * (kind == m.KIND_HPACK), kind, following, gap)[-1].error
+        case.drain()
+        for conn in (FAILED_HPACK, FAILED_QPACK):
+            case.command(conn, m.CMD_INIT)
+        case.drain()
+
+
+# the insert evicts 9 to 17 small entries, and the size update behind it fails the block before the
+# commit is answered, while a block of another connection waits behind it in lane 2. The holders in
+# lanes 0 and 1 end near the commit's row store, and at 55 entries both of their closes go ahead of that
+# of lane 2, so it waits three cycles. A change of the RTL's timing can move that trial off the store
+def error_behind_commit(case):
+    label(case, 'error_behind_commit')
+    first, second = OVERLAP_HOLDERS
+    for fill in range(50, 59):
+        case.job(FAILED_HPACK, 1, m.KIND_HPACK, b''.join(hp_literal('e%02d' % k, '', 'inc') for k in range(fill)))
+        case.drain()
+        case.job(first, 0x301 + 4 * fill, m.KIND_HPACK, hp_indexed(62) * 5 + hp_indexed(2),
+                 headers=[HOLD] * 5 + [(':method', 'GET')])
+        hold(case, second, 0x301 + 4 * fill, 5)
+        beats = case.job(FAILED_HPACK, 3, m.KIND_HPACK, hp_literal('x-big', 'b' * 560, 'inc') + hp_size(1024))
+        assert beats[-1].error
+        for conn in OVERLAP_HOLDERS:
+            hold(case, conn, 0x303 + 4 * fill, 1)
+        case.job(NEXT_CONN, 1 + 2 * fill, m.KIND_HPACK, NEXT_BLOCK, headers=NEXT_FIELDS)
+        case.drain()
+        case.command(FAILED_HPACK, m.CMD_INIT)
+        case.drain()
 
 
 def edges(case):
