@@ -252,6 +252,37 @@ insert-count:
 	done; \
 	echo "LONG $$verdict"; test $$verdict = PASS
 
+# orders of the table manager that no bench case can break at the ports (Verification, Ordering cases),
+# outside CI: the twelve bench runs with the order probe bound into the table manager, and the proof that
+# the lookup hold changes no grant
+.PHONY: order-probe hold-proof
+PROBE_BUILD ?= $(CURDIR)/build/order_probe
+PROBE_TESTS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+order-probe:
+	rm -rf $(PROBE_BUILD)
+	mkdir -p $(PROBE_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module hdec_tb --Mdir $(PROBE_BUILD) -o bench -j 2 \
+	  -Irtl tb/asap7_seq_cells.v $(wildcard tb/models/*.v) $(LONG_RTL) tb/hdec_port_check.sv tb/hdec_tb.sv \
+	  tests/order_probe.sv > $(PROBE_BUILD)/build.log 2>&1 || { tail -20 $(PROBE_BUILD)/build.log; echo 'PROBE FAIL: the bench does not build'; exit 1; }
+	verdict=PASS; \
+	for test in $(PROBE_TESTS); do \
+	  log=$(PROBE_BUILD)/$$test.log; \
+	  $(PROBE_BUILD)/bench +test=$$test +period_ns=1 > $$log 2>&1 || true; \
+	  grep -E '^PROBE|order probe' $$log | sed "s/^/$$test: /" | head -5; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1)" != 'BENCH PASS' ] || grep -q 'order probe' $$log; then \
+	    echo "$$test: PROBE FAIL ($$log)"; verdict=FAIL; \
+	  fi; \
+	done; \
+	echo "PROBE $$verdict"; test $$verdict = PASS
+
+hold-proof:
+	rm -rf build/hold_proof
+	sby -f -d build/hold_proof tests/table_mgr_hold.sby > /dev/null 2>&1 || true
+	grep -E 'DONE' build/hold_proof/logfile.txt
+	grep -q 'DONE (PASS' build/hold_proof/logfile.txt
+
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
