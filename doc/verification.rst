@@ -463,19 +463,112 @@ With the dispatcher's decision on a section no longer waiting for a
 table-modifying job of its connection in a lane (one condition removed in
 ``hdec_dispatch``), ``overlap_section_4`` hangs with ``FAIL cmd 15875 in
 case overlap_section_4 no egress beat for 10000 cycles, 8 expected beats
-outstanding``, while the ``order`` run of commit c4e846c passes. Six other
-single changes passed both runs: an open taken while the lane's slot is
-still active, a close taken while the table unit serves the lane, lookups
-not held during a table operation, an insert word ahead of queued lookups,
-a job finished before its insert answers, and a job queued behind one of
-its own connection offered before that job's done pulse. Whether another
-condition keeps each of these orders, or the traffic does not reach it, was
-not analysed.
+outstanding``, while the ``order`` run of commit c4e846c passes.
+
+Two named cases follow the sweeps and end the run. Each ends with a drain
+and initializes the connections it has failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Traffic and check
+   * - ``error_then_own_job``
+     - conn 6 (HPACK) sends ``c6`` (index 70 of an empty table, 0x02) and
+       then ``82``, and conn 9 (QPACK) a section with static index 120
+       (0x02) and then a section of the same stream, the later job 0 to 3
+       cycles after the failing one. Each later job waits behind the failed
+       one in its lane and is answered with 0x09
+   * - ``error_behind_commit``
+     - nine trials. Conn 6 (HPACK, 2048 bytes) is filled with 50 to 58
+       entries of 35 bytes, and a block inserts an entry of 597 bytes, which
+       evicts 9 to 17 of them, and fails on the size update behind it (0x0B)
+       before the commit is answered. Conns 2 and 3 hold lanes 0 and 1 with
+       five references to the entry of 120 bytes (conn 2 adds a static
+       reference) and one more block queued behind each, so a block of
+       conn 7 queues behind the failing block in lane 2 and must decode
+       normally
+
+Six single-line breaks of the table manager, the lanes and the dispatcher
+had passed the ``order`` run before and after the sweeps. Each was applied
+to a scratch copy of the RTL of commit 0114a6f and run with the bench of
+this commit. Three now fail, one is proved to change no output of the table
+manager, and two change nothing that the bench can see, for the reasons
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Break
+     - Outcome
+   * - open taken while the lane's slot is active (``open_request``
+       without ``!active[lane]``)
+     - ``FAIL cmd 18666 in case error_behind_commit no egress beat for
+       10000 cycles, 2 expected beats outstanding``. At 55 entries the
+       closes of lanes 0 and 1 take the cycles after the failed block's
+       pointer store, the close of lane 2 waits three cycles, and the open
+       of conn 7 is granted first and loses its slot to that close. The
+       other eight trials do not reach this timing
+   * - close taken while the table unit serves the lane (``close_write``
+       without the idle condition)
+     - no failure. A close can only wait for the unit while it stores the
+       lane's pointer row or reads its newest descriptor, because a lane
+       finishes a job only after its last table answer. A close in those
+       cycles reports the same insert count and changes no table state, so
+       the break moves the close and the done one or two cycles earlier and
+       nothing else
+   * - lookups not held during a table operation (``lookup_request``
+       without ``!lookup_hold[lane]``)
+     - proved equivalent. The table unit owns the descriptor port in every
+       held state but the open's slot load, and in that cycle the slot is
+       not yet active, so the hold never changes a grant. ``make
+       hold-proof`` proves this on the table manager with free memory data
+       (PDR, about a second); the same check fails on the copy without
+       ``!active[lane]`` in the open
+   * - insert word ahead of queued lookups (word ``ins_ready`` without
+       ``queue_count[lane] == 0``)
+     - no failure. A lane asks a dynamic lookup only once every insert
+       parsed before it is answered, the emitter takes the words of a
+       lookup before the fields behind it, and a copy sends word *k* only
+       after source word *k* has returned, so no insert word waits at the
+       port while a lookup of its lane is queued
+   * - job finished before its insert answers (``finish_ok`` without
+       ``!ins_pending``)
+     - ``FAIL cmd 17136 in case error_behind_commit no egress beat for
+       10000 cycles, 1 expected beats outstanding``. The commit answer
+       reaches the block of conn 7, whose insert count then never clears
+   * - job queued behind one of its own connection offered before that
+       job's done pulse (``job_valid`` without ``~chained[l]``)
+     - ``FAIL cmd 16836 in case error_then_own_job egress conn 6 stream
+       00000003``: the later block is taken before the close is known and
+       decodes where 0x09 is expected
+
+``make order-probe`` runs the twelve bench runs with a probe bound into the
+table manager, outside the bench. It fails a run when a close waits for the
+table unit in any other state than the pointer store or the newest
+descriptor, or when an insert word is at the port while a lookup of its
+lane is queued. On the RTL of this commit every run passes, with 11 closes
+that wait for a pointer store (9 in ``order``, 1 each in ``malformed`` and
+``edges``), none for a newest descriptor, and no insert word behind a
+queued lookup. The probe fails on a copy whose finish does not wait for
+insert answers (a close waits in the eviction state, ``order``) and on a
+copy whose dynamic lookups skip the wait for earlier inserts (insert words
+behind queued lookups in ``workload`` and ``shared_bank``). The second
+break is therefore equivalent only at the ports and not cycle for cycle,
+and the fourth rests on the lanes' order, which the probe checks on the
+bench's traffic and does not prove.
 
 The sweeps add about 55,000 core cycles to the run. In two passes of
 ``signoff run --only design,bench -j 2`` its simulation took 1.6 s and
 2.2 s, against 0.19 s before them, and the twelve runs took 9.0 s and
 10.7 s, against 6.3 s.
+The two named cases add 6,040 core cycles (70,455 against 64,415 ns of
+simulated time). The ``order`` run then took 2.5 s of simulation against
+1.7 s, and the twelve runs 10.9 s against 9.6 s (``rtl_simulation_s``, one
+pass each, on a shared machine whose load moves these figures by several
+seconds).
 
 Named cases
 ~~~~~~~~~~~

@@ -97,6 +97,7 @@ ImageMagick.
 | `make bus-plan` | regenerates `doc/bus_plan.rst` from the routed database |
 | `make model` | the Murphi models (outside CI, about 18 minutes with a layout run beside it) |
 | `make insert-count` | the bench on `tests/cases/long`: insert counts past 65,536 and 131,072, and parked sections released by long encoder chunks (outside CI, about a minute with the build) |
+| `make order-probe`, `hold-proof` | the twelve bench runs with a probe of the table manager's close and insert-word orders, and the proof that its lookup hold changes no grant (outside CI, about a minute) |
 | `make eco-src`, `eco-rtl`, `eco-upset` | at commit 5492315, the release 1.2 write-back: patched copy of the RTL and testbench, its lock, design, bench and mutant checks, and the own upset bench |
 | `make eco-signoff`, `eco-views` | at commit 5492315, the write-back ECO from release 1.1's routed database to GDS, its sign-off and the own checks on it; its hand-off views, read back |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -152,9 +153,16 @@ Known limits of the checks and the design:
   overlap of a job's end with the next job's start that give it have no
   timing figure on a layout yet. The ordering sweeps of the `order` run aim
   at the orderings they rely on, with gaps centred on this RTL's timing by a
-  probe outside the bench. Six one-line breaks of those orderings in the
-  lanes, the table unit and the dispatcher pass them (Verification,
-  Ordering cases).
+  probe outside the bench. Of six one-line breaks of those orderings that
+  passed them, three now fail the `order` run, the lookup hold during a
+  table operation is proved to change no grant (`make hold-proof`), and
+  the close that waits for the table unit and the insert word that waits
+  for queued lookups change nothing the bench can see. Without its wait a
+  close comes one or two cycles earlier and changes nothing else, and the
+  insert word's order rests on the lanes' lookup order, which `make
+  order-probe` checks on the bench's traffic without a proof. The open
+  taken while the slot is active fails in one trial of nine only, whose
+  timing a change of the RTL can move (Verification, Ordering cases).
 - The repaired RTL fills 51.7% of the fixed outline at the start. The
   floorplan check reports that miss and fails only if it is not listed in
   `signoff/pending`.
