@@ -544,7 +544,7 @@ def test_command_files_are_current(tmp_path):
                    check=True, capture_output=True)
     names = sorted(os.path.relpath(os.path.dirname(path), tmp_path)
                    for path in glob.glob(os.path.join(tmp_path, '**', 'cmd.hex'), recursive=True))
-    assert names == sorted(name for name, _ in gen_cases.RUNS + gen_cases.WRITEBACK_RUNS)
+    assert names == sorted(name for name, _ in gen_cases.RUNS + gen_cases.WRITEBACK_RUNS + gen_cases.LONG_RUNS)
     for name in names:
         assert filecmp.cmp(os.path.join(tmp_path, name, 'cmd.hex'),
                            os.path.join(here, 'cases', name, 'cmd.hex'), shallow=False), name
