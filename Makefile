@@ -283,6 +283,26 @@ hold-proof:
 	grep -E 'DONE' build/hold_proof/logfile.txt
 	grep -q 'DONE (PASS' build/hold_proof/logfile.txt
 
+# the two control mutants of the sign-off draw that change no output, outside CI: each proof must pass,
+# and the same check on a term that does reach the outputs must find a counterexample
+.PHONY: mutant-proof
+MUTANT_PROOF ?= build/mutant_proof
+
+mutant-proof:
+	rm -rf $(MUTANT_PROOF)
+	mkdir -p $(MUTANT_PROOF)
+	for task in position14 position2; do \
+	  sby -f -d $(MUTANT_PROOF)/pack_$$task tests/lane_pack_start.sby $$task > /dev/null 2>&1 || true; \
+	done
+	for task in bit0 bit1; do \
+	  sby -f -d $(MUTANT_PROOF)/dispatch_$$task tests/dispatch_chained.sby $$task > /dev/null 2>&1 || true; \
+	done
+	grep -H 'DONE' $(MUTANT_PROOF)/*/logfile.txt
+	grep -q 'DONE (PASS' $(MUTANT_PROOF)/pack_position14/logfile.txt
+	grep -q 'DONE (FAIL' $(MUTANT_PROOF)/pack_position2/logfile.txt
+	grep -q 'DONE (PASS' $(MUTANT_PROOF)/dispatch_bit0/logfile.txt
+	grep -q 'DONE (FAIL' $(MUTANT_PROOF)/dispatch_bit1/logfile.txt
+
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
