@@ -1096,19 +1096,36 @@ caught, not what is drawn.
        state query, the insert unit's fetch and the open), when the enable
        was high anyway
    * - ``hdec_lane_pack``, the start comparison of ``lane_cur`` at position
-       14 stuck high (control)
+       14 stuck high in lane 2 (control)
      - not caught: position 14 takes a byte only when the start is 11 to
        14, since the start is never above 16, and the comparison holds for
-       all of them
+       all of them. ``make mutant-proof`` proves that position 14 never
+       takes a spilled byte, which is the only case the mutant changes
    * - ``hdec_dispatch``, bit 0 of ``lane_job`` stuck high in ``chained``
        (control)
      - not caught: a lane record never has its queued bit set without its
-       running bit
+       running bit. ``make mutant-proof`` proves that ``chained`` equals
+       the term with bit 0 held at 1 in every lane
 
 The last four change no output that Interface defines, so no test at the
 ports can catch them. The beat cuts and the engine windows reach lanes 1
 and 2 only because the dispatcher gives a job to the lowest idle lane, so a
 change of that choice needs new holding jobs.
+
+``make mutant-proof`` runs two SymbiYosys proofs (PDR), outside CI, on the
+module of each control mutant alone, with every input free after a reset in
+the first cycle, so they hold in every lane and for any traffic at the
+ports. ``tests/lane_pack_start.sv`` asserts that ``lane_spill`` stays low at
+position 14 of the packer, whose clock gates are simulated by the cell views
+of ``tb/asap7_seq_cells.v``. ``tests/dispatch_chained.sv`` asserts that
+``chained`` equals the term with bit 0 of ``lane_job`` held at 1, with the
+dispatcher's undefined values left free. Each check is also run where it
+must fail, and the target fails unless it does: at position 2, where a
+spilled byte lands, and with bit 1 held, the checks find counterexamples at
+steps 9 and 5. Scratch copies of the RTL with the spill's fill left
+unreduced and with a done that keeps the queued bit in place of the running
+bit also fail them. The four runs take about 16 s. On commit 82a66c6 the
+draw caught 29 of 30 and 18 of 20 again, with the same three survivors.
 
 Correction write-back (release 1.2)
 -----------------------------------

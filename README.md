@@ -98,6 +98,7 @@ ImageMagick.
 | `make model` | the Murphi models (outside CI, about 18 minutes with a layout run beside it) |
 | `make insert-count` | the bench on `tests/cases/long`: insert counts past 65,536 and 131,072, and parked sections released by long encoder chunks (outside CI, about a minute with the build) |
 | `make order-probe`, `hold-proof` | the twelve bench runs with a probe of the table manager's close and insert-word orders, and the proof that its lookup hold changes no grant (outside CI, about a minute) |
+| `make mutant-proof` | the proofs that the two surviving control mutants of the sign-off draw change no output, each beside a check that must fail (outside CI, about 16 s) |
 | `make eco-src`, `eco-rtl`, `eco-upset` | at commit 5492315, the release 1.2 write-back: patched copy of the RTL and testbench, its lock, design, bench and mutant checks, and the own upset bench |
 | `make eco-signoff`, `eco-views` | at commit 5492315, the write-back ECO from release 1.1's routed database to GDS, its sign-off and the own checks on it; its hand-off views, read back |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
