@@ -15,7 +15,11 @@ if {[info commands ::clock_arrival::macros] eq ""} {
   source /opt/signoff/sdc.tcl
 }
 
+# the walk up the tree ends at a clock gate, which has no A pin
 proc clock_driver {iterm} {
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return NULL
