@@ -15,11 +15,7 @@ if {[info commands ::clock_arrival::macros] eq ""} {
   source /opt/signoff/sdc.tcl
 }
 
-# the walk up the tree ends at a clock gate, which has no A pin
 proc clock_driver {iterm} {
-  if {$iterm eq "NULL"} {
-    return NULL
-  }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return NULL
@@ -110,6 +106,7 @@ proc balance_port_registers {limit reach_um {all ""} {skip ""}} {
   set regated {}
   set moved {}
   set delayed 0
+  set index 0
   dict for {name offset} $worst {
     if {abs($offset) <= $limit || [dict exists $skip $name]} {
       continue
@@ -117,8 +114,12 @@ proc balance_port_registers {limit reach_um {all ""} {skip ""}} {
     set inst [$block findInst $name]
     set clock [$inst findITerm CLK]
     if {$offset < 0} {
-      set buffer [odb::dbInst_create $block $buffer_master port_skew_$delayed]
-      set net [odb::dbNet_create $block port_skew_net_$delayed]
+      # the tree stage's delay buffers keep their names, so a later round numbers on past them
+      while {[$block findInst port_skew_$index] ne "NULL" || [$block findNet port_skew_net_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $buffer_master port_skew_$index]
+      set net [odb::dbNet_create $block port_skew_net_$index]
       $net setSigType CLOCK
       [$buffer findITerm A] connect [$clock getNet]
       $clock disconnect
