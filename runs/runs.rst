@@ -310,3 +310,27 @@ are estimates.
      - 0
      - not run
      - ``r26_repaired_rtl_grt.rst``
+   * - 27
+     - 040d222, clean build
+     - stopped in the hold repair at global route; tree database equal to
+       run 26's
+     - 94,530 synthesized
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - ``r27_clean_build_stopped.rst``
+   * - 28
+     - cef51cc (run 26's database), flow of 040d222 and 29fbc3f
+     - detailed route and sign-off before the ECO; the ECO's first round
+       under way
+     - 94,530 synthesized
+     - 57% after the global-route repair
+     - -41.2 extracted
+     - -0.219 extracted
+     - -30.2 extracted
+     - 0 router violations after 64 iterations
+     - pass (190 of 950 windows)
+     - ``r28_repaired_rtl_routed.rst``

@@ -1,0 +1,125 @@
+Run 28: the repaired RTL routed, and sign-off before the ECO
+============================================================
+
+Run 28 carried run 26's global-routed database (RTL of cef51cc, which
+differs from 040d222 in one comment) on through detailed routing, in a
+worktree of 040d222 at 6 threads. The routed database was then finished
+and judged by the sign-off command without the ECO, to give the first
+sign-off figures of the repaired RTL, while the ECO went on in the same
+build at 11 threads. It is pieced together from runs 26 and 28 and from
+two flow fixes made during the run, so it is no release run.
+
+Detailed routing
+----------------
+
+Detailed routing took 9,352 s and all 64 iterations, against 37 minutes at
+8 threads for release 1.1 (run 14), and ended with no violation. From the
+tenth iteration on, every marker lay within 2 um of the pointer register
+file (``u_table_mgr.pointers.macro``, 111.4 to 117.5 um by 215.8 to
+232.6 um), mostly M6 spacing and shorts against VDD and VSS:
+
+::
+
+   Viol/Layer          M4     M5     M6     V6     M7
+   Metal Spacing        0      1     16      0      0
+   Short                2      0     38      1      1
+
+   iterations 0 to 63: 40614 5103 3828 255 119 ... 262 188 113 ... 49 9 4 14 13 3 0
+
+The register file's own grid puts an M6 pair every 1.08 um and an M5
+strap every 0.54 um over it (``flow/pdn.tcl``), which leaves few tracks
+for the nets that cross it, and the repaired table unit and its hold
+delay cells at the file's pins add to them. The grid density was set for
+IR drop in release 1.1. A sparser M6 pattern over the file, or keeping
+crossing nets away from it, has not been tried.
+
+Sign-off before the ECO
+-----------------------
+
+``make -o eco final`` finished the routed database as it was, and
+``signoff run signoff/hdec.toml`` judged it at 3 threads from the
+worktree. The lock is not applicable there. ``r28_routed.png`` shows that
+GDS with the signal metals M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup at SS
+     - -41.2 ps, 19 of 39,515 endpoints, -0.219 ns in all, worst
+       ``u_table_mgr.work_max[0]`` to ``u_table_mgr.unit_state[1]``
+   * - hold at FF / TT, both modes
+     - -30.2 ps, 14 endpoints / -13.1 ps, 4 endpoints, worst
+       ``u_regs.conn_config[17][2]`` to the pointer file's
+       ``wdata_in[35]``; the shift mode now times every flop and reads the
+       same as the functional mode
+   * - Liberty slew and capacitance
+     - 19 pins over 320 ps at SS (worst 560 ps at a scan input of lane 1),
+       one delay cell's output 0.3 fF over its limit
+   * - clock-pin slew at TT
+     - 267.6 ps at ``u_egress.skid_valid``, 6 of 18,056 pins over 60 ps
+   * - port registers
+     - 68.7 ps at SS from the mean arrival, 69 of 570 over 50 ps
+   * - rtl
+     - fails: 9 clock-gate enables differ from the RTL (copies that gate
+       ``u_dispatch.lane_fold`` and ``u_regs.conn_config``), 3,252
+       registers unmatched and 349 undecided. Not traced. The bench on the
+       same netlist (gatesim, 24 of 24) and the netlist against synthesis
+       (equiv) pass.
+   * - DRC
+     - pass, the deck on 190 of the die's 950 windows as the command draws
+       them
+   * - IR drop, power
+     - 2.58% (18.1 mV), 113.2 mW, estimates resting on the memories' limit
+       powers
+   * - routing, LVS, grid, placement, macros, crossings, equiv, gatesim,
+       coverage, mutants, constraints
+     - pass
+   * - goals, record
+     - the Huffman-only goal stays open (2.48 bytes a cycle); record fails,
+       since ``runs/signoff.csv`` holds release 1.1's figures
+
+The verdict line::
+
+   SIGNOFF FAIL hdec (not signed off): 22 passed; failed: rtl, slack, clocks, electrical, record; open: goals
+
+The layout has 112,438 standard cells, 9.05% of them SLVT
+(``scripts/check_vt.py``), and 16,412 um² of logic cells.
+
+These are the figures that the ECO exists to close. Release 1.1 read
+-8.2 ps of setup and -9.5 ps of hold after its first ECO round (run 15).
+
+The ECO
+-------
+
+The ECO's first round stopped twice at the port-register balance
+(``eco.tcl`` line 33, invalid command name "NULL"). The tree stage had
+already made delay buffers named ``port_skew_0`` onwards, and the ECO's
+round numbered its own from 0 again, so ``dbNet_create`` returned NULL for
+a taken name. Commit 29fbc3f numbers a later round's buffers past the
+names in use, and the round then delayed 30 early port registers. A guard
+committed first (5f1fbcd) addressed another NULL and did not cure the stop;
+29fbc3f takes it out. Release 1.1's layout never needed the delay branch
+in the ECO.
+
+After its repairs, on its own estimates, the round read hold +20.0 ps and
+setup -18.0 ps (RSZ-0062), with 10,103 cells added, resized, moved or
+reconnected, and it routes all 19,819 signal nets again.
+
+Hold cells
+----------
+
+The flow's hold heading counts 14,934 cells on run 26's database: 14,815
+HB4xp67, 10 HB1xp67 and 109 buffers, 1,512 um² of HB4xp67 alone. Of them,
+11,234 drive scan inputs (SI). On the tree before repair, with placement
+parasitics, 2,791 of the 18,056 scan inputs were below 0 ps of hold and
+8,210 more within the 15 ps repair margin, so about three quarters of the
+scan-input cells serve the margin rather than a violation. The D pins had
+670 below 0 and 851 within the margin.
+
+Not run or not finished
+-----------------------
+
+The views were not written. The ECO's second and third rounds, its sign-off, and a clean uninterrupted
+build of the current RTL were not reached in this session.

@@ -17,12 +17,16 @@ run 20 rebuilt it byte for byte at commit b1791a3, where `make signoff` still
 rebuilds and signs off that release.
 
 The RTL and constraints on this branch carry the repairs made after release
-1.1 (Status). They have not been laid out or signed off: `make signoff` here
-builds the repaired design, and runs 25 and 26
-(`runs/r25_repaired_rtl_trial.rst`, `runs/r26_repaired_rtl_grt.rst`) have
-taken it as far as global route. The
-targets table gives release 1.1's layout figures, and the bench and
-synthesis figures of the repaired RTL where those differ.
+1.1 (Status). They have not been signed off: `make signoff` here builds the
+repaired design. Run 28 (`runs/r28_repaired_rtl_routed.rst`, picture
+`runs/r28_routed.png`) routed the
+repaired RTL of cef51cc clean and judged it before the ECO (setup -41.2 ps,
+hold -30.2 ps at FF, the rtl check failing on 9 clock-gate enables), and its
+ECO had not finished when these figures were taken. The RTL has changed since
+(a parked section is released by a job of 64 inserts or more), so no layout
+of the branch's RTL exists. The targets table gives release 1.1's layout
+figures, and the bench and synthesis figures of the repaired RTL where those
+differ.
 
 ## Targets
 
@@ -35,8 +39,8 @@ synthesis figures of the repaired RTL where those differ.
 | Sustained decode, workload over four connections | 2 bytes a lane a cycle | met by the repaired RTL's bench, not yet on a layout: 6.16 bytes a cycle (2.05 a lane) on the specification's workload of RFC 7541 C.4 and C.6 blocks and QPACK sections, the lowest window; 6.94 on request and response blocks with Huffman-coded fields, 7.54 on the repeated-value workload. Release 1.1's RTL reads 6.90 on the repeated-value workload and 4.56 on the specification's in the same bench | bench `workload`, 05c2e9e |
 | Huffman-only decode over four connections | 2 bytes a lane a cycle | not met: 2.48 bytes a cycle for the block (0.83 a lane), against 2.11 with one lane fed at a time in release 1.1 | bench `huffman`, 05c2e9e |
 | Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank through the top on RTL and on the routed netlist; bank 7 is the farthest, 278.7 um from lane 2 | `scripts/lookup_latency.py`, run 19 |
-| Standard cells | 84,244 with three lanes (the planned size) | release 1.1: 84,244 synthesized by sign-off's count, 14,327 um2 of logic cells after routing; repaired RTL: 94,530 synthesized (`make synth`) | run 19, a6cca23; 05c2e9e |
-| Starting utilization | 50% | release 1.1: 49.99% of the frozen core, 367.308 x 245.16 um, and 54.61% of the core with macros after routing; repaired RTL: not met, 51.7% (46,565.1 um2 of cells and macros) of the same core | run 19, a6cca23; `make synth`, 05c2e9e |
+| Standard cells | 84,244 with three lanes (the planned size) | release 1.1: 84,244 synthesized by sign-off's count, 14,327 um2 of logic cells after routing; repaired RTL: 94,671 synthesized (CI's synthesis) | run 19, a6cca23; 82a66c6 |
+| Starting utilization | 50% | release 1.1: 49.99% of the frozen core, 367.308 x 245.16 um, and 54.61% of the core with macros after routing; repaired RTL: not met, 51.7% (46,591.0 um2 of cells and macros) of the same core | run 19, a6cca23; CI's synthesis, 82a66c6 |
 | SLVT share of cells | at most 28% | 9.71% | `scripts/check_vt.py`, run 19 |
 | Static IR drop per rail | at most 3% | 2.58% VDD (18.1 mV), 1.77% VSS (estimate: memories at their limit powers) | run 19, a6cca23 |
 | Reserved M7 tracks | no block wiring | 1,925 tracks, no shape on any; the buses use none | `scripts/check_m7.py`, `doc/bus_plan.rst`, run 19 |
@@ -173,8 +177,16 @@ Known limits of the checks and the design:
   Run 26, on the repaired RTL, met setup after the tree and read -21.2 ps
   of setup and -29.2 ps of hold on its global routes, with no overflow and
   14,934 cells under the flow's hold heading
-  (`runs/r26_repaired_rtl_grt.rst`). The
-  layout of the repaired RTL is not closed.
+  (`runs/r26_repaired_rtl_grt.rst`). About three quarters of the 11,234
+  delay cells at scan inputs serve the 15 ps hold margin rather than a
+  violation (`runs/r28_repaired_rtl_routed.rst`). The layout of the repaired
+  RTL is not closed.
+- Detailed routing of the repaired RTL took 2.6 hours and every iteration,
+  all its late markers over the pointer register file, whose own power
+  grid leaves few M5 and M6 tracks (run 28). No change has been tried.
+- Run 28's sign-off before the ECO fails the rtl check: 9 clock-gate
+  enables differ from the RTL by the check's proof. It is not traced; the
+  bench on the same netlist passes.
 - Insert counts near 65,536, where the Required Insert Count carried with
   a section saturates, and past 0x1ff00, where the high count bits stop,
   are checked only by `make insert-count`, outside CI (Verification,
