@@ -87,6 +87,13 @@ The verdict line::
 The layout has 112,438 standard cells, 9.05% of them SLVT
 (``scripts/check_vt.py``), and 16,412 um² of logic cells.
 
+The own checks (``make -o final own-checks check-tests``) all pass on it:
+SLVT 9.05%, cells and macros 56.93% of the core, no M7 shape on any of the
+1,925 reserved tracks, 16 chains flush (315 to 1,183 flops), the reset
+check in three scenarios, and lookup latency 7 cycles at every bank, bank 7
+the farthest at 300.8 um from lane 2. The check tests pass, 15 layout
+cases, 10 gate cases and 9 shift-constraint cases.
+
 These are the figures that the ECO exists to close. Release 1.1 read
 -8.2 ps of setup and -9.5 ps of hold after its first ECO round (run 15).
 
