@@ -112,7 +112,20 @@ in the ECO.
 
 After its repairs, on its own estimates, the round read hold +20.0 ps and
 setup -18.0 ps (RSZ-0062), with 10,103 cells added, resized, moved or
-reconnected, and it routes all 19,819 signal nets again.
+reconnected. It then routed every signal net again, which took about 1.7
+hours at 11 threads and ended with 5 router violations, and on its own
+extraction it read:
+
+::
+
+   tns max -4245.3
+   wns max -175.3
+   worst slack min -3.1
+   eco: worst port register m_axis_tdata\[121\]$_DFF_P_ at -66.5 ps from its clock's mean arrival (slow), extracted wires
+
+Setup is thus far worse after the round than before it (-41.2 ps), where
+release 1.1's first round left -8.2 ps. The paths were not read. The
+second round had started when the run was stopped.
 
 Hold cells
 ----------

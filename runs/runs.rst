@@ -325,7 +325,8 @@ are estimates.
    * - 28
      - cef51cc (run 26's database), flow of 040d222 and 29fbc3f
      - detailed route and sign-off before the ECO; the ECO's first round
-       under way
+       (-175.3 ps setup, -3.1 ps hold and 5 router violations on its own
+       extraction)
      - 94,530 synthesized
      - 57% after the global-route repair
      - -41.2 extracted

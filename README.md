@@ -21,8 +21,9 @@ The RTL and constraints on this branch carry the repairs made after release
 repaired design. Run 28 (`runs/r28_repaired_rtl_routed.rst`, picture
 `runs/r28_routed.png`) routed the
 repaired RTL of cef51cc clean and judged it before the ECO (setup -41.2 ps,
-hold -30.2 ps at FF, the rtl check failing on 9 clock-gate enables), and its
-ECO had not finished when these figures were taken. The RTL has changed since
+hold -30.2 ps at FF, the rtl check failing on 9 clock-gate enables). Its
+ECO's first round left setup at -175.3 ps on its own extraction, and the
+run was stopped in the second round. The RTL has changed since
 (a parked section is released by a job of 64 inserts or more), so no layout
 of the branch's RTL exists. The targets table gives release 1.1's layout
 figures, and the bench and synthesis figures of the repaired RTL where those
