@@ -232,13 +232,19 @@ LONG_BUILD ?= $(CURDIR)/build/long
 LONG_TESTS = long/insert_count long/release_lead
 LONG_RTL = rtl/hdec_pkg.sv $(filter-out rtl/hdec_pkg.sv,$(wildcard rtl/*.sv))
 
+# the bench of design.json, built as in sign-off into folder $(1) with the extra sources $(2); $(3) names the
+# target in its failure line
+define build_bench
+rm -rf $(1)
+mkdir -p $(1)
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module hdec_tb --Mdir $(1) -o bench -j 2 \
+  -Irtl tb/asap7_seq_cells.v $(wildcard tb/models/*.v) $(LONG_RTL) tb/hdec_port_check.sv tb/hdec_tb.sv $(2) \
+  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; echo '$(3) FAIL: the bench does not build'; exit 1; }
+endef
+
 insert-count:
-	rm -rf $(LONG_BUILD)
-	mkdir -p $(LONG_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module hdec_tb --Mdir $(LONG_BUILD) -o bench -j 2 \
-	  -Irtl tb/asap7_seq_cells.v $(wildcard tb/models/*.v) $(LONG_RTL) tb/hdec_port_check.sv tb/hdec_tb.sv \
-	  > $(LONG_BUILD)/build.log 2>&1 || { tail -20 $(LONG_BUILD)/build.log; echo 'LONG FAIL: the bench does not build'; exit 1; }
+	$(call build_bench,$(LONG_BUILD),,LONG)
 	verdict=PASS; \
 	for test in $(LONG_TESTS); do \
 	  log=$(LONG_BUILD)/$$(basename $$test).log; \
@@ -260,12 +266,7 @@ PROBE_BUILD ?= $(CURDIR)/build/order_probe
 PROBE_TESTS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
 order-probe:
-	rm -rf $(PROBE_BUILD)
-	mkdir -p $(PROBE_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module hdec_tb --Mdir $(PROBE_BUILD) -o bench -j 2 \
-	  -Irtl tb/asap7_seq_cells.v $(wildcard tb/models/*.v) $(LONG_RTL) tb/hdec_port_check.sv tb/hdec_tb.sv \
-	  tests/order_probe.sv > $(PROBE_BUILD)/build.log 2>&1 || { tail -20 $(PROBE_BUILD)/build.log; echo 'PROBE FAIL: the bench does not build'; exit 1; }
+	$(call build_bench,$(PROBE_BUILD),tests/order_probe.sv,PROBE)
 	verdict=PASS; \
 	for test in $(PROBE_TESTS); do \
 	  log=$(PROBE_BUILD)/$$test.log; \
