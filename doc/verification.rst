@@ -612,6 +612,13 @@ ends with a drain.
        7, and 300 cycles later ``00 00 ff 39`` closes conn 1 with 0x02. After
        one insert on conn 0 the parked section decodes, ``CLOSES`` reads 1,
        and ``CONN_STATUS`` reads conn 0 open and conn 1 closed
+   * - ``close_purge_behind_section``
+     - conn 6 (QPACK, limit 4, capacity 2048, no entry). A section of 150
+       static references decodes on stream 0xA, ``02 00 80`` parks behind
+       it on the same stream, and 0, 20, 40 or 60 cycles later ``00 00 d1
+       ff 39`` on stream 0xB fails with 0x02 in another lane. Stream 0xA
+       gets the whole of the long section, then the purge record 0x0A of
+       the parked one, and ``CLOSES`` reads 1
    * - ``parked_name_17_length_1``, ``parked_name_16_length_2``,
        ``parked_name_15_length_3``, ``parked_name_24_length_1``
      - conn 6 (QPACK, limit 2, empty table). A section with Required Insert

@@ -470,12 +470,13 @@ module hdec_dispatch
   assign release_heads = parked & parked_ready & ~behind;
 
   // purge and reopen picks
-  // the first connection that waits for a reopen is taken once no job of it is in a lane
+  // the first connection that waits for a purge or a reopen is taken once no job of it is in a lane
   // a pick is registered with its summary, and the idle state takes it only while its
   // connection still waits, because a purge or reopen that has just ended leaves the
   // registered pick a cycle behind
   logic [4:0]       purge_first;
   logic [4:0]       purge_pick;
+  logic             purge_free;
   logic [CONNS-1:0] reopen_wait;
   logic             reopen_any;
   logic [4:0]       reopen_first;
@@ -498,10 +499,12 @@ module hdec_dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       purge_pick <= '0;
+      purge_free <= 1'b0;
       reopen_any <= 1'b0;
       reopen_pick <= '0;
     end else begin
       purge_pick <= purge_first;
+      purge_free <= lane_busy(purge_first) == 2'b00;
       reopen_any <= (|reopen_wait) & (lane_busy(reopen_first) == 2'b00);
       reopen_pick <= reopen_first;
     end
@@ -882,7 +885,7 @@ module hdec_dispatch
       case (state)
         IDLE: begin
           settle <= 4'd3;
-          if (purge_pending[purge_pick]) begin
+          if (purge_pending[purge_pick] & purge_free & (quiet == 2'd0)) begin
             purge_conn <= purge_pick;
             purge_stream_only <= 1'b0;
             purge_with_records <= 1'b1;

@@ -2300,7 +2300,8 @@ def close_cases():
         ('close_reopen_lookups', dict(payload=references, reopen='register')),
     ]
     cases = [(name, functools.partial(close_after_lookups, name=name, **settings)) for name, settings in shapes]
-    return cases[:3] + [('close_keeps_other_parked', close_keeps_other_parked)] + cases[3:]
+    return (cases[:3] + [('close_keeps_other_parked', close_keeps_other_parked)] + cases[3:]
+            + [('close_purge_behind_section', close_purge_behind_section)])
 
 
 # the purge that a close of connection 1 starts must not reach the parked sections of connection 0
@@ -2319,6 +2320,27 @@ def close_keeps_other_parked(case):
     case.wait(1)
     case.command(1, m.CMD_INIT)
     case.drain()
+
+
+# a section of another stream fails and closes the connection while a long section still decodes in a
+# lane, with a section of its stream parked behind it. The purge record of the parked one must follow the
+# whole of the long one
+def close_purge_behind_section(case):
+    label(case, 'close_purge_behind_section')
+    for gap in (0, 20, 40, 60):
+        open_connections(case, {6: config(True, 2048, 4)})
+        case.job(6, ENCODER_STREAM, m.KIND_ENCODER, e_capacity(2048), headers=[])
+        case.drain()
+        lines = [k % 99 for k in range(150)]
+        beats = case.job(6, 0xA, m.KIND_SECTION, q_prefix(0, 0) + b''.join(q_static(k) for k in lines))
+        assert len(beats) > 60 and not beats[-1].error
+        assert case.job(6, 0xA, m.KIND_SECTION, bytes([0x02, 0x00, 0x80])) == []
+        beats = case.job(6, 0xB, m.KIND_SECTION, q_prefix(0, 0) + q_static(17) + q_static(120), idle=gap)
+        assert [b.data for b in beats if b.error] == [bytes([m.ERR_INDEX]), bytes([m.ERR_PURGED])]
+        case.drain()
+        assert case.read_counter(m.REG_CLOSES) == 1
+        case.command(6, m.CMD_INIT)
+        case.drain()
 
 
 # a replayed section enters its lane seven bytes a beat, and a literal name of at most 24 bytes waits

@@ -132,6 +132,10 @@ Repairs since release 1.1, each with a bench case or check that fails on release
   out of the store with a resubmit record each, ahead of its own
   (Interface, QPACK blocked sections and resubmit).
 - A ring reset drops whole frames.
+- A close purges the parked sections of its connection only once no job
+  of the connection is in a lane (Specification, Ordering rule 10), so the
+  purge record of a parked section follows the whole answer of an earlier
+  section of its stream.
 - QPACK references resolve by their distance from the Required Insert
   Count, so indices of 256 or more decode, and a Sign bit of 1 with Delta
   Base at or above the whole Required Insert Count is error 0x06.
@@ -200,8 +204,6 @@ Known limits of the checks and the design:
   uncorrectable leaves an empty beat before its 0x04 record, where the
   model leaves none.
 - The hand-off shift SDC holds one case-analysis line for each scan flop.
-- Specification, Ordering rule 10 says the purge runs once no job of the
-  connection is in a lane; the dispatcher starts it without that check.
 - The Murphi messages model follows the stream take-out and the host
   procedure of Integration, Resubmit, and a whole run of `make model` on
   c351ce6 passed (Model Results).
