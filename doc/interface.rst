@@ -295,10 +295,10 @@ Connection close
 An error closes its connection, and the failing job ends with its error
 record. The close takes effect when that job has ended in its lane, or at
 once for an error that the dispatcher finds before a section reaches a lane
-(0x01 in a section's prefix, 0x05, 0x06 and 0x07). From then on, every job
-of the connection that has not started decoding is consumed and answered
-with error record 0x09, earlier sections queued in a lane behind their
-stream included. A job that started decoding before the close, such
+(0x01 in a section's prefix, 0x05, the 0x06 of an invalid Required Insert
+Count, and 0x07). From then on, every job of the connection that has not
+started decoding is consumed and answered with error record 0x09, earlier
+sections queued in a lane behind their stream included. A job that started decoding before the close, such
 as a section in another lane, finishes normally. The connection's parked
 sections are dropped, each answered with error record 0x0A. A single-bit
 error in any protected word is corrected in line and counted, and does not

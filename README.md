@@ -200,9 +200,7 @@ Known limits of the checks and the design:
   section of its connection released by the same insert gets 0x09, where
   the reference model gives 0x0A; static-table rows written after
   `CONTROL` has been cleared and decode enabled again report done but are
-  not used; a never-indexed literal whose name's first word is
-  uncorrectable leaves an empty beat before its 0x04 record, where the
-  model leaves none.
+  not used.
 - The hand-off shift SDC holds one case-analysis line for each scan flop.
 - The Murphi messages model follows the stream take-out and the host
   procedure of Integration, Resubmit, and a whole run of `make model` on
