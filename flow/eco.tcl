@@ -25,15 +25,6 @@ set before [instance_states $block]
 remove_fillers
 global_route -start_incremental
 
-# port registers against the mean clock arrival on the extracted clock wires, which the post-tree balance saw
-# only as placement estimates; the port budgets then follow the moved registers
-source $::env(FLOW_DIR)/port_skew.tcl
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-set retapped [retap_late_leaves $::env(HDEC_PORT_SKEW_LIMIT) $latencies]
-balance_port_registers $::env(HDEC_PORT_SKEW_LIMIT) $::env(HDEC_PORT_SKEW_REACH) $latencies $retapped
-source $::env(HDEC_SDC_FILE)
-set_propagated_clock [all_clocks]
-
 # buffer removal is left out: on a routed database it crashes in its slew estimate
 repair_timing -setup -setup_margin $::env(HDEC_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HDEC_ECO_HOLD_MARGIN) -verbose
@@ -48,6 +39,15 @@ repair_timing -hold -hold_margin $::env(HDEC_ECO_HOLD_MARGIN) -verbose
 insert_hold_cells $::env(HDEC_ECO_HOLD_MARGIN) eco_hold_late routed
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+
+# port registers against the mean clock arrival on the extracted clock wires, which the post-tree balance saw
+# only as placement estimates. This comes after the repairs because the clock nets that it changes lose their
+# extracted parasitics: timed without wires, the early branch in run 28 showed 4,570 false hold misses, whose
+# delay cells cost 134 ps of setup once routed. The next round repairs what it moves, on new extraction.
+source $::env(FLOW_DIR)/port_skew.tcl
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set retapped [retap_late_leaves $::env(HDEC_PORT_SKEW_LIMIT) $latencies]
+balance_port_registers $::env(HDEC_PORT_SKEW_LIMIT) $::env(HDEC_PORT_SKEW_REACH) $latencies $retapped
 
 # legalization moves only new and resized cells
 legalize_changed $block $before

@@ -99,5 +99,12 @@ proc extract_routed {name} {
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef_corners $::env(RESULTS_DIR)/$name.spef
+}
+
+# one read for each corner: read once, the fast corner's hold came out several ps off sign-off's
+proc read_spef_corners {file} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $file
+  }
 }

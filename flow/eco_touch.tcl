@@ -28,7 +28,7 @@ source $::env(HDEC_SDC_FILE)
 set_propagated_clock [all_clocks]
 # the routed parasitics come from a session of its own (flow/eco_extract.tcl), since extracting here would drop
 # the router's patches from the wiring that this round keeps
-read_spef $::env(RESULTS_DIR)/$input_spef
+read_spef_corners $::env(RESULTS_DIR)/$input_spef
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
