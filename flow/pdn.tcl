@@ -44,11 +44,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # pointer file
 # the register file is 16.8 um tall, so the core's M6 straps cross it once for one rail and twice for the
-# other, and that rail dropped 30 mV there. Its own grid doubles the M5 straps and puts an M6 pair every 1.08 um
-# over it, for about 18 mV.
+# other, and that rail dropped 30 mV there. Its own grid doubles the M5 straps and puts an M6 pair every 2.16 um
+# over it. A pair every 1.08 um left about a fifth of the M6 tracks over the file, the only horizontal layer
+# there, and the repaired RTL's detailed route spent 60 iterations on M6 shorts at its edge.
 define_pdn_grid -name pointer_file -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid pointer_file -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.3
-add_pdn_stripe -grid pointer_file -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid pointer_file -layer M6 -width 0.288 -spacing 0.252 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid pointer_file -layers {M4 M5}
 add_pdn_connect -grid pointer_file -layers {M5 M6}
 add_pdn_connect -grid pointer_file -layers {M6 M7} -cut_pitch {0.078 0.078}
