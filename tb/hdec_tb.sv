@@ -29,6 +29,8 @@ module hdec_tb;
   localparam logic [7:0] OP_MARK_END = 8'h0A;
   localparam logic [7:0] OP_EGRESS_READY = 8'h0B;
   localparam logic [7:0] OP_SWEEP = 8'h0C;
+  // 0x0D is taken by the ring check of the release 1.2 bench
+  localparam logic [7:0] OP_TIMED_WINDOW = 8'h0E;
 
   localparam logic [15:0] ADDR_CONTROL = 16'h0001;
   localparam logic [15:0] ADDR_STATUS = 16'h0002;
@@ -168,7 +170,7 @@ module hdec_tb;
   endfunction
 
   function automatic logic is_known(logic [7:0] opcode);
-    return opcode <= OP_SWEEP;
+    return opcode <= OP_SWEEP || opcode == OP_TIMED_WINDOW;
   endfunction
 
   // failures
@@ -296,6 +298,14 @@ module hdec_tb;
   real decode_lowest = 0.0;
   int unsigned engine_windows = 0;
   real engine_worst = 0.0;
+
+  // window timed in core cycles while the ingress walks on
+  logic timed_armed = 1'b0;
+  int unsigned timed_command = 0;
+  int unsigned timed_start = 0;
+  int unsigned timed_end = 0;
+  int unsigned timed_dry = 0;
+  longint unsigned timed_bytes = 0;
 
   // core side state
   int unsigned core_cycle = 0;
@@ -604,6 +614,10 @@ module hdec_tb;
             $display("bench: %0d engine windows, the slowest %0.1f%% over its engine cycles", engine_windows,
                      100.0 * (engine_worst - 1.0));
           end
+          if (timed_armed) begin
+            fail(int'(timed_command), $sformatf("timed window never ended: the run drained at core cycle %0d, window end %0d",
+                                                core_cycle, timed_end));
+          end
           if (decode_windows != 0) begin
             $display("FIGURE decode_bytes_per_cycle %0.3f", decode_lowest);
           end else if (test_name == "workload") begin
@@ -634,11 +648,13 @@ module hdec_tb;
       8'd5: return "shared_bank_bytes_per_cycle";
       8'd6: return "huffman_fifth_connection_bytes_per_cycle";
       8'd7: return "huffman_pairs_bytes_per_cycle";
+      8'd8: return "sustained_bytes_per_cycle";
+      8'd9: return "sustained_shared_bank_bytes_per_cycle";
       default: return "";
     endcase
   endfunction
 
-  task automatic report_window(logic [7:0] figure, logic decode, longint unsigned bytes, int unsigned cycles);
+  function automatic void report_window(logic [7:0] figure, logic decode, longint unsigned bytes, int unsigned cycles);
     real rate;
     string name;
     rate = cycles == 0 ? 0.0 : real'(bytes) / real'(cycles);
@@ -655,7 +671,42 @@ module hdec_tb;
         decode_windows = decode_windows + 1;
       end
     end
-  endtask
+  endfunction
+
+  // warm-up starts in the cycle that the ingress walk reaches the command, and the window counts the
+  // egress beats that transfer at the edges after cycles timed_start to timed_end - 1
+  function automatic void arm_timed_window(int unsigned index);
+    int unsigned warmup;
+    int unsigned cycles;
+    warmup = int'(commands[index][47:16]);
+    cycles = int'(commands[index][79:48]);
+    if (timed_armed) begin
+      fail(int'(index), $sformatf("timed window starts inside the window of cmd %0d", timed_command));
+    end else if (warmup == 0 || cycles == 0) begin
+      fail(int'(index), "timed window needs a warm-up and a length");
+    end else begin
+      timed_armed = 1'b1;
+      timed_command = index;
+      timed_start = core_cycle + warmup;
+      timed_end = timed_start + cycles;
+      timed_dry = 0;
+      $display("bench: cmd %0d timed window from core cycle %0d to %0d after %0d cycles of warm-up", index,
+               timed_start, timed_end, warmup);
+    end
+  endfunction
+
+  function automatic void close_timed_window();
+    logic [255:0] command;
+    command = commands[timed_command];
+    timed_armed = 1'b0;
+    if (timed_dry != 0) begin
+      $display("bench: timed window of %0d bytes in %0d cycles", egress_bytes - timed_bytes, timed_end - timed_start);
+      fail(int'(timed_command), $sformatf("the ingress had no beat to offer in %0d cycles of the timed window or its warm-up",
+                                          timed_dry));
+    end else begin
+      report_window(command[7:0], command[8], egress_bytes - timed_bytes, timed_end - timed_start);
+    end
+  endfunction
 
   // the window's job runs in one lane, and the command gives the engine cycles that its strings take
   function automatic void check_engine(int unsigned engine, longint unsigned bytes, int unsigned cycles);
@@ -926,6 +977,12 @@ module hdec_tb;
       ready_next = (lfsr[15:0] % 16'd100) < 16'(ready_percent);
     end
     m_axis_tready = ready_next;
+    if (timed_armed && core_cycle == timed_start) begin
+      timed_bytes = egress_bytes;
+    end
+    if (timed_armed && core_cycle == timed_end) begin
+      close_timed_window();
+    end
     if (outputs_judged && m_axis_tvalid && ready_next) begin
       take_beat();
     end
@@ -947,6 +1004,9 @@ module hdec_tb;
           end
           if (opcode_at(ingress_position) == OP_CASE) begin
             $display("bench: case %s from cmd %0d at core cycle %0d", case_name(ingress_position), ingress_position, core_cycle);
+          end
+          if (opcode_at(ingress_position) == OP_TIMED_WINDOW) begin
+            arm_timed_window(ingress_position);
           end
           ingress_position = ingress_position + 1;
         end
@@ -971,6 +1031,9 @@ module hdec_tb;
       end else if (!ingress_busy) begin
         idle_ingress();
       end
+    end
+    if (timed_armed && !s_axis_tvalid) begin
+      timed_dry = timed_dry + 1;
     end
   endfunction
 

@@ -35,6 +35,7 @@ OP_EGRESS_READY = 0x0B
 OP_WAIT_SWEEP = 0x0C
 # release 1.2 bench: a ring read checked against a range and against values kept by earlier checks
 OP_RING_CHECK = 0x0D
+OP_TIMED_WINDOW = 0x0E
 OP_CASE = 0x10
 
 # throughput figures that mark end names, and the flag of those that count towards decode_bytes_per_cycle
@@ -46,6 +47,8 @@ FIGURE_CODED_SHARED_BANK = 4
 FIGURE_SHARED_BANK = 5
 FIGURE_HUFFMAN_FIFTH_CONNECTION = 6
 FIGURE_HUFFMAN_PAIRS = 7
+FIGURE_SUSTAINED = 8
+FIGURE_SUSTAINED_SHARED_BANK = 9
 DECODE_FIGURE = 1 << 8
 
 # rough cost model of the bench, in core cycles
@@ -371,6 +374,9 @@ class Case:
         self.window_cycles = self.barrier() - self.window_start
         self.in_window = False
 
+    def timed_window(self, figure, warmup, cycles):
+        self.emit(OP_TIMED_WINDOW, figure | warmup << 16 | cycles << 48)
+
     def core_reset(self, cycles=16, offer_next=False):
         self.emit(OP_CORE_RESET, cycles | int(offer_next) << 16)
         self.barrier()
@@ -530,7 +536,9 @@ def workload(case):
     workload_on(case, (0, 1, 2, 3), 36, more=(
         spec_workload,
         functools.partial(coded_workload, conns=(9, 10, 11, 12), figure=FIGURE_CODED_WORKLOAD),
-        functools.partial(coded_workload, conns=(0, 8, 16, 24), figure=FIGURE_CODED_SHARED_BANK)))
+        functools.partial(coded_workload, conns=(0, 8, 16, 24), figure=FIGURE_CODED_SHARED_BANK),
+        functools.partial(sustained, conns=SUSTAINED_CONNS, seed=1, figure=FIGURE_SUSTAINED),
+        functools.partial(sustained, conns=SUSTAINED_SHARED_BANK_CONNS, seed=2, figure=FIGURE_SUSTAINED_SHARED_BANK)))
 
 
 def shared_bank(case):
@@ -674,6 +682,151 @@ def coded_workload(case, conns, figure, rounds=22):
     for k in range(2, 2 + rounds):
         send_round(k)
     case.mark_end(figure | DECODE_FIGURE)
+
+
+# sustained decode on request and response blocks, drawn from a seed
+
+SUSTAINED_CONNS = (1, 2, 5, 6)
+SUSTAINED_SHARED_BANK_CONNS = (0, 8, 16, 24)
+SUSTAINED_WARMUP = 4000
+SUSTAINED_WINDOW = 40000
+# the traffic keeps the ingress full through warm-up and window at decode rates up to this many bytes a cycle
+SUSTAINED_RATE = 8
+
+SUSTAINED_HOSTS = ['www.example.com', 'api.example.com', 'static.example-cdn.net', 'login.example.org']
+SUSTAINED_AGENTS = [
+    'Mozilla/5.0 (X11; Linux x86_64; rv:121.0) Gecko/20100101 Firefox/121.0',
+    'Mozilla/5.0 (Linux; Android 14; Pixel 8) AppleWebKit/537.36 Chrome/120.0.6099',
+    'Mozilla/5.0 (Windows NT 10.0; Win64; x64; rv:121.0) Gecko/20100101 Firefox',
+]
+SUSTAINED_ACCEPT = 'text/html,application/xhtml+xml,*/*;q=0.8'
+SUSTAINED_CONTENT = 'application/json'
+SUSTAINED_CONTROL = 'no-cache'
+SECTION_CONTENT = ['application/json', 'text/html; charset=utf-8', 'text/css', 'image/webp']
+PATH_HEADS = ['/api/v1/', '/static/', '/img/', '/account/']
+WEEKDAYS = ['Mon', 'Tue', 'Wed', 'Thu', 'Fri', 'Sat', 'Sun']
+TOKEN = 'abcdefghijklmnopqrstuvwxyz0123456789'
+
+
+def short_coded(text):
+    # codes of RFC 7541, Appendix B
+    assert all(huffman.CODES[ord(symbol)][1] <= 8 for symbol in text), text
+    return text
+
+
+def token(generator, count):
+    return ''.join(generator.choice(TOKEN) for _ in range(count))
+
+
+class HpackIndexer:
+    """An HPACK encoder's view of its dynamic table: a field's first use is a literal with incremental
+    indexing and later uses are indexed fields. Nothing is evicted."""
+
+    def __init__(self, capacity=2048):
+        self.entries = []
+        self.capacity = capacity
+
+    def field(self, name_index, name, value):
+        if (name, value) in self.entries:
+            return hp_indexed(62 + self.entries.index((name, value)))
+        self.entries.insert(0, (name, value))
+        assert sum(len(n) + len(v) + m.ENTRY_OVERHEAD for n, v in self.entries) <= self.capacity
+        return hp_literal(name_index, value, 'inc')
+
+
+def sustained(case, conns, seed, figure):
+    """Requests and responses on two HPACK connections and sections on two QPACK connections with four
+    streams each, sent back to back in the order request, response and four sections, with the ingress
+    full from the start of warm-up to the end of the window."""
+    generator = random.Random(seed)
+    requests, responses, *sections = conns
+    open_conns(case, {requests: config(), responses: config(),
+                      sections[0]: config(True, 2048, 0), sections[1]: config(True, 2048, 0)})
+
+    # six entries on each encoder stream
+    section_cookie = 'session=' + token(generator, 52)
+    inserted = ([(0, ':authority', host) for host in SUSTAINED_HOSTS[:3]]
+                + [(95, 'user-agent', agent) for agent in SUSTAINED_AGENTS[:2]] + [(5, 'cookie', section_cookie)])
+    for conn in sections:
+        case.job(conn, ENCODER_STREAM | conn, m.KIND_ENCODER,
+                 e_capacity(2048) + b''.join(e_insert_static(index, value) for index, _, value in inserted),
+                 headers=[])
+    case.drain()
+    request_table, response_table = HpackIndexer(), HpackIndexer()
+
+    def request(stream):
+        host, agent = generator.choice(SUSTAINED_HOSTS), generator.choice(SUSTAINED_AGENTS)
+        head = generator.choice(PATH_HEADS)
+        path = short_coded(head + token(generator, generator.randint(11, 41) - len(head)))
+        cookie = short_coded('sid=' + token(generator, generator.randint(40, 160) - 4))
+        identifier = short_coded('%032x' % generator.getrandbits(128))
+        headers = [(':method', 'GET'), (':scheme', 'https'), (':path', path), (':authority', host),
+                   ('user-agent', agent), ('accept', SUSTAINED_ACCEPT), ('accept-encoding', 'gzip, deflate'),
+                   ('cookie', cookie), ('x-request-id', identifier)]
+        payload = (hp_indexed(2) + hp_indexed(7) + hp_literal(4, path, coded=True)
+                   + request_table.field(1, ':authority', host) + request_table.field(58, 'user-agent', agent)
+                   + request_table.field(19, 'accept', SUSTAINED_ACCEPT) + hp_indexed(16)
+                   + hp_literal(32, cookie, coded=True)
+                   + hp_literal(short_coded('x-request-id'), identifier, coded=True))
+        case.job(requests, stream, m.KIND_HPACK, payload, headers=headers)
+
+    def response(stream):
+        date = short_coded('%s, %02d Dec 2026 %02d:%02d:%02d GMT' % (
+            generator.choice(WEEKDAYS), generator.randint(1, 31), generator.randrange(24), generator.randrange(60),
+            generator.randrange(60)))
+        length = short_coded(str(generator.randint(100, 999999)))
+        tail = '; Path=/; Secure; HttpOnly'
+        set_cookie = short_coded('id=' + token(generator, generator.randint(60, 150) - 3 - len(tail)) + tail)
+        head = 'https://%s/' % generator.choice(SUSTAINED_HOSTS[:2])
+        location = short_coded(head + token(generator, generator.randint(45, 53) - len(head)))
+        headers = [(':status', '200'), ('content-type', SUSTAINED_CONTENT), ('cache-control', SUSTAINED_CONTROL),
+                   ('date', date), ('content-length', length), ('set-cookie', set_cookie), ('location', location)]
+        payload = (hp_indexed(8) + response_table.field(31, 'content-type', SUSTAINED_CONTENT)
+                   + response_table.field(24, 'cache-control', SUSTAINED_CONTROL)
+                   + hp_literal(33, date, coded=True) + hp_literal(28, length, coded=True)
+                   + hp_literal(55, set_cookie, coded=True) + hp_literal(46, location, coded=True))
+        case.job(responses, stream, m.KIND_HPACK, payload, headers=headers)
+
+    def section(conn, stream):
+        host, agent = generator.randrange(3), 3 + generator.randrange(2)
+        head = generator.choice(PATH_HEADS)
+        path = short_coded(head + token(generator, generator.randint(11, 51) - len(head)))
+        content = short_coded(generator.choice(SECTION_CONTENT))
+        trace = short_coded(token(generator, generator.randint(20, 60)))
+        headers = ([(':method', 'GET'), (':scheme', 'https'), (':path', path)]
+                   + [inserted[k][1:] for k in (host, agent, 5)]
+                   + [('content-type', content), ('x-trace', trace)])
+        payload = (q_prefix(6, 6) + q_static(17) + q_static(23) + q_static_name(1, path, coded=True)
+                   + q_dynamic(host, 6) + q_dynamic(agent, 6) + q_dynamic(5, 6)
+                   + q_static_name(44, content, coded=True) + q_literal(short_coded('x-trace'), trace, coded=True))
+        case.job(conn, stream, m.KIND_SECTION, payload, headers=headers)
+
+    case.comment('sustained decode on connections %s, seed %d' % (', '.join(map(str, conns)), seed))
+    case.egress_ready(100)
+    case.timed_window(figure | DECODE_FIGURE, SUSTAINED_WARMUP, SUSTAINED_WINDOW)
+    start = case.decoded
+    k = 0
+    while case.decoded - start < SUSTAINED_RATE * (SUSTAINED_WARMUP + SUSTAINED_WINDOW):
+        request(HPACK_STREAMS[k % 4])
+        response(HPACK_STREAMS[k % 4])
+        for j in range(4):
+            section(sections[j % 2], QPACK_STREAMS[(2 * k + j // 2) % 4])
+        k += 1
+    case.drain()
+
+
+def sustained_draw(conns, seed):
+    figure = FIGURE_SUSTAINED_SHARED_BANK if conns == SUSTAINED_SHARED_BANK_CONNS else FIGURE_SUSTAINED
+
+    def build(case):
+        case.setup({})
+        sustained(case, conns, seed, figure)
+        case.end()
+    return build
+
+
+def draw_name(conns, seed):
+    return 'sustained_%s_seed%d' % ('_'.join(map(str, conns)), seed)
 
 
 HUFFMAN_TEXT = [
@@ -3097,12 +3250,20 @@ def main():
     parser.add_argument('--out', default=os.path.join(HERE, 'cases'))
     parser.add_argument('--case', action='append', default=[],
                         help='write the named case alone, in a command file of its name under --out')
+    parser.add_argument('--draw', action='append', default=[], metavar='CONNS:SEED',
+                        help='write a sustained-decode draw alone on four connections (request, response and two '
+                             'QPACK) with a seed, such as 1,2,5,6:3, under --out')
     parser.add_argument('runs', nargs='*')
     arguments = parser.parse_args()
     wanted = arguments.runs
     for name in arguments.case:
         generate(name, named_case(name), arguments.out)
-    if arguments.case and not wanted:
+    for text in arguments.draw:
+        conns, seed = text.split(':')
+        conns = tuple(int(conn) for conn in conns.split(','))
+        assert len(conns) == 4 and len(set(conns)) == 4 and all(0 <= conn < m.CONNS for conn in conns), text
+        generate(draw_name(conns, int(seed)), sustained_draw(conns, int(seed)), arguments.out)
+    if (arguments.case or arguments.draw) and not wanted:
         return
     print('%-12s %8s %6s %6s %9s %9s %7s' % ('run', 'cycles', 'rows', 'jobs', 'decoded', 'window', 'B/cyc'))
     for name, build, writeback in ([(n, b, False) for n, b in RUNS] + [(n, b, True) for n, b in WRITEBACK_RUNS]
