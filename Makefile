@@ -304,6 +304,37 @@ mutant-proof:
 	grep -q 'DONE (PASS' $(MUTANT_PROOF)/dispatch_bit0/logfile.txt
 	grep -q 'DONE (FAIL' $(MUTANT_PROOF)/dispatch_bit1/logfile.txt
 
+# the sustained-decode workload (Verification, Throughput) in eight draws outside CI, four seeds on each
+# connection set, each played alone; every draw must pass and print its figure
+.PHONY: decode-draws
+DRAW_BUILD ?= $(CURDIR)/build/decode_draws
+DRAW_CONNS = 1,2,5,6 0,8,16,24
+DRAW_SEEDS = 1 2 3 4
+DRAW_ARGS ?=
+
+decode-draws: venv
+	$(call build_bench,$(DRAW_BUILD),,DRAWS)
+	$(PYTHON) tests/gen_cases.py --out $(DRAW_BUILD)/cases $(foreach conns,$(DRAW_CONNS),$(foreach seed,$(DRAW_SEEDS),--draw $(conns):$(seed))) \
+	  > $(DRAW_BUILD)/cases.log 2>&1 || { tail -5 $(DRAW_BUILD)/cases.log; echo 'DRAWS FAIL: the command files were not generated'; exit 1; }
+	verdict=PASS; lowest=; \
+	for conns in $(DRAW_CONNS); do \
+	  for seed in $(DRAW_SEEDS); do \
+	    test=sustained_$${conns//,/_}_seed$$seed; \
+	    log=$(DRAW_BUILD)/$$test.log; \
+	    $(DRAW_BUILD)/bench +test=$$test +cases=$(DRAW_BUILD)/cases $(DRAW_ARGS) +period_ns=1 > $$log 2>&1 || true; \
+	    figure=$$(grep -E '^FIGURE decode_bytes_per_cycle ' $$log | tail -1 | cut -d' ' -f3 || true); \
+	    if [ "$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -1)" != 'BENCH PASS' ] || [ -z "$$figure" ]; then \
+	      grep -E '^FAIL' $$log | head -3 || true; \
+	      echo "$$test: DRAWS FAIL ($$log)"; verdict=FAIL; \
+	    else \
+	      echo "$$test: $$figure bytes a cycle"; \
+	      lowest=$$(printf '%s\n' $$lowest $$figure | sort -g | head -1); \
+	    fi; \
+	  done; \
+	done; \
+	echo "DRAWS lowest $${lowest:-none}"; \
+	echo "DRAWS $$verdict"; test $$verdict = PASS
+
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
