@@ -79,6 +79,11 @@ that starts with ``//`` is a comment. Fields not listed are zero.
    * - 0x0C
      - wait for sweep
      - poll ``STATUS`` over the ring until bit 0 is set
+   * - 0x0E
+     - timed window
+     - start a window timed in core cycles while the ingress goes on (see
+       Timed windows): [7:0] and [8] as for mark end, [47:16] warm-up
+       cycles, [79:48] window cycles
    * - 0x10
      - case
      - [247:0] name of the case that the following commands belong to, in
@@ -220,12 +225,122 @@ window, and it also prints ``FIGURE lanes`` with the lane count that
      - ``huffman_pairs_bytes_per_cycle``
      - ``edges``
      - Huffman text in pairs of 6-bit and 7-bit codes
+   * - 8
+     - ``sustained_bytes_per_cycle`` (decode)
+     - ``workload``
+     - the timed window of request, response and section blocks on HPACK
+       connections 1 and 2 and QPACK connections 5 and 6, seed 1
+   * - 9
+     - ``sustained_shared_bank_bytes_per_cycle`` (decode)
+     - ``workload``
+     - the same on connections 0, 8, 16 and 24, seed 2
 
 The windows marked decode count towards ``decode_bytes_per_cycle``, so the
-``workload`` run prints the lowest of figures 0, 2, 3 and 4. The windows of
-figures 1 to 4 are about 10,000 core cycles long. On the RTL
+``workload`` run prints the lowest of figures 0, 2, 3, 4, 8 and 9. The
+windows of figures 1 to 4 are about 10,000 core cycles long. On the RTL
 of commit 5492315, halving or doubling them moved each figure by less than
 1%.
+
+Timed windows
+~~~~~~~~~~~~~
+
+A timed window measures sustained decode with the ingress full from the
+start of its warm-up to its end. The ingress takes command 0x0E in file
+order, as it takes a beat, so nothing between warm-up and window stops the
+traffic. The warm-up starts in the cycle in which the ingress reaches the
+command, and the window counts the ``m_axis_tkeep`` bytes of non-record
+beats that transfer in the window's cycles. The run fails if the ingress
+has no beat to offer in any cycle of the warm-up or the window, or if it
+drains before the window ends. One timed window can be open at a time.
+
+The ``workload`` run has two timed windows, each of 4,000 cycles of
+warm-up and 40,000 cycles of window, on traffic that ``sustained`` in
+``tests/gen_cases.py`` draws from a seed. The connections are opened and
+the QPACK entries inserted before the warm-up. The jobs then follow in the
+repeating order request, response and four sections, the sections
+alternating between the two QPACK connections, each of which takes stream
+handles 0, 4, 8 and 12 in turn. Every Huffman string holds only symbols
+whose codes are at most 8 bits (RFC 7541, Appendix B), which the generator
+asserts on each string. The traffic is long enough to keep the ingress
+full at up to 8 decoded bytes a cycle. A faster design runs it dry and
+fails the run, and the traffic then needs lengthening.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Connection
+     - Mean job
+     - Field lines
+   * - HPACK requests, table of 2048 bytes
+     - 143 bytes, decoded to 391
+     - - ``:method GET`` and ``:scheme https``, static indexed
+       - ``:path``, literal without indexing, Huffman value of 11 to 41
+         symbols
+       - ``:authority`` (one of four hosts), ``user-agent`` (one of three
+         values of 70 to 77 bytes) and ``accept``, each a literal with
+         incremental indexing at its first use and a dynamic indexed field
+         after that
+       - ``accept-encoding``, static indexed
+       - ``cookie``, literal without indexing, Huffman value of 40 to 160
+         symbols
+       - ``x-request-id``, literal without indexing, Huffman name and a
+         Huffman value of 32 symbols
+   * - HPACK responses, table of 2048 bytes
+     - 158 bytes, decoded to 285
+     - - ``:status 200``, static indexed
+       - ``content-type`` and ``cache-control``, indexed as ``:authority``
+         is in requests
+       - ``date`` (29 symbols), ``content-length`` (3 to 6 digits),
+         ``set-cookie`` (60 to 150 symbols) and ``location`` (45 to 53
+         symbols), each a static name with a Huffman value
+   * - two QPACK, capacity 2048, blocked-streams limit 0
+     - 83 bytes, decoded to 309
+     - - six entries inserted on the encoder stream before the warm-up:
+         three hosts, two of the user agents and a cookie of 60 bytes
+       - a Required Insert Count and Base of 6
+       - ``:method`` and ``:scheme``, static indexed
+       - ``:path``, static name and a Huffman value of 11 to 51 symbols
+       - host, user agent and cookie, dynamic indexed
+       - ``content-type``, static name and a Huffman value
+       - ``x-trace``, Huffman name and a Huffman value of 20 to 60 symbols
+
+The means are those of seed 1. ``python3 tests/gen_cases.py --draw
+1,2,5,6:3 --out FOLDER`` writes a draw alone, after the usual setup, and
+``make decode-draws`` plays seeds 1 to 4 on each of the two connection
+sets, one run each, with the bench built as in sign-off. It prints each
+draw's ``decode_bytes_per_cycle`` and the lowest, and it fails unless every
+draw passes and prints its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Connections 1, 2, 5, 6
+     - Connections 0, 8, 16, 24
+   * - seed 1
+     - 6.341
+     - 6.343
+   * - seed 2
+     - 6.371
+     - 6.369
+   * - seed 3
+     - 6.346
+     - 6.346
+   * - seed 4
+     - 6.359
+     - 6.354
+
+The table gives ``make decode-draws`` on the RTL of commit 8f6ce12 with
+the bench of commit 7c4f720, where the ``workload`` run read 6.341 for
+figure 8 and 6.369 for figure 9, as the same draws alone. The figure
+depends on the lengths of the indexed entries, which decode at about
+twice the rate of Huffman text. With QPACK user agents 20 bytes shorter
+and a cookie of 56 bytes, which bring a section to 285 decoded bytes, and
+with Huffman text drawn from the 71 symbols of codes up to 8 bits other
+than the space, comma and semicolon, seeds 1 and 2 on connections 1, 2, 5,
+6 read 6.150 and 6.081 (command files outside the bench, same RTL).
 
 Engine windows
 ~~~~~~~~~~~~~~
@@ -284,7 +399,8 @@ Runs
      - Traffic
    * - ``workload``
      - the throughput windows of figures 0, 2, 3 and 4, each after a warm-up
-       of its own; prints their figures, ``FIGURE decode_bytes_per_cycle``
+       of its own, and the timed windows of figures 8 and 9; prints their
+       figures, ``FIGURE decode_bytes_per_cycle``
        and ``FIGURE lanes``
    * - ``huffman``
      - Huffman-coded literals only, the windows of figures 6 and 1
