@@ -261,7 +261,8 @@ repeating order request, response and four sections, the sections
 alternating between the two QPACK connections, each of which takes stream
 handles 0, 4, 8 and 12 in turn. Every Huffman string holds only symbols
 whose codes are at most 8 bits (RFC 7541, Appendix B), which the generator
-asserts on each string. The traffic is long enough to keep the ingress
+asserts on each string. Tokens in paths, cookies and identifiers are drawn
+from the letters of both cases, the digits, the hyphen and the underscore. The traffic is long enough to keep the ingress
 full at up to 8 decoded bytes a cycle. A faster design runs it dry and
 fails the run, and the traffic then needs lengthening.
 
@@ -273,7 +274,7 @@ fails the run, and the traffic then needs lengthening.
      - Mean job
      - Field lines
    * - HPACK requests, table of 2048 bytes
-     - 143 bytes, decoded to 391
+     - 151 bytes, decoded to 392
      - - ``:method GET`` and ``:scheme https``, static indexed
        - ``:path``, literal without indexing, Huffman value of 11 to 41
          symbols
@@ -287,7 +288,7 @@ fails the run, and the traffic then needs lengthening.
        - ``x-request-id``, literal without indexing, Huffman name and a
          Huffman value of 32 symbols
    * - HPACK responses, table of 2048 bytes
-     - 158 bytes, decoded to 285
+     - 164 bytes, decoded to 285
      - - ``:status 200``, static indexed
        - ``content-type`` and ``cache-control``, indexed as ``:authority``
          is in requests
@@ -295,9 +296,9 @@ fails the run, and the traffic then needs lengthening.
          ``set-cookie`` (60 to 150 symbols) and ``location`` (45 to 53
          symbols), each a static name with a Huffman value
    * - two QPACK, capacity 2048, blocked-streams limit 0
-     - 83 bytes, decoded to 309
+     - 86 bytes, decoded to 288
      - - six entries inserted on the encoder stream before the warm-up:
-         three hosts, two of the user agents and a cookie of 60 bytes
+         three hosts, two user agents of 54 bytes and a cookie of 60 bytes
        - a Required Insert Count and Base of 6
        - ``:method`` and ``:scheme``, static indexed
        - ``:path``, static name and a Huffman value of 11 to 51 symbols
@@ -320,27 +321,23 @@ draw passes and prints its figure.
      - Connections 1, 2, 5, 6
      - Connections 0, 8, 16, 24
    * - seed 1
-     - 6.341
-     - 6.343
+     - 6.092
+     - 6.092
    * - seed 2
-     - 6.371
-     - 6.369
+     - 6.123
+     - 6.124
    * - seed 3
-     - 6.346
-     - 6.346
+     - 6.202
+     - 6.180
    * - seed 4
-     - 6.359
-     - 6.354
+     - 6.133
+     - 6.134
 
-The table gives ``make decode-draws`` on the RTL of commit 8f6ce12 with
-the bench of commit 7c4f720, where the ``workload`` run read 6.341 for
-figure 8 and 6.369 for figure 9, as the same draws alone. The figure
-depends on the lengths of the indexed entries, which decode at about
-twice the rate of Huffman text. With QPACK user agents 20 bytes shorter
-and a cookie of 56 bytes, which bring a section to 285 decoded bytes, and
-with Huffman text drawn from the 71 symbols of codes up to 8 bits other
-than the space, comma and semicolon, seeds 1 and 2 on connections 1, 2, 5,
-6 read 6.150 and 6.081 (command files outside the bench, same RTL).
+The table gives ``make decode-draws`` on the RTL of commit 8f6ce12. The
+figure depends on the lengths of the indexed entries, which decode at about
+twice the rate of Huffman text: with the user agents of the requests in the
+sections and tokens of lower-case letters and digits only, the sections
+decoded to 309 bytes and the draws read 6.341 to 6.371 on the same RTL.
 
 Engine windows
 ~~~~~~~~~~~~~~

@@ -699,13 +699,16 @@ SUSTAINED_AGENTS = [
     'Mozilla/5.0 (Linux; Android 14; Pixel 8) AppleWebKit/537.36 Chrome/120.0.6099',
     'Mozilla/5.0 (Windows NT 10.0; Win64; x64; rv:121.0) Gecko/20100101 Firefox',
 ]
+# the sections' two agents are shorter, so that a section decodes to about 285 bytes
+SECTION_AGENTS = ['Mozilla/5.0 (iPhone; CPU iPhone OS 17_2) Mobile/15E148',
+                  'okhttp/4.12.0 (Android 14; Pixel 8; build UQ1A.240105)']
 SUSTAINED_ACCEPT = 'text/html,application/xhtml+xml,*/*;q=0.8'
 SUSTAINED_CONTENT = 'application/json'
 SUSTAINED_CONTROL = 'no-cache'
 SECTION_CONTENT = ['application/json', 'text/html; charset=utf-8', 'text/css', 'image/webp']
 PATH_HEADS = ['/api/v1/', '/static/', '/img/', '/account/']
 WEEKDAYS = ['Mon', 'Tue', 'Wed', 'Thu', 'Fri', 'Sat', 'Sun']
-TOKEN = 'abcdefghijklmnopqrstuvwxyz0123456789'
+TOKEN = 'abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789-_'
 
 
 def short_coded(text):
@@ -746,7 +749,7 @@ def sustained(case, conns, seed, figure):
     # six entries on each encoder stream
     section_cookie = 'session=' + token(generator, 52)
     inserted = ([(0, ':authority', host) for host in SUSTAINED_HOSTS[:3]]
-                + [(95, 'user-agent', agent) for agent in SUSTAINED_AGENTS[:2]] + [(5, 'cookie', section_cookie)])
+                + [(95, 'user-agent', agent) for agent in SECTION_AGENTS] + [(5, 'cookie', section_cookie)])
     for conn in sections:
         case.job(conn, ENCODER_STREAM | conn, m.KIND_ENCODER,
                  e_capacity(2048) + b''.join(e_insert_static(index, value) for index, _, value in inserted),
