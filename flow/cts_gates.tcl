@@ -74,8 +74,11 @@ foreach gate $gates {
     if {$index == 0} {
       set copy $gate
     } else {
-      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
-      set net [odb::dbNet_create $block "[$output getName]_$index"]
+      # copies end in _copyN rather than _N. The sign-off RTL comparison read copy _163522__1 of a numbered
+      # gate as bit 1 of the RTL net _163522_, paired it with the register behind that bit and left that
+      # register's own flop without a partner.
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+      set net [odb::dbNet_create $block "[$output getName]_copy$index"]
       $net setSigType CLOCK
       foreach pin {CLK ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
