@@ -33,7 +33,10 @@ repair_timing -hold -hold_margin $::env(HDEC_ECO_HOLD_MARGIN) -verbose
 source $::env(FLOW_DIR)/hold_cells.tcl
 insert_hold_cells $::env(HDEC_ECO_HOLD_MARGIN) eco_hold routed
 
-# slew after the hold buffers, then hold again, since the slew repair on run 12 took hold from +5.1 to -34.8 ps
+# slew after the hold buffers, then hold again, since the slew repair on run 12 took hold from +5.1 to -34.8 ps.
+# repair_timing has left the routed source set, from which repair_design buffers along global routes that the
+# repairs' new nets do not have (RSZ-0074), so new nets are estimated from placement
+est::set_parasitics_src placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -hold -hold_margin $::env(HDEC_ECO_HOLD_MARGIN) -verbose
 insert_hold_cells $::env(HDEC_ECO_HOLD_MARGIN) eco_hold_late routed
