@@ -124,8 +124,41 @@ extraction it read:
    eco: worst port register m_axis_tdata\[121\]$_DFF_P_ at -66.5 ps from its clock's mean arrival (slow), extracted wires
 
 Setup is thus far worse after the round than before it (-41.2 ps), where
-release 1.1's first round left -8.2 ps. The paths were not read. The
-second round had started when the run was stopped.
+release 1.1's first round left -8.2 ps. The second round had started when
+the run was stopped.
+
+Traced after the run
+--------------------
+
+The ECO's setup loss. The worst paths on the round's database with its own
+extraction (``5_4_eco_after.spef``, read for each corner) run through chains
+of the round's delay cells, five HB4xp67 between ``g_lane[1]``'s packer
+``cur_valid`` and ``out_data[114]`` (-175.1 ps), and a HB1xp67 that slew
+repair placed as a wire buffer on a 29 fF net, 541 ps of slew, on the way to
+bank 4's ``wd_in[13]`` (-175.3 ps). The round had balanced the port
+registers first, and that edit retapped two leaf buffers onto
+``clknet_2_3_0_core_clk`` and delayed 30 registers, changing 141 nets of the
+tree. A changed net loses its extracted parasitics and is timed without
+wires (EST-0027). Repeating only that edit on the routed database moved hold
+at FF from -34 ps to -105.4 ps at lane 1's ``out_data[80]``, and the round's
+hold repair saw 4,570 endpoints with hold misses where the extraction had a
+few dozen. Its delay cells then cost setup once routed. Commit c9c8792 moves
+the balance after the repairs, and 96c21be gives slew repair placement
+estimates for new nets (run 29).
+
+The rtl check. The clock-gate split named a copy ``GATE_N``, so the copy
+``_163522__1`` of a numbered gate reads, letters and digits alone, as bit 1
+of the RTL net ``_163522_``. The check paired eight such copies with the
+registers behind those bits (``u_table_mgr.entry_words[1][1]``,
+``u_regs.reopen_conn[0]``, three bits of lane 1's parser state, three bits of
+``u_table_mgr.queue_count``), found them different, and left 3,252 registers
+whose next state depends on those registers unmatched. The ninth item is
+the check's guess of a recoded state machine. Each copy has its gate's
+enable, test enable and a clock from the tree. With the 1,508 copies of run
+28's database renamed ``GATE_copyN`` in a copy of it, ``signoff run --only
+rtl`` passes, 7 of 7 items, with 18,082 of 18,147 registers proved and no
+difference in 64 random runs of 20,000 cycles (1,104 s). Commit 66ad719
+names the copies so.
 
 Hold cells
 ----------

@@ -187,11 +187,13 @@ Known limits of the checks and the design:
   violation (`runs/r28_repaired_rtl_routed.rst`). The layout of the repaired
   RTL is not closed.
 - Detailed routing of the repaired RTL took 2.6 hours and every iteration,
-  all its late markers over the pointer register file, whose own power
-  grid leaves few M5 and M6 tracks (run 28). No change has been tried.
-- Run 28's sign-off before the ECO fails the rtl check: 9 clock-gate
-  enables differ from the RTL by the check's proof. It is not traced; the
-  bench on the same netlist passes.
+  all its late markers over the pointer register file (run 28). The file's
+  own grid now puts its M6 pairs 2.16 um apart, which leaves about three
+  times the M6 tracks over it; that change has no routed layout yet.
+- Run 28 failed the rtl check because the clock-gate split named copies
+  like numbered RTL nets; the copies are now named `GATE_copyN`, and run
+  28's database renamed so passes the check (`runs/r28_repaired_rtl_routed.rst`).
+  No layout has been built with the new names.
 - Insert counts near 65,536, where the Required Insert Count carried with
   a section saturates, and past 0x1ff00, where the high count bits stop,
   are checked only by `make insert-count`, outside CI (Verification,
