@@ -108,8 +108,13 @@ estimate_parasitics -placement
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
-repair_timing_helper
+
+# memory inputs first, with delay cells of their own at the pin. repair_timing puts a shared cell at the driver,
+# which delays the driver's other loads as well: in run 28 one such cell put 236 ps into the table unit's worst
+# setup path, from work_max[0], whose other loads lead to the pointer file's write data
 source $::env(FLOW_DIR)/hold_cells.tcl
+insert_hold_cells $::env(HOLD_SLACK_MARGIN) cts_macro_hold placement sink macros
+repair_timing_helper
 insert_hold_cells $::env(HOLD_SLACK_MARGIN) cts_hold placement
 
 # delay cells on scan inputs drive long nets, and left 47 pins over the Liberty slew at SS in run 12

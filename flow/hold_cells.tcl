@@ -3,8 +3,9 @@
 # at the pin allows it: HB4xp67 (about 45 ps at FF) for a miss of over 20 ps, HB1xp67 otherwise, in rounds
 # until none is left. The endpoints are read from the report, since reading them from the path objects stops
 # OpenSTA on a routed database. With place "sink", each cell is put on its endpoint pin, for the legalizer to move
-# beside it, so that its output wire is short; otherwise it stays where insert_buffer puts it. Returns the number of cells added.
-proc insert_hold_cells {margin prefix parasitics {place ""}} {
+# beside it, so that its output wire is short; otherwise it stays where insert_buffer puts it. With only "macros",
+# only the input pins of macros are taken. Returns the number of cells added.
+proc insert_hold_cells {margin prefix parasitics {place ""} {only ""}} {
   set cells {}
   foreach {name setup} {HB1xp67_ASAP7_75t_L 60 HB4xp67_ASAP7_75t_L 150} {
     dict set cells $name [list [lindex [get_lib_cells $name] 0] $setup]
@@ -21,6 +22,9 @@ proc insert_hold_cells {margin prefix parasitics {place ""}} {
       }
       set pin [sta::find_pin $name]
       if {$pin eq "NULL" || [catch {get_property $pin slack_max} setup]} {
+        continue
+      }
+      if {$only eq "macros" && ([$pin is_top_level_port] || ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock])} {
         continue
       }
       set cell [expr {$slack < $margin - 20 ? "HB4xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
