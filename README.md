@@ -102,6 +102,7 @@ ImageMagick.
 | `make bus-plan` | regenerates `doc/bus_plan.rst` from the routed database |
 | `make model` | the Murphi models (outside CI, about 18 minutes with a layout run beside it) |
 | `make insert-count` | the bench on `tests/cases/long`: insert counts past 65,536 and 131,072, and parked sections released by long encoder chunks (outside CI, about a minute with the build) |
+| `make decode-draws` | eight draws of the sustained-decode traffic of the `workload` run's timed windows, four seeds on each of two connection sets, each figure and the lowest (outside CI, about a minute) |
 | `make order-probe`, `hold-proof` | the twelve bench runs with a probe of the table manager's close and insert-word orders, and the proof that its lookup hold changes no grant (outside CI, about a minute) |
 | `make mutant-proof` | the proofs that the two surviving control mutants of the sign-off draw change no output, each beside a check that must fail (outside CI, about 16 s) |
 | `make eco-src`, `eco-rtl`, `eco-upset` | at commit 5492315, the release 1.2 write-back: patched copy of the RTL and testbench, its lock, design, bench and mutant checks, and the own upset bench |
