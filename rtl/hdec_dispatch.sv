@@ -596,7 +596,9 @@ module hdec_dispatch
     head_limit <= cfg_blocked_limit[5*look_conn +: 5];
   end
 
-  // a job for a busy lane goes to the one with the fewest input beats queued
+  // a job for a busy lane goes to the one with the fewest input beats queued, the lowest on a tie
+  // the search runs down from the top lane and takes equal levels, because with a strict compare a queue
+  // full at 2**QUEUE_W - 1 beats matches no lane and lane 0 is picked without room
   logic [LANES-1:0] usable;
   logic [2:0]       least;
 
@@ -608,8 +610,8 @@ module hdec_dispatch
     end
     least = '0;
     level = '1;
-    for (int l = 0; l < LANES; l++) begin
-      if (usable[l] & (lane_level[QUEUE_W*l +: QUEUE_W] < level)) begin
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (usable[l] & (lane_level[QUEUE_W*l +: QUEUE_W] <= level)) begin
         least = 3'(l);
         level = lane_level[QUEUE_W*l +: QUEUE_W];
       end
