@@ -32,7 +32,7 @@ Unit map
    * - ``hdec``
      - top: reset synchronizers, clock gates, units, scan ports
    * - ``hdec_ingress``
-     - ingress skid register, block framing, an input queue of five beats a
+     - ingress skid register, block framing, an input queue of seven beats a
        lane
    * - ``hdec_dispatch``
      - job assignment, connection and stream order, QPACK prefix decode,
@@ -85,9 +85,9 @@ the connection; the predecessor of a field section is the previous section of
 the same connection and stream. A lane holds at most two jobs, one running
 and one queued. A job with no predecessor in a lane goes to an idle lane,
 the lowest first, or else to the lane with room whose input queue holds the
-fewest beats.
+fewest beats, the lowest of those on a tie.
 
-The ingress keeps an input queue of five beats (``INPUT_DEPTH``) for each
+The ingress keeps an input queue of seven beats (``INPUT_DEPTH``) for each
 lane, and the lane reads its beats from the head of that queue. The beats of
 a routed job enter the queue at one a cycle while the lane still runs the
 job before, and the dispatcher takes the next job once the last beat is
@@ -469,12 +469,16 @@ The jobs of the specification's workload (RFC 7541 C.4 and C.6 blocks, and
 QPACK sections of three static and three dynamic references) are at most 5
 beats, and request and response blocks with Huffman-coded paths, cookies and
 request ids are 5 to 8 beats, so both need a queue of 5 beats or more.
-Huffman-only header blocks of ten literal field lines of short codes are 24
-to 29 beats and would need 16.
+The sustained-decode traffic (Verification, Throughput, figures 8 and 9) has
+sections of 4 to 8 beats, requests of 6 to 16 and responses of 8 to 12
+(5.7, 9.4 and 10.3 on average in the draw of seed 1). Huffman-only header
+blocks of ten literal field lines of short codes are 24 to 29 beats and
+would need 16.
 
 A beat of queue is 134 flops a lane, about 160 um² of synthesized area for
-the three lanes (the flow's synthesis with depths of 2 and 9). The queue is
-five beats deep. The table gives the figures of the bench's windows
+the three lanes (the flow's synthesis with depths of 2 and 9). The queue was
+five beats deep up to commit 7c4f720 and is seven from commit b600670
+(Sustained decode). The table gives the figures of the bench's windows
 (Verification, Throughput) for three depths, each from ``signoff run
 --only bench`` on the RTL of commit 0f72907 with only ``INPUT_DEPTH``
 changed.
@@ -507,8 +511,9 @@ Throughput).
 A trial with ``INPUT_DEPTH`` of 32 and nothing else changed (commit
 040d222, ``signoff run --only design,bench``) read 5.56 bytes a cycle on the
 Huffman-only blocks, 6.16 on the specification's workload and 6.98 on the
-request and response blocks. Such queues would add 27 beats to each lane,
-about 4,300 um² at 160 um² a beat, for which the fixed outline has no room.
+request and response blocks. Such queues would add 25 beats to the seven
+of each lane, about 4,000 um² at 160 um² a beat, for which the fixed outline
+has no room.
 Deeper queues cannot reach 6 on that text either, because the engine bound
 lies below it.
 
@@ -563,6 +568,11 @@ cells and macros, from ``make synth`` with two threads.
      - 6.16
      - 6.94
      - 46,565.1
+   * - b600670
+     - input queue of seven beats
+     - 6.16
+     - 6.98
+     - 46,923.5
 
 The area moves by some tens of um² from one synthesis to the next. The
 output beat's connection and stream registers (37 flops a lane) are an
@@ -587,4 +597,129 @@ synthesized cells and macros against 45,019.8 um² for the frozen RTL, fills
 51.7% of the core (``make synth``), which is an open miss of that target.
 The throughput changes add 86.4 um² to the 46,478.7 um² that the same
 synthesis gives for the RTL of commit e2e54d9, for which an earlier run
-recorded 46,539.8 um².
+recorded 46,539.8 um². The same synthesis gives 46,591.0 um² for commit
+7c4f720, and 46,923.5 um² with the queue of seven beats (commit b600670),
+52.1% of the core.
+
+Sustained decode
+~~~~~~~~~~~~~~~~
+
+The sustained-decode windows run request, response and section blocks whose
+Huffman strings hold only codes of at most 8 bits, with the ingress full
+(Verification, Throughput). A cycle trace of the window of figure 8 gives
+the lane-cycles below, on the RTL of commit 7c4f720 with a queue of five
+beats and of commit b600670 with seven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane-cycles
+     - Five beats (%)
+     - Seven beats (%)
+   * - Huffman text, two symbols a cycle
+     - 39.8
+     - 41.4
+   * - Huffman text, last symbol of an odd string
+     - 1.2
+     - 1.3
+   * - dynamic entry bytes
+     - 27.8
+     - 28.9
+   * - static entry bytes
+     - 9.5
+     - 9.9
+   * - waiting for lookup answers, words and rows
+     - 5.7
+     - 5.9
+   * - taking a job and waiting for its open
+     - 2.7
+     - 2.8
+   * - ending a job
+     - 2.1
+     - 2.1
+   * - waiting for the parser's next command
+     - 1.5
+     - 1.6
+   * - no job, the ingress held by a full queue of another lane
+     - 6.9
+     - 4.1
+   * - no job, the dispatcher deciding
+     - 1.5
+     - 1.0
+   * - no job, other
+     - 1.3
+     - 0.9
+   * - bytes a cycle
+     - 6.34
+     - 6.59
+
+A lane that holds a job decodes 2.34 bytes a cycle of this traffic at
+either depth. It takes about 165 lane-cycles for a request of 389 bytes, 136
+for a response of 284 and 127 for a section of 309. Three lanes that always
+hold a job would therefore give about 7.0 bytes a cycle, and the figure is
+that rate times the share of lane-cycles with a job, 90.3% with five beats
+and 93.9% with seven. Traffic with fewer table bytes or more Huffman text a
+job decodes fewer bytes a lane-cycle and lowers the figure in proportion at
+the same share.
+
+With the shorter QPACK entries and the wider Huffman alphabet of the second
+reading in Verification, Throughput (command files outside the bench),
+seeds 1 and 2 on connections 1, 2, 5 and 6 read 6.150 and 6.081 bytes a
+cycle with five beats and 6.361 and 6.346 with seven (RTL of commits
+7c4f720 and b600670).
+
+The lanes lack a job mostly because the ingress routes one job at a time
+and keeps it until its last beat is queued. A job longer than its lane's
+free queue and byte buffer holds the ingress until the lane has started it
+and read part of it, and one routed behind a running job holds it until
+that job has ended. A lane that ends its job in that time has nothing to
+take. With seven beats most sections fit behind a running job, and request
+and response blocks fit once their lane has started them.
+
+The table gives the sustained-decode figures for three depths, from
+``signoff run --only design,bench`` and from the eight draws of ``make
+decode-draws`` (Verification, Throughput), on the RTL of commit b600670 with
+only ``INPUT_DEPTH`` changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``INPUT_DEPTH``
+     - Figure 8
+     - Figure 9
+     - Eight draws
+   * - 5
+     - 6.341
+     - 6.369
+     - 6.341 to 6.371
+   * - 6
+     - 6.455
+     - 6.490
+     - 6.422 to 6.490
+   * - 7
+     - 6.594
+     - 6.581
+     - 6.581 to 6.609
+
+With six beats the specification's workload reads 6.157 against 6.158 with
+five. With seven no window of the bench is lower than with five, and the 51
+engine windows of the ``edges`` run take the same cycles as before.
+
+The dispatcher's search for the lane with the fewest queued beats takes a
+level equal to its start value, 7, the largest that the three bits of a
+level hold. A queue of seven beats is full at that level, and with a strict
+compare no lane then matched and lane 0 was picked without room. The draws
+of seed 3 failed on that with wrong section data, while the twelve bench
+runs passed.
+
+The two more beats widen the AND-OR that selects the head of each queue
+from five entries to seven, on the path from the queue to its lane's byte
+slots. In the flow's synthesis the worst such path went from 332.7 to 287.9
+ps of slack, one cell longer. The lane's path into its queue's count and
+read pointer keeps its logic, and it is the tighter of the two: after
+global placement of commit 7c4f720 (``make place``, before any timing
+repair) it had 43 ps of slack against 187 ps for the path into the lane. A
+front register at the head of each queue keeps the AND-OR off the lane's
+side, but it cost 118.2 um² more in synthesis and put the lane's
+``in_ready`` on the clock-gate enables of the queue entries (30 ps of slack
+after global placement of that RTL), so it was not kept.
