@@ -608,7 +608,10 @@ The sustained-decode windows run request, response and section blocks whose
 Huffman strings hold only codes of at most 8 bits, with the ingress full
 (Verification, Throughput). A cycle trace of the window of figure 8 gives
 the lane-cycles below, on the RTL of commit 7c4f720 with a queue of five
-beats and of commit b600670 with seven.
+beats and of commit b600670 with seven. The trace was taken on the traffic
+of commit 7c4f720, whose sections carry the requests' user agents and whose
+tokens are lower-case letters and digits. That traffic reads about 4%
+higher than the traffic of figure 8 now does, and figure 9 still uses it.
 
 .. list-table::
    :header-rows: 1
@@ -662,11 +665,6 @@ and 93.9% with seven. Traffic with fewer table bytes or more Huffman text a
 job decodes fewer bytes a lane-cycle and lowers the figure in proportion at
 the same share.
 
-With the shorter QPACK entries and the wider Huffman alphabet of the second
-reading in Verification, Throughput (command files outside the bench),
-seeds 1 and 2 on connections 1, 2, 5 and 6 read 6.150 and 6.081 bytes a
-cycle with five beats and 6.361 and 6.346 with seven (RTL of commits
-7c4f720 and b600670).
 
 The lanes lack a job mostly because the ingress routes one job at a time
 and keeps it until its last beat is queued. A job longer than its lane's
@@ -676,30 +674,27 @@ that job has ended. A lane that ends its job in that time has nothing to
 take. With seven beats most sections fit behind a running job, and request
 and response blocks fit once their lane has started them.
 
-The table gives the sustained-decode figures for three depths, from
-``signoff run --only design,bench`` and from the eight draws of ``make
-decode-draws`` (Verification, Throughput), on the RTL of commit b600670 with
-only ``INPUT_DEPTH`` changed.
+The table gives the eight draws of ``make decode-draws`` (Verification,
+Throughput) for three depths, with only ``INPUT_DEPTH`` changed. The first
+column is the earlier traffic of the trace (RTL of commit b600670), the
+second the traffic of figure 8 (RTL of the commit that added figure 9's
+seed 3, depth 6 not run).
 
 .. list-table::
    :header-rows: 1
 
    * - ``INPUT_DEPTH``
-     - Figure 8
-     - Figure 9
-     - Eight draws
+     - Earlier traffic
+     - Traffic of figure 8
    * - 5
-     - 6.341
-     - 6.369
      - 6.341 to 6.371
+     - 6.092 to 6.202
    * - 6
-     - 6.455
-     - 6.490
      - 6.422 to 6.490
+     - not run
    * - 7
-     - 6.594
-     - 6.581
      - 6.581 to 6.609
+     - 6.365 to 6.444
 
 With six beats the specification's workload reads 6.157 against 6.158 with
 five. With seven no window of the bench is lower than with five, and the 51
@@ -708,9 +703,9 @@ engine windows of the ``edges`` run take the same cycles as before.
 The dispatcher's search for the lane with the fewest queued beats takes a
 level equal to its start value, 7, the largest that the three bits of a
 level hold. A queue of seven beats is full at that level, and with a strict
-compare no lane then matched and lane 0 was picked without room. The draws
-of seed 3 failed on that with wrong section data, while the twelve bench
-runs passed.
+compare no lane then matched and lane 0 was picked without room. Figure
+9's window, the earlier traffic with seed 3 on connections 0, 8, 16 and 24,
+fails on that with wrong section data.
 
 The two more beats widen the AND-OR that selects the head of each queue
 from five entries to seven, on the path from the queue to its lane's byte

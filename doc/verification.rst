@@ -233,7 +233,10 @@ window, and it also prints ``FIGURE lanes`` with the lane count that
    * - 9
      - ``sustained_shared_bank_bytes_per_cycle`` (decode)
      - ``workload``
-     - the same on connections 0, 8, 16 and 24, seed 2
+     - the same on connections 0, 8, 16 and 24, seed 3, with the sections
+       carrying two of the requests' user agents and tokens of lower-case
+       letters and digits only. A dispatcher that takes lane 0 when every
+       lane with room holds seven queued beats fails this window
 
 The windows marked decode count towards ``decode_bytes_per_cycle``, so the
 ``workload`` run prints the lowest of figures 0, 2, 3, 4, 8 and 9. The
@@ -321,23 +324,24 @@ draw passes and prints its figure.
      - Connections 1, 2, 5, 6
      - Connections 0, 8, 16, 24
    * - seed 1
-     - 6.092
-     - 6.092
+     - 6.371
+     - 6.365
    * - seed 2
-     - 6.123
-     - 6.124
+     - 6.386
+     - 6.384
    * - seed 3
-     - 6.202
-     - 6.180
+     - 6.444
+     - 6.444
    * - seed 4
-     - 6.133
-     - 6.134
+     - 6.402
+     - 6.401
 
-The table gives ``make decode-draws`` on the RTL of commit 8f6ce12. The
-figure depends on the lengths of the indexed entries, which decode at about
-twice the rate of Huffman text: with the user agents of the requests in the
-sections and tokens of lower-case letters and digits only, the sections
-decoded to 309 bytes and the draws read 6.341 to 6.371 on the same RTL.
+The table gives ``make decode-draws`` on the RTL of the commit that gave
+figure 9 its seed 3, whose ``workload`` run read 6.371 for figure 8 and
+6.603 for figure 9. The figure depends on the lengths of the indexed
+entries, which decode at about twice the rate of Huffman text: with the
+requests' user agents in the sections and tokens of lower-case letters and
+digits only, as in figure 9, the sections decode to 309 bytes.
 
 Engine windows
 ~~~~~~~~~~~~~~

@@ -538,7 +538,8 @@ def workload(case):
         functools.partial(coded_workload, conns=(9, 10, 11, 12), figure=FIGURE_CODED_WORKLOAD),
         functools.partial(coded_workload, conns=(0, 8, 16, 24), figure=FIGURE_CODED_SHARED_BANK),
         functools.partial(sustained, conns=SUSTAINED_CONNS, seed=1, figure=FIGURE_SUSTAINED),
-        functools.partial(sustained, conns=SUSTAINED_SHARED_BANK_CONNS, seed=2, figure=FIGURE_SUSTAINED_SHARED_BANK)))
+        functools.partial(sustained, conns=SUSTAINED_SHARED_BANK_CONNS, seed=3, figure=FIGURE_SUSTAINED_SHARED_BANK,
+                          section_agents=SUSTAINED_AGENTS[:2], alphabet=LOWER_TOKEN)))
 
 
 def shared_bank(case):
@@ -709,6 +710,7 @@ SECTION_CONTENT = ['application/json', 'text/html; charset=utf-8', 'text/css', '
 PATH_HEADS = ['/api/v1/', '/static/', '/img/', '/account/']
 WEEKDAYS = ['Mon', 'Tue', 'Wed', 'Thu', 'Fri', 'Sat', 'Sun']
 TOKEN = 'abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ0123456789-_'
+LOWER_TOKEN = 'abcdefghijklmnopqrstuvwxyz0123456789'
 
 
 def short_coded(text):
@@ -717,8 +719,8 @@ def short_coded(text):
     return text
 
 
-def token(generator, count):
-    return ''.join(generator.choice(TOKEN) for _ in range(count))
+def token(generator, count, alphabet=TOKEN):
+    return ''.join(generator.choice(alphabet) for _ in range(count))
 
 
 class HpackIndexer:
@@ -737,7 +739,7 @@ class HpackIndexer:
         return hp_literal(name_index, value, 'inc')
 
 
-def sustained(case, conns, seed, figure):
+def sustained(case, conns, seed, figure, section_agents=SECTION_AGENTS, alphabet=TOKEN):
     """Requests and responses on two HPACK connections and sections on two QPACK connections with four
     streams each, sent back to back in the order request, response and four sections, with the ingress
     full from the start of warm-up to the end of the window."""
@@ -747,9 +749,9 @@ def sustained(case, conns, seed, figure):
                       sections[0]: config(True, 2048, 0), sections[1]: config(True, 2048, 0)})
 
     # six entries on each encoder stream
-    section_cookie = 'session=' + token(generator, 52)
+    section_cookie = 'session=' + token(generator, 52, alphabet)
     inserted = ([(0, ':authority', host) for host in SUSTAINED_HOSTS[:3]]
-                + [(95, 'user-agent', agent) for agent in SECTION_AGENTS] + [(5, 'cookie', section_cookie)])
+                + [(95, 'user-agent', agent) for agent in section_agents] + [(5, 'cookie', section_cookie)])
     for conn in sections:
         case.job(conn, ENCODER_STREAM | conn, m.KIND_ENCODER,
                  e_capacity(2048) + b''.join(e_insert_static(index, value) for index, _, value in inserted),
@@ -760,8 +762,8 @@ def sustained(case, conns, seed, figure):
     def request(stream):
         host, agent = generator.choice(SUSTAINED_HOSTS), generator.choice(SUSTAINED_AGENTS)
         head = generator.choice(PATH_HEADS)
-        path = short_coded(head + token(generator, generator.randint(11, 41) - len(head)))
-        cookie = short_coded('sid=' + token(generator, generator.randint(40, 160) - 4))
+        path = short_coded(head + token(generator, generator.randint(11, 41) - len(head), alphabet))
+        cookie = short_coded('sid=' + token(generator, generator.randint(40, 160) - 4, alphabet))
         identifier = short_coded('%032x' % generator.getrandbits(128))
         headers = [(':method', 'GET'), (':scheme', 'https'), (':path', path), (':authority', host),
                    ('user-agent', agent), ('accept', SUSTAINED_ACCEPT), ('accept-encoding', 'gzip, deflate'),
@@ -779,9 +781,10 @@ def sustained(case, conns, seed, figure):
             generator.randrange(60)))
         length = short_coded(str(generator.randint(100, 999999)))
         tail = '; Path=/; Secure; HttpOnly'
-        set_cookie = short_coded('id=' + token(generator, generator.randint(60, 150) - 3 - len(tail)) + tail)
+        text = token(generator, generator.randint(60, 150) - 3 - len(tail), alphabet)
+        set_cookie = short_coded('id=' + text + tail)
         head = 'https://%s/' % generator.choice(SUSTAINED_HOSTS[:2])
-        location = short_coded(head + token(generator, generator.randint(45, 53) - len(head)))
+        location = short_coded(head + token(generator, generator.randint(45, 53) - len(head), alphabet))
         headers = [(':status', '200'), ('content-type', SUSTAINED_CONTENT), ('cache-control', SUSTAINED_CONTROL),
                    ('date', date), ('content-length', length), ('set-cookie', set_cookie), ('location', location)]
         payload = (hp_indexed(8) + response_table.field(31, 'content-type', SUSTAINED_CONTENT)
@@ -793,9 +796,9 @@ def sustained(case, conns, seed, figure):
     def section(conn, stream):
         host, agent = generator.randrange(3), 3 + generator.randrange(2)
         head = generator.choice(PATH_HEADS)
-        path = short_coded(head + token(generator, generator.randint(11, 51) - len(head)))
+        path = short_coded(head + token(generator, generator.randint(11, 51) - len(head), alphabet))
         content = short_coded(generator.choice(SECTION_CONTENT))
-        trace = short_coded(token(generator, generator.randint(20, 60)))
+        trace = short_coded(token(generator, generator.randint(20, 60), alphabet))
         headers = ([(':method', 'GET'), (':scheme', 'https'), (':path', path)]
                    + [inserted[k][1:] for k in (host, agent, 5)]
                    + [('content-type', content), ('x-trace', trace)])
