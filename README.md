@@ -37,11 +37,11 @@ differ.
 | Hold at SS, TT and FF, both modes | no violation | +12.1 ps at FF, +25.0 ps at TT, +33.6 ps at SS; in the shift mode these cover only the flops that no clock gate clocks, because run 19's shift constraints held `scan_en` at 1 and OpenSTA then passes no clock through a gate. The repaired constraints time every flop in the shift mode; no layout has been signed off with them | run 19, a6cca23 |
 | Port registers at every corner | within 50 ps of the mean clock arrival | core-clock port registers in the functional mode 23.0 ps at SS, 28.8 ps at TT, 30.7 ps at FF, none of 570 over; sign-off's `port_skew_ns` figure, 31.7 ps, is the largest item over every mode and clock, the ring-clock port registers in the shift mode (limit 500 ps) | run 19, a6cca23; run 20 the same |
 | Clock-pin slew at TT | at most 60 ps | 54.1 ps, none of 15,096 pins over | run 19, a6cca23 |
-| Sustained decode, workload over four connections | 2 bytes a lane a cycle | met by the repaired RTL's bench, not yet on a layout: 6.16 bytes a cycle (2.05 a lane) on the specification's workload of RFC 7541 C.4 and C.6 blocks and QPACK sections, the lowest window; 6.94 on request and response blocks with Huffman-coded fields, 7.54 on the repeated-value workload. Release 1.1's RTL reads 6.90 on the repeated-value workload and 4.56 on the specification's in the same bench | bench `workload`, 05c2e9e |
-| Huffman-only decode over four connections | 2 bytes a lane a cycle | not met: 2.48 bytes a cycle for the block (0.83 a lane), against 2.11 with one lane fed at a time in release 1.1 | bench `huffman`, 05c2e9e |
+| Sustained decode, workload over four connections | 2 bytes a lane a cycle | met by the repaired RTL's bench, not yet on a layout: 6.16 bytes a cycle (2.05 a lane) on the specification's workload of RFC 7541 C.4 and C.6 blocks and QPACK sections, the lowest window; 6.37 on Huffman-coded request and response blocks beside QPACK sections of dynamic references, with the ingress always full (figure 8), and 6.37 to 6.44 over the eight draws of `make decode-draws`. A reading of 5.94 to 6.03 was reported at the ports for traffic of the same description on the RTL with queues of five beats, where the bench's draws read 6.09 to 6.20, so the bench's traffic may read 2 to 3% above such traffic | bench `workload` and `make decode-draws`, d96b96f |
+| Huffman-only decode over four connections | 2 bytes a lane a cycle | not met: 2.69 bytes a cycle for the block (0.90 a lane), against 2.11 with one lane fed at a time in release 1.1 | bench `huffman`, d96b96f |
 | Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank through the top on RTL and on the routed netlist; bank 7 is the farthest, 278.7 um from lane 2 | `scripts/lookup_latency.py`, run 19 |
 | Standard cells | 84,244 with three lanes (the planned size) | release 1.1: 84,244 synthesized by sign-off's count, 14,327 um2 of logic cells after routing; repaired RTL: 94,671 synthesized (CI's synthesis) | run 19, a6cca23; 82a66c6 |
-| Starting utilization | 50% | release 1.1: 49.99% of the frozen core, 367.308 x 245.16 um, and 54.61% of the core with macros after routing; repaired RTL: not met, 51.7% (46,591.0 um2 of cells and macros) of the same core | run 19, a6cca23; CI's synthesis, 82a66c6 |
+| Starting utilization | 50% | release 1.1: 49.99% of the frozen core, 367.308 x 245.16 um, and 54.61% of the core with macros after routing; repaired RTL: not met, 52.2% (46,976.2 um2 of cells and macros) of the same core | run 19, a6cca23; `make synth`, d96b96f |
 | SLVT share of cells | at most 28% | 9.71% | `scripts/check_vt.py`, run 19 |
 | Static IR drop per rail | at most 3% | 2.58% VDD (18.1 mV), 1.77% VSS (estimate: memories at their limit powers) | run 19, a6cca23 |
 | Reserved M7 tracks | no block wiring | 1,925 tracks, no shape on any; the buses use none | `scripts/check_m7.py`, `doc/bus_plan.rst`, run 19 |
@@ -147,7 +147,7 @@ Repairs since release 1.1, each with a bench case or check that fails on release
 - The shift mode holds the scan flops' SE pins at 1 in place of `scan_en`,
   so the clock gates pass their clocks and every flop is timed; CI holds
   the shift mode to its unconstrained endpoints.
-- The ingress keeps an input queue of five beats a lane, the static
+- The ingress keeps an input queue of seven beats a lane, the static
   tables take a new lookup each cycle with several in flight, the table
   unit commits in fewer cycles and answers a job's open earlier, and a
   lane takes its next job while the one before retires.
@@ -160,8 +160,9 @@ Known limits of the checks and the design:
   of 32 beats a lane read 5.56, with about 4,300 um² more area than the
   fixed outline can take.
 - The specification's workload meets its figure by 2.6% (6.16 bytes a
-  cycle). The table unit's shorter commit, the earlier open answers and the
-  overlap of a job's end with the next job's start that give it have no
+  cycle), and the sustained-decode windows by 6.2% (6.37). The table unit's
+  shorter commit, the earlier open answers, the overlap of a job's end with
+  the next job's start and the queues of seven beats that give them have no
   timing figure on a layout yet. The ordering sweeps of the `order` run aim
   at the orderings they rely on, with gaps centred on this RTL's timing by a
   probe outside the bench. Of six one-line breaks of those orderings that
@@ -174,7 +175,7 @@ Known limits of the checks and the design:
   order-probe` checks on the bench's traffic without a proof. The open
   taken while the slot is active fails in one trial of nine only, whose
   timing a change of the RTL can move (Verification, Ordering cases).
-- The repaired RTL fills 51.7% of the fixed outline at the start. The
+- The repaired RTL fills 52.2% of the fixed outline at the start. The
   floorplan check reports that miss and fails only if it is not listed in
   `signoff/pending`.
 - Run 25, on an earlier state of the repairs, read -92.6 ps on global
