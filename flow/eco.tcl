@@ -51,6 +51,8 @@ source $::env(FLOW_DIR)/port_skew.tcl
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set retapped [retap_late_leaves $::env(HDEC_PORT_SKEW_LIMIT) $latencies]
 balance_port_registers $::env(HDEC_PORT_SKEW_LIMIT) $::env(HDEC_PORT_SKEW_REACH) $latencies $retapped
+source $::env(HDEC_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # legalization moves only new and resized cells
 legalize_changed $block $before
