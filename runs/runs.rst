@@ -335,3 +335,15 @@ are estimates.
      - 0 router violations after 64 iterations
      - pass (190 of 950 windows)
      - ``r28_repaired_rtl_routed.rst``
+   * - 29
+     - cef51cc (run 28's database), ECO round of 96c21be
+     - the ECO's first round again, stopped by lack of memory in its
+       detailed route
+     - as run 28
+     - as run 28
+     - +0.7 after the repairs (estimate)
+     - not read
+     - +20.0 after the repairs (estimate)
+     - 97 router violations at the sixth iteration
+     - not run
+     - ``r29_eco_reorder.rst``
