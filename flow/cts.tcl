@@ -109,11 +109,11 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
-# memory inputs first, with delay cells of their own at the pin. repair_timing puts a shared cell at the driver,
-# which delays the driver's other loads as well: in run 28 one such cell put 236 ps into the table unit's worst
-# setup path, from work_max[0], whose other loads lead to the pointer file's write data
+# memory inputs and scan inputs first, with delay cells of their own at the pin. repair_timing puts a shared
+# cell at the driver, which delays the driver's other loads as well: in run 28 one such cell put 236 ps into the
+# table unit's worst setup path, at work_max[0], which also drives a scan input and leads to the pointer file
 source $::env(FLOW_DIR)/hold_cells.tcl
-insert_hold_cells $::env(HOLD_SLACK_MARGIN) cts_macro_hold placement sink macros
+insert_hold_cells $::env(HOLD_SLACK_MARGIN) cts_early_hold placement sink early
 repair_timing_helper
 insert_hold_cells $::env(HOLD_SLACK_MARGIN) cts_hold placement
 

@@ -3,8 +3,8 @@
 # at the pin allows it: HB4xp67 (about 45 ps at FF) for a miss of over 20 ps, HB1xp67 otherwise, in rounds
 # until none is left. The endpoints are read from the report, since reading them from the path objects stops
 # OpenSTA on a routed database. With place "sink", each cell is put on its endpoint pin, for the legalizer to move
-# beside it, so that its output wire is short; otherwise it stays where insert_buffer puts it. With only "macros",
-# only the input pins of macros are taken. Returns the number of cells added.
+# beside it, so that its output wire is short; otherwise it stays where insert_buffer puts it. With only "early",
+# only the input pins of macros and the scan inputs of flops are taken. Returns the number of cells added.
 proc insert_hold_cells {margin prefix parasitics {place ""} {only ""}} {
   set cells {}
   foreach {name setup} {HB1xp67_ASAP7_75t_L 60 HB4xp67_ASAP7_75t_L 150} {
@@ -13,7 +13,7 @@ proc insert_hold_cells {margin prefix parasitics {place ""} {only ""}} {
   set added 0
   for {set round 0} {$round < 6} {incr round} {
     sta::redirect_string_begin
-    report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -format end -slack_max $margin
+    report_checks -path_delay min -group_path_count 20000 -endpoint_path_count 1 -format end -slack_max $margin
     set report [sta::redirect_string_end]
     set fixes {}
     foreach line [split $report \n] {
@@ -24,7 +24,8 @@ proc insert_hold_cells {margin prefix parasitics {place ""} {only ""}} {
       if {$pin eq "NULL" || [catch {get_property $pin slack_max} setup]} {
         continue
       }
-      if {$only eq "macros" && ([$pin is_top_level_port] || ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock])} {
+      if {$only eq "early" && ([$pin is_top_level_port] || ([get_property $pin lib_pin_name] ne "SI"
+          && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]))} {
         continue
       }
       set cell [expr {$slack < $margin - 20 ? "HB4xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
