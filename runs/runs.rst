@@ -347,3 +347,27 @@ are estimates.
      - 97 router violations at the sixth iteration
      - not run
      - ``r29_eco_reorder.rst``
+   * - 30
+     - ec7df80, pointer file's M6 pairs every 2.16 um
+     - clean build to detailed route at 6 threads; the ECO and sign-off
+       from a later commit's flow
+     - 126,979 instances at global route, taps included
+     - 57%
+     - -8.4 extracted
+     - -0.030 extracted
+     - -34.9 extracted
+     - 0 router violations after 9 iterations (3,725 s)
+     - see the record
+     - ``r30_pointer_grid_route.rst``
+   * - 32
+     - ec7df80 (run 30's tree database), global-route hook of 3610a9a
+     - global route
+     - as run 30
+     - as run 30
+     - +25.1 with the margin, global-route estimates
+     - 0.0
+     - not read
+     - 0
+     - not run
+     - ``r32_grt_memory_hold.rst``
+
