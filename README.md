@@ -18,16 +18,18 @@ rebuilds and signs off that release.
 
 The RTL and constraints on this branch carry the repairs made after release
 1.1 (Status). They have not been signed off: `make signoff` here builds the
-repaired design. Run 28 (`runs/r28_repaired_rtl_routed.rst`, picture
-`runs/r28_routed.png`) routed the
-repaired RTL of cef51cc clean and judged it before the ECO (setup -41.2 ps,
-hold -30.2 ps at FF, the rtl check failing on 9 clock-gate enables). Its
-ECO's first round left setup at -175.3 ps on its own extraction, and the
-run was stopped in the second round. The RTL has changed since
-(a parked section is released by a job of 64 inserts or more), so no layout
-of the branch's RTL exists. The targets table gives release 1.1's layout
-figures, and the bench and synthesis figures of the repaired RTL where those
-differ.
+repaired design, and no layout of the branch's RTL exists. Run 28
+(`runs/r28_repaired_rtl_routed.rst`, picture `runs/r28_routed.png`) routed
+the repaired RTL of cef51cc and judged it before the ECO (setup -41.2 ps,
+hold -30.2 ps at FF, the rtl check failing). Three causes found there are
+mended in the flow: the pointer file's power grid left too few M6 tracks
+(run 30 then routed clean in 9 iterations instead of 64), the ECO balanced
+the port registers before its repairs and repaired hold on clock nets timed
+without wires (run 29), and the clock-gate copies' names misled the rtl
+check. Run 30, a trial of ec7df80, read setup -8.4 ps and hold -34.9 ps
+extracted after detailed route (`runs/r30_pointer_grid_route.rst`). The
+targets table gives release 1.1's layout figures, and the bench and
+synthesis figures of the repaired RTL where those differ.
 
 ## Targets
 
