@@ -41,3 +41,40 @@ comparator of the worst setup path and, three levels on, to the pointer
 file's ``wdata_in[34]``, whose hold the cell serves. Run 28 has the same
 cell (``hold33942``, 236 ps at SS) on its worst path. Commit 3610a9a gives
 memory inputs delay cells of their own at the pin ahead of that repair.
+
+The ECO on the routed database
+------------------------------
+
+The ECO of commit 3610a9a (first round with the port balance after the
+repairs) then ran on run 30's routed database at 7 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS / TNS at SS
+     - Hold at FF
+   * - routed, before the ECO
+     - -8.4 ps / -0.030 ns
+     - -34.9 ps
+   * - first round, after its repairs (estimate)
+     - +0.9 ps
+     - +20.0 ps
+   * - first round, every signal net routed again (0 violations after 6
+       iterations), extracted
+     - -55.9 ps / -0.463 ns
+     - -24.8 ps
+   * - second round, extracted
+     - -18.2 ps / -0.089 ns
+     - -1.2 ps
+
+The first round retapped one leaf buffer (``clkbuf_leaf_133_core_clk``, 50.6
+ps late) onto ``clknet_3_7_0_core_clk`` and delayed 4 port registers. Its
+worst paths after the reroute end at port registers of that leaf and at the
+ingress (``m_axis_tvalid`` -67.1 ps, two gate copies' enables -52.8 ps,
+``u_ingress.head_beat[23]`` -39.3 ps), whose clocks the balance moved after
+the repairs, as intended; the worst port register still stood 63.6 ps from
+its clock's mean arrival (``u_ingress.skid_valid``). The second round
+mended most of them and left setup at -18.2 ps. Its report lists slew over
+320 ps at four scan outputs (``scan_out[8]`` 572.6 ps). The third round,
+the finish and the sign-off had not ended when this record was written.

@@ -370,4 +370,15 @@ are estimates.
      - 0
      - not run
      - ``r32_grt_memory_hold.rst``
+   * - 31
+     - f07b882, input queues of seven beats
+     - clean build to global route, stopped there
+     - not read
+     - not read
+     - +25.0 with the margin, global-route estimates
+     - 0.0
+     - -22.3, global-route estimates
+     - 0
+     - not run
+     - ``r31_queue_depth_grt.rst``
 
