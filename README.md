@@ -191,9 +191,25 @@ Known limits of the checks and the design:
   violation (`runs/r28_repaired_rtl_routed.rst`). The layout of the repaired
   RTL is not closed.
 - Detailed routing of the repaired RTL took 2.6 hours and every iteration,
-  all its late markers over the pointer register file (run 28). The file's
-  own grid now puts its M6 pairs 2.16 um apart, which leaves about three
-  times the M6 tracks over it; that change has no routed layout yet.
+  all its late markers over the pointer register file (run 28). With the
+  file's M6 pairs 2.16 um apart it took 62 minutes and 9 iterations (run
+  30); the drop over the file has not been read on that grid yet.
+- The ECO on run 30's database left setup at -18.2 ps after its second
+  round: the first round's port balance, which now follows its repairs,
+  moved the clocks of a leaf of port registers and of the ingress, and the
+  second round did not mend all of it (`runs/r30_pointer_grid_route.rst`).
+- Hold cells that repair shares between a scan input or memory input and
+  the logic behind the same driver lie on setup paths (run 28's worst
+  path). The tree stage and global route now mend memory and scan inputs
+  first with cells of their own; a trial from placement of that flow
+  (run 33) had not ended.
+- The queues of seven beats raise the sustained-decode figure, but no bench
+  window reads under 6 bytes a cycle on the RTL with five beats: the bench's
+  traffic of the described kind read 6.09 there, and 6.10 to 6.15 with
+  Huffman text drawn from every symbol of at most 8 bits (command files
+  outside the bench). The reading of 5.94 to 6.03 reported at the ports has
+  not been reproduced. With seven beats, global route read -237.0 ps before
+  repair at a lane's Huffman engine, against -178.7 ps (run 31).
 - Run 28 failed the rtl check because the clock-gate split named copies
   like numbered RTL nets; the copies are now named `GATE_copyN`, and run
   28's database renamed so passes the check (`runs/r28_repaired_rtl_routed.rst`).
