@@ -381,4 +381,15 @@ are estimates.
      - 0
      - not run
      - ``r31_queue_depth_grt.rst``
+   * - 33
+     - ec7df80 (run 30's placement), hold cells of b0b726a
+     - tree and global route (trial, repair at global route not finished)
+     - 128,133 instances after the tree, taps included
+     - not read
+     - -136.4 before the global-route repair
+     - -9.6 before the global-route repair
+     - +0.7 after the tree, placement estimates
+     - not read
+     - not run
+     - ``r33_early_hold_cells.rst``
 
