@@ -201,8 +201,10 @@ Known limits of the checks and the design:
 - Hold cells that repair shares between a scan input or memory input and
   the logic behind the same driver lie on setup paths (run 28's worst
   path). The tree stage and global route now mend memory and scan inputs
-  first with cells of their own; a trial from placement of that flow
-  (run 33) had not ended.
+  first with cells of their own. From run 30's placement that flow read
+  hold +0.7 ps after the tree and setup -136.4 ps on global routes before
+  their repair, against -14.4 and -178.7 ps (run 33); it has not been
+  carried to a routed layout.
 - The queues of seven beats raise the sustained-decode figure, but no bench
   window reads under 6 bytes a cycle on the RTL with five beats: the bench's
   traffic of the described kind read 6.09 there, and 6.10 to 6.15 with
