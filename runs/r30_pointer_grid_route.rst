@@ -67,6 +67,9 @@ repairs) then ran on run 30's routed database at 7 threads.
    * - second round, extracted
      - -18.2 ps / -0.089 ns
      - -1.2 ps
+   * - third round, extracted
+     - -5.4 ps / -0.013 ns
+     - +4.9 ps
 
 The first round retapped one leaf buffer (``clkbuf_leaf_133_core_clk``, 50.6
 ps late) onto ``clknet_3_7_0_core_clk`` and delayed 4 port registers. Its
@@ -76,5 +79,8 @@ ingress (``m_axis_tvalid`` -67.1 ps, two gate copies' enables -52.8 ps,
 the repairs, as intended; the worst port register still stood 63.6 ps from
 its clock's mean arrival (``u_ingress.skid_valid``). The second round
 mended most of them and left setup at -18.2 ps. Its report lists slew over
-320 ps at four scan outputs (``scan_out[8]`` 572.6 ps). The third round,
-the finish and the sign-off had not ended when this record was written.
+320 ps at four scan outputs (``scan_out[8]`` 572.6 ps). The third round (40
+cells changed, detailed route to 0 violations in four iterations) left
+setup at -5.4 ps and hold at +4.9 ps on its own extraction, and the finish
+wrote the GDS. The ECO took 2 hours 16 minutes at 7 threads beside other
+runs.

@@ -30,8 +30,15 @@ threads, beside other runs. It is a trial of two stages.
      - -178.7 ps, 1,233 endpoints
      - -136.4 ps, 1,311 endpoints, worst at the pointer file's
        ``wdata_in[45]``
+   * - global route, setup after repair (25 ps margin)
+     - +25.1 ps, no endpoint under the margin
+     - +24.2 ps, 3 endpoints under the margin
+   * - global route, hold endpoints that repair found
+     - 2,752
+     - 863
 
 More cells, most of them HB1xp67 at single scan inputs, take less area than
 the HB4xp67 that repair shared, and the setup of the global routes before
-their repair is 42 ps better with the same placement. The repair at global
-route, detailed route and the ECO had not run when this record was written.
+their repair is 42 ps better with the same placement. The hold repair at
+global route had not ended, and detailed route and the ECO had not run,
+when this record was written.
