@@ -27,7 +27,8 @@ mended in the flow: the pointer file's power grid left too few M6 tracks
 the port registers before its repairs and repaired hold on clock nets timed
 without wires (run 29), and the clock-gate copies' names misled the rtl
 check. Run 30, a trial of ec7df80, read setup -8.4 ps and hold -34.9 ps
-extracted after detailed route (`runs/r30_pointer_grid_route.rst`). The
+extracted after detailed route, and -5.4 ps and +4.9 ps after the ECO's
+three rounds (`runs/r30_pointer_grid_route.rst`). The
 targets table gives release 1.1's layout figures, and the bench and
 synthesis figures of the repaired RTL where those differ.
 
@@ -194,10 +195,11 @@ Known limits of the checks and the design:
   all its late markers over the pointer register file (run 28). With the
   file's M6 pairs 2.16 um apart it took 62 minutes and 9 iterations (run
   30); the drop over the file has not been read on that grid yet.
-- The ECO on run 30's database left setup at -18.2 ps after its second
-  round: the first round's port balance, which now follows its repairs,
-  moved the clocks of a leaf of port registers and of the ingress, and the
-  second round did not mend all of it (`runs/r30_pointer_grid_route.rst`).
+- The ECO on run 30's database left setup at -5.4 ps and hold at +4.9 ps
+  on its own extraction after three rounds: the first round's port
+  balance, which now follows its repairs, moved the clocks of a leaf of
+  port registers and of the ingress (-55.9 ps after that round), and the
+  later rounds did not mend all of it (`runs/r30_pointer_grid_route.rst`).
 - Hold cells that repair shares between a scan input or memory input and
   the logic behind the same driver lie on setup paths (run 28's worst
   path). The tree stage and global route now mend memory and scan inputs
