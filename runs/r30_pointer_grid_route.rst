@@ -84,3 +84,6 @@ cells changed, detailed route to 0 violations in four iterations) left
 setup at -5.4 ps and hold at +4.9 ps on its own extraction, and the finish
 wrote the GDS. The ECO took 2 hours 16 minutes at 7 threads beside other
 runs.
+
+``r30_routed.png`` shows the GDS after the ECO with the signal metals M2 to
+M7 (``scripts/gds_image.py``).
