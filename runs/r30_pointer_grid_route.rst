@@ -87,3 +87,30 @@ runs.
 
 ``r30_routed.png`` shows the GDS after the ECO with the signal metals M2 to
 M7 (``scripts/gds_image.py``).
+
+Sign-off of the finished database
+---------------------------------
+
+``signoff run signoff/hdec.toml`` judged the finished database at 8 threads
+from the worktree of ec7df80, so that RTL, bench and constraints are those
+of the layout. The lock is not applicable there. The lines that had come
+when this record was written:
+
+::
+
+   PASS  size, structure, design, bench, grid, coverage, equiv, lvs,
+         crossings, placement, gatesim, power, electrical, parasitics,
+         corners, macros, ir, mutants, drc
+   FAIL  slack  fail setup/func/SS: -0.007156 ns (at least 0),
+         s_axis_tdata[23] to u_ingress.head_beat[23]$_DFFE_PP_/D;
+         4 of 39342 endpoints miss, by 0.01901 ns in all
+
+Hold passes in both modes at every corner, and the Liberty slew and
+capacitance items pass. The static drop (estimate, memories at their limit
+powers) is 19.6 mV on VDD, 2.80% of 0.7 V, at the pointer file
+(``u_table_mgr.pointers.macro``, 114.5 x 224.3 um), against 2.58% with its
+denser grid in run 28, and 15.0 mV (2.14%) on VSS, within the 3% limit.
+DRC passes on the 190 of 950 windows that the command draws. The rtl,
+clocks, routing and goals checks, and the verdict, had not come; the rtl
+check is expected to fail on this database, whose clock-gate copies still
+carry the names of the split before 66ad719.
