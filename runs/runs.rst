@@ -353,11 +353,11 @@ are estimates.
        from a later commit's flow
      - 126,979 instances at global route, taps included
      - 57%
-     - -8.4 extracted
-     - -0.030 extracted
-     - -34.9 extracted
+     - -7.2 at sign-off after the ECO (-8.4 extracted before it)
+     - -0.019 at sign-off
+     - passes at sign-off (-34.9 extracted before the ECO)
      - 0 router violations after 9 iterations (3,725 s)
-     - see the record
+     - pass (190 of 950 windows)
      - ``r30_pointer_grid_route.rst``
    * - 32
      - ec7df80 (run 30's tree database), global-route hook of 3610a9a

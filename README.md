@@ -28,7 +28,11 @@ the port registers before its repairs and repaired hold on clock nets timed
 without wires (run 29), and the clock-gate copies' names misled the rtl
 check. Run 30, a trial of ec7df80, read setup -8.4 ps and hold -34.9 ps
 extracted after detailed route, and -5.4 ps and +4.9 ps after the ECO's
-three rounds (`runs/r30_pointer_grid_route.rst`). The
+three rounds. Its sign-off failed setup by 7.2 ps at SS on 4 input-port
+endpoints of the ingress, while hold, slew, LVS, DRC, IR (2.80% VDD at the
+pointer file) and the bench on the netlist passed; the rtl, clocks,
+routing and goals checks had not ended when this was written
+(`runs/r30_pointer_grid_route.rst`, picture `runs/r30_routed.png`). The
 targets table gives release 1.1's layout figures, and the bench and
 synthesis figures of the repaired RTL where those differ.
 
@@ -194,7 +198,8 @@ Known limits of the checks and the design:
 - Detailed routing of the repaired RTL took 2.6 hours and every iteration,
   all its late markers over the pointer register file (run 28). With the
   file's M6 pairs 2.16 um apart it took 62 minutes and 9 iterations (run
-  30); the drop over the file has not been read on that grid yet.
+  30); the drop over the file then read 2.80% of VDD at sign-off, against
+  2.58% with the denser grid and a limit of 3%.
 - The ECO on run 30's database left setup at -5.4 ps and hold at +4.9 ps
   on its own extraction after three rounds: the first round's port
   balance, which now follows its repairs, moved the clocks of a leaf of
