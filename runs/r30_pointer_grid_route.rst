@@ -110,7 +110,19 @@ capacitance items pass. The static drop (estimate, memories at their limit
 powers) is 19.6 mV on VDD, 2.80% of 0.7 V, at the pointer file
 (``u_table_mgr.pointers.macro``, 114.5 x 224.3 um), against 2.58% with its
 denser grid in run 28, and 15.0 mV (2.14%) on VSS, within the 3% limit.
-DRC passes on the 190 of 950 windows that the command draws. The rtl,
-clocks, routing and goals checks, and the verdict, had not come; the rtl
-check is expected to fail on this database, whose clock-gate copies still
-carry the names of the split before 66ad719.
+DRC passes on the 190 of 950 windows that the command draws. The rtl check
+passed (7 of 7 items, 85 of 55,869 points on random cycles), although the
+clock-gate copies still carry the names of the split before 66ad719: no
+copy's name met an RTL bit on this numbering. The clocks check failed on
+the port registers only:
+
+::
+
+   fail port_skew/func/SS/core_clk: 0.063096 ns (at most 0.05),
+        u_ingress.skid_valid$_SDFF_PP0_/CLK at 0.3732, mean 0.4363;
+        47 of 570 port registers over
+   fail port_skew/func/TT/core_clk: 0.052256 ns (at most 0.05);
+        3 of 570 port registers over
+
+The routing and goals checks and the verdict had not come when this record
+was written.

@@ -29,8 +29,9 @@ without wires (run 29), and the clock-gate copies' names misled the rtl
 check. Run 30, a trial of ec7df80, read setup -8.4 ps and hold -34.9 ps
 extracted after detailed route, and -5.4 ps and +4.9 ps after the ECO's
 three rounds. Its sign-off failed setup by 7.2 ps at SS on 4 input-port
-endpoints of the ingress, while hold, slew, LVS, DRC, IR (2.80% VDD at the
-pointer file) and the bench on the netlist passed; the rtl, clocks,
+endpoints of the ingress and port-register skew (63.1 ps at SS from the
+mean, 47 of 570 over 50 ps), while hold, slew, LVS, DRC, the rtl check, IR
+(2.80% VDD at the pointer file) and the bench on the netlist passed; the
 routing and goals checks had not ended when this was written
 (`runs/r30_pointer_grid_route.rst`, picture `runs/r30_routed.png`). The
 targets table gives release 1.1's layout figures, and the bench and
