@@ -81,7 +81,7 @@ export HOLD_SLACK_MARGIN = 15
 # percent, for the same loss in slew: run 11 left 175 pins over the 320 ps limit at SS
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-# global route: hold at memory inputs ahead of the stage's repair
+# global route: hold at memory and scan inputs ahead of the stage's repair
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_hold.tcl
 
 # routing and finishing

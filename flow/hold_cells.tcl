@@ -4,7 +4,8 @@
 # until none is left. The endpoints are read from the report, since reading them from the path objects stops
 # OpenSTA on a routed database. With place "sink", each cell is put on its endpoint pin, for the legalizer to move
 # beside it, so that its output wire is short; otherwise it stays where insert_buffer puts it. With only "early",
-# only the input pins of macros and the scan inputs of flops are taken. Returns the number of cells added.
+# only the input pins of macros and the scan inputs of flops are taken. Parasitics "placement" are estimated
+# again after each round; any other value leaves them as they are. Returns the number of cells added.
 proc insert_hold_cells {margin prefix parasitics {place ""} {only ""}} {
   set cells {}
   foreach {name setup} {HB1xp67_ASAP7_75t_L 60 HB4xp67_ASAP7_75t_L 150} {
@@ -21,11 +22,14 @@ proc insert_hold_cells {margin prefix parasitics {place ""} {only ""}} {
         continue
       }
       set pin [sta::find_pin $name]
-      if {$pin eq "NULL" || [catch {get_property $pin slack_max} setup]} {
+      if {$pin eq "NULL"} {
         continue
       }
       if {$only eq "early" && ([$pin is_top_level_port] || ([get_property $pin lib_pin_name] ne "SI"
           && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]))} {
+        continue
+      }
+      if {[catch {get_property $pin slack_max} setup]} {
         continue
       }
       set cell [expr {$slack < $margin - 20 ? "HB4xp67_ASAP7_75t_L" : "HB1xp67_ASAP7_75t_L"}]
