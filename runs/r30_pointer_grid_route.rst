@@ -124,5 +124,9 @@ the port registers only:
    fail port_skew/func/TT/core_clk: 0.052256 ns (at most 0.05);
         3 of 570 port registers over
 
-The routing and goals checks and the verdict had not come when this record
-was written.
+The routing check then passed (0 violations, 0 of 117,102 signal nets
+open), the goals check was open on the listed Huffman-only goal (0.826
+bytes a lane a cycle), and the record check failed, since the run was not
+recorded and its figures differ from release 1.1's. The verdict was
+``SIGNOFF FAIL``. ``r34_port_register_pad.rst`` traces the port-register
+skew to its causes.

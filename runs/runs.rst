@@ -393,3 +393,27 @@ are estimates.
      - not run
      - ``r33_early_hold_cells.rst``
 
+   * - 34
+     - ec7df80 (run 30's databases), early port registers padded
+     - trial: tree stage from run 30's placement, ECO's second round from
+       its first round, both with a pad that the flow does not carry
+     - as run 30
+     - as run 30
+     - -22.5 after the second round, extracted (run 30: -18.2)
+     - -0.089 after the second round, extracted
+     - -2.7 after the second round, extracted
+     - 0 router violations after 4 iterations
+     - not run
+     - ``r34_port_register_pad.rst``
+   * - 35
+     - b558fca, repaired RTL with input queues of seven beats
+     - one uninterrupted ``make signoff`` in a clean clone at 12 threads;
+       SIGNOFF OPEN, the listed Huffman-only goal the one open item
+     - 126,252 standard cells after routing (``check_vt``)
+     - 58.07% of the core with macros
+     - +5.9 at sign-off (-43.8 extracted before the ECO)
+     - 0.000 at sign-off
+     - +5.5 at FF at sign-off (-14.9 extracted before the ECO)
+     - 0 router violations (1,690 s)
+     - pass
+     - ``r35_repaired_rtl_signoff.rst``

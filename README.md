@@ -8,7 +8,7 @@ second 128-bit AXI4-Stream. A 16-bit register ring on its own 250 MHz clock
 carries configuration, the static-table load and the error counters. The
 block is one flat level, `hdec`, on ASAP7 at 1.0 GHz, with 21 SRAM macros.
 
-![routed layout of run 19, signal metals M2 to M7](runs/hdec_routed.png)
+![routed layout of run 35, signal metals M2 to M7](runs/r35_routed.png)
 
 Release 1.1 (`doc/release_notes.rst`) is signed off. Run 19, a clean build
 of commit a6cca23 with the ECO in three rounds (`runs/r19_signoff_pass.rst`),
@@ -17,46 +17,37 @@ run 20 rebuilt it byte for byte at commit b1791a3, where `make signoff` still
 rebuilds and signs off that release.
 
 The RTL and constraints on this branch carry the repairs made after release
-1.1 (Status). They have not been signed off: `make signoff` here builds the
-repaired design, and no layout of the branch's RTL exists. Run 28
-(`runs/r28_repaired_rtl_routed.rst`, picture `runs/r28_routed.png`) routed
-the repaired RTL of cef51cc and judged it before the ECO (setup -41.2 ps,
-hold -30.2 ps at FF, the rtl check failing). Three causes found there are
-mended in the flow: the pointer file's power grid left too few M6 tracks
-(run 30 then routed clean in 9 iterations instead of 64), the ECO balanced
-the port registers before its repairs and repaired hold on clock nets timed
-without wires (run 29), and the clock-gate copies' names misled the rtl
-check. Run 30, a trial of ec7df80, read setup -8.4 ps and hold -34.9 ps
-extracted after detailed route, and -5.4 ps and +4.9 ps after the ECO's
-three rounds. Its sign-off failed setup by 7.2 ps at SS on 4 input-port
-endpoints of the ingress and port-register skew (63.1 ps at SS from the
-mean, 47 of 570 over 50 ps), while hold, slew, LVS, DRC, the rtl check, IR
-(2.80% VDD at the pointer file) and the bench on the netlist passed; the
-routing and goals checks had not ended when this was written
-(`runs/r30_pointer_grid_route.rst`, picture `runs/r30_routed.png`). The
-targets table gives release 1.1's layout figures, and the bench and
-synthesis figures of the repaired RTL where those differ.
+1.1 (Status). Run 35, one uninterrupted `make signoff` of commit b558fca in
+a clean clone (`runs/r35_repaired_rtl_signoff.rst`), laid them out and gave
+`SIGNOFF OPEN hdec (not signed off): 27 passed; open: goals`. The open item
+is the Huffman-only throughput goal that `signoff/pending` lists as a miss
+of the RTL (0.90 bytes a lane a cycle against 2); every other check passes,
+among them setup (+5.9 ps at SS), hold (+5.5 ps at FF), port-register skew
+(41.1 ps at SS, limit 50), clock-pin slew, IR drop, DRC, LVS and the rtl
+check, and every own check passes on its database. By the command's rule
+the repaired design is not signed off while that goal stands unmet. The
+targets table gives run 35's figures.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup WNS +10.7 ps, no endpoint under 0, sign-off extraction | run 19, a6cca23 |
-| Hold at SS, TT and FF, both modes | no violation | +12.1 ps at FF, +25.0 ps at TT, +33.6 ps at SS; in the shift mode these cover only the flops that no clock gate clocks, because run 19's shift constraints held `scan_en` at 1 and OpenSTA then passes no clock through a gate. The repaired constraints time every flop in the shift mode; no layout has been signed off with them | run 19, a6cca23 |
-| Port registers at every corner | within 50 ps of the mean clock arrival | core-clock port registers in the functional mode 23.0 ps at SS, 28.8 ps at TT, 30.7 ps at FF, none of 570 over; sign-off's `port_skew_ns` figure, 31.7 ps, is the largest item over every mode and clock, the ring-clock port registers in the shift mode (limit 500 ps) | run 19, a6cca23; run 20 the same |
-| Clock-pin slew at TT | at most 60 ps | 54.1 ps, none of 15,096 pins over | run 19, a6cca23 |
-| Sustained decode, workload over four connections | 2 bytes a lane a cycle | met by the repaired RTL's bench, not yet on a layout: 6.16 bytes a cycle (2.05 a lane) on the specification's workload of RFC 7541 C.4 and C.6 blocks and QPACK sections, the lowest window; 6.37 on Huffman-coded request and response blocks beside QPACK sections of dynamic references, with the ingress always full (figure 8), and 6.37 to 6.44 over the eight draws of `make decode-draws`. A reading of 5.94 to 6.03 was reported at the ports for traffic of the same description on the RTL with queues of five beats, where the bench's draws read 6.09 to 6.20, so the bench's traffic may read 2 to 3% above such traffic | bench `workload` and `make decode-draws`, d96b96f |
-| Huffman-only decode over four connections | 2 bytes a lane a cycle | not met: 2.69 bytes a cycle for the block (0.90 a lane), against 2.11 with one lane fed at a time in release 1.1 | bench `huffman`, d96b96f |
-| Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank through the top on RTL and on the routed netlist; bank 7 is the farthest, 278.7 um from lane 2 | `scripts/lookup_latency.py`, run 19 |
-| Standard cells | 84,244 with three lanes (the planned size) | release 1.1: 84,244 synthesized by sign-off's count, 14,327 um2 of logic cells after routing; repaired RTL: 94,671 synthesized (CI's synthesis) | run 19, a6cca23; 82a66c6 |
-| Starting utilization | 50% | release 1.1: 49.99% of the frozen core, 367.308 x 245.16 um, and 54.61% of the core with macros after routing; repaired RTL: not met, 52.2% (46,976.2 um2 of cells and macros) of the same core | run 19, a6cca23; `make synth`, d96b96f |
-| SLVT share of cells | at most 28% | 9.71% | `scripts/check_vt.py`, run 19 |
-| Static IR drop per rail | at most 3% | 2.58% VDD (18.1 mV), 1.77% VSS (estimate: memories at their limit powers) | run 19, a6cca23 |
-| Reserved M7 tracks | no block wiring | 1,925 tracks, no shape on any; the buses use none | `scripts/check_m7.py`, `doc/bus_plan.rst`, run 19 |
-| Power in the workload | | 108.3 mW (estimate: memories at their limit powers) | run 19, a6cca23 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | setup WNS +5.9 ps, no endpoint under 0, sign-off extraction (release 1.1: +10.7 ps) | run 35, b558fca |
+| Hold at SS, TT and FF, both modes | no violation | +5.5 ps at FF, +9.1 ps at TT, +15.2 ps at SS, in both modes; the shift constraints hold the scan flops' SE pins at 1, so every flop is timed in the shift mode | run 35, b558fca |
+| Port registers at every corner | within 50 ps of the mean clock arrival | core-clock port registers in the functional mode 41.1 ps at SS, 38.0 ps at TT, 36.5 ps at FF (`m_axis_tuser[59]`), none of 570 over | run 35, b558fca |
+| Clock-pin slew at TT | at most 60 ps | 50.8 ps, none of 18,896 pins over | run 35, b558fca |
+| Sustained decode, workload over four connections | 2 bytes a lane a cycle | 6.16 bytes a cycle (2.05 a lane) on the specification's workload of RFC 7541 C.4 and C.6 blocks and QPACK sections, the lowest window; 6.37 on Huffman-coded request and response blocks beside QPACK sections of dynamic references, with the ingress always full (figure 8), and 6.37 to 6.44 over the eight draws of `make decode-draws`. A reading of 5.94 to 6.03 was reported at the ports for traffic of the same description on the RTL with queues of five beats, where the bench's draws read 6.09 to 6.20, so the bench's traffic may read 2 to 3% above such traffic | bench `workload` in run 35's sign-off; `make decode-draws`, d96b96f |
+| Huffman-only decode over four connections | 2 bytes a lane a cycle | not met: 2.69 bytes a cycle for the block (0.90 a lane), against 2.11 with one lane fed at a time in release 1.1; the one open item of run 35's verdict | bench `huffman` in run 35's sign-off |
+| Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank through the top on RTL and on the routed netlist; bank 7 is the farthest, 318.7 um from lane 0 | `scripts/lookup_latency.py`, run 35 |
+| Standard cells | 84,244 with three lanes (the planned size) | 96,562 synthesized by sign-off's count, 17,443.4 um2 of logic cells and 126,252 cells after routing (release 1.1: 84,244, 14,327 um2) | run 35, b558fca |
+| Starting utilization | 50% | not met: 52.2% of the frozen core, 367.308 x 245.16 um (46,976.2 um2 of cells and macros), against 49.99% for release 1.1; 58.07% of the core with macros after routing | `make synth`, d96b96f; run 35 |
+| SLVT share of cells | at most 28% | 8.59% | `scripts/check_vt.py`, run 35 |
+| Static IR drop per rail | at most 3% | 2.80% VDD (19.6 mV at the pointer file), 2.52% VSS (17.7 mV) (estimate: memories at their limit powers) | run 35, b558fca |
+| Reserved M7 tracks | no block wiring | 1,925 tracks, no shape on any; the buses use none | `scripts/check_m7.py`, run 35; `doc/bus_plan.rst`, run 19 |
+| Power in the workload | | 115.6 mW at TT (estimate: memories at their limit powers) | run 35, b558fca |
 
 The bench figures come from `signoff run signoff/hdec.toml` on the RTL of
-the commit named. The throughput figures are those of the sign-off goals
+the commit named; run 35's sign-off ran the bench on b558fca. The throughput figures are those of the sign-off goals
 `decode_bytes_per_lane_cycle` and `huffman_bytes_per_lane_cycle`; the second
 stands in `signoff/pending` as open. Figures that involve the SRAM macros rest on their
 typical-only timing views and are estimates. Runs are listed in
@@ -65,7 +56,8 @@ typical-only timing views and are estimates. Runs are listed in
 ## RTL freeze
 
 Release 1.1's RTL was frozen at commit 38c0a22. The repaired RTL changes it
-only where a bench case failed; it is not frozen until its layout closes.
+only where a bench case failed, and is frozen at commit b558fca, the RTL of
+run 35's layout.
 Line coverage is 97.0% and branch coverage 96.9% over the twelve bench runs
 (`make coverage`, in CI, on 5a792a2). A later RTL change needs a reason
 from a report, a review or a failing test.
@@ -123,9 +115,11 @@ committed. CI on a clean clone with an empty HOME took 22.9 minutes on
 
 ## Status
 
-`runs/signoff.csv` holds run 19's recorded figures. `signoff/pending` lists
-two open misses of the repaired RTL, the Huffman-only throughput goal and
-the starting utilization, each with its figure.
+`runs/signoff.csv` holds run 35's recorded figures (`make signoff
+SIGNOFF_ARGS=--record`). `signoff/pending` lists two open misses of the
+repaired RTL, the Huffman-only throughput goal and the starting
+utilization, each with its figure. The first keeps the sign-off verdict at
+OPEN; the floorplan check reports the second and passes while it is listed.
 
 Repairs since release 1.1, each with a bench case or check that fails on release
 1.1's RTL (`doc/verification.rst` lists them):
@@ -168,10 +162,7 @@ Known limits of the checks and the design:
   of 32 beats a lane read 5.56, with about 4,300 um² more area than the
   fixed outline can take.
 - The specification's workload meets its figure by 2.6% (6.16 bytes a
-  cycle), and the sustained-decode windows by 6.2% (6.37). The table unit's
-  shorter commit, the earlier open answers, the overlap of a job's end with
-  the next job's start and the queues of seven beats that give them have no
-  timing figure on a layout yet. The ordering sweeps of the `order` run aim
+  cycle), and the sustained-decode windows by 6.2% (6.37). The ordering sweeps of the `order` run aim
   at the orderings they rely on, with gaps centred on this RTL's timing by a
   probe outside the bench. Of six one-line breaks of those orderings that
   passed them, three now fail the `order` run, the lookup hold during a
@@ -186,33 +177,21 @@ Known limits of the checks and the design:
 - The repaired RTL fills 52.2% of the fixed outline at the start. The
   floorplan check reports that miss and fails only if it is not listed in
   `signoff/pending`.
-- Run 25, on an earlier state of the repairs, read -92.6 ps on global
-  routes through hold delay cells that the repair put on setup-critical
-  paths, with about eleven thousand cells under the flow's hold heading.
-  Run 26, on the repaired RTL, met setup after the tree and read -21.2 ps
-  of setup and -29.2 ps of hold on its global routes, with no overflow and
-  14,934 cells under the flow's hold heading
-  (`runs/r26_repaired_rtl_grt.rst`). About three quarters of the 11,234
-  delay cells at scan inputs serve the 15 ps hold margin rather than a
-  violation (`runs/r28_repaired_rtl_routed.rst`). The layout of the repaired
-  RTL is not closed.
-- Detailed routing of the repaired RTL took 2.6 hours and every iteration,
-  all its late markers over the pointer register file (run 28). With the
-  file's M6 pairs 2.16 um apart it took 62 minutes and 9 iterations (run
-  30); the drop over the file then read 2.80% of VDD at sign-off, against
-  2.58% with the denser grid and a limit of 3%.
-- The ECO on run 30's database left setup at -5.4 ps and hold at +4.9 ps
-  on its own extraction after three rounds: the first round's port
-  balance, which now follows its repairs, moved the clocks of a leaf of
-  port registers and of the ingress (-55.9 ps after that round), and the
-  later rounds did not mend all of it (`runs/r30_pointer_grid_route.rst`).
-- Hold cells that repair shares between a scan input or memory input and
-  the logic behind the same driver lie on setup paths (run 28's worst
-  path). The tree stage and global route now mend memory and scan inputs
-  first with cells of their own. From run 30's placement that flow read
-  hold +0.7 ps after the tree and setup -136.4 ps on global routes before
-  their repair, against -14.4 and -178.7 ps (run 33); it has not been
-  carried to a routed layout.
+- Run 35 closed with thin margins: setup +5.9 ps at SS, hold +5.5 ps at
+  FF, port-register skew 41.1 ps of 50. About three quarters of the delay
+  cells at scan inputs serve the 15 ps hold margin rather than a violation
+  (`runs/r28_repaired_rtl_routed.rst`). With the pointer file's M6 pairs
+  2.16 um apart, detailed routing took 28 minutes at 12 threads in run 35,
+  and the drop over the file reads 2.80% of VDD (limit 3%).
+- The port balance rests on placement estimates at the tree stage and on
+  the first ECO round's extraction before its full reroute, and nothing
+  balances port registers after that reroute. In run 30 (RTL of ec7df80)
+  this left three ingress registers 63.1 ps early and failed sign-off;
+  the ECO's setup swaps also leave delay cells alone, which left an input
+  path of that run 7.2 ps short. Run 34 tried a pad of early port
+  registers in the second ECO round and faster flavours for delay cells
+  with hold slack, on run 30's databases; neither is in the flow, since
+  run 35 closed without them (`runs/r34_port_register_pad.rst`).
 - The queues of seven beats raise the sustained-decode figure, but no bench
   window reads under 6 bytes a cycle on the RTL with five beats: the bench's
   traffic of the described kind read 6.09 there, and 6.10 to 6.15 with
@@ -221,9 +200,8 @@ Known limits of the checks and the design:
   not been reproduced. With seven beats, global route read -237.0 ps before
   repair at a lane's Huffman engine, against -178.7 ps (run 31).
 - Run 28 failed the rtl check because the clock-gate split named copies
-  like numbered RTL nets; the copies are now named `GATE_copyN`, and run
-  28's database renamed so passes the check (`runs/r28_repaired_rtl_routed.rst`).
-  No layout has been built with the new names.
+  like numbered RTL nets; the copies are now named `GATE_copyN`, and run 35
+  passes the check.
 - Insert counts near 65,536, where the Required Insert Count carried with
   a section saturates, and past 0x1ff00, where the high count bits stop,
   are checked only by `make insert-count`, outside CI (Verification,
@@ -233,6 +211,8 @@ Known limits of the checks and the design:
   the reference model gives 0x0A; static-table rows written after
   `CONTROL` has been cleared and decode enabled again report done but are
   not used.
+- Hand-off views (`make views`, `make check-views`) have not been built
+  from run 35's database; those of release 1.1 stand.
 - The hand-off shift SDC holds one case-analysis line for each scan flop.
 - The Murphi messages model follows the stream take-out and the host
   procedure of Integration, Resubmit, and a whole run of `make model` on
@@ -268,7 +248,9 @@ Hand-off views (`make views`, read back by `make check-views`) of release
 
 Release 1.2 adds a correction write-back in each data bank (Specification,
 Correction write-back), made as a functional ECO on a signed-off routed
-database. It waits until the repairs above are laid out and signed off.
+database. The repairs above are now laid out (run 35), with a verdict
+that is open on the listed Huffman-only goal alone; the write-back ECO on
+run 35's database has not been started.
 Its patches (`eco/rtl.patch`, `eco/tb.patch`) are made against release
 1.1's RTL and do not apply to the repaired RTL, so its targets (`make
 eco-src`, `eco-rtl`, `eco-upset`, `eco-place` to `eco-signoff`,
