@@ -156,11 +156,11 @@ Repairs since release 1.1, each with a bench case or check that fails on release
 
 Known limits of the checks and the design:
 
-- The Huffman-only miss: a block of 24 to 29 beats holds the ingress
-  behind a running job (Microarchitecture, Throughput), and the engines'
-  own bound on that text is 5.94 bytes a cycle. A bench trial with queues
-  of 32 beats a lane read 5.56, with about 4,300 um² more area than the
-  fixed outline can take.
+- The Huffman-only miss keeps sign-off's verdict at OPEN: a block of 24
+  to 29 beats holds the ingress behind a running job (Microarchitecture,
+  Throughput), and the engines' own bound on that text is 5.94 bytes a
+  cycle. A bench trial with queues of 32 beats a lane read 5.56, with
+  about 4,300 um² more area than the fixed outline can take.
 - The specification's workload meets its figure by 2.6% (6.16 bytes a
   cycle), and the sustained-decode windows by 6.2% (6.37). The ordering sweeps of the `order` run aim
   at the orderings they rely on, with gaps centred on this RTL's timing by a
@@ -198,7 +198,8 @@ Known limits of the checks and the design:
   Huffman text drawn from every symbol of at most 8 bits (command files
   outside the bench). The reading of 5.94 to 6.03 reported at the ports has
   not been reproduced. With seven beats, global route read -237.0 ps before
-  repair at a lane's Huffman engine, against -178.7 ps (run 31).
+  repair at a lane's Huffman engine, against -178.7 ps (run 31), and run
+  35, with hold at memory and scan inputs mended first, -148.5 ps.
 - Run 28 failed the rtl check because the clock-gate split named copies
   like numbered RTL nets; the copies are now named `GATE_copyN`, and run 35
   passes the check.
