@@ -60,7 +60,8 @@ Figures
      - 115.6 mW
      - 108.3 mW
    * - routing, DRC (258 rules), LVS, rtl, equiv
-     - pass; rtl 7 of 7 items, 238 of 238 outputs proved
+     - pass; DRC on 190 of the die's 950 windows; rtl 7 of 7 items, 238 of
+       238 outputs proved
      - pass
    * - synthesized cells (sign-off's count)
      - 96,562
@@ -137,9 +138,28 @@ the routed netlist (bank 7 the farthest, 318.7 um from lane 0). The check
 tests pass: 15 layout cases, the bus plan's two among them, 10 gate cases
 and 9 shift-constraint cases.
 
-Not run on this build: ``make views`` and ``make check-views`` (hand-off
-views), and ``signoff run --release``, whose record check would compare
-against the figures that this run wrote.
+Hand-off views
+--------------
+
+``make views THREADS=10`` and ``make check-views`` then ran in the same
+clone and build. ``views`` depends on ``final``, whose recipe has no file
+check, so make ran the finish and the GDS stream again: ``6_final.odb``
+came out byte for byte the same (SHA-256 5161d714..., the hash that sign-off
+recorded), and ``6_final.gds`` differs from the one that sign-off judged
+(f547b852... against 0e187ca2...), since the stream writes its time into the
+GDS header (BGNLIB 2026-12-25 20:23:02). The judged file was overwritten, so
+the two GDS files were not compared shape by shape. The views check passes:
+the LEF has 481 pins and no M7 box over or within one spacing of a reserved
+track, both Liberty views have 516 delay arcs, and OpenSTA on the views'
+netlist, SPEF and SDC reads setup +5.92 ps and hold +15.21 ps at SS, and
++243.93 ps and +5.53 ps at FF, in the functional mode. ``signoff run
+--only drc,lvs`` with an output folder of its own then judged the
+re-streamed GDS: both pass, and the deck found the same 121,580 markers in
+the 17 rules that it does not judge as on the first GDS, on the same 190
+of the die's 950 windows.
+
+Not run on this build: ``signoff run --release``, whose record check would
+compare against the figures that this run wrote.
 
 ``r35_routed.png`` shows the GDS with the signal metals M2 to M7
 (``scripts/gds_image.py``).

@@ -212,8 +212,11 @@ Known limits of the checks and the design:
   the reference model gives 0x0A; static-table rows written after
   `CONTROL` has been cleared and decode enabled again report done but are
   not used.
-- Hand-off views (`make views`, `make check-views`) have not been built
-  from run 35's database; those of release 1.1 stand.
+- `make views` runs the finish and the GDS stream again, since the `final`
+  target has no file check. On run 35 the database came out the same; the
+  GDS carries a new write time in its header and was not compared shape by
+  shape with the one that sign-off judged, on which DRC and LVS were then
+  run again (`runs/r35_repaired_rtl_signoff.rst`).
 - The hand-off shift SDC holds one case-analysis line for each scan flop.
 - The Murphi messages model follows the stream take-out and the host
   procedure of Integration, Resubmit, and a whole run of `make model` on
@@ -244,6 +247,8 @@ rounds (`runs/r17_second_round.rst`, `runs/r18_hold_round.rst`).
 
 Hand-off views (`make views`, read back by `make check-views`) of release
 1.1 are built from run 19's database; `doc/release_notes.rst` lists them.
+Those of run 35's database were built and read back in its clone; they are
+not a release.
 
 ## Release 1.2: the correction write-back, waiting
 
