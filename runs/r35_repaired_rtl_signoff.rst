@@ -3,10 +3,10 @@ Run 35: the repaired RTL, one uninterrupted make signoff
 
 A clean clone of commit b558fca beside the project's checkout built an
 empty build folder (a link to a folder under ``/var/cache``) with one
-uninterrupted ``make signoff THREADS=12 SIGNOFF_ARGS=--record``, from 15:41
-to 19:21 for the layout, to 19:56 for the sign-off command and to 20:11
-for the own checks and the check tests; make ended with status 0. Other runs of 1 to 4 threads shared the
-machine. The lock check passed in this clone. No stage was restarted or
+uninterrupted ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on
+2026-12-25, from 15:41 to 19:21 for the layout, to 19:56 for the sign-off
+command and to 20:11 for the own checks and the check tests; make ended
+with status 0. Other runs of 1 to 4 threads shared the machine. The lock check passed in this clone. No stage was restarted or
 copied in.
 
 Verdict
@@ -23,7 +23,7 @@ The one open item is the goal listed in ``signoff/pending``::
 
 The Huffman-only run over four connections reads 2.694 bytes a cycle for
 the block (0.898 a lane), as on the RTL before this layout; the RTL and its
-bench set that figure, not the layout. Every other check passes, so the
+bench set that figure, not the layout. Every other check passes; the
 command does not sign the block off while that goal stands unmet.
 ``runs/signoff.csv`` holds the figures that this run recorded.
 
@@ -146,9 +146,10 @@ clone and build. ``views`` depends on ``final``, whose recipe has no file
 check, so make ran the finish and the GDS stream again: ``6_final.odb``
 came out byte for byte the same (SHA-256 5161d714..., the hash that sign-off
 recorded), and ``6_final.gds`` differs from the one that sign-off judged
-(f547b852... against 0e187ca2...), since the stream writes its time into the
-GDS header (BGNLIB 2026-12-25 20:23:02). The judged file was overwritten, so
-the two GDS files were not compared shape by shape. The views check passes:
+(f547b852... against 0e187ca2...); the stream writes its time into the GDS
+header (BGNLIB 2026-12-25 20:23:02), so every stream has a hash of its own.
+The judged file was overwritten, so the two GDS files were not compared
+shape by shape. The views check passes:
 the LEF has 481 pins and no M7 box over or within one spacing of a reserved
 track, both Liberty views have 516 delay arcs, and OpenSTA on the views'
 netlist, SPEF and SDC reads setup +5.92 ps and hold +15.21 ps at SS, and
