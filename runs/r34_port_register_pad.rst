@@ -100,3 +100,10 @@ third rounds give such a cell its fastest flavour that keeps the round's
 hold margin on every path through it. Timed on run 30's third-round database and SPEF, without routing: 19
 delay cells went from R or L to SL, and setup went from -5.4 to +13.6 ps,
 with every swapped cell's paths at least 5 ps above hold.
+
+The patch is kept as it ran. Its pad copies the clock-pin buffer of
+``balance_port_registers`` (the branch for early registers) and the
+worst-offset loop at the end of ``flow/eco.tcl``, and it walks the port
+registers again in each pass through ``port_register_offsets``. Taken into
+the flow, the buffer and the loop would be one procedure each, shared with
+those places.

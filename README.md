@@ -47,7 +47,8 @@ targets table gives run 35's figures.
 | Power in the workload | | 115.6 mW at TT (estimate: memories at their limit powers) | run 35, b558fca |
 
 The bench figures come from `signoff run signoff/hdec.toml` on the RTL of
-the commit named; run 35's sign-off ran the bench on b558fca. The throughput figures are those of the sign-off goals
+the commit named; run 35's sign-off ran the bench on b558fca. The
+throughput figures are those of the sign-off goals
 `decode_bytes_per_lane_cycle` and `huffman_bytes_per_lane_cycle`; the second
 stands in `signoff/pending` as open. Figures that involve the SRAM macros rest on their
 typical-only timing views and are estimates. Runs are listed in
@@ -110,8 +111,8 @@ ImageMagick.
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every generated netlist, database and log and is not
-committed. CI on a clean clone with an empty HOME took 22.9 minutes on
-5a792a2, with the repaired RTL's larger bench and placement.
+committed. CI on a clean clone with an empty HOME took 17.5 minutes on
+d70e52a.
 
 ## Status
 
@@ -162,8 +163,8 @@ Known limits of the checks and the design:
   cycle. A bench trial with queues of 32 beats a lane read 5.56, with
   about 4,300 um² more area than the fixed outline can take.
 - The specification's workload meets its figure by 2.6% (6.16 bytes a
-  cycle), and the sustained-decode windows by 6.2% (6.37). The ordering sweeps of the `order` run aim
-  at the orderings they rely on, with gaps centred on this RTL's timing by a
+  cycle), and the sustained-decode windows by 6.2% (6.37). The ordering
+  sweeps of the `order` run aim at the orderings they rely on, with gaps centred on this RTL's timing by a
   probe outside the bench. Of six one-line breaks of those orderings that
   passed them, three now fail the `order` run, the lookup hold during a
   table operation is proved to change no grant (`make hold-proof`), and
