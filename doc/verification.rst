@@ -237,12 +237,37 @@ window, and it also prints ``FIGURE lanes`` with the lane count that
        carrying two of the requests' user agents and tokens of lower-case
        letters and digits only. A dispatcher that takes lane 0 when every
        lane with room holds seven queued beats fails this window
+   * - 10
+     - ``huffman_long_bytes_per_cycle``
+     - ``huffman``
+     - the timed window of long jobs of Huffman-coded literal field lines
+       on HPACK connections 3 and 4 and QPACK connections 10 and 11
 
 The windows marked decode count towards ``decode_bytes_per_cycle``, so the
 ``workload`` run prints the lowest of figures 0, 2, 3, 4, 8 and 9. The
 windows of figures 1 to 4 are about 10,000 core cycles long. On the RTL
 of commit 5492315, halving or doubling them moved each figure by less than
 1%.
+
+Figure 10 is the Huffman-only run of Specification, Throughput, in a timed
+window of 3,000 cycles of warm-up and 40,000 cycles (see Timed windows).
+Each job holds six literal field lines with literal names, and every name
+of 4 to 12 symbols and every value of 40 to 200 symbols is a Huffman string
+drawn uniformly from the 74 symbols whose codes are at most 8 bits, which
+the generator asserts on each string. Names are not held to lower case,
+because neither the model nor the bench reads the characters of a name.
+Each job goes to one of the four connections at random. HPACK jobs are
+literals without indexing and take stream handles 1, 3, 5 and 7 in turn on
+each connection. QPACK jobs are field sections with the prefix 00 00 and
+take stream handles 0x10 to 0x13 at random. The QPACK connections have a
+capacity of 2048 bytes, a blocked-streams limit of 0 and no encoder-stream
+instruction. Connection 3 carries QPACK in the windows of figures 1 and 6,
+so it is initialized again as HPACK before the warm-up. Seed 110 draws 679
+jobs (327 HPACK and 352 QPACK) of 27 to 60 beats, 40.4 on average, which
+decode to 760 bytes on average and 516,208 bytes in all. The engine bounds
+this traffic at ``LANES`` x 1.985 bytes a cycle, 5.96 with three lanes. On
+the RTL of commit 65f9292 the window read 2.367 bytes a cycle and figure 1
+read 2.694 (bench ``huffman`` built as in sign-off).
 
 Timed windows
 ~~~~~~~~~~~~~
@@ -256,6 +281,13 @@ beats that transfer in the window's cycles. The run fails if the ingress
 has no beat to offer in any cycle of the warm-up or the window, or if it
 drains before the window ends. One timed window can be open at a time.
 
+The generator draws the jobs of a timed window until they decode to 4 x
+``LANES`` bytes for each cycle of warm-up and window, so the traffic keeps
+the ingress full at up to 12 decoded bytes a cycle with three lanes. No
+design can decode faster, because a lane moves at most 4 bytes a cycle to
+its output (Specification, Throughput). The generator takes ``LANES`` from
+the RTL package.
+
 The ``workload`` run has two timed windows, each of 4,000 cycles of
 warm-up and 40,000 cycles of window, on traffic that ``sustained`` in
 ``tests/gen_cases.py`` draws from a seed. The connections are opened and
@@ -265,9 +297,10 @@ alternating between the two QPACK connections, each of which takes stream
 handles 0, 4, 8 and 12 in turn. Every Huffman string holds only symbols
 whose codes are at most 8 bits (RFC 7541, Appendix B), which the generator
 asserts on each string. Tokens in paths, cookies and identifiers are drawn
-from the letters of both cases, the digits, the hyphen and the underscore. The traffic is long enough to keep the ingress
-full at up to 8 decoded bytes a cycle. A faster design runs it dry and
-fails the run, and the traffic then needs lengthening.
+from the letters of both cases, the digits, the hyphen and the underscore.
+Seed 1 on connections 1, 2, 5 and 6 draws 1,734 jobs that decode to 528,452
+bytes, and seed 3 on connections 0, 8, 16 and 24 draws 1,662 jobs that
+decode to 528,076 bytes.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +310,7 @@ fails the run, and the traffic then needs lengthening.
      - Mean job
      - Field lines
    * - HPACK requests, table of 2048 bytes
-     - 151 bytes, decoded to 392
+     - 149 bytes, decoded to 391
      - - ``:method GET`` and ``:scheme https``, static indexed
        - ``:path``, literal without indexing, Huffman value of 11 to 41
          symbols
@@ -404,7 +437,8 @@ Runs
        figures, ``FIGURE decode_bytes_per_cycle``
        and ``FIGURE lanes``
    * - ``huffman``
-     - Huffman-coded literals only, the windows of figures 6 and 1
+     - Huffman-coded literals only, in the windows of figures 6 and 1 and
+       the timed window of figure 10
    * - ``shared_bank``
      - the workload of figure 0 on connections 0, 8, 16 and 24, whose
        descriptors share a macro

@@ -10,10 +10,10 @@ module hdec_huffman (
   input  logic        feed_first,
   input  logic        feed_last,
   output logic        sym_valid,
-  output logic [15:0] sym_data,
-  output logic [1:0]  sym_count,
-  output logic [1:0]  sym_end,
-  input  logic [1:0]  sym_take,
+  output logic [31:0] sym_data,
+  output logic [2:0]  sym_count,
+  output logic        sym_end,
+  input  logic        sym_take,
   output logic        error,
   output logic        stuck
 );
@@ -94,17 +94,21 @@ module hdec_huffman (
   logic        flast;
   logic        fval;
 
-  // window of the current string, next bit at bit 63 and zeros past the valid bits
-  logic [63:0] win;
-  logic [6:0]  vbits;
-  logic        smore;
-  logic        sval;
-  logic        failed;
+  // window of the current string, next bit at the top and zeros past the valid bits
+  // it holds 96 bits, so that a refill of 32 bits keeps 32 decodable bits at the start of every cycle
+  localparam int W = 96;
+
+  logic [W-1:0] win;
+  logic [6:0]   vbits;
+  logic         smore;
+  logic         sval;
+  logic         failed;
 
   // output queue
-  logic [14:0] o_index [2];
-  logic [1:0]  o_count [2];
-  logic [1:0]  o_end [2];
+  logic [7:0]  o_first [2];
+  logic [20:0] o_short [2];
+  logic [2:0]  o_count [2];
+  logic        o_end [2];
   logic        o_rd;
   logic        o_wr;
   logic [1:0]  o_used;
@@ -112,14 +116,14 @@ module hdec_huffman (
   // refill
   // a first beat waits for an empty window, or for the end of the string in the window, which is only
   // known late and so frees the feed register without taking a new beat in that cycle
-  logic        refill;
-  logic        load;
-  logic        ended;
-  logic [63:0] falign;
-  logic [63:0] ext;
-  logic [6:0]  rbits;
+  logic         refill;
+  logic         load;
+  logic         ended;
+  logic [W-1:0] falign;
+  logic [W-1:0] ext;
+  logic [6:0]   rbits;
 
-  assign refill = fval && !ffirst && sval && smore && (vbits <= 7'd32);
+  assign refill = fval && !ffirst && sval && smore && (vbits <= 7'(W - 32));
   assign load = fval && ffirst && (!sval || ended);
   assign feed_ready = !fval || refill || (ffirst && !sval);
   assign rbits = {1'b0, fcount, 3'b000};
@@ -128,21 +132,21 @@ module hdec_huffman (
     falign = '0;
     for (int k = 0; k < 4; k++) begin
       if (fcount > 3'(k)) begin
-        falign[63 - 8 * k -: 8] = fbuf[8 * k +: 8];
+        falign[W - 1 - 8 * k -: 8] = fbuf[8 * k +: 8];
       end
     end
   end
 
-  assign ext = win | ({64{refill}} & (falign >> vbits));
+  assign ext = win | ({W{refill}} & (falign >> vbits));
 
-  // first code length
+  // first code length, long codes included
   logic [29:0]     top;
   logic [NLEN-1:0] below;
   logic [NLEN-1:0] len1_hot;
   logic [NLEN-1:0] fits1;
   logic [4:0]      len1;
 
-  assign top = win[63:34];
+  assign top = win[W-1 -: 30];
 
   always_comb begin
     for (int i = 0; i < NLEN; i++) begin
@@ -160,22 +164,24 @@ module hdec_huffman (
   end
 
   // string end after c bits: at most seven bits left, all ones
-  logic [30:0] ends_at;
+  localparam int REACH = 32;
+
+  logic [REACH:0] ends_at;
+  logic [REACH:0] fits;
 
   always_comb begin
-    for (int c = 0; c <= 30; c++) begin
+    for (int c = 0; c <= REACH; c++) begin
       logic ones;
       ones = 1'b1;
       for (int j = 0; j < 7; j++) begin
-        if (c + j < 64) begin
-          ones = ones && (win[63 - c - j] || (vbits <= 7'(c + j)));
-        end
+        ones = ones && (win[W - 1 - c - j] || (vbits <= 7'(c + j)));
       end
       ends_at[c] = !smore && (vbits >= 7'(c)) && (vbits < 7'(c + 8)) && ones;
+      fits[c] = vbits >= 7'(c);
     end
   end
 
-  // second code, when both are 8 bits or shorter
+  // codes of at most 8 bits at every bit position that a symbol of this cycle can start at
   function automatic logic [3:0] short_len(input logic [7:0] bits);
     logic [3:0] hot;
     hot[0] = bits[7:3] < 5'd10;
@@ -185,96 +191,100 @@ module hdec_huffman (
     return {hot[3] && !hot[2], hot[2] && !hot[1], hot[1] && !hot[0], hot[0]};
   endfunction
 
-  logic [3:0] len2_hot [4];
-  logic [3:0] len2s_hot;
-  logic       fit1;
-  logic       end1;
-  logic       take2;
-  logic       end2;
-  logic       eos;
-  logic       step;
+  function automatic logic [6:0] short_index(input logic [7:0] bits, input logic [3:0] hot);
+    logic [6:0] index;
+    index = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (hot[j]) begin
+        index = index | 7'(int'({24'd0, bits} >> (3 - j)) - first_code(j) + first_index(j));
+      end
+    end
+    return index;
+  endfunction
+
+  localparam int LAST_START = 24;
+
+  logic [3:0] len_at [LAST_START+1];
+  logic [3:0] next_at [LAST_START+1];
+  logic [6:0] index_at [LAST_START+1];
+
+  // a further symbol is taken at bit p when the string goes on there and its code is short and whole
+  always_comb begin
+    for (int p = 0; p <= LAST_START; p++) begin
+      len_at[p] = short_len(win[W - 1 - p -: 8]);
+      index_at[p] = short_index(win[W - 1 - p -: 8], len_at[p]);
+      for (int j = 0; j < 4; j++) begin
+        next_at[p][j] = len_at[p][j] && !ends_at[p] && fits[p + j + 5];
+      end
+    end
+  end
+
+  // bit positions after one to four symbols, one-hot, each symbol after the first taken only while the
+  // one before it left a short code behind
+  logic [REACH:0] reach [4];
+  logic [REACH:0] rest;
+  logic [REACH:0] stop_at;
+  logic           fit1;
+  logic           long_first;
+  logic           eos;
+  logic           step;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      len2_hot[k] = short_len(win[58 - k -: 8]);
+    for (int m = 0; m < 4; m++) begin
+      reach[m] = '0;
     end
-    fit1 = |(len1_hot & fits1);
-    end1 = 1'b0;
-    for (int i = 0; i < NLEN; i++) begin
-      end1 = end1 || (len1_hot[i] && ends_at[LENS[i]]);
+    long_first = !(|len_at[0]);
+    for (int j = 0; j < 4; j++) begin
+      reach[0][j + 5] = len_at[0][j] && fits[j + 5];
     end
-    len2s_hot = '0;
-    take2 = 1'b0;
-    end2 = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      len2s_hot = len2s_hot | ({4{len1_hot[k]}} & len2_hot[k]);
-      for (int j = 0; j < 4; j++) begin
-        if (len1_hot[k] && len2_hot[k][j] && !ends_at[k + 5] && (vbits >= 7'(k + j + 10))) begin
-          take2 = 1'b1;
-        end
-        if (len1_hot[k] && len2_hot[k][j] && ends_at[k + j + 10]) begin
-          end2 = 1'b1;
+    for (int m = 1; m < 4; m++) begin
+      for (int p = 5 * m; p <= 8 * m; p++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (reach[m - 1][p] && next_at[p][j]) begin
+            reach[m][p + j + 5] = 1'b1;
+          end
         end
       end
     end
+    for (int p = 0; p <= REACH; p++) begin
+      rest[p] = (p <= LAST_START) ? (|next_at[p]) : 1'b0;
+    end
+    stop_at = ((reach[0] | reach[1] | reach[2]) & ~rest) | reach[3];
+    if (long_first) begin
+      stop_at = '0;
+      for (int i = 0; i < NLEN; i++) begin
+        if (len1_hot[i]) begin
+          stop_at[LENS[i]] = 1'b1;
+        end
+      end
+    end
+    fit1 = |(len1_hot & fits1);
     eos = len1_hot[NLEN - 1] && (&top);
   end
 
   assign step = sval && (o_used != 2'd2) && !failed && fit1 && !eos;
-  assign ended = step && (take2 ? end2 : end1);
+  assign ended = step && (|(stop_at & ends_at));
 
-  // window update: shift by the first length, then by the second
-  // the bit count left is picked from early differences by the decoded lengths, to keep the adder off
-  // the decode path
-  logic [63:0] shift1;
-  logic [63:0] shift2;
-  logic [6:0]  vbase;
-  logic [6:0]  vleft;
+  // window update
+  // the bit count left is picked from early differences by the stop position, to keep the adder off the
+  // decode path
+  logic [5:0]   used_bits;
+  logic [W-1:0] shifted;
+  logic [6:0]   vbase;
+  logic [6:0]   vleft;
 
-  // the first step is chosen by the short decode alone, a long code taking its first eight bits there
-  logic       long1;
-  logic [4:0] more_bits;
-
-  assign long1 = &top[29:23];
-
-  always_comb begin
-    shift1 = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (len1_hot[k] || (k == 3 && long1)) begin
-        shift1 = ext << (k + 5);
-      end
-    end
-  end
   assign vbase = vbits + (refill ? rbits : 7'd0);
 
   always_comb begin
-    more_bits = '0;
-    if (long1) begin
-      more_bits = len1 - 5'd8;
-    end else if (take2) begin
-      for (int j = 0; j < 4; j++) begin
-        if (len2s_hot[j]) begin
-          more_bits = 5'(j + 5);
-        end
-      end
-    end
-    shift2 = shift1 << more_bits;
+    used_bits = '0;
     vleft = '0;
-    if (take2) begin
-      for (int k = 0; k < 4; k++) begin
-        for (int j = 0; j < 4; j++) begin
-          if (len1_hot[k] && len2_hot[k][j]) begin
-            vleft = vleft | (vbase - 7'(k + j + 10));
-          end
-        end
-      end
-    end else begin
-      for (int i = 0; i < NLEN; i++) begin
-        if (len1_hot[i]) begin
-          vleft = vleft | (vbase - 7'(LENS[i]));
-        end
+    for (int p = 5; p <= REACH; p++) begin
+      if (stop_at[p]) begin
+        used_bits = used_bits | 6'(p);
+        vleft = vleft | (vbase - 7'(p));
       end
     end
+    shifted = ext << used_bits;
   end
 
   always_ff @(posedge clk) begin
@@ -291,7 +301,7 @@ module hdec_huffman (
       if (!sval || ended) begin
         win <= falign;
       end else begin
-        win <= step ? shift2 : ext;
+        win <= step ? shifted : ext;
       end
       if (load) begin
         vbits <= rbits;
@@ -336,9 +346,9 @@ module hdec_huffman (
 
   // symbol indices from the canonical offsets, queued, and turned into symbols at the queue output with
   // one table for each symbol slot
-  logic [8:0] index1;
-  logic [6:0] index2;
-  logic [7:0] bits2;
+  logic [8:0]  index1;
+  logic [20:0] index_more;
+  logic [2:0]  taken;
 
   always_comb begin
     index1 = '0;
@@ -347,29 +357,33 @@ module hdec_huffman (
         index1 = index1 | 9'((top >> (30 - LENS[i])) - 30'(first_code(i)) + 30'(first_index(i)));
       end
     end
-    bits2 = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (len1_hot[k]) begin
-        bits2 = bits2 | win[58 - k -: 8];
+    index_more = '0;
+    for (int m = 0; m < 3; m++) begin
+      for (int p = 5 * (m + 1); p <= 8 * (m + 1); p++) begin
+        if (reach[m][p]) begin
+          index_more[7 * m +: 7] = index_more[7 * m +: 7] | index_at[p];
+        end
       end
     end
-    index2 = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (len2s_hot[j]) begin
-        index2 = index2 | 7'(int'({24'd0, bits2} >> (3 - j)) - first_code(j) + first_index(j));
+    taken = 3'd1;
+    if (!long_first) begin
+      for (int m = 1; m < 4; m++) begin
+        if (|reach[m]) begin
+          taken = 3'(m + 1);
+        end
       end
     end
   end
 
   // output queue
-  logic o_pop;
+  logic [7:0]  head_first;
+  logic [20:0] head_short;
 
-  assign o_pop = sym_valid && ((sym_take == 2'd2) || (sym_take == 2'd1 && o_count[o_rd] == 2'd1));
   assign sym_valid = o_used != 2'd0;
-  logic [14:0] head_index;
-
-  assign head_index = o_index[o_rd];
-  assign sym_data = {SYMBOLS[{2'b00, head_index[14:8]}], SYMBOLS[{1'b0, head_index[7:0]}]};
+  assign head_first = o_first[o_rd];
+  assign head_short = o_short[o_rd];
+  assign sym_data = {SYMBOLS[{2'b00, head_short[20:14]}], SYMBOLS[{2'b00, head_short[13:7]}],
+                     SYMBOLS[{2'b00, head_short[6:0]}], SYMBOLS[{1'b0, head_first}]};
   assign sym_count = o_count[o_rd];
   assign sym_end = o_end[o_rd];
   assign error = failed && !sym_valid;
@@ -392,23 +406,19 @@ module hdec_huffman (
       if (step) begin
         o_wr <= !o_wr;
       end
-      if (o_pop) begin
+      if (sym_take) begin
         o_rd <= !o_rd;
       end
-      o_used <= o_used + {1'b0, step} - {1'b0, o_pop};
+      o_used <= o_used + {1'b0, step} - {1'b0, sym_take};
     end
   end
 
   always_ff @(posedge clk) begin
     if (step) begin
-      o_index[o_wr] <= {index2, index1[7:0]};
-      o_count[o_wr] <= take2 ? 2'd2 : 2'd1;
-      o_end[o_wr] <= {take2 && ended, !take2 && ended};
-    end
-    if (sym_valid && sym_take == 2'd1 && o_count[o_rd] == 2'd2) begin
-      o_index[o_rd] <= {7'd0, 1'b0, o_index[o_rd][14:8]};
-      o_count[o_rd] <= 2'd1;
-      o_end[o_rd] <= {1'b0, o_end[o_rd][1]};
+      o_first[o_wr] <= index1[7:0];
+      o_short[o_wr] <= index_more;
+      o_count[o_wr] <= taken;
+      o_end[o_wr] <= ended;
     end
   end
 

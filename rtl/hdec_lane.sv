@@ -348,10 +348,10 @@ module hdec_lane (
 
   // Huffman engine
   logic        sym_valid;
-  logic [15:0] sym_data;
-  logic [1:0]  sym_count;
-  logic [1:0]  sym_end;
-  logic [1:0]  sym_take;
+  logic [31:0] sym_data;
+  logic [2:0]  sym_count;
+  logic        sym_end;
+  logic        sym_take;
   logic        huff_error;
 
   hdec_huffman u_huffman (

@@ -30,10 +30,10 @@ module hdec_lane_emit (
   output logic [2:0]   raw_take,
   // Huffman symbols
   input  logic         sym_valid,
-  input  logic [15:0]  sym_data,
-  input  logic [1:0]   sym_count,
-  input  logic [1:0]   sym_end,
-  output logic [1:0]   sym_take,
+  input  logic [31:0]  sym_data,
+  input  logic [2:0]   sym_count,
+  input  logic         sym_end,
+  output logic         sym_take,
   input  logic         huff_error,
   input  logic         huff_stuck,
   input  logic         strings_empty,
@@ -239,9 +239,9 @@ module hdec_lane_emit (
       end
       BY_HUFF: begin
         have = sym_valid;
-        count = (sym_end[0] || sym_count == 2'd1) ? 3'd1 : 3'd2;
-        data = {16'd0, sym_data};
-        last = sym_end[0] || (sym_count == 2'd2 && sym_end[1]);
+        count = sym_count;
+        data = sym_data;
+        last = sym_end;
         bad = !sym_valid && (huff_error || (parse_failed && strings_empty && huff_stuck));
         bad_code = huff_error ? ERR_HUFFMAN : parse_code;
       end
@@ -348,7 +348,7 @@ module hdec_lane_emit (
   end
 
   assign raw_take = (go && by == BY_RAW) ? count : 3'd0;
-  assign sym_take = (go && by == BY_HUFF) ? 2'(count) : 2'd0;
+  assign sym_take = go && by == BY_HUFF;
   assign dw_pop = go && by == BY_WORDS && word_done;
   assign sw_pop = go && by == BY_ROWS && row_done;
 

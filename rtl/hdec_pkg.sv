@@ -7,7 +7,7 @@ package hdec_pkg;
   localparam int LANE_TAG_W = 3;
 
   // beats of the input queue in front of each lane
-  localparam int INPUT_DEPTH = 7;
+  localparam int INPUT_DEPTH = 24;
   localparam int QUEUE_W = $clog2(INPUT_DEPTH + 1);
 
   // stream widths

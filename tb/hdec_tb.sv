@@ -650,6 +650,7 @@ module hdec_tb;
       8'd7: return "huffman_pairs_bytes_per_cycle";
       8'd8: return "sustained_bytes_per_cycle";
       8'd9: return "sustained_shared_bank_bytes_per_cycle";
+      8'd10: return "huffman_long_bytes_per_cycle";
       default: return "";
     endcase
   endfunction

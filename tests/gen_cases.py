@@ -49,6 +49,7 @@ FIGURE_HUFFMAN_FIFTH_CONNECTION = 6
 FIGURE_HUFFMAN_PAIRS = 7
 FIGURE_SUSTAINED = 8
 FIGURE_SUSTAINED_SHARED_BANK = 9
+FIGURE_HUFFMAN_LONG = 10
 DECODE_FIGURE = 1 << 8
 
 # rough cost model of the bench, in core cycles
@@ -691,8 +692,9 @@ SUSTAINED_CONNS = (1, 2, 5, 6)
 SUSTAINED_SHARED_BANK_CONNS = (0, 8, 16, 24)
 SUSTAINED_WARMUP = 4000
 SUSTAINED_WINDOW = 40000
-# the traffic keeps the ingress full through warm-up and window at decode rates up to this many bytes a cycle
-SUSTAINED_RATE = 8
+# a timed window's traffic keeps the ingress full through warm-up and window at this many decoded bytes a
+# cycle, the most that the lanes can move, since each moves at most LANE_BYTES_PER_CYCLE bytes a cycle
+SUSTAINED_RATE = LANE_BYTES_PER_CYCLE * m.LANES
 
 SUSTAINED_HOSTS = ['www.example.com', 'api.example.com', 'static.example-cdn.net', 'login.example.org']
 SUSTAINED_AGENTS = [
@@ -885,6 +887,7 @@ def huffman_run(case):
             send(conn, 4 * k + 8)
     case.mark_end(FIGURE_HUFFMAN_FIFTH_CONNECTION)
     short_huffman(case, conns)
+    long_huffman(case)
     case.memory_counters()
     case.end()
 
@@ -911,6 +914,47 @@ def short_huffman(case, conns, rounds=9):
         for conn in conns:
             send(conn, k)
     case.mark_end(FIGURE_HUFFMAN)
+
+
+HUFFMAN_LONG_HPACK = (3, 4)
+HUFFMAN_LONG_QPACK = (10, 11)
+HUFFMAN_LONG_STREAMS = (0x10, 0x11, 0x12, 0x13)
+HUFFMAN_LONG_WARMUP = 3000
+HUFFMAN_LONG_WINDOW = 40000
+
+
+def long_huffman(case, seed=110):
+    """Jobs of six literal field lines whose Huffman-coded names and values are drawn from the 74 symbols
+    with codes of at most 8 bits, each job on one of two HPACK and two QPACK connections at random, in a
+    timed window with the ingress full."""
+    generator = random.Random(seed)
+    symbols = symbols_with_codes(range(5, 9))
+    assert len(symbols) == 74
+    conns = HUFFMAN_LONG_HPACK + HUFFMAN_LONG_QPACK
+
+    # connection 3 carried QPACK in the windows before, so it is initialized again as HPACK
+    open_conns(case, {conn: config() for conn in HUFFMAN_LONG_HPACK}
+               | {conn: config(True, 2048, 0) for conn in HUFFMAN_LONG_QPACK})
+
+    def text(shortest, longest):
+        return short_coded(''.join(generator.choice(symbols) for _ in range(generator.randint(shortest, longest))))
+
+    case.comment('long huffman jobs on connections %s' % ', '.join(map(str, conns)))
+    case.egress_ready(100)
+    case.timed_window(FIGURE_HUFFMAN_LONG, HUFFMAN_LONG_WARMUP, HUFFMAN_LONG_WINDOW)
+    start = case.decoded
+    sent = dict.fromkeys(HUFFMAN_LONG_HPACK, 0)
+    while case.decoded - start < SUSTAINED_RATE * (HUFFMAN_LONG_WARMUP + HUFFMAN_LONG_WINDOW):
+        conn = generator.choice(conns)
+        headers = [(text(4, 12), text(40, 200)) for _ in range(6)]
+        if conn in HUFFMAN_LONG_QPACK:
+            payload = q_prefix(0, 0) + b''.join(q_literal(n, v, coded=True) for n, v in headers)
+            case.job(conn, generator.choice(HUFFMAN_LONG_STREAMS), m.KIND_SECTION, payload, headers=headers)
+        else:
+            payload = b''.join(hp_literal(n, v, 'none', coded=True) for n, v in headers)
+            case.job(conn, HPACK_STREAMS[sent[conn] % 4], m.KIND_HPACK, payload, headers=headers)
+            sent[conn] += 1
+    case.drain()
 
 
 def core_reset_run(case):
