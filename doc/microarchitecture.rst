@@ -32,7 +32,7 @@ Unit map
    * - ``hdec``
      - top: reset synchronizers, clock gates, units, scan ports
    * - ``hdec_ingress``
-     - ingress skid register, block framing, an input queue of seven beats a
+     - ingress skid register, block framing, an input queue of 24 beats a
        lane
    * - ``hdec_dispatch``
      - job assignment, connection and stream order, QPACK prefix decode,
@@ -43,7 +43,7 @@ Unit map
      - representation parser, prefix integers, lookups, inserts, output
        packing; one ``hdec_huffman``
    * - ``hdec_huffman``
-     - Huffman decoder, two symbols a cycle
+     - Huffman decoder, up to four symbols a cycle
    * - ``hdec_table_mgr``
      - per-connection state, index translation, descriptors
        (eight ``hdec_sram_256x34``), pointers (``hdec_rf_32x46``), insert
@@ -85,9 +85,12 @@ the connection; the predecessor of a field section is the previous section of
 the same connection and stream. A lane holds at most two jobs, one running
 and one queued. A job with no predecessor in a lane goes to an idle lane,
 the lowest first, or else to the lane with room whose input queue holds the
-fewest beats, the lowest of those on a tie.
+fewest beats, the lowest of those on a tie. That search starts at a level of
+all ones and takes equal levels. With an ``INPUT_DEPTH`` of 7, 15 or 31 a
+full queue reaches the largest level that ``QUEUE_W`` bits hold, and a
+strict compare would then match no lane and pick lane 0 without room.
 
-The ingress keeps an input queue of seven beats (``INPUT_DEPTH``) for each
+The ingress keeps an input queue of 24 beats (``INPUT_DEPTH``) for each
 lane, and the lane reads its beats from the head of that queue. The beats of
 a routed job enter the queue at one a cycle while the lane still runs the
 job before, and the dispatcher takes the next job once the last beat is
@@ -439,20 +442,29 @@ with ``reopen_conn``, and from the units ``conn_closed[31:0]``,
 Throughput
 ----------
 
-Each lane decodes Huffman strings at two symbols a cycle when both codes are
-8 bits or shorter, and one symbol a cycle otherwise. Raw literal bytes and
-table copies move at up to 4 bytes a cycle. The parser runs ahead of the
-Huffman engine, so prefix integers and string headers cost it no cycles. The
-engine decodes one string at a time, so the last symbol of a string of odd
-length takes a cycle of its own. A lane keeps up to two dynamic and three
-static lookups in flight. Specification, Throughput gives the lane cycles of
-each kind of field content.
+Each lane moves at most 4 bytes a cycle to its output. Raw literal bytes
+and table copies move at that rate, and the emitter takes one entry of the
+Huffman engine, up to four symbols of one string, a cycle. The engine holds
+the current string in a window of 96 bits, which takes a 4-byte feed word
+whenever it holds 64 bits or fewer. It finds the length of the first code,
+of any length, by comparing the head of the window with the limits of each
+code length of RFC 7541, Appendix B. It also finds the length of a code of
+at most 8 bits at each bit position from 0 to 24, where a symbol of the
+cycle can start, and chains these from the end of the first code to take up
+to three more. A code longer than 8 bits is taken alone. An entry of
+shorter codes ends before such a code, at the end of the string, at its
+fourth symbol or where the window's bits run out. The engine's output queue
+holds two entries. The parser runs ahead of the engine, so prefix integers
+and string headers cost long strings no cycles. A lane keeps up to two
+dynamic and three static lookups in flight. Specification, Throughput gives
+the lane cycles of each kind of field content.
 
 A lane reads its input at the rate at which it decodes it: up to 4 bytes a
-cycle of raw literals, and about 1.5 bytes a cycle of Huffman text of short
-codes (two symbols of 5 to 8 bits). The ingress writes one beat a cycle, so
-it waits only while the job it routes does not fit the free part of its
-lane's queue. A lane reads the beats of a queued job only once it starts
+cycle of raw literals, and about 4 x 6.46 / 8 = 3.2 bytes a cycle of
+Huffman text of short codes. The mean length of the 74 codes of at most 8
+bits, drawn uniformly, is 6.46 bits (10 codes of 5 bits, 26 of 6, 32 of 7
+and 6 of 8). The ingress writes one beat a cycle, so it waits only while
+the job it routes does not fit the free part of its lane's queue. A lane reads the beats of a queued job only once it starts
 that job, so a job behind a running one must fit the queue whole, and the
 ingress otherwise waits until the running job ends. Let jobs of *L* beats go
 round robin to the lanes, and let *D* be the beats that a running lane
@@ -465,256 +477,67 @@ lane therefore stays busy when both of these hold:
 - ``INPUT_DEPTH`` >= *L*, for a job routed behind a running one
 - *D* >= *L* x (``LANES`` - 1) / ``LANES``
 
-The jobs of the specification's workload (RFC 7541 C.4 and C.6 blocks, and
-QPACK sections of three static and three dynamic references) are at most 5
-beats, and request and response blocks with Huffman-coded paths, cookies and
-request ids are 5 to 8 beats, so both need a queue of 5 beats or more.
-The sustained-decode traffic (Verification, Throughput, figures 8 and 9) has
-sections of 4 to 8 beats, requests of 6 to 16 and responses of 8 to 12
-(5.7, 9.4 and 10.3 on average in the draw of seed 1). Huffman-only header
-blocks of ten literal field lines of short codes are 24 to 29 beats and
-would need 16.
-
-A beat of queue is 134 flops a lane, about 160 um² of synthesized area for
-the three lanes (the flow's synthesis with depths of 2 and 9). The queue was
-five beats deep up to commit 7c4f720 and is seven from commit b600670
-(Sustained decode). The table gives the figures of the bench's windows
-(Verification, Throughput) for three depths, each from ``signoff run
---only bench`` on the RTL of commit 0f72907 with only ``INPUT_DEPTH``
-changed.
+With ``INPUT_DEPTH`` of 24, jobs of up to 24 beats fit behind a running
+job. *D* is 26, so the second condition holds for jobs of up to 39 beats
+when all lanes decode at the same rate. The jobs of the specification's
+workload (RFC 7541 C.4 and C.6 blocks, and QPACK sections of three static
+and three dynamic references) are at most 5 beats, and request and response
+blocks with Huffman-coded paths, cookies and request ids are 5 to 8 beats.
+The sustained-decode traffic (Verification, Throughput, figures 8 and 9)
+has sections of 4 to 8 beats, requests of 6 to 19 and responses of 8 to 13
+in the draw of seed 1. Huffman-only blocks of ten literal field lines of
+short codes (figure 1) are 24 to 29 beats, and the long Huffman-only jobs of
+figure 10 are 27 to 60 beats, 40.4 on average. A job longer than the queue holds the ingress until
+its lane has started it and read part of it. The table gives figures 10
+and 1 for several depths, from bench ``huffman`` on the RTL of commit
+3241cb0 with only ``INPUT_DEPTH`` changed.
 
 .. list-table::
    :header-rows: 1
 
    * - ``INPUT_DEPTH``
-     - Specification's workload
-     - Request and response blocks
-     - Huffman-only blocks
-   * - 2
-     - 5.73
-     - 3.66
-     - 2.21
-   * - 5
-     - 6.16
-     - 6.94
-     - 2.48
-   * - 6
-     - 6.16
-     - 6.96
-     - 2.58
+     - Long Huffman-only jobs (figure 10)
+     - Huffman-only blocks (figure 1)
+   * - 7
+     - 4.268
+     - 4.456
+   * - 11
+     - 4.713
+     - 5.415
+   * - 15
+     - 5.271
+     - 6.676
+   * - 21
+     - 6.293
+     - 9.181
+   * - 24
+     - 6.782
+     - 9.295
+   * - 27
+     - 7.183
+     - 9.368
+   * - 31
+     - 7.470
+     - 9.368
 
-The Huffman-only blocks of 24 to 29 beats do not fit a queue behind a
-running job, so each holds the ingress until its lane has read most of it.
-The engine bound of the Huffman-only workload is 5.94 (Specification,
-Throughput).
-
-A trial with ``INPUT_DEPTH`` of 32 and nothing else changed (commit
-040d222, ``signoff run --only design,bench``) read 5.56 bytes a cycle on the
-Huffman-only blocks, 6.16 on the specification's workload and 6.98 on the
-request and response blocks. Such queues would add 25 beats to the seven
-of each lane, about 4,000 um² at 160 um² a beat, for which the fixed outline
-has no room.
-Deeper queues cannot reach 6 on that text either, because the engine bound
-lies below it.
-
-The specification's workload is limited by the lanes' time outside
-decoding, because the ingress waits for the lanes and not the other way
-round. At commit e2e54d9 the workload read 5.42 bytes a cycle, and a round
-of it (four jobs, 681 bytes) took 373 lane-cycles, where 6 bytes a cycle
-allows 340. The table unit then held a commit for 8.4 cycles on average,
-with 0.86 evictions a commit, and a lane took its next job only after the
-done of the one before. The table gives the bench's figures after each
-change, from ``signoff run --only bench``, and the synthesized area of
-cells and macros, from ``make synth`` with two threads.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Commit
-     - Change
-     - Specification's workload
-     - Request and response blocks
-     - Area (um²)
-   * - e2e54d9
-     - none
-     - 5.42
-     - 6.72
-     - 46,478.7
-   * - 513b610
-     - pointer row read at the grant, one cycle an eviction, answer before
-       the descriptor write
-     - 5.79
-     - 6.74
-     - 46,642.2
-   * - 6c2a22e
-     - open answered with the row, lookups beside the newest descriptor
-       read, closes outside the table unit, answers counted on arrival
-     - 6.01
-     - 6.81
-     - not synthesized
-   * - 84aa231
-     - end command straight to the job-end record, open answered in the
-       cycle of the load
-     - 6.04
-     - 6.82
-     - 46,586.6
-   * - 0f72907
-     - next job taken while the one before retires
-     - 6.16
-     - 6.94
-     - 46,579.1
-   * - 05c2e9e
-     - the same logic, written so that the bench covers it
-     - 6.16
-     - 6.94
-     - 46,565.1
-   * - b600670
-     - input queue of seven beats
-     - 6.16
-     - 6.98
-     - 46,923.5
-
-The area moves by some tens of um² from one synthesis to the next. The
-output beat's connection and stream registers (37 flops a lane) are an
-example: without them, a lane takes its next job only after the last beat
-has left, the workload reads 6.07 bytes a cycle, and the synthesized area
-is 46,567.9 um², no smaller.
-
-A cycle trace of the bench's window on the RTL of commit 0f72907 shows
-64.4% of the lane-cycles in decoding, 14.9% waiting for lookup answers and
-words, 6.1% waiting for table commits, 8.2% starting a job or waiting for
-the parser, and 5.6% ending a job. A round takes 332 lane-cycles, and
-``s_axis_tready`` is low in 91.1% of the cycles.
-
-No other throughput window of the bench fell below its figure at e2e54d9.
-Of the 51 engine windows of the ``edges`` run, 45 took fewer cycles than at
-e2e54d9 and one took one cycle more (214 cycles for 192 engine cycles,
-limit 241).
-
-The outline was fixed at a starting utilization of 50% (Specification,
-Floorplan). The repaired RTL of commit 05c2e9e, at 46,565.1 um² of
-synthesized cells and macros against 45,019.8 um² for the frozen RTL, fills
-51.7% of the core (``make synth``), which is an open miss of that target.
-The throughput changes add 86.4 um² to the 46,478.7 um² that the same
-synthesis gives for the RTL of commit e2e54d9, for which an earlier run
-recorded 46,539.8 um². The same synthesis gives 46,591.0 um² for commit
-7c4f720, and 46,923.5 um² with the queue of seven beats (commit b600670),
-52.1% of the core.
+A beat of queue is 134 flops a lane. The flow's synthesis (``make synth``,
+five threads) of the four-symbol engine of commit 3241cb0 gives 107,656
+cells and 48,764.3 um² of cells and macros with ``INPUT_DEPTH`` of 15, and
+112,497 cells and 49,778.6 um² with 21, so each beat adds about 270 cells
+and 56 um² a lane. The outline was fixed for the frozen RTL at a starting
+utilization of 50% (Specification, Floorplan). With ``INPUT_DEPTH`` of 21
+the synthesized area fills 55.3% of the core of 90,049 um².
 
 Sustained decode
 ~~~~~~~~~~~~~~~~
 
 The sustained-decode windows run request, response and section blocks whose
 Huffman strings hold only codes of at most 8 bits, with the ingress full
-(Verification, Throughput). A cycle trace of the window of figure 8 gives
-the lane-cycles below, on the RTL of commit 7c4f720 with a queue of five
-beats and of commit b600670 with seven. The trace was taken on the traffic
-of commit 7c4f720, whose sections carry the requests' user agents and whose
-tokens are lower-case letters and digits. That traffic reads about 4%
-higher than the traffic of figure 8 now does, and figure 9 still uses it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Lane-cycles
-     - Five beats (%)
-     - Seven beats (%)
-   * - Huffman text, two symbols a cycle
-     - 39.8
-     - 41.4
-   * - Huffman text, last symbol of an odd string
-     - 1.2
-     - 1.3
-   * - dynamic entry bytes
-     - 27.8
-     - 28.9
-   * - static entry bytes
-     - 9.5
-     - 9.9
-   * - waiting for lookup answers, words and rows
-     - 5.7
-     - 5.9
-   * - taking a job and waiting for its open
-     - 2.7
-     - 2.8
-   * - ending a job
-     - 2.1
-     - 2.1
-   * - waiting for the parser's next command
-     - 1.5
-     - 1.6
-   * - no job, the ingress held by a full queue of another lane
-     - 6.9
-     - 4.1
-   * - no job, the dispatcher deciding
-     - 1.5
-     - 1.0
-   * - no job, other
-     - 1.3
-     - 0.9
-   * - bytes a cycle
-     - 6.34
-     - 6.59
-
-A lane that holds a job decodes 2.34 bytes a cycle of this traffic at
-either depth. It takes about 165 lane-cycles for a request of 389 bytes, 136
-for a response of 284 and 127 for a section of 309. Three lanes that always
-hold a job would therefore give about 7.0 bytes a cycle, and the figure is
-that rate times the share of lane-cycles with a job, 90.3% with five beats
-and 93.9% with seven. Traffic with fewer table bytes or more Huffman text a
-job decodes fewer bytes a lane-cycle and lowers the figure in proportion at
-the same share.
-
-
-The lanes lack a job mostly because the ingress routes one job at a time
-and keeps it until its last beat is queued. A job longer than its lane's
-free queue and byte buffer holds the ingress until the lane has started it
-and read part of it, and one routed behind a running job holds it until
-that job has ended. A lane that ends its job in that time has nothing to
-take. With seven beats most sections fit behind a running job, and request
-and response blocks fit once their lane has started them.
-
-The table gives the eight draws of ``make decode-draws`` (Verification,
-Throughput) for three depths, with only ``INPUT_DEPTH`` changed. The first
-column is the earlier traffic of the trace (RTL of commit b600670), the
-second the traffic of figure 8 (RTL of the commit that added figure 9's
-seed 3, depth 6 not run).
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``INPUT_DEPTH``
-     - Earlier traffic
-     - Traffic of figure 8
-   * - 5
-     - 6.341 to 6.371
-     - 6.092 to 6.202
-   * - 6
-     - 6.422 to 6.490
-     - not run
-   * - 7
-     - 6.581 to 6.609
-     - 6.365 to 6.444
-
-With six beats the specification's workload reads 6.157 against 6.158 with
-five. With seven no window of the bench is lower than with five, and the 51
-engine windows of the ``edges`` run take the same cycles as before.
-
-The dispatcher's search for the lane with the fewest queued beats takes a
-level equal to its start value, 7, the largest that the three bits of a
-level hold. A queue of seven beats is full at that level, and with a strict
-compare no lane then matched and lane 0 was picked without room. Figure
-9's window, the earlier traffic with seed 3 on connections 0, 8, 16 and 24,
-fails on that with wrong section data.
-
-The two more beats widen the AND-OR that selects the head of each queue
-from five entries to seven, on the path from the queue to its lane's byte
-slots. In the flow's synthesis the worst such path went from 332.7 to 287.9
-ps of slack, one cell longer. The lane's path into its queue's count and
-read pointer keeps its logic, and it is the tighter of the two: after
-global placement of commit 7c4f720 (``make place``, before any timing
-repair) it had 43 ps of slack against 187 ps for the path into the lane. A
-front register at the head of each queue keeps the AND-OR off the lane's
-side, but it cost 118.2 um² more in synthesis and put the lane's
-``in_ready`` on the clock-gate enables of the queue entries (30 ps of slack
-after global placement of that RTL), so it was not kept.
+(Verification, Throughput). The ingress routes one job at a time and keeps
+it until its last beat is queued. A job longer than its lane's free queue
+and byte buffer holds the ingress until the lane has started it and read
+part of it, and one routed behind a running job holds it until that job has
+ended. A lane that ends its job in that time has nothing to take. A queue of
+24 beats holds any job of either window whole. Three lanes read 8.689 bytes a cycle on the window of
+figure 8 and 8.796 on that of figure 9, and 8.688 to 8.706 over the eight
+draws of ``make decode-draws`` (bench ``workload``, RTL of commit 3241cb0).

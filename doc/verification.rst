@@ -235,8 +235,7 @@ window, and it also prints ``FIGURE lanes`` with the lane count that
      - ``workload``
      - the same on connections 0, 8, 16 and 24, seed 3, with the sections
        carrying two of the requests' user agents and tokens of lower-case
-       letters and digits only. A dispatcher that takes lane 0 when every
-       lane with room holds seven queued beats fails this window
+       letters and digits only
    * - 10
      - ``huffman_long_bytes_per_cycle``
      - ``huffman``
@@ -264,10 +263,12 @@ capacity of 2048 bytes, a blocked-streams limit of 0 and no encoder-stream
 instruction. Connection 3 carries QPACK in the windows of figures 1 and 6,
 so it is initialized again as HPACK before the warm-up. Seed 110 draws 679
 jobs (327 HPACK and 352 QPACK) of 27 to 60 beats, 40.4 on average, which
-decode to 760 bytes on average and 516,208 bytes in all. The engine bounds
-this traffic at ``LANES`` x 1.985 bytes a cycle, 5.96 with three lanes. On
-the RTL of commit 65f9292 the window read 2.367 bytes a cycle and figure 1
-read 2.694 (bench ``huffman`` built as in sign-off).
+decode to 760 bytes on average and 516,208 bytes in all. By the lane cycles
+of Specification, Throughput, the engine alone allows 3.69 to 3.91 bytes a
+cycle a lane on these strings. On the RTL of commit 3241cb0 the window read
+6.782 bytes a cycle and figure 1 read 9.295 (bench ``huffman`` built as in
+sign-off). The window stays below the engine's rate because its jobs are
+longer than the input queue (Microarchitecture, Throughput).
 
 Timed windows
 ~~~~~~~~~~~~~
@@ -357,36 +358,37 @@ draw passes and prints its figure.
      - Connections 1, 2, 5, 6
      - Connections 0, 8, 16, 24
    * - seed 1
-     - 6.371
-     - 6.365
+     - 8.689
+     - 8.698
    * - seed 2
-     - 6.386
-     - 6.384
+     - 8.706
+     - 8.705
    * - seed 3
-     - 6.444
-     - 6.444
+     - 8.688
+     - 8.694
    * - seed 4
-     - 6.402
-     - 6.401
+     - 8.700
+     - 8.697
 
-The table gives ``make decode-draws`` on the RTL of the commit that gave
-figure 9 its seed 3, whose ``workload`` run read 6.371 for figure 8 and
-6.603 for figure 9. The figure depends on the lengths of the indexed
-entries, which decode at about twice the rate of Huffman text: with the
-requests' user agents in the sections and tokens of lower-case letters and
-digits only, as in figure 9, the sections decode to 309 bytes.
+The table gives ``make decode-draws`` on the RTL of commit 3241cb0, whose
+``workload`` run read 8.689 for figure 8 and 8.796 for figure 9. The
+sections of figure 9, with the requests' user agents and tokens of
+lower-case letters and digits only, decode to 308 bytes on average against
+288 in the draws.
 
 Engine windows
 ~~~~~~~~~~~~~~
 
 An engine window holds one HPACK job of Huffman-coded literals, which runs
-in one lane, and checks the engine rate of Specification, Throughput
-against the table of engine cycles there. The generator counts the engine
-cycles of the job's strings by that table and puts them in the mark end
-command. The window fails the run when its cycles exceed the engine cycles
-by more than 5% plus 40 cycles. The 40 cycles cover the way from the ingress
-port through the dispatcher into the lane and from the packer through the
-egress port, and the drain. An engine window prints no figure, and the run
+in one lane, and checks its cycles against a count of engine cycles. The
+generator counts one cycle for each pair of successive codes of at most 8
+bits in a string and one for each other symbol, the rate of a two-symbol
+engine, and puts the count in the mark end command. On the strings below
+that count is at least the engine's entries, so the window holds the engine
+to two symbols a cycle and does not check four. The window fails the run
+when its cycles exceed the engine cycles by more than 5% plus 40 cycles.
+The 40 cycles cover the way from the ingress port through the dispatcher
+into the lane and from the packer through the egress port, and the drain. An engine window prints no figure, and the run
 prints the count of its engine windows and the largest ratio of cycles to
 engine cycles at its end.
 
