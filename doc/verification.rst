@@ -381,12 +381,12 @@ Engine windows
 
 An engine window holds one HPACK job of Huffman-coded literals, which runs
 in one lane, and checks its cycles against a count of engine cycles. The
-generator counts one cycle for each pair of successive codes of at most 8
-bits in a string and one for each other symbol, the rate of a two-symbol
-engine, and puts the count in the mark end command. On the strings below
-that count is at least the engine's entries, so the window holds the engine
-to two symbols a cycle and does not check four. The window fails the run
-when its cycles exceed the engine cycles by more than 5% plus 40 cycles.
+generator follows the lane cycles of Huffman strings in Specification,
+Throughput, and counts for each string one cycle for each code longer than
+8 bits, one for each group of up to four successive codes of at most 8 bits,
+and one more. It puts the count in the mark end command. The window fails
+the run when its cycles exceed the engine cycles by more than 5% plus 40
+cycles.
 The 40 cycles cover the way from the ingress port through the dispatcher
 into the lane and from the packer through the egress port, and the drain. An engine window prints no figure, and the run
 prints the count of its engine windows and the largest ratio of cycles to
@@ -410,19 +410,45 @@ measured lane. The ``edges`` run has 17 engine windows in each lane:
    * - 16
      - one for each pair of code lengths from 5 to 8 bits: 8 literals whose
        name and value each hold 6 groups of a symbol of the first length, a
-       symbol of the second and a symbol with a 10-bit code, 12 engine
+       symbol of the second and a symbol with a 10-bit code, 13 engine
        cycles a string
 
-On the RTL of commit f501da7 the 51 engine windows of ``edges`` took 20 to
-28 cycles more than their engine cycles, at most 14.6% over them.
+The window of random codes holds the engine to four symbols a cycle. The
+10-bit code ends each pair, so every pair of the window's lengths starts at
+the head of the engine's window. A string of pairs alone would lose only one
+cycle when the engine took such a pair in two cycles, because the later
+pairs would start one symbol on. The windows of pairs cost the same with an
+engine of two symbols a cycle, and they check only that every pair of
+lengths is taken in one entry.
 
-The 10-bit code ends each pair, so every pair of the window's lengths
-starts at the head of the engine's window. A string of pairs alone would
-lose only one cycle when the engine took such a pair in two cycles, because
-the later pairs would start one symbol on. Short strings are not used,
-because the parser then sets the pace (Specification, Throughput). With a command file outside the twelve runs, on the RTL
-of commit f501da7, literals with names and values of 4 symbols took 543
-cycles against 300 engine cycles, and of 8 symbols 316 cycles against 296.
+.. list-table::
+   :header-rows: 1
+
+   * - Windows
+     - Cycles
+     - Engine cycles
+     - Limit
+   * - random codes, lanes 0, 1 and 2
+     - 496, 491, 493
+     - 487, 479, 480
+     - 551, 542, 544
+   * - pairs (48)
+     - 211 to 219
+     - 208
+     - 258
+
+The table gives ``bench +test=edges +period_ns=1`` on the RTL of commit
+3241cb0. The 51 windows took 3 to 13 cycles more than their engine cycles,
+at most 5.3% over them, and every window stayed at least 39 cycles under its
+limit. With the same run on a copy of that RTL whose engine stops after the
+second symbol of an entry, the windows of random codes took 868, 860 and 865
+cycles and failed the run, and the windows of pairs passed.
+
+Short strings are not used, because the parser then sets the pace
+(Specification, Throughput). With a command file outside the twelve runs, on
+the RTL of commit 3241cb0, 48 literals with names and values of 4 symbols
+took 352 cycles against 192 engine cycles, of 8 symbols 353 against 288 and
+of 16 symbols 499 against 480.
 
 Runs
 ----
@@ -1201,9 +1227,10 @@ Mutant survivors
 ----------------
 
 The sign-off mutant draw must catch 26 of 30 mutants over all modules and 14
-of 20 in control logic. On the RTL of commit 05c2e9e, with the bench of
-commit 5a792a2 (CI on a clean clone), it catches 29 of 30 and 18 of 20, and
-the survivors are the clock-gate term and the two control mutants below.
+of 20 in control logic. On the RTL of commit 3241cb0, with its bench
+(``signoff run --only lock,design,bench,mutants`` on a clean clone), it
+catches 29 of 30 and 18 of 20, and the survivors are the clock-gate term and
+the two control mutants below.
 The draw depends only on the RTL, so a new bench case changes what is
 caught, not what is drawn.
 
@@ -1218,11 +1245,10 @@ caught, not what is drawn.
      - caught by ``resubmit_behind_running`` in ``blocked``: the record
        leaves among the beats of the section of its stream that still
        decodes
-   * - ``hdec_huffman``, the two-symbol step for a 6-bit code followed by a
-       7-bit code disabled in lane 2
-     - caught by the engine windows in ``edges``: lane 2's window of 6-bit
-       and 7-bit pairs takes 316 cycles against a limit of 241, and its
-       window of random codes 930 against 920
+   * - ``hdec_huffman``, one bit of ``next_at``, the condition that takes a
+       further short code, inverted in the chain of lane 0
+     - caught by the ``ecc`` run: the egress bytes of a section differ from
+       the reference model's
    * - ``hdec_lane_bytes``, byte 1 of the next slot written at a reach of
        17 in lane 0
      - caught by the beat cuts in ``edges``: a 16-byte beat that fills the

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import functools
+import itertools
 import os
 import random
 import sys
@@ -2380,15 +2381,15 @@ def huffman_pairs(case):
 
 
 def engine_cycles(strings):
-    # Specification, Throughput: one cycle for a pair of successive codes of at most 8 bits in a string,
-    # and one for each other symbol
+    # Specification, Throughput: one cycle for each code longer than 8 bits and one for each group of up to
+    # four successive codes of at most 8 bits, and the one more that a string can take
     cycles = 0
     for text in strings:
-        k = 0
-        while k < len(text):
-            short = huffman.CODES[ord(text[k])][1] <= 8
-            k += 2 if short and k + 1 < len(text) and huffman.CODES[ord(text[k + 1])][1] <= 8 else 1
+        if text:
             cycles += 1
+        for short, run in itertools.groupby(text, lambda symbol: huffman.CODES[ord(symbol)][1] <= 8):
+            count = len(list(run))
+            cycles += (count + 3) // 4 if short else count
     return cycles
 
 
