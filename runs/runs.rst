@@ -417,3 +417,17 @@ are estimates.
      - 0 router violations (1,690 s)
      - pass
      - ``r35_repaired_rtl_signoff.rst``
+   * - 36
+     - 3241cb0 (at 09524c5), four-symbol Huffman engine and input queues
+       of 24 beats
+     - one ``make signoff`` in a clean clone at 12 threads, stopped in
+       global route's timing repair, which no longer gained
+     - 115,616 synthesized
+     - 63% of the core with macros after the tree
+     - -126.0 in global route's repair (-507.2 before it; -63.9 after the
+       tree)
+     - -24.8 in global route's repair
+     - -16.4 after the tree
+     - none at global route
+     - not run
+     - ``r36_four_symbol_engine.rst``

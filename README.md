@@ -17,16 +17,19 @@ run 20 rebuilt it byte for byte at commit b1791a3, where `make signoff` still
 rebuilds and signs off that release.
 
 The RTL and constraints on this branch carry the repairs made after release
-1.1 (Status). Run 35, one uninterrupted `make signoff` of commit b558fca in
-a clean clone (`runs/r35_repaired_rtl_signoff.rst`), laid them out and gave
-`SIGNOFF OPEN hdec (not signed off): 27 passed; open: goals`. The open item
-is the Huffman-only throughput goal that `signoff/pending` lists as a miss
-of the RTL (0.90 bytes a lane a cycle against 2); every other check passes,
-among them setup (+5.9 ps at SS), hold (+5.5 ps at FF), port-register skew
-(41.1 ps at SS, limit 50), clock-pin slew, IR drop, DRC, LVS and the rtl
-check, and every own check passes on its database. By the command's rule
-the repaired design is not signed off while that goal stands unmet. The
-targets table gives run 35's figures.
+1.1 (Status). The RTL of commit 3241cb0 adds a Huffman engine of up to four
+symbols a cycle and input queues of 24 beats a lane, and its bench meets
+both Huffman-only goals (9.295 and 6.782 bytes a cycle, against 6).
+Run 35, one uninterrupted `make signoff` of commit b558fca in a clean clone
+(`runs/r35_repaired_rtl_signoff.rst`), is the last finished layout. It gave
+`SIGNOFF OPEN hdec (not signed off): 27 passed; open: goals`, open on the
+Huffman-only goal alone (0.898 bytes a lane a cycle against 2), with every
+other check and every own check passing. Run 36, `make signoff` of commit
+09524c5 (RTL of 3241cb0) in a clean clone, reached global route and was
+stopped there: its timing repair stood at -126.0 ps after 3,451 moves and
+no longer gained, and the lanes' Huffman engine had read -507.2 ps before
+it (`runs/r36_four_symbol_engine.rst`). The design is not signed off. The
+targets table gives run 35's layout figures and 3241cb0's bench figures.
 
 ## Targets
 
@@ -36,31 +39,34 @@ targets table gives run 35's figures.
 | Hold at SS, TT and FF, both modes | no violation | +5.5 ps at FF, +9.1 ps at TT, +15.2 ps at SS, in both modes; the shift constraints hold the scan flops' SE pins at 1, so every flop is timed in the shift mode | run 35, b558fca |
 | Port registers at every corner | within 50 ps of the mean clock arrival | core-clock port registers in the functional mode 41.1 ps at SS, 38.0 ps at TT, 36.5 ps at FF (`m_axis_tuser[59]`), none of 570 over | run 35, b558fca |
 | Clock-pin slew at TT | at most 60 ps | 50.8 ps, none of 18,896 pins over | run 35, b558fca |
-| Sustained decode, workload over four connections | 2 bytes a lane a cycle | 6.16 bytes a cycle (2.05 a lane) on the specification's workload of RFC 7541 C.4 and C.6 blocks and QPACK sections, the lowest window; 6.37 on Huffman-coded request and response blocks beside QPACK sections of dynamic references, with the ingress always full (figure 8), and 6.37 to 6.44 over the eight draws of `make decode-draws`. A reading of 5.94 to 6.03 was reported at the ports for traffic of the same description on the RTL with queues of five beats, where the bench's draws read 6.09 to 6.20, so the bench's traffic may read 2 to 3% above such traffic | bench `workload` in run 35's sign-off; `make decode-draws`, d96b96f |
-| Huffman-only decode over four connections | 2 bytes a lane a cycle | not met: 2.69 bytes a cycle for the block (0.90 a lane), against 2.11 with one lane fed at a time in release 1.1; the one open item of run 35's verdict | bench `huffman` in run 35's sign-off |
+| Sustained decode, workload over four connections | 2 bytes a lane a cycle | 6.567 bytes a cycle (2.19 a lane) on the specification's workload of RFC 7541 C.4 and C.6 blocks and QPACK sections, the lowest window; 8.689 on Huffman-coded request and response blocks beside QPACK sections of dynamic references, with the ingress always full (figure 8), 8.796 on connections 0, 8, 16 and 24 (figure 9), and 8.688 to 8.706 over the eight draws of `make decode-draws` (run 35's RTL: 6.16, 6.37, and 6.37 to 6.44) | bench `workload` and `make decode-draws`, 3241cb0 |
+| Huffman-only decode over four connections | 2 bytes a lane a cycle | 9.295 bytes a cycle (3.10 a lane) on blocks of ten literal field lines (figure 1), and 6.782 (2.26 a lane) on jobs of six lines with values of 40 to 200 symbols, 27 to 60 beats (figure 10). Run 35's RTL read 2.694 and 2.367; its verdict was open on this goal | bench `huffman`, 3241cb0 |
 | Indexed lookup to the farthest bank | 10 cycles or fewer | 7 cycles at every bank through the top on RTL and on the routed netlist; bank 7 is the farthest, 318.7 um from lane 0 | `scripts/lookup_latency.py`, run 35 |
-| Standard cells | 84,244 with three lanes (the planned size) | 96,562 synthesized by sign-off's count, 17,443.4 um2 of logic cells and 126,252 cells after routing (release 1.1: 84,244, 14,327 um2) | run 35, b558fca |
-| Starting utilization | 50% | not met: 52.2% of the frozen core, 367.308 x 245.16 um (46,976.2 um2 of cells and macros), against 49.99% for release 1.1; 58.07% of the core with macros after routing | `make synth`, d96b96f; run 35 |
+| Standard cells | 84,244 with three lanes (the planned size) | 115,616 synthesized for the RTL of 3241cb0 (run 35's RTL: 96,562 by sign-off's count, 126,252 cells after routing; release 1.1: 84,244) | run 36's synthesis; run 35 |
+| Starting utilization | 50% | not met: 55.9% of the frozen core, 367.308 x 245.16 um (50,373.7 um2 of cells and macros), against 49.99% for release 1.1; run 35's RTL filled 52.2%, and 58.07% of the core with macros after routing | run 36's synthesis, 3241cb0; run 35 |
 | SLVT share of cells | at most 28% | 8.59% | `scripts/check_vt.py`, run 35 |
 | Static IR drop per rail | at most 3% | 2.80% VDD (19.6 mV at the pointer file), 2.52% VSS (17.7 mV) (estimate: memories at their limit powers) | run 35, b558fca |
 | Reserved M7 tracks | no block wiring | 1,925 tracks, no shape on any; the buses use none | `scripts/check_m7.py`, run 35; `doc/bus_plan.rst`, run 19 |
 | Power in the workload | | 115.6 mW at TT (estimate: memories at their limit powers) | run 35, b558fca |
 
-The bench figures come from `signoff run signoff/hdec.toml` on the RTL of
-the commit named; run 35's sign-off ran the bench on b558fca. The
+The layout figures (timing, clocks, IR drop, power, cells after routing)
+are those of run 35, the last finished layout, whose RTL (b558fca) had the
+two-symbol engine and queues of seven beats. The bench figures come from
+the bench built as in sign-off on the RTL of the commit named. The
 throughput figures are those of the sign-off goals
-`decode_bytes_per_lane_cycle` and `huffman_bytes_per_lane_cycle`; the second
-stands in `signoff/pending` as open. Figures that involve the SRAM macros rest on their
-typical-only timing views and are estimates. Runs are listed in
-`runs/runs.rst`.
+`decode_bytes_per_lane_cycle`, `huffman_bytes_per_lane_cycle` and
+`huffman_long_bytes_per_lane_cycle`. Figures that involve the SRAM macros
+rest on their typical-only timing views and are estimates. Runs are listed
+in `runs/runs.rst`.
 
 ## RTL freeze
 
 Release 1.1's RTL was frozen at commit 38c0a22. The repaired RTL changes it
-only where a bench case failed, and is frozen at commit b558fca, the RTL of
-run 35's layout.
-Line coverage is 97.0% and branch coverage 96.9% over the twelve bench runs
-(`make coverage`, in CI, on 5a792a2). A later RTL change needs a reason
+only where a bench case failed, and was laid out at commit b558fca (run
+35). The RTL of commit 3241cb0 adds the four-symbol Huffman engine and the
+input queues of 24 beats, because the Huffman-only goals failed on run 35's
+RTL. Line coverage is 97.0% and branch coverage 97.3% over the twelve bench
+runs (`make coverage`, in CI on a5a0314). A later RTL change needs a reason
 from a report, a review or a failing test.
 
 ## Layout of the repository
@@ -111,16 +117,18 @@ ImageMagick.
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` holds every generated netlist, database and log and is not
-committed. CI on a clean clone with an empty HOME took 17.5 minutes on
-d70e52a.
+committed. CI on a clean clone with an empty HOME took 58.5 minutes on
+a5a0314, beside a layout run of 12 threads (17.5 minutes alone on d70e52a,
+whose design had 96,562 cells).
 
 ## Status
 
 `runs/signoff.csv` holds run 35's recorded figures (`make signoff
-SIGNOFF_ARGS=--record`). `signoff/pending` lists two open misses of the
-repaired RTL, the Huffman-only throughput goal and the starting
-utilization, each with its figure. The first keeps the sign-off verdict at
-OPEN; the floorplan check reports the second and passes while it is listed.
+SIGNOFF_ARGS=--record`). `signoff/pending` lists one open miss, the starting
+utilization with its figure; the floorplan check reports it and passes
+while it is listed. The Huffman-only goal that kept run 35's verdict open
+is met at the bench by the RTL of 3241cb0, which has no finished layout
+yet.
 
 Repairs since release 1.1, each with a bench case or check that fails on release
 1.1's RTL (`doc/verification.rst` lists them):
@@ -150,20 +158,32 @@ Repairs since release 1.1, each with a bench case or check that fails on release
 - The shift mode holds the scan flops' SE pins at 1 in place of `scan_en`,
   so the clock gates pass their clocks and every flop is timed; CI holds
   the shift mode to its unconstrained endpoints.
-- The ingress keeps an input queue of seven beats a lane, the static
-  tables take a new lookup each cycle with several in flight, the table
-  unit commits in fewer cycles and answers a job's open earlier, and a
-  lane takes its next job while the one before retires.
+- The ingress keeps an input queue of 24 beats a lane, the lane's Huffman
+  engine decodes up to four symbols a cycle, the static tables take a new
+  lookup each cycle with several in flight, the table unit commits in fewer
+  cycles and answers a job's open earlier, and a lane takes its next job
+  while the one before retires.
 
 Known limits of the checks and the design:
 
-- The Huffman-only miss keeps sign-off's verdict at OPEN: a block of 24
-  to 29 beats holds the ingress behind a running job (Microarchitecture,
-  Throughput), and the engines' own bound on that text is 5.94 bytes a
-  cycle. A bench trial with queues of 32 beats a lane read 5.56, with
-  about 4,300 um² more area than the fixed outline can take.
-- The specification's workload meets its figure by 2.6% (6.16 bytes a
-  cycle), and the sustained-decode windows by 6.2% (6.37). The ordering
+- The RTL of 3241cb0 has no finished layout. In run 36 the four-symbol
+  engine's loop read -507.2 ps on global routes before repair, and the
+  table unit's path from a descriptor macro through its adder read -126.0
+  ps when repair stopped gaining. `runs/r36_engine_pair_chain.patch`
+  shortens the engine's loop (its worst path after placement +1.6 ps,
+  against -99.8 ps in run 36) and decodes the same symbols in the same
+  cycles; it is outside the RTL and CI until a layout shows its gain, and
+  it applies to the RTL of this commit. Global route's early hold cells
+  took about 50 minutes for 3,753 cells in run 36.
+- A job longer than its lane's queue of 24 beats and two byte slots holds
+  the ingress until the lane has read part of it, so Huffman-only jobs of
+  about 40 beats and more keep fewer than three lanes busy. Figure 10's
+  jobs of 27 to 60 beats read 6.782 bytes a cycle, 13% above the goal.
+- A string's first engine entry is decoded from its first feed word alone,
+  so back-to-back strings take up to one cycle more than a quarter of
+  their short codes (Specification, Throughput).
+- The specification's workload meets its figure by 9.5% (6.567 bytes a
+  cycle). The ordering
   sweeps of the `order` run aim at the orderings they rely on, with gaps centred on this RTL's timing by a
   probe outside the bench. Of six one-line breaks of those orderings that
   passed them, three now fail the `order` run, the lookup hold during a
@@ -175,11 +195,12 @@ Known limits of the checks and the design:
   order-probe` checks on the bench's traffic without a proof. The open
   taken while the slot is active fails in one trial of nine only, whose
   timing a change of the RTL can move (Verification, Ordering cases).
-- The repaired RTL fills 52.2% of the fixed outline at the start. The
-  floorplan check reports that miss and fails only if it is not listed in
-  `signoff/pending`.
-- Run 35 closed with thin margins: setup +5.9 ps at SS, hold +5.5 ps at
-  FF, port-register skew 41.1 ps of 50. About three quarters of the delay
+- The RTL of 3241cb0 fills 55.9% of the fixed outline at the start, and
+  59.6% after placement (CI on a5a0314), against the floorplan check's
+  band of 45% to 60%. The check reports the starting miss and fails only if
+  it is not listed in `signoff/pending`.
+- Run 35 (RTL of b558fca) closed with thin margins: setup +5.9 ps at SS,
+  hold +5.5 ps at FF, port-register skew 41.1 ps of 50. About three quarters of the delay
   cells at scan inputs serve the 15 ps hold margin rather than a violation
   (`runs/r28_repaired_rtl_routed.rst`). With the pointer file's M6 pairs
   2.16 um apart, detailed routing took 28 minutes at 12 threads in run 35,
@@ -192,15 +213,8 @@ Known limits of the checks and the design:
   path of that run 7.2 ps short. Run 34 tried a pad of early port
   registers in the second ECO round and faster flavours for delay cells
   with hold slack, on run 30's databases; neither is in the flow, since
-  run 35 closed without them (`runs/r34_port_register_pad.rst`).
-- The queues of seven beats raise the sustained-decode figure, but no bench
-  window reads under 6 bytes a cycle on the RTL with five beats: the bench's
-  traffic of the described kind read 6.09 there, and 6.10 to 6.15 with
-  Huffman text drawn from every symbol of at most 8 bits (command files
-  outside the bench). The reading of 5.94 to 6.03 reported at the ports has
-  not been reproduced. With seven beats, global route read -237.0 ps before
-  repair at a lane's Huffman engine, against -178.7 ps (run 31), and run
-  35, with hold at memory and scan inputs mended first, -148.5 ps.
+  run 35 closed without them (`runs/r34_port_register_pad.rst`; the patch
+  applies to the flow of b558fca and of this commit).
 - Run 28 failed the rtl check because the clock-gate split named copies
   like numbered RTL nets; the copies are now named `GATE_copyN`, and run 35
   passes the check.
@@ -218,6 +232,10 @@ Known limits of the checks and the design:
   GDS carries a new write time in its header and was not compared shape by
   shape with the one that sign-off judged, on which DRC and LVS were then
   run again (`runs/r35_repaired_rtl_signoff.rst`).
+- The customer's sustained-decode reading of 5.94 to 6.03 bytes a cycle,
+  taken on the RTL with queues of five beats, was never reproduced on the
+  bench. The RTL of 3241cb0 reads 8.689 on the bench's traffic of that
+  description; the two-symbol engine read 6.09 there with five beats.
 - The hand-off shift SDC holds one case-analysis line for each scan flop.
 - The Murphi messages model follows the stream take-out and the host
   procedure of Integration, Resubmit, and a whole run of `make model` on
@@ -255,9 +273,9 @@ not a release.
 
 Release 1.2 adds a correction write-back in each data bank (Specification,
 Correction write-back), made as a functional ECO on a signed-off routed
-database. The repairs above are now laid out (run 35), with a verdict
-that is open on the listed Huffman-only goal alone; the write-back ECO on
-run 35's database has not been started.
+database. Run 35 laid out the repairs up to b558fca, with a verdict open
+on the Huffman-only goal alone, which the RTL of 3241cb0 now meets at the
+bench. The write-back ECO waits for a signed-off layout of that RTL.
 Its patches (`eco/rtl.patch`, `eco/tb.patch`) are made against release
 1.1's RTL and do not apply to the repaired RTL, so its targets (`make
 eco-src`, `eco-rtl`, `eco-upset`, `eco-place` to `eco-signoff`,
