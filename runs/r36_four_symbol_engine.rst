@@ -131,6 +131,29 @@ the patch applied to the RTL of 3241cb0:
      - +1.6
      - +3.7
 
+The same build went on through the tree stage (``make cts``, 12 threads),
+whose setup repair ended as below, against run 36's (the repair's own
+last line, with its 25 ps margin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree's setup repair
+     - WNS (ps)
+     - TNS (ps)
+     - Endpoints
+     - Worst
+   * - run 36 (3241cb0)
+     - -64.1
+     - -2,957.5
+     - 1,534
+     - a clock-gate enable in lane 1's lookup queue
+   * - patch applied
+     - -33.9
+     - -660.3
+     - 740
+     - lane 0's engine window, ``win[42]``
+
 With the patch the worst engine path starts at the bit count, whose
 comparisons with the code positions fan out to every further-code test.
 The patch is outside the RTL and CI; it applies to the RTL of 3241cb0 and
@@ -156,4 +179,5 @@ Not run
 -------
 
 Detailed routing, the ECO rounds, the finish, the sign-off command, the
-own checks and their tests did not run on this RTL.
+own checks and their tests did not run on this RTL. The build with the
+patch was stopped after the tree stage's setup repair.

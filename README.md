@@ -171,7 +171,8 @@ Known limits of the checks and the design:
   table unit's path from a descriptor macro through its adder read -126.0
   ps when repair stopped gaining. `runs/r36_engine_pair_chain.patch`
   shortens the engine's loop (its worst path after placement +1.6 ps,
-  against -99.8 ps in run 36) and decodes the same symbols in the same
+  against -99.8 ps in run 36; after the tree's repair -33.9 ps and 740
+  endpoints against -64.1 ps and 1,534) and decodes the same symbols in the same
   cycles; it is outside the RTL and CI until a layout shows its gain, and
   it applies to the RTL of this commit. Global route's early hold cells
   took about 50 minutes for 3,753 cells in run 36.
