@@ -63,9 +63,10 @@ The engine's own loop runs from the bit count through the end and fit
 tests, the chain of up to four code positions and the shift amount into
 the 96-bit window register, about 18 cells at that stage. The tree stage's
 repair began at the clock-gate enables of the lanes' output buffers and of
-the 72 entries of the ingress queues (their write enables), and ended at
-the engine's window (``g_lane[0].u_lane.u_huffman.win[86]``, -25.0 ps with
-its margin). On the same database with propagated clocks, 254 endpoints
+the 72 entries of the ingress queues (their write enables), and its setup
+table ended at -64.1 ps at a clock-gate enable in lane 1's lookup queue.
+Its hold table ended at -25.0 ps against the 15 ps margin, at the engine's
+window (``g_lane[0].u_lane.u_huffman.win[86]``). On the same database with propagated clocks, 254 endpoints
 from the ingress queues to the lanes' byte slots read down to -61.7 ps:
 the head of a queue is now an AND-OR over 24 entries.
 
