@@ -431,3 +431,16 @@ are estimates.
      - none at global route
      - not run
      - ``r36_four_symbol_engine.rst``
+   * - 36, patch
+     - 3241cb0 with ``r36_engine_pair_chain.patch`` (working copy)
+     - ``make place`` at 4 threads, then ``make cts`` at 12, stopped after
+       the tree's setup repair
+     - not counted
+     - not read
+     - -33.9 after the tree's setup repair (run 36: -64.1); engine loop
+       +1.6 after placement (run 36: -99.8)
+     - -0.660 (the repair's startpoint TNS; run 36: -2.958)
+     - not read
+     - not routed
+     - not run
+     - ``r36_four_symbol_engine.rst``
